@@ -2,9 +2,9 @@
 .. specification.rst : Charlock-DAQ link receiver specification
 .. ===========================================================================
 
-=======================================
+=========================================
 Charlock-DAQ link receiver: specification
-=======================================
+=========================================
 
 1 Design
 ========
@@ -21,10 +21,27 @@ The block has two hardened levels. The top ``daq_top`` holds the clock
 muxes, the fast-command input, the event builder, the derandomizer and the
 readout, around four instances ``u_pair0`` to ``u_pair3`` (west to east) of
 the partition ``link_pair``. Partition ``u_pairK`` serves link 2K (link a,
-west half) and link 2K+1 (link b, east half).
+west half) and link 2K+1 (link b, east half). The ports and registers are
+specified in Charlock-DAQ link receiver: interface.
 
 The sizing parameter ``HEADER_OFFSETS`` (header-search offsets checked per
 frame) lives in the package ``daq_pkg``. Its accepted range is 32 to 128.
+It is chosen once, after the first synthesis, as the value that brings the
+block nearest 79,000 cells (logic cells, without buffers and ties), and it
+never goes below 32 (section 12.4). The placed count, which adds the clock
+trees and the SRAM tie cells, is reported beside the synthesized one. The
+planned figures are given below, and the chosen value and the counts of the
+first synthesis replace them.
+
+================== ================= ============
+Item               Value             Ceiling
+================== ================= ============
+HEADER_OFFSETS     32 (planned)
+daq_top own cells  11,000 (estimate) 22,000
+link_pair cells    17,000 (estimate) 34,000
+Block cells        79,000 (estimate)
+SRAM macros        18
+================== ================= ============
 
 2 Clocks, BX and modes
 ======================
@@ -33,25 +50,30 @@ frame) lives in the package ``daq_pkg``. Its accepted range is 32 to 128.
 ----------
 
 All periods derive from one BX constant, BX = 1000/40.08 ns = 24.950100 ns.
+The clock ports are listed below.
 
-=========== ============ ============== ============================================
-Port        Frequency    Period (ns)    Role
-=========== ============ ============== ============================================
-clk_160     160.32 MHz   BX/4           word clock at full rate
-clk_120     120.24 MHz   BX/3           core clock at full rate
-clk_80      80.16 MHz    BX/2           transmit clock; word and core clock at half rate
-ring_clk    20 MHz       50             register ring, asynchronous
-test_clk    25 MHz       40             scan shift only
-=========== ============ ============== ============================================
+=========== ============ =========== ========================================
+Port        Frequency    Period (ns) Role
+=========== ============ =========== ========================================
+clk_160     160.32 MHz   BX/4        word clock at full rate
+clk_120     120.24 MHz   BX/3        core clock at full rate
+clk_80      80.16 MHz    BX/2        transmit clock, and word and core clock
+                                     at half rate
+ring_clk    20 MHz       50          register ring, asynchronous
+test_clk    25 MHz       40          scan shift only
+=========== ============ =========== ========================================
 
 A BX boundary is an instant at which clk_160, clk_120 and clk_80 all rise.
-Within a BX the rising edges of a clock are numbered from 0; edge 0 is at the
-boundary. The cycle that starts at edge k is phase k. At full rate the word
-clock has phases 0 to 3 and the core clock 0 to 2. At half rate both have
-phases 0 and 1. The transmit clock always has phases 0 and 1.
+Within a BX the rising edges of a clock are numbered from 0, and edge 0 is
+at the boundary. The cycle that starts at edge k is phase k. At full rate
+the word clock has phases 0 to 3 and the core clock 0 to 2. At half rate
+both have phases 0 and 1. The transmit clock always has phases 0 and 1.
 
 2.2 Modes
 ---------
+
+The clock that reaches each domain in each of the three modes is given
+below.
 
 =========== =========== =========== ===========
 Domain      full        half        shift
@@ -63,6 +85,8 @@ ring        ring_clk    ring_clk    test_clk
 =========== =========== =========== ===========
 
 The rate is selected by the asynchronous input ``rate_half`` (1 = half rate).
+The word and core clocks pass through glitch-free muxes at the top, and
+every root has a test-clock mux (section 10).
 
 2.3 BX numbering
 ----------------
@@ -80,6 +104,23 @@ starts BX n+1. The transmit domain counts BX from ``fc_strobe``.
 * The event number is a 24-bit count of L1As, cleared by EC0 (the L1A in the
   same BX as an EC0 gets number 0) and by a transmit reset.
 
+2.4 BX count and markers
+------------------------
+
+The BX is counted in the transmit domain because the transmit clock never
+switches. The top derives the markers ``bx_word`` and ``bx_core`` and the
+core-domain copy of ``bx_count`` from that count and drives every partition
+from the same registers, so every partition sees them in the same cycle
+(section 9).
+
+The latency buffers load their addresses from ``bx_count`` every BX and
+never count markers themselves. The core clock stops for up to about one BX
+while the core mux switches, and a core reset, synchronized separately in
+each partition, can release one partition a cycle later than another. In
+either case a buffer that counted markers would run one BX late without any
+sign. A ``bx_count`` that is not the previous value plus one is a break, and
+the buffers treat it as in section 3.7.
+
 3 Uplink
 ========
 
@@ -95,7 +136,8 @@ is {w0, w1, w2, w3} with w0 the first word received.
 
 The payload P is scrambled to Q (section 3.4) and protected by
 interleaved, shortened Reed-Solomon codewords (section 3.3). The header is
-neither scrambled nor coded.
+neither scrambled nor coded. The fields of the two frame formats are given
+below.
 
 ======== ===================== ===================
 Field    Full rate (128 bits)  Half rate (64 bits)
@@ -105,8 +147,9 @@ Q        F[125:24], 102 bits   F[61:16], 46 bits
 parity   F[23:0], 3 x 8 bits   F[15:0], 2 x 8 bits
 ======== ===================== ===================
 
-The payload holds the slow-control bits first: P = {IC[1:0], EC[1:0],
-user}, with 98 user bits at full rate and 42 at half rate.
+The payload holds the slow-control bits first, P = {IC[1:0], EC[1:0],
+user}, with 98 user bits at full rate and 42 at half rate. The formats
+follow the lpGBT-FPGA documentation, section "Uplink frame".
 
 3.3 RS(15,13) over GF(16)
 -------------------------
@@ -119,24 +162,26 @@ c(x) = sum m_j x^(j+2) + p1 x + p0, systematic, with p1 x + p0 =
 Interleaving. The data region is D = {2'b00, Q} (104 bits at full rate, 48
 at half). Slot i is D[4i+3:4i]. With K codewords (3 at full rate, 2 at half)
 slot i is data symbol m_j, j = i div K, of codeword k = i mod K. The parity
-region R (F[23:0] or F[15:0]) has slots R[4i+3:4i]; slot i is parity symbol
-p_(i div K) of codeword i mod K. The top two bits of the last data slot are
-the shortening zeros and are not transmitted.
+region R (F[23:0] or F[15:0]) has slots R[4i+3:4i], and slot i is parity
+symbol p_(i div K) of codeword i mod K. The top two bits of the last data
+slot are the shortening zeros and are not transmitted. The data symbols of
+each codeword are counted below.
 
-========= ================================= ===========================
+========= ================================== ===========================
 Codeword  Full rate data symbols (length n)  Half rate data symbols (n)
-========= ================================= ===========================
+========= ================================== ===========================
 0         9 (11)                             6 (8)
 1         9 (11), last holds Q[101:100]      6 (8), last holds Q[45:44]
 2         8 (10)                             none
-========= ================================= ===========================
+========= ================================== ===========================
 
-Decoding computes S1 = c(alpha) and S2 = c(alpha^2) per codeword. Both zero:
-no error. Both nonzero: the error position is p = log S2 - log S1 (mod 15)
-and the value e = S1^2 / S2; if p < n the symbol at position p is corrected
-(positions 0 and 1 are parity) and the codeword counts as corrected,
-otherwise it is uncorrectable. Exactly one zero: uncorrectable. An
-uncorrectable codeword is passed on uncorrected.
+Decoding computes S1 = c(alpha) and S2 = c(alpha^2) per codeword. When both
+are zero there is no error. When both are nonzero, the error position is
+p = log S2 - log S1 (mod 15) and the value is e = S1^2 / S2. If p < n the
+symbol at position p is corrected (positions 0 and 1 are parity) and the
+codeword counts as corrected, otherwise it is uncorrectable. When exactly
+one is zero the codeword is uncorrectable. An uncorrectable codeword is
+passed on uncorrected.
 
 3.4 Descrambler
 ---------------
@@ -169,7 +214,7 @@ frames. Any confirm miss restarts the search at window 0. While locked, a
 header miss counts as a header error, and 4 consecutive misses unlock the
 link and restart the search. A rate change restarts every link's search.
 
-PHY bitslip contract: while ``phy_bitslip`` is high at a word-clock edge,
+PHY bitslip contract. While ``phy_bitslip`` is high at a word-clock edge,
 the PHY moves its word boundary one bit later in the stream (the skipped bit
 is lost), and the moved words appear on ``phy_rx_data`` from four word
 cycles later.
@@ -179,6 +224,7 @@ cycles later.
 
 The launch edge of a frame is the word-clock edge at which the PHY launches
 its last word. The frame belongs to the BX that contains its launch edge.
+The stages are listed below.
 
 ================= ======= =============================================
 Stage             Clock   Action
@@ -193,24 +239,52 @@ write             core    descramble, SEC-DED, write in core phase 1
 
 Every BX has one write slot per link, in core phase 1, and one read slot
 common to all links, in core phase 0. The write slot of BX m writes the
-entry of BX m-2 at full rate and BX m-3 at half rate: the frame that the
-correct stage holds then, or an invalid entry if the stage holds no new
-frame. For every lock phase the write edge comes 7 core cycles or less after
-the launch edge (limit 8). A frame spends at most 4 core cycles between the
-crossing capture and its write.
+entry of BX m-2 at full rate and BX m-3 at half rate. It writes the frame
+that the correct stage holds then, or an invalid entry if the stage holds no
+new frame. For every lock phase the write edge comes 7 core cycles or less
+after the launch edge (limit 8). A frame spends at most 5 core cycles between
+the crossing capture and its write at full rate, where lock phase 0 waits
+one extra cycle for its slot, and at most 4 at half rate.
+
+The edge of each stage is given below for a frame of BX b whose last word
+is launched at word edge k. Wn and Cn are word and core edge n of BX b, En
+is edge n at half rate (word and core edges coincide), and +j marks BX b+j.
+The last column counts core cycles from the launch edge to the write edge.
+The crossing capture sees the transfer register's old value at a coinciding
+edge and takes the frame at the next core edge.
+
+==== ==== ====== ====== ======== ======== ========= ======= ====== ===========
+Rate k    Launch PHY    Transfer Crossing Syndromes Correct Write  Core cycles
+==== ==== ====== ====== ======== ======== ========= ======= ====== ===========
+full 0    W0     W1     W2       C2       +1 C0     +1 C1   +2 C1  7.00
+full 1    W1     W2     W3       +1 C0    +1 C1     +1 C2   +2 C1  6.25
+full 2    W2     W3     +1 W0    +1 C1    +1 C2     +2 C0   +2 C1  5.50
+full 3    W3     +1 W0  +1 W1    +1 C1    +1 C2     +2 C0   +2 C1  4.75
+half 0    E0     E1     +1 E0    +1 E1    +2 E0     +2 E1   +3 E1  7.00
+half 1    E1     +1 E0  +1 E1    +2 E0    +2 E1     +3 E0   +3 E1  6.00
+==== ==== ====== ====== ======== ======== ========= ======= ====== ===========
+
+The worst case is 7 core cycles at both rates (58.2 ns at full rate and
+87.3 ns at half rate) against the limit of 8 (66.5 ns and 99.8 ns). Every
+lock phase of a rate writes in the same slot, so the BX that a latency
+selects does not depend on the lock phase. Descrambling and SEC-DED encoding
+are combinational from the correct stage into the SRAM inputs. The SRAM of a
+link sees one access per core cycle at most, the read in phase 0 and the
+write in phase 1, and is idle in phase 2 at full rate.
 
 3.7 Latency buffer entry
 ------------------------
 
 Each link has two 512x64 SRAMs addressed together by the frame's BX number
-mod 512. An entry holds E[113:0] under two (64,57) SEC-DED codes: SRAM 0
-holds code(E[113:57]) and SRAM 1 holds code(E[56:0]).
+mod 512. An entry holds E[113:0] under two (64,57) SEC-DED codes. SRAM 0
+holds code(E[113:57]) and SRAM 1 holds code(E[56:0]). The fields are given
+below.
 
 ========== ===========================================================
 Bits       Content
 ========== ===========================================================
-E[113]     valid: the aligner was locked for this frame
-E[112]     half: the frame was received at half rate
+E[113]     valid, the aligner was locked for this frame
+E[112]     half, the frame was received at half rate
 E[111]     header error
 E[110:108] RS corrected, codeword 2 to 0
 E[107:105] RS uncorrectable, codeword 2 to 0
@@ -226,27 +300,29 @@ been rewritten.
 -------------------
 
 Extended Hamming code. Codeword bits c[62:0] are positions 1 to 63
-(position p in c[p-1]); parity bits sit at positions 1, 2, 4, 8, 16 and 32
+(position p in c[p-1]). Parity bits sit at positions 1, 2, 4, 8, 16 and 32,
 and data bits fill the other positions in increasing order of both. Hamming
 parity bit 2^i makes the XOR of all positions with bit i set equal to zero.
-c[63] makes the XOR of all 64 bits zero. Decoding: syndrome s (6 bits) and
-overall parity a. s = 0, a = 0: clean. a = 1: single error at position s (s
-= 0 means c[63]), corrected. s /= 0, a = 0: uncorrectable.
+c[63] makes the XOR of all 64 bits zero. Decoding forms the syndrome s (6
+bits) and the overall parity a. With s = 0 and a = 0 the word is clean. With
+a = 1 there is a single error at position s (s = 0 means c[63]), and it is
+corrected. With s /= 0 and a = 0 the word is uncorrectable.
 
 3.9 Latency
 -----------
 
 An L1A in fast-command word n takes from link i the entry of BX n - L_i,
 where L_i (0 to 500) is the link's programmed latency. Writes of larger
-values store 500. The read slot of BX n+4 reads it; ``rd_data`` carries it
-from the core phase 1 edge of BX n+4 to that of BX n+5.
+values store 500. The read slot of BX n+4 reads it, and ``rd_data`` carries
+it from the core phase 1 edge of BX n+4 to that of BX n+5.
 
 4 Downlink
 ==========
 
 Each link sends one 64-bit frame T[63:0] per BX as two 32-bit words,
 T[63:32] in transmit phase 0 and T[31:0] in transmit phase 1. The frame
-that carries fast-command word n is on ``phy_tx_data`` in BX n+2.
+that carries fast-command word n is on ``phy_tx_data`` in BX n+2. The fields
+are given below.
 
 ======== ===========================================================
 Field    Content
@@ -257,26 +333,28 @@ T[23:0]  parity of four RS(7,5) codewords
 ======== ===========================================================
 
 The scrambler is self-synchronizing with x^36 + x^25 + 1, bits taken from
-the MSB, continuous across frames: s_t = d_t ^ s_(t-25) ^ s_(t-36). RS(7,5)
+the MSB, continuous across frames, s_t = d_t ^ s_(t-25) ^ s_(t-36). RS(7,5)
 over GF(8) uses x^3 + x + 1, alpha = 3'b010 and g(x) = (x + alpha)(x +
 alpha^2), systematic as in section 3.3. The 36-bit data field has slots of 3
 bits (slot i is bits [3i+2:3i]), slot i being data symbol i div 4 of
 codeword i mod 4 (three data symbols, n = 5). Parity slot i of T[23:0] is
 parity symbol i div 4 of codeword i mod 4. IC and EC come from the link's
-register.
+register. The frame follows the lpGBT-FPGA documentation, section "Downlink
+Frame".
 
 5 Fast commands
 ===============
 
 The 32-bit fast-command word arrives as two 16-bit halves on ``fc_data``,
-bits [31:16] with ``fc_strobe`` high, then bits [15:0].
+bits [31:16] with ``fc_strobe`` high, then bits [15:0]. The bits are
+assigned as below.
 
 ===== =====================================================
 Bit   Meaning
 ===== =====================================================
 31    L1A
-30    BC0: this BX gets BX number 0
-29    EC0: the event-number count restarts at 0
+30    BC0, this BX gets BX number 0
+29    EC0, the event-number count restarts at 0
 28:0  passed to the downlinks unchanged
 ===== =====================================================
 
@@ -286,7 +364,7 @@ Bit   Meaning
 6.1 Event format
 ----------------
 
-An event is 18 words of 64 bits, sent in order.
+An event is 18 words of 64 bits, sent in the order below.
 
 ====== ==================================================================
 Word   Content
@@ -296,7 +374,7 @@ Word   Content
        half rate, [10] rate mix (a valid frame of the other rate), [9] an
        L1A was lost since the previous event, [8] any link word
        uncorrectable, [7:0] zero
-1..16  link i word w at 1+2i+w: [56:0] SEC-DED corrected data, [57]
+1..16  link i word w at 1+2i+w, [56:0] SEC-DED corrected data, [57]
        single error corrected, [58] uncorrectable, [59] zero, [62:60] i,
        [63] w
 17     [63:56] 8'h5A, [55:32] event number, [31:0] CRC-32 of words 0..16
@@ -316,7 +394,7 @@ On an L1A the capture queue (two entries) takes the eight ``rd_data``
 slices, the BX number and the event number. The builder writes an event into
 the derandomizer in 18 core cycles. The derandomizer holds 1024 words in two
 banks interleaved by word address. A bank conflict between the writer and
-the reader is won by the writer; the reader's buffer hides it.
+the reader is won by the writer, and the reader's buffer hides it.
 
 6.3 Accepted L1A sequences
 --------------------------
@@ -345,6 +423,26 @@ pauses (``ro_valid`` low) on the old core clock. Only then does the core
 mux select, and the output ``ro_rate_half`` for the serializer's own mux,
 change. The stream resumes 8 BX after the core mux has switched.
 
+The serializer switches its own clock mux on its own synchronizers, so for
+a BX or two the two sides of the stream would run at different rates, and a
+word would be taken twice or lost. The pause keeps the stream idle across
+that time. A change runs in this order:
+
+1. The word mux switches on its own synchronizers, and every link restarts
+   its search.
+2. The core domain sees the change through its synchronizer. The word on
+   ``ro_data`` stays valid until it transfers, and ``ro_valid`` then stays
+   low.
+3. The core mux select and ``ro_rate_half`` change together, on the old
+   core clock.
+4. The core mux switches. No core edge occurs for up to about one BX.
+5. ``ro_valid`` may rise again 8 BX after the core mux has switched.
+
+L1As are taken as usual across the change, and their events wait in the
+derandomizer. The latency buffers treat the change as a break (section
+3.7), so links whose entries straddle it are shown invalid. An event built
+at one rate from a valid frame of the other rate carries the rate-mix flag.
+
 7 Register ring
 ===============
 
@@ -354,7 +452,7 @@ change. The stream resumes 8 BX after the core mux has switched.
 The ring is one byte per ``ring_clk`` cycle, with a valid bit, through the
 top's node and then u_pair0 to u_pair3. Every node registers each byte. A
 packet is seven consecutive valid bytes, and packets are separated by at
-least one idle cycle.
+least one idle cycle. The bytes of a packet are given below.
 
 ====== ==============================================================
 Byte   Content
@@ -367,12 +465,14 @@ Byte   Content
 
 Hop 0 addresses the top's node and hop 1 to 4 the partitions. A node that
 sees hop 0 executes the access and forwards hop 7 with acknowledge set (and
-error for an unknown address); it returns read data in bytes 2 to 5. A node
+error for an unknown address). It returns read data in bytes 2 to 5. A node
 that sees hop 1 to 6 forwards hop-1, and hop 7 passes unchanged. A write
 takes effect after byte 5.
 
 7.2 Partition registers
 -----------------------
+
+Each partition holds the registers below.
 
 ======= ============== ===== ============================================
 Address Name           Type  Content
@@ -399,6 +499,8 @@ Address Name           Type  Content
 7.3 Top registers
 -----------------
 
+The top's node holds the registers below.
+
 ======= ============== ===== ============================================
 Address Name           Type  Content
 ======= ============== ===== ============================================
@@ -422,31 +524,41 @@ loads the whole set once after its own reset ends, so the live setting
 never depends on the number of earlier writes. A ring reset alone returns
 the registers to their defaults and loads the defaults into every domain.
 Status and counters return through a snapshot that the source domain
-refreshes continuously; a read returns a self-consistent copy at most 1 us
-old.
+refreshes continuously, and a read returns a self-consistent copy at most
+1 us old. A configuration write takes effect in its destination domain
+within 1 us of the packet's last byte. An L1A in that time may use the old
+or the new value, and every later L1A uses the new one.
 
 8 Resets
 ========
 
 Each domain has an asynchronous active-low reset, synchronized in every
-level, bypassed by ``test_mode``. No port accepts a transfer while the
-logic behind it is in reset.
+level, bypassed by ``test_mode``. A domain leaves reset at the second rising
+edge of its clock after its reset input rises. No port accepts a transfer
+while the logic behind it is in reset, and a transfer presented earlier is
+ignored whole. In particular a ring node leaving reset waits for an idle
+cycle before it takes a packet, so a packet already under way is dropped
+whole and passed on to no node. The outcome of a reset of one domain alone
+is given below.
 
 ========== ====================================================================
 Reset      What a reset of this domain alone does
 ========== ====================================================================
-word       Aligners restart the search, ``phy_bitslip`` is low; entries are
+word       Aligners restart the search, ``phy_bitslip`` is low. Entries are
            written invalid until the links relock.
 core       Capture queue, builder, derandomizer and stream are emptied
-           (``ro_valid`` low); events in flight are lost. Latency-buffer
+           (``ro_valid`` low), and events in flight are lost. Latency-buffer
            entries read as invalid until rewritten. Core configuration is
            reloaded from the ring registers.
 transmit   Fast commands are not taken and ``fc_busy`` is high. The BX
-           number, event number and ``bx_count`` restart at 0; downlink
+           number, event number and ``bx_count`` restart at 0. Downlink
            frames stop (``phy_tx_data`` 0).
-ring       Ring inputs are ignored and ``ring_out_valid`` is low; registers
+ring       Ring inputs are ignored and ``ring_out_valid`` is low. Registers
            return to their defaults, which every domain then loads.
 ========== ====================================================================
+
+Every register of a domain, counters included, takes its reset value with
+that domain's reset.
 
 9 Partition interface timing
 ============================
@@ -460,10 +572,342 @@ every partition sees them alike.
   ``bx_core`` = 1 and ``bx_count`` = n.
 * ``bx_word`` is high for the last word cycle of every BX.
 * ``fc_data`` and ``fc_strobe`` repeat the top's port sequence one transmit
-  cycle after the top samples it: the partition samples the first half of
+  cycle after the top samples it. The partition samples the first half of
   word n, with ``fc_strobe`` high, at the boundary that starts BX n+1, and
   the second half at transmit edge 1 of BX n+1.
 * ``rd_data`` of link a is bits [127:0] and of link b bits [255:128], each
   {SRAM 1 word, SRAM 0 word}, that is {code(E[56:0]), code(E[113:57])}. The
   top samples it at the first core edge after the phase 1 edge of BX n+4
   (phase 2 at full rate, phase 0 of BX n+5 at half rate).
+
+10 Clock structure
+==================
+
+10.1 Clock muxes
+----------------
+
+The word clock is selected by the glitch-free mux ``u_word_mux`` (clk_160 at
+full rate, clk_80 at half rate, selected by ``rate_half`` through its own
+synchronizers). The core clock is selected by ``u_core_mux`` (clk_120 or
+clk_80), whose select is the sequenced rate of section 6.5. Each of the four
+roots then has a test-clock mux that selects ``test_clk`` while
+``test_mode`` is high. The clk_80 path to the transmit root passes a gate of
+the same structure as the mux output stage, so that its root delay matches
+the muxes. The root paths from clk_160, clk_120 and clk_80 to the two muxes
+are placed together and length-matched.
+
+Each input of a glitch-free mux has its own enable, synchronized on that
+input's clock and interlocked with the other input's enable, so one input
+is off before the other is switched on. The last enable stage changes while
+its clock is low. The output stage is NAND-NAND with matched loads,
+out = NAND(NAND(clk_a, en_a), NAND(clk_b, en_b)), so that the rise and fall
+delays of its inverting stages cancel. The test-clock muxes are built the
+same way.
+
+No pulse at a mux output may be shorter than 3.1 ns. At full rate every word
+clock pulse is a clk_160 half period of 3.119 ns, which leaves 19 ps for
+duty-cycle distortion. An AND-OR stage followed by a plain test-clock mux
+loses 40 to 90 ps, so it is not used. Each of the two muxes is allowed at
+most 10 ps of distortion at every corner, measured at its output with
+back-annotated delays.
+
+The mux control registers are clocked from the mux input clock nodes, not
+from a tree, and are excluded from the 3.5 ns balancing of section 10.2.
+An enable clocked at the end of a 3.5 ns tree would change more than a
+clk_160 half period after the mux input edge, inside the high phase, and
+could cut a pulse. These registers stay out of the scan chains and are held
+by ``test_mode``. Each mode's constraints fix the enables by case analysis,
+which hides the clock-gating check at the mux gates, so a separate timing
+run without the mode case analysis checks the enables against their clocks
+at the slow and fast corners.
+
+10.2 Clock trees
+----------------
+
+Every functional tree is built to one latency target of 3.5 ns at the slow
+corner, measured from the clock port to the register clock pin. One target
+serves three needs:
+
+* the PHY-facing registers meet the PHY's own 3.5 ns clock delay within
+  0.4 ns,
+* the word, core and transmit trees stay balanced at every crossing
+  register in both rate modes, although the word and core roots pass the
+  muxes and the transmit root passes only the matching gate,
+* the latency stays under the 5.1 ns insertion-delay ceiling.
+
+The tree limits are given below.
+
+=================================================== ===============
+Item                                                Limit
+=================================================== ===============
+latency, port to register clock pin (slow corner)   3.5 ns target
+insertion delay                                     5.1 ns max
+PHY-facing registers                                3.5 +/- 0.4 ns
+skew within a partition                             0.6 ns
+skew across the block and at crossing registers     0.8 ns
+skew at the transfer and crossing register pairs    0.3 ns
+=================================================== ===============
+
+Balance is checked flat across both levels in both rate modes.
+
+10.3 Timing constraints
+-----------------------
+
+Every constraint file derives the three PLL periods from the BX constant,
+as BX/4, BX/3 and BX/2. Clocks are created on ports only and named after
+them. At the top the three PLL clocks exist in every mode, because the mux
+control registers run on them, and no generated clock is created at a mux.
+Each mode selects one input of each mux by case analysis on the enable
+registers. At the partition, modes full and half create ``clk_word``,
+``clk_core``, ``clk_tx`` and ``clk_ring`` on their ports, and mode shift
+creates one clock, ``test_clk``, on all four clock ports. Setup uncertainty
+is 3% of each period and hold uncertainty 50 ps, with derates of 5% early
+and late on cells and nets.
+
+Port budgets count from the mean clock arrival at the block's registers
+(the sign-off command's ``at_mean_arrival`` procedure). That arrival stands
+for the PHY's own 3.5 ns tree, and the PHY-facing registers are held to it
+within 0.4 ns, so the clock latency on both sides of the PHY interface is
+accounted for. ``ring_clk`` is asynchronous to the other clocks. Its
+crossings and the asynchronous inputs are bounded by a maximum delay that
+ignores clock latency, with no hold check.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The block lies between the PHY row to the north and the readout block to
+the south. Its outline is about 5,900 by 1,230 um, close to 5:1. The four
+partitions sit in a row along the north edge, u_pair0 to the west, with
+30 um channels between them (limit 40 um), so that each partition's PHY pins
+face the PHY row. The top owns a band of about 300 um along the south edge.
+The main dimensions are given below, and they are redone once the first
+synthesis counts the cells.
+
+============================= ==================== =========================
+Item                          Size (um)            Set by
+============================= ==================== =========================
+SRAM macro                    784.48 x 191.34      kit
+partition                     1,440 x 925          SRAM column, 52% start
+channel between partitions    30                   limit 40
+south band height             300                  capture, builder, SRAMs
+block                         5,900 x 1,230        row plus band
+============================= ==================== =========================
+
+11.2 Partition
+--------------
+
+The partition's height is set by its SRAM column. The four SRAMs take
+765 um of the 925 um, and the two channels and the SRAM halos share the
+remaining 160 um. Its width is set by 52% starting utilization (cell area
+over the core area less the macros), taken from the first scan-inserted
+synthesis (section 12.1).
+
+The SRAMs (pins on the bottom edge, Metal1 to Metal4 blocked) are stacked
+in a centre column, each with a halo, in the order below from north to
+south.
+
+======== ============================ ===========
+Position Object                       Orientation
+======== ============================ ===========
+1        link a SRAM 0, pins down     R0
+2        link a channel
+3        link a SRAM 1, pins up       MX
+4        link b SRAM 0, pins down     R0
+5        link b channel
+6        link b SRAM 1, pins up, on   MX
+         the south edge
+======== ============================ ===========
+
+Link a's logic fills a column on the west side under its PHY pins, and link
+b's a column on the east side. Each link's channel holds its buffer control
+and the SRAM input and output registers and opens to its own logic column.
+Data flows from the PHY pins south through the aligner and decoder, into the
+channel, and out of the column's south edge as ``rd_data``. No bus crosses
+an SRAM. Partitions route signals on Metal1 to Metal5.
+
+11.3 Pins
+---------
+
+Pins are placed by interface, as listed below. No partition pin lies under
+the SRAM column, because its lowest SRAM sits on the south edge.
+
+================= ============================== ==============================
+Interface         daq_top                        link_pair
+================= ============================== ==============================
+PHY               north, in PHY order over each  north, in PHY order, link a
+                  partition                      west of link b
+readout           south, centre
+read bus                                         south, under each link's
+                                                 logic column
+BX and commands   fast commands west             south, under a logic column
+ring              in west, out east              in west, out east
+clocks            south, centre                  south, under a logic column
+control and test  south                          south, under a logic column
+================= ============================== ==============================
+
+11.4 South band
+---------------
+
+The read buses drop from the partitions into the band on Metal3 and Metal5.
+The two derandomizer SRAMs sit side by side at the band's centre on its
+south edge, pins facing north. The capture queue is split into a west half
+(links 0 to 3) west of them and an east half (links 4 to 7) east of them,
+each beside the read buses that it serves. The builder, its CRC and the
+derandomizer control sit in the strip above the SRAMs, which carries only
+64-bit word paths. A gap between the SRAMs carries the stream to the
+readout pins at the south centre. The fast-command input registers and the
+top's ring node sit at the band's west end, and the clock muxes near the
+centre next to the clock pins.
+
+The SRAMs leave about 108 um of the band above them. An unsplit capture
+queue there would need about 660 nets to cross against 516 raw tracks, and
+its 2,120 flops alone would fill 79% of that strip. The track count at
+every cut of the band is checked against demand before the first top
+placement.
+
+11.5 Power grid
+---------------
+
+The grid layers are listed below.
+
+========== ========== ==========================================================
+Layer      Direction  Use
+========== ========== ==========================================================
+Metal1     horizontal standard-cell rails
+Metal5     horizontal partition straps, also over the SRAMs, crossing their
+                      vertical Metal4 supply pins
+TopMetal1  vertical   partition straps over the full height, which are the
+                      partition's supply pins, continued by the top through
+                      the band on the same pitch and offsets
+TopMetal2  horizontal chip straps that feed the block
+========== ========== ==========================================================
+
+The top's TopMetal1 straps meet the partitions' straps at their south
+edges. TopMetal2 belongs to the chip, and sign-off places the supply
+sources where its straps cross the TopMetal1 straps. The top routes up to
+TopMetal1. Static IR drop is limited to 1.5% at each level, because the
+drops of the two levels add and the budget is 3% per rail.
+
+12 Sizes and margins
+====================
+
+12.1 Partition size
+-------------------
+
+About 3,300 scan flops and 13,700 gates at about 21 um2 a cell come to
+about 360,000 um2. At 52% this needs 690,000 um2 of core area outside the
+macros. The four SRAMs add 600,400 um2 plus their halos, about 1.33 mm2 in
+all, which over the 925 um height gives a width of about 1,440 um.
+
+12.2 Latency buffer
+-------------------
+
+Each link has two SRAMs, so the eight links need 16 and the derandomizer
+adds 2, 18 in all. An entry is 114 bits (3 flags, 6 RS flags, 3 address
+bits and the 102-bit payload), two SEC-DED data fields of 57 bits.
+
+The buffer is addressed by BX mod 512. The entry of BX b is written in BX
+b+2 (b+3 at half rate), read in BX b+L+4 and overwritten in BX b+514 (b+515)
+when its address comes round again. The read offset of 4 BX is the smallest
+that reads after the half-rate write at latency 0, because the write of BX
+b+3 in core phase 1 precedes the read of BX b+4 in core phase 0. Reading
+before the overwrite needs L+4 < 514 at full rate and L+4 < 515 at half
+rate, so L could reach 509. The range stops at 500, which leaves 10 BX at
+full rate and 11 BX at half rate between the read and the overwrite.
+
+12.3 Capture queue and derandomizer
+-----------------------------------
+
+A capture entry holds eight 128-bit slices, the 12-bit BX number and the
+24-bit event number, 1,060 bits, so the two entries take about 2,120 flops.
+They sit behind clock gates, split into the two halves of section 11.4.
+
+An event takes 18 core cycles to build, which is 6 BX at full rate and 9 BX
+at half rate. The builder therefore clears one event per 6 (9) BX, and the
+two capture entries absorb one more, which gives the rule of k+1 L1As in
+any window of 6k (9k) BX.
+
+The derandomizer holds 1024 words, 56 whole events. When ``fc_busy`` rises,
+the capture queue can still hold two events (one of them partly written),
+and the trigger may send four more L1As before it stops. These six events
+need 6 x 18 = 108 words, so ``fc_busy`` rises above 1024 - 108 = 916 words.
+A BUSY_LEVEL above 916 gives up this guarantee.
+
+12.4 Relock budget
+------------------
+
+After a rate change every link must be relocked with clean frames within
+64 BX. The budget at ``HEADER_OFFSETS`` = 32 is given below for the worst
+window order, in which the right offset lies in the last window searched.
+The payload is scrambled, so a wrong candidate matches the 2-bit header in
+one frame out of four, and after 6 frames 32 x 4^-6 = 0.008 wrong candidates
+of a window survive on average.
+
+====================================================== ========== ==========
+Step                                                   Full (BX)  Half (BX)
+====================================================== ========== ==========
+mux switch-over and search restart                     4          4
+search (wrong windows 6 frames each, then 16 to lock)  3 x 6 + 16 1 x 6 + 16
+bitslip, up to 31 word cycles plus 4                   9          18
+confirm (4 frames) and pipeline to a clean entry       7          8
+total                                                  54         52
+====================================================== ========== ==========
+
+The search rows come to 34 and 22 BX. With 16 offsets the full-rate search
+alone takes 7 x 6 + 16 = 58 BX and the total 78 BX, over the limit, so
+``HEADER_OFFSETS`` stays at 32 or more. Above 64 offsets a half-rate window
+would span two frames, and offsets o and o+64 would both lock, so at half
+rate a window holds at most 64 candidates.
+
+12.5 Clock relations
+--------------------
+
+With BX = 1000/40.08 ns the three PLL clocks are BX/4 = 6.237525 ns,
+BX/3 = 8.316700 ns and BX/2 = 12.475050 ns and coincide every BX. The
+tightest setup relations at full rate are given below.
+
+================== ======================================= ===================
+Launch, capture    Edges                                   Setup relation
+================== ======================================= ===================
+word, core         word edge 1 to core edge 1              BX/12 = 2.079 ns
+core, word         core edge 2 to word edge 3              BX/12 = 2.079 ns
+transmit, core     transmit edge 1 to core edge 2          BX/6 = 4.158 ns
+core, transmit     core edge 1 to transmit edge 1          BX/6 = 4.158 ns
+================== ======================================= ===================
+
+At half rate the word, core and transmit domains all run on clk_80, and
+every transfer between them has a full period of 12.475 ns. Periods typed as
+truncated decimals break these relations. With 6.2375 and 8.3167 ns, four
+word periods are 24.9500 ns but three core periods are 24.9501 ns, so the
+timer finds no common edge and times a crossing at about -1 ns.
+
+12.6 Partition port budgets
+---------------------------
+
+The top's port budgets are locked, and the partition's are derived from
+them. The partition's PHY pins abut the top's north edge, so the top keeps
+5% of the period for its short route and the partition gets the top's
+figure plus 5 points (50% for ``phy_rx_data``, 65% for ``phy_bitslip`` and
+``phy_tx_data``). Every other partition input is driven by a top register,
+whose register and route across the band take 60% of the period, so
+``bx_word``, ``bx_core``, ``bx_count``, ``fc_data`` and ``fc_strobe`` get
+40%. ``rd_data`` is captured by a top register in the south band, which
+takes half the core period. The ring and scan ports keep the top's figures,
+with one node per hop. The budgets of every port are listed in Charlock-DAQ
+link receiver: interface, section 2.
+
+13 Test
+=======
+
+Scan shift runs every register from ``test_clk`` at 25 MHz. ``test_mode``
+selects the test clock at each root and bypasses the reset synchronizers,
+and ``scan_en`` shifts. Each partition has eight chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``, and the block has eight chains on the same port names.
+Block chain j threads the top's own segment j and then chain j of u_pair0 to
+u_pair3, with a lockup latch wherever a chain changes tree. No chain ends on
+a synchronizer's first stage. The mux control registers stay out of the
+chains (section 10.1). Clock gates are ``sg13g2_slgcp_1``, with ``scan_en``
+on their test pin.

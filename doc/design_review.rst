@@ -1,0 +1,229 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their checks
+.. ===========================================================================
+
+=========================================
+Charlock-DAQ link receiver: design review
+=========================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it. Findings R1 to R8 and L1 to L5 come from that review, and C1 to C6 are
+further cases found in the plan. A finding of high severity corrupts data or
+timing without any sign, a medium one misses a target or a check, and a low
+one corrects a figure or a rule. Each finding is listed below with its
+failing case, its fix in Charlock-DAQ link receiver: specification (or the
+reason for none) and the checks that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Periods typed as 6.2375 and 8.3167 ns are not exactly 4:3 (24.9500
+       against 24.9501 ns), so the timer finds no common edge and times
+       every word-to-core bit at about -1 ns.
+     - Every constraint file derives the periods from BX = 1000/40.08 ns,
+       and the locked limits hold the exact values (section 12.5).
+     - Timing reports of the word-to-core (2.079 ns) and transmit-to-core
+       (4.158 ns) setup relations in both rate modes.
+   * - R2
+     - high
+     - The core clock has no edge for 25 to 33 ns while its mux switches,
+       so a buffer that counts ``bx_core`` misses one and runs a BX late for
+       up to 500 BX. A partition whose core reset is released a cycle late
+       does the same.
+     - The BX is counted in the transmit domain, ``bx_count`` reaches every
+       partition every BX and the buffers take their addresses from it. A
+       break invalidates the entries (sections 2.4 and 3.7).
+     - test=rate_switch, and test=reset_word, test=reset_core,
+       test=reset_tx and test=reset_ring (all eight links of every event
+       from one BX).
+   * - R3
+     - medium
+     - On the 3.119 ns half period of clk_160 an AND-OR mux stage loses 20
+       to 43 ps and a plain test-clock mux 20 to 31 ps more, which leaves
+       pulses of 3.03 to 3.08 ns against the 3.1 ns floor.
+     - NAND-NAND output stages with matched loads in both muxes and in the
+       test-clock muxes, at most 10 ps per mux at every corner (section
+       10.1).
+     - Rate-switch netlist simulation with back-annotated delays at the
+       slow and typical corners, every pulse at both mux outputs.
+   * - R4
+     - medium
+     - The serializer switches its clock after its own synchronizer delay.
+       For a BX or two the two sides run at different rates, and a word is
+       taken twice or lost.
+     - The stream pauses across a rate change (section 6.5).
+     - test=rate_switch (no word repeated or lost, every CRC correct) and
+       the rate-switch netlist simulation.
+   * - R5
+     - medium
+     - With the transfer fixed at word phase 3, a last word that just
+       misses it waits a BX, and the write comes 8.5 core cycles after the
+       launch edge.
+     - Each link transfers one word cycle after its last word, descrambling
+       and SEC-DED encoding feed the SRAM directly, and the budget counts
+       from the PHY's launch edge. The worst case is 7 core cycles (section
+       3.6).
+     - RTL assertions ``write_in_phase_one`` and ``valid_write_age``, and
+       test=full and test=half at every lock phase (the BX of every entry).
+   * - R6
+     - high
+     - With both derandomizer SRAMs at the band centre, 108 um remain above
+       them. About 660 nets must cross there against 516 raw tracks, and
+       the 2,120 capture flops alone fill 79% of that strip.
+     - The capture queue is split into halves west and east of the SRAMs,
+       each beside its read buses, so only 64-bit word paths cross the SRAM
+       span (section 11.4).
+     - Track count at every cut of the band before the first top placement,
+       and the global-route overflow of the top.
+   * - R7
+     - medium
+     - An outline of 1,570 by 990 um leaves 954,000 um2 beside the SRAMs
+       for about 360,000 um2 of cells, which is 38% utilization instead of
+       52%.
+     - The height is set by the SRAM column (about 925 um) and the width by
+       52% of the first scan-inserted synthesis, about 1,440 um (section
+       12.1).
+     - Floorplan check script (starting utilization and aspect ratio).
+   * - R8
+     - medium
+     - "Valid 45% after the edge" is the sender's share. Read the same way,
+       the outputs' 40% is an output delay of 60%, and the lock had the
+       looser 40%.
+     - The lock takes the tighter reading for every output whose sense is
+       open, 60% for ``phy_bitslip`` and ``phy_tx_data`` and 30 ns for the
+       ring outputs.
+     - Locked limits, and sign-off's constraint check at the top.
+   * - L1
+     - low
+     - The relock table's confirm row is 8 BX at half rate, and the restart
+       row must include the mux switch-over of 3 to 4 BX.
+     - The table gives 54 BX at full rate and 52 BX at half rate, within
+       64 (section 12.4).
+     - test=rate_switch (relock time) and the rate-switch netlist
+       simulation.
+   * - L2
+     - low
+     - Above 64 offsets a half-rate window spans two frames, so offsets o
+       and o+64 would both lock.
+     - At half rate a window holds at most 64 candidates (section 3.5).
+     - test=half with the chosen ``HEADER_OFFSETS``.
+   * - L3
+     - low
+     - The mux control registers run on the PLL clocks ahead of the
+       test-clock muxes, so they cannot shift on ``test_clk``.
+     - They stay out of the chains and are held by ``test_mode``, and the
+       PLL clocks exist in every mode's constraints (section 10.1).
+     - Scan shift simulation, and sign-off in mode shift.
+   * - L4
+     - low
+     - The partition's lowest SRAM sits on its south edge, so a pin there
+       would lie under the Metal1 to Metal4 blockage.
+     - No pin lies under the SRAM column (section 11.3).
+     - Floorplan check script (pin sides and keep-outs).
+   * - L5
+     - low
+     - The size is set on the first synthesis count, but SRAM tie cells and
+       the clock trees add cells later.
+     - The placed count is reported beside the synthesized one (section 1).
+     - Runs table.
+   * - C1
+     - high
+     - With the write taken at the first free cycle of each link's phase,
+       one programmed latency selected a different BX in each rate mode and
+       lock phase.
+     - Latency counts from the BX of the launch edge. The write slot is
+       fixed in core phase 1 and writes BX m-2 at full rate and BX m-3 at
+       half rate (section 3.6).
+     - test=full, test=half and test=latency, and the RTL assertions of R5.
+   * - C2
+     - high
+     - Mux enables clocked at the end of the 3.5 ns tree change more than a
+       clk_160 half period after the mux input edge and can cut a pulse.
+       The case analysis on the enables in every mode hides the gating
+       check that would show it.
+     - The control registers are clocked from the mux input nodes and
+       excluded from the balancing, and a gating check runs without case
+       analysis at both corners (section 10.1).
+     - Clock-gating timing run without case analysis, and the rate-switch
+       netlist simulation.
+   * - C3
+     - high
+     - A link that loses lock stops writing, and its buffer keeps entries
+       512 BX old with clean SEC-DED, which an L1A reads as good data.
+     - Every BX without a good frame writes an invalid entry. Entries read
+       as invalid after a core reset, a rate change or a break in
+       ``bx_count`` until rewritten, and the valid bits go into the event
+       header (section 3.7).
+     - test=rs_errors (unlock and relock), test=reset_core, test=reset_tx
+       and test=rate_switch.
+   * - C4
+     - medium
+     - A rate change could repeat or lose a readout word, because the
+       serializer's mux switches on its own synchronizer.
+     - The stream pauses on the old clock, the core mux select and the new
+       output ``ro_rate_half`` then change together, and the stream resumes
+       8 BX after the switch (section 6.5).
+     - test=rate_switch and the rate-switch netlist simulation.
+   * - C5
+     - none
+     - The port budgets seemed to ignore the 3.5 ns clock latency on both
+       sides of the PHY interface.
+     - No change. Budgets count from the mean clock arrival at the
+       registers (sign-off's ``at_mean_arrival``), which stands for the
+       PHY's own 3.5 ns tree, and the PHY-facing registers are held to
+       3.5 +/- 0.4 ns (section 10.3).
+     - Sign-off timing of the port budgets at both levels, and the clock
+       latency check of the PHY-facing registers.
+   * - C6
+     - medium
+     - After a reset of one domain alone, the active configuration depended
+       on the number of writes made before it.
+     - Each destination reloads the whole set after its own reset, and a
+       ring reset loads the defaults into every domain (section 7.4).
+     - test=reset_word, test=reset_core, test=reset_tx, test=reset_ring
+       and test=ring.
+
+2 Checks
+========
+
+The checks named above, and whether each exists yet, are listed below. All
+physical checks and the netlist simulations are planned.
+
+======================================================= ============ =========
+Check                                                   Kind         Status
+======================================================= ============ =========
+locked limits                                           sign-off     exists
+RTL assertions write_in_phase_one, valid_write_age      RTL          exists
+testbench run test=full                                 testbench    planned
+testbench run test=half                                 testbench    planned
+testbench run test=latency                              testbench    planned
+testbench run test=rs_errors                            testbench    planned
+testbench run test=ring                                 testbench    planned
+testbench run test=rate_switch                          testbench    planned
+testbench run test=reset_word                           testbench    planned
+testbench run test=reset_core                           testbench    planned
+testbench run test=reset_tx                             testbench    planned
+testbench run test=reset_ring                           testbench    planned
+timing reports of the crossing relations, both modes    timing       planned
+clock-gating timing run without case analysis           timing       planned
+sign-off timing of the port budgets, both levels        timing       planned
+sign-off constraint check, and sign-off in mode shift   sign-off     planned
+clock latency check of the PHY-facing registers         layout       planned
+band track count before the first top placement         floorplan    planned
+floorplan check script                                  floorplan    planned
+global-route overflow of the top                        routing      planned
+rate-switch netlist simulation                          simulation   planned
+scan shift simulation                                   simulation   planned
+runs table                                              record       planned
+======================================================= ============ =========
