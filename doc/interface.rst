@@ -301,7 +301,7 @@ The following rules hold at every node:
 
 Each partition (hops 1 to 4) holds the registers below. Configuration
 registers take their reset values with a ring reset, and counters with the
-reset of the domain that counts them (section 8).
+reset of the domain that counts them or a ring reset (section 8).
 
 ======= ============== ===== ========== ======================================
 Address Name           Type  Reset      Content
@@ -425,8 +425,8 @@ The outcome of each reset alone is given below.
        ``ring_out_valid`` is low.
      - Every register holds its reset value, and the defaults are loaded
        into every domain within 1 us. Each node takes the first packet that
-       follows an idle cycle. Counters keep counting in their own domains,
-       and a read within 1 us of the reset may return 0 or their value.
+       follows an idle cycle. Every counter is cleared once within 1 us, and
+       a read within 1 us of the reset may return 0 or the old value.
 
 9 Concurrent requests
 =====================

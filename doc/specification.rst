@@ -554,7 +554,8 @@ transmit   Fast commands are not taken and ``fc_busy`` is high. The BX
            number, event number and ``bx_count`` restart at 0. Downlink
            frames stop (``phy_tx_data`` 0).
 ring       Ring inputs are ignored and ``ring_out_valid`` is low. Registers
-           return to their defaults, which every domain then loads.
+           return to their defaults, which every domain then loads, and the
+           counters of every domain are cleared once.
 ========== ====================================================================
 
 Every register of a domain, counters included, takes its reset value with
