@@ -1,0 +1,34 @@
+# ===========================================================================
+# detail_place.tcl : design repair and detailed placement
+# ===========================================================================
+
+foreach script [lsort [glob flow/lib/*.tcl]] {
+    source $script
+}
+
+set design $::env(DESIGN)
+set build  $::env(BUILD_DIR)
+source flow/$design/setup.tcl
+
+read_stage global_place
+set_routing_layers -signal $signal_layers
+
+# Slew, load and fan-out, scan_en's buffer tree among them, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+set adopted [adopt_cells_in_fences]
+puts "cells adopted by fences: $adopted"
+
+detailed_placement
+improve_placement
+check_placement
+
+# Every supply shape must reach the grid, the partitions' pins at the top too
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $build/placed.odb
+write_def $build/placed.def
+write_cell_count $build/placed_count.rpt

@@ -1,0 +1,106 @@
+# ===========================================================================
+# macros.tcl : macros found by master or data, and fences
+# ===========================================================================
+
+# Instances of one master, in the order of their names
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -index 0 $found] {lindex $entry 1}]
+}
+
+# The bit of an output bus that a pin reaches through a few cells, or -1
+proc bus_bit_reached {iterm bus depth} {
+    set nets [list [$iterm getNet]]
+    for {set level 0} {$level <= $depth} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[regexp "^$bus\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> bit]} {
+                    return $bit
+                }
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                foreach output [[$load getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return -1
+}
+
+# Macros keyed by the slice of an output bus that their read data reaches
+proc macro_slots {master_name data_pin bus slice_width} {
+    set slots {}
+    foreach inst [instances_of $master_name] {
+        set bit [bus_bit_reached [$inst findITerm $data_pin] $bus 3]
+        if {$bit < 0} {
+            error "macro_slots: [$inst getName] reaches no bit of $bus"
+        }
+        dict set slots [expr {$bit / $slice_width}] $inst
+    }
+    return $slots
+}
+
+# Cells of the module instance that holds a macro, the given number of
+# levels up from it
+proc module_cells {macro levels} {
+    set path   [split [$macro getName] .]
+    set prefix [join [lrange $path 0 end-$levels] .].
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# A fence that holds the cells given and no others
+proc fence_cells {name box cells} {
+    set block  [ord::get_db_block]
+    set unit   [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value $box {expr {round($value * $unit)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $cells {
+        $group addInst $cell
+    }
+}
+
+# Repair buffers and tie cells join no group, and legalization would push
+# them out of the fence where the placer or repair put them. Each cell that
+# stands inside a fence without a group joins that fence.
+proc adopt_cells_in_fences {} {
+    set block   [ord::get_db_block]
+    set adopted 0
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr adopted
+                }
+            }
+        }
+    }
+    return $adopted
+}
