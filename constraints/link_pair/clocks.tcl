@@ -1,0 +1,61 @@
+# ===========================================================================
+# clocks.tcl : link_pair clocks, uncertainty and derates
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Periods
+# ---------------------------------------------------------------------------
+
+# Every synchronous period is a fraction of one bunch crossing (40.08 MHz)
+set bx_ns       [expr {1000.0 / 40.08}]
+set tx_period   [expr {$bx_ns / 2}]
+set ring_period 50.0
+set test_period 40.0
+
+if {$mode eq "half"} {
+    set word_period [expr {$bx_ns / 2}]
+    set core_period [expr {$bx_ns / 2}]
+} else {
+    set word_period [expr {$bx_ns / 4}]
+    set core_period [expr {$bx_ns / 3}]
+}
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+# Scan shift drives the same test clock into all four clock ports
+if {$mode eq "shift"} {
+    create_clock -name test_clk -period $test_period [get_ports {clk_word clk_core clk_tx clk_ring}]
+    set clock_periods [list test_clk $test_period]
+} else {
+    create_clock -name clk_word -period $word_period [get_ports clk_word]
+    create_clock -name clk_core -period $core_period [get_ports clk_core]
+    create_clock -name clk_tx   -period $tx_period   [get_ports clk_tx]
+    create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+    set clock_periods [list clk_word $word_period clk_core $core_period clk_tx $tx_period clk_ring $ring_period]
+}
+
+# The flow reads these constraints again once the tree is built, and the
+# clocks are then propagated
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------------------
+# Uncertainty
+# ---------------------------------------------------------------------------
+
+foreach {clock period} $clock_periods {
+    set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
+    set_clock_uncertainty -hold  0.05                    [get_clocks $clock]
+}
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

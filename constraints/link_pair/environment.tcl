@@ -1,0 +1,11 @@
+# ===========================================================================
+# environment.tcl : link_pair drivers and loads
+# ===========================================================================
+
+set clock_ports [get_ports {clk_word clk_core clk_tx clk_ring}]
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+
+# Liberty capacitance is in pF
+set_load 0.020 [all_outputs]

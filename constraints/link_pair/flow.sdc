@@ -1,0 +1,39 @@
+# ===========================================================================
+# flow.sdc : link_pair constraints for synthesis and layout
+# ===========================================================================
+
+# Full rate with test_mode and scan_en left free, so that the reset bypass
+# and the shift paths are timed and repaired along with the functional ones.
+set mode full
+set here [file dirname [info script]]
+
+source [file join $here clocks.tcl]
+
+# ---------------------------------------------------------------------------
+# Test clock
+# ---------------------------------------------------------------------------
+
+# The test clock is added on all four clock ports, so that chain links
+# between domains get hold repair under one clock
+create_clock -name test_clk -period $test_period -add [get_ports {clk_word clk_core clk_tx clk_ring}]
+set_clock_uncertainty -setup [expr {0.03 * $test_period}] [get_clocks test_clk]
+set_clock_uncertainty -hold  0.05                         [get_clocks test_clk]
+
+# A port never carries the test clock and a functional clock together
+set_clock_groups -physically_exclusive -group test_clk -group {clk_word clk_core clk_tx clk_ring}
+
+source [file join $here environment.tcl]
+source [file join $here ports.tcl]
+source [file join $here exceptions.tcl]
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+
+# scan_en is timed as in shift, so that it gets its buffer tree. test_mode is
+# a static select and gets no delay, which would only add gating checks on
+# the clock muxes.
+set outside [at_mean_arrival test_clk]
+
+set_input_delay {*}$outside -max [expr {0.5 * $test_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0                         [get_ports scan_en]
