@@ -5,7 +5,7 @@
 package daq_pkg;
 
   // Sizing
-  parameter int HEADER_OFFSETS = 32;
+  parameter int HEADER_OFFSETS = 128;
 
   // Frames
   parameter int FULL_FRAME_BITS = 128;

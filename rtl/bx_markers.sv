@@ -1,0 +1,67 @@
+// ===========================================================================
+// bx_markers.sv : BX markers and count for the partitions
+// ===========================================================================
+
+module bx_markers (
+  input  logic       clk_word,
+  input  logic       rst_word_n,
+  input  logic       clk_core,
+  input  logic       rst_core_n,
+  input  logic [8:0] bx_count_next,
+  output logic       bx_word,
+  output logic       bx_core,
+  output logic [8:0] bx_count,
+  output logic       core_measured,
+  output logic       core_half,
+  output logic       core_bx_seen
+);
+
+  logic core_last_next;
+
+  // ---------------------------------------------------------------------------
+  // Word domain
+  // ---------------------------------------------------------------------------
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  top_bx_phase #(
+    .FULL_CYCLES (4)
+  ) u_word_phase (
+    .clk       (clk_word),
+    .rst_n     (rst_word_n),
+    .bx_toggle (bx_count_next[0]),
+    .measured  (),
+    .half      (),
+    .bx_seen   (),
+    .last_next (),
+    .last      (bx_word)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
+  // Core domain
+  // ---------------------------------------------------------------------------
+
+  top_bx_phase #(
+    .FULL_CYCLES (3)
+  ) u_core_phase (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .bx_toggle (bx_count_next[0]),
+    .measured  (core_measured),
+    .half      (core_half),
+    .bx_seen   (core_bx_seen),
+    .last_next (core_last_next),
+    .last      (bx_core)
+  );
+
+  // The count of the coming BX loads with the marker, straight from the
+  // transmit register, which has held it since the boundary.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bx_count <= 9'd0;
+    end else if (core_last_next) begin
+      bx_count <= bx_count_next;
+    end
+  end
+
+endmodule
