@@ -1,0 +1,1046 @@
+// ===========================================================================
+// daq_top_tb.sv : self-checking top-level testbench of daq_top
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module daq_top_tb;
+
+  import daq_model_pkg::*;
+  import bench_pkg::*;
+
+  logic         clk_160;
+  logic         clk_120;
+  logic         clk_80;
+  logic         ring_clk;
+  logic         test_clk;
+  logic         rate_half;
+  logic         rst_word_n;
+  logic         rst_core_n;
+  logic         rst_tx_n;
+  logic         rst_ring_n;
+  logic [7:0]   scan_out;
+  logic [255:0] phy_rx_data;
+  logic [7:0]   phy_bitslip;
+  logic [255:0] phy_tx_data;
+  logic [63:0]  ro_data;
+  logic         ro_valid;
+  logic         ro_last;
+  logic         ro_ready;
+  logic         ro_rate_half;
+  logic [15:0]  fc_data;
+  logic         fc_strobe;
+  logic         fc_busy;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+
+  // Top register addresses
+  localparam int TOP_BUSY_LEVEL = 8'h01;
+  localparam int TOP_L1A_COUNT  = 8'h02;
+  localparam int TOP_EVENTS     = 8'h03;
+  localparam int TOP_L1A_LOST   = 8'h04;
+  localparam int TOP_STATUS     = 8'h05;
+  localparam int TOP_CLEAR      = 8'h06;
+
+  // Partition register addresses, link a (link b is one above)
+  localparam int PAIR_LINK_CTRL = 8'h01;
+  localparam int PAIR_LATENCY   = 8'h02;
+  localparam int PAIR_STATUS    = 8'h04;
+  localparam int PAIR_HDR_ERR   = 8'h06;
+  localparam int PAIR_RS_CORR   = 8'h08;
+  localparam int PAIR_RS_UNCORR = 8'h0A;
+  localparam int PAIR_LOCKS     = 8'h0C;
+  localparam int PAIR_CLEAR     = 8'h0E;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  daq_top dut (
+    .clk_160        (clk_160),
+    .clk_120        (clk_120),
+    .clk_80         (clk_80),
+    .ring_clk       (ring_clk),
+    .test_clk       (test_clk),
+    .rate_half      (rate_half),
+    .rst_word_n     (rst_word_n),
+    .rst_core_n     (rst_core_n),
+    .rst_tx_n       (rst_tx_n),
+    .rst_ring_n     (rst_ring_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .phy_rx_data    (phy_rx_data),
+    .phy_bitslip    (phy_bitslip),
+    .phy_tx_data    (phy_tx_data),
+    .ro_data        (ro_data),
+    .ro_valid       (ro_valid),
+    .ro_last        (ro_last),
+    .ro_ready       (ro_ready),
+    .ro_rate_half   (ro_rate_half),
+    .fc_data        (fc_data),
+    .fc_strobe      (fc_strobe),
+    .fc_busy        (fc_busy),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  for (genvar link = 0; link < 8; link++) begin : g_link
+    link_source #(
+      .LINK (link)
+    ) u_source (
+      .clk_160 (clk_160),
+      .clk_80  (clk_80),
+      .bitslip (phy_bitslip[link]),
+      .word    (phy_rx_data[32 * link +: 32])
+    );
+  end
+
+  fast_command_source u_fast_commands (
+    .clk_80    (clk_80),
+    .rst_tx_n  (rst_tx_n),
+    .fc_busy   (fc_busy),
+    .fc_data   (fc_data),
+    .fc_strobe (fc_strobe)
+  );
+
+  downlink_monitor u_downlink (
+    .clk_80      (clk_80),
+    .rst_tx_n    (rst_tx_n),
+    .phy_tx_data (phy_tx_data)
+  );
+
+  readout_sink u_readout (
+    .clk_120      (clk_120),
+    .clk_80       (clk_80),
+    .rst_core_n   (rst_core_n),
+    .ro_rate_half (ro_rate_half),
+    .ro_valid     (ro_valid),
+    .ro_last      (ro_last),
+    .ro_data      (ro_data),
+    .ro_ready     (ro_ready)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .rst_ring_n     (rst_ring_n),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Every edge is placed from the common origin, never from the last edge,
+  // so the PLL clocks rise together at every BX boundary.
+  initial begin
+    longint previous_ps;
+    longint next_ps;
+    clk_160     = 1'b0;
+    previous_ps = 0;
+    for (longint toggle = 0; ; toggle++) begin
+      next_ps = toggle_ps(toggle, 8);
+      #((next_ps - previous_ps) * 1ps);
+      clk_160     = ~clk_160;
+      previous_ps = next_ps;
+    end
+  end
+
+  initial begin
+    longint previous_ps;
+    longint next_ps;
+    clk_120     = 1'b0;
+    previous_ps = 0;
+    for (longint toggle = 0; ; toggle++) begin
+      next_ps = toggle_ps(toggle, 6);
+      #((next_ps - previous_ps) * 1ps);
+      clk_120     = ~clk_120;
+      previous_ps = next_ps;
+    end
+  end
+
+  initial begin
+    longint previous_ps;
+    longint next_ps;
+    clk_80      = 1'b0;
+    previous_ps = 0;
+    for (longint toggle = 0; ; toggle++) begin
+      next_ps = toggle_ps(toggle, 4);
+      #((next_ps - previous_ps) * 1ps);
+      clk_80      = ~clk_80;
+      previous_ps = next_ps;
+    end
+  end
+
+  // The ring clock starts at an odd offset, so it drifts against the BX.
+  initial begin
+    ring_clk = 1'b0;
+    #7.313;
+    forever begin
+      ring_clk = 1'b1;
+      #25;
+      ring_clk = 1'b0;
+      #25;
+    end
+  end
+
+  initial begin
+    test_clk = 1'b0;
+    forever #20 test_clk = ~test_clk;
+  end
+
+  // ==========================================================================
+  // Reset-state monitors
+  // ==========================================================================
+
+  function automatic void check_bitslip();
+    if (!outputs_judged)
+      return;
+    if (rst_word_n == 1'b0 ||
+        (word_release_ps.size() > 0 && now_ps() < word_release_ps[$] + 8 * 24950))
+      check("resets", phy_bitslip == '0,
+            $sformatf("phy_bitslip %b during or just after a word reset", phy_bitslip));
+  endfunction
+
+  always @(negedge clk_160)
+    if (!phy_half)
+      check_bitslip();
+
+  always @(negedge clk_80) begin
+    if (phy_half)
+      check_bitslip();
+    if (outputs_judged && rst_tx_n == 1'b0)
+      check("resets", fc_busy === 1'b1, "fc_busy low during a transmit reset");
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic wait_bx(longint bx);
+    while (bx_now() < bx)
+      @(posedge clk_80);
+  endtask
+
+  task automatic wait_boundary();
+    @(posedge clk_80);
+    while (phase_now(2) != 0)
+      @(posedge clk_80);
+  endtask
+
+  task automatic ring_write(int hop, int address, logic [31:0] data);
+    void'(ring_post(1'b1, hop, address, data));
+  endtask
+
+  task automatic ring_sync();
+    while (ring_outstanding > 0 || ring_queue.size() > 0)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_read(int hop, int address, output logic [31:0] data);
+    int id;
+    id = ring_post(1'b0, hop, address, 0);
+    while (!ring_done.exists(id))
+      @(posedge ring_clk);
+    data = ring_read_data[id];
+  endtask
+
+  // Reads of one address on every partition, link a and b
+  task automatic read_links(int address, output logic [31:0] values[8]);
+    int ids[8];
+    for (int link = 0; link < 8; link++)
+      ids[link] = ring_post(1'b0, link / 2 + 1, address + link % 2, 0);
+    ring_sync();
+    for (int link = 0; link < 8; link++)
+      values[link] = ring_read_data[ids[link]];
+  endtask
+
+  task automatic program_latencies(int values[8]);
+    for (int link = 0; link < 8; link++)
+      ring_write(link / 2 + 1, PAIR_LATENCY + link % 2, values[link]);
+  endtask
+
+  task automatic program_controls();
+    for (int pair = 0; pair < 4; pair++)
+      ring_write(pair + 1, PAIR_LINK_CTRL, random_range(0, 255));
+  endtask
+
+  function automatic void random_latencies(int low, int high, output int values[8]);
+    foreach (values[link])
+      values[link] = random_range(low, high);
+  endfunction
+
+  // Defaults come from reads made before any write.
+  task automatic read_defaults();
+    logic [31:0] values[8];
+    logic [31:0] value;
+    int          ids[4];
+    read_links(PAIR_LATENCY, values);
+    foreach (values[link])
+      default_latency[link] = int'(values[link][8:0]);
+    for (int pair = 0; pair < 4; pair++)
+      ids[pair] = ring_post(1'b0, pair + 1, PAIR_LINK_CTRL, 0);
+    ring_sync();
+    for (int pair = 0; pair < 4; pair++)
+      default_control[pair] = int'(ring_read_data[ids[pair]][7:0]);
+    ring_read(0, TOP_BUSY_LEVEL, value);
+    check("registers", value[9:0] == 10'(BUSY_LEVEL_DEFAULT),
+          $sformatf("BUSY_LEVEL reads %0d after reset", value[9:0]));
+    for (int link = 0; link < 8; link++)
+      setting_default(link, default_latency[link]);
+    for (int pair = 0; pair < 4; pair++)
+      setting_default(CONTROL_LOG + pair, default_control[pair]);
+  endtask
+
+  task automatic check_defaults_read_back();
+    logic [31:0] values[8];
+    logic [31:0] value;
+    read_links(PAIR_LATENCY, values);
+    foreach (values[link])
+      check("registers", values[link][8:0] == 9'(default_latency[link]),
+            $sformatf("LATENCY of link %0d reads %0d, default %0d", link, values[link][8:0],
+                      default_latency[link]));
+    for (int pair = 0; pair < 4; pair++) begin
+      ring_read(pair + 1, PAIR_LINK_CTRL, value);
+      check("registers", value[7:0] == 8'(default_control[pair]),
+            $sformatf("LINK_CTRL of partition %0d reads %h, default %h", pair, value[7:0],
+                      default_control[pair]));
+    end
+    ring_read(0, TOP_BUSY_LEVEL, value);
+    check("registers", value[9:0] == 10'(BUSY_LEVEL_DEFAULT),
+          $sformatf("BUSY_LEVEL reads %0d, default %0d", value[9:0], BUSY_LEVEL_DEFAULT));
+  endtask
+
+  task automatic check_link_status(bit half);
+    logic [31:0] values[8];
+    read_links(PAIR_STATUS, values);
+    foreach (values[link])
+      check("registers", values[link][0] && !values[link][1] && !values[link][2] &&
+                         values[link][12] == half,
+            $sformatf("STATUS of link %0d reads %h in steady %s-rate traffic", link,
+                      values[link], half ? "half" : "full"));
+  endtask
+
+  task automatic check_counter(int link, int address, int expected, string name);
+    logic [31:0] value;
+    ring_read(link / 2 + 1, address + link % 2, value);
+    check("counters", value[15:0] == 16'(expected),
+          $sformatf("%s of link %0d reads %0d, expected %0d", name, link, value[15:0], expected));
+  endtask
+
+  task automatic clear_partitions();
+    for (int pair = 0; pair < 4; pair++)
+      ring_write(pair + 1, PAIR_CLEAR, 1);
+    ring_sync();
+  endtask
+
+  // ==========================================================================
+  // Run skeleton
+  // ==========================================================================
+
+  // The resets fall 1 ns in, so that they make an edge from any start
+  // state. Outputs are judged only once the clocks have run after the
+  // release, because in a two-state start a synchronized reset that starts
+  // low makes no edge, and the muxed clocks are stopped in reset.
+  task automatic power_up();
+    longint release_bx;
+    rst_word_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    rst_ring_n = 1'b1;
+    rate_half  = initial_half;
+    #1;
+    rst_word_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    rst_ring_n = 1'b0;
+    #599.3;
+    rst_word_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    rst_ring_n = 1'b1;
+    word_release_ps.push_back(now_ps());
+    core_release_ps.push_back(now_ps());
+    tx_release_ps.push_back(now_ps());
+    ring_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+    for (int link = 0; link < 8; link++) begin
+      forbid_valid(link, -1000000, release_bx + 12);
+      allow_invalid(link, -1000000, release_bx + RELOCK_BX);
+    end
+    #200;
+    outputs_judged = 1'b1;
+  endtask
+
+  // Starts once the configuration has settled, so every L1A sees one value
+  task automatic start_traffic(int percent, int ready);
+    ring_sync();
+    wait_bx(bx_now() + 45);
+    request_bc0 = 1'b1;
+    request_ec0 = 1'b1;
+    wait_bx(bx_now() + 3);
+    l1a_percent       = percent;
+    ready_percent     = ready;
+    l1a_enable        = 1'b1;
+    busy_check_enable = 1'b1;
+  endtask
+
+  // Waits until every L1A that can't be lost has its event and the stream
+  // has been idle for a while.
+  task automatic drain();
+    longint limit;
+    longint idle_since;
+    int     last_words;
+    bit     open;
+    l1a_enable    = 1'b0;
+    over_burst    = 0;
+    ready_percent = 100;
+    foreach (fault_default[link])
+      fault_default[link] = FAULT_NONE;
+    limit      = bx_now() + 800;
+    idle_since = bx_now();
+    last_words = words_transferred;
+    while (bx_now() < limit) begin
+      wait_bx(bx_now() + 1);
+      if (words_transferred != last_words) begin
+        last_words = words_transferred;
+        idle_since = bx_now();
+      end
+      open = 1'b0;
+      foreach (l1a_pending[i])
+        if (!l1a_pending[i].loss_allowed && !l1a_pending[i].drop_allowed)
+          open = 1'b1;
+      if (!open && bx_now() > idle_since + 40)
+        break;
+    end
+    check_all_delivered();
+    wait_bx(bx_now() + 50);
+  endtask
+
+  task automatic final_registers(bit events_counted, bit losses_counted, int events_base);
+    logic [31:0] value;
+    if (l1a_last_number >= 0) begin
+      ring_read(0, TOP_L1A_COUNT, value);
+      check("registers", value[23:0] == 24'(l1a_last_number),
+            $sformatf("L1A_COUNT reads %0d, last L1A %0d", value[23:0], l1a_last_number));
+    end
+    if (events_counted) begin
+      ring_read(0, TOP_EVENTS, value);
+      check("registers", value == 32'(events_received - events_base),
+            $sformatf("EVENTS reads %0d, %0d received", value, events_received - events_base));
+    end
+    if (losses_counted) begin
+      ring_read(0, TOP_L1A_LOST, value);
+      check("registers", value[15:0] == 16'(lost_seen),
+            $sformatf("L1A_LOST reads %0d, %0d lost", value[15:0], lost_seen));
+    end
+  endtask
+
+  task automatic finish();
+    bit passed;
+    bench_done = 1'b1;
+    passed = summary();
+    $display("BENCH %s", passed ? "PASS" : "FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Full or half rate traffic with random latencies and readout stalls
+  task automatic run_traffic(bit half);
+    int latencies[8];
+    required_groups.push_back("lock");
+    random_latencies(0, 500, latencies);
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(12, 70);
+
+    wait_bx(bx_now() + 700);
+    request_ec0 = 1'b1;
+    wait_bx(bx_now() + 200);
+    request_bc0 = 1'b1;
+    wait_bx(bx_now() + 500);
+
+    check_link_status(half);
+    for (int link = 0; link < 8; link++)
+      check_counter(link, PAIR_LOCKS, 1, "LOCKS");
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+    for (int phase = 0; phase < (half ? 2 : 4); phase++)
+      check("lock", phase_seen[phase], $sformatf("no valid entry came from lock phase %0d", phase));
+  endtask
+
+  // One L1A every 6 BX, readout always ready
+  task automatic run_workload();
+    int     latencies[8];
+    int     first;
+    int     last;
+    longint span;
+    int     cycles_per_event;
+    required_groups.push_back("workload");
+    random_latencies(0, 500, latencies);
+    program_latencies(latencies);
+    program_controls();
+    l1a_period = 6;
+    start_traffic(0, 100);
+    wait_bx(bx_now() + 1300);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+
+    // from the tenth event on, ro_last to ro_last
+    first = 10;
+    last  = last_cycles.size() - 1;
+    check("workload", last - first >= 100,
+          $sformatf("only %0d events measured", last - first));
+    if (last > first) begin
+      span = last_cycles[last] - last_cycles[first];
+      cycles_per_event = int'((span + (last - first) - 1) / (last - first));
+      $display("FIGURE event_cycles %0d", cycles_per_event);
+    end
+  endtask
+
+  task automatic run_rs_errors();
+    int     latencies[8];
+    longint clear_bx;
+    longint end_bx;
+    int     header_before;
+    required_groups.push_back("counters");
+    random_latencies(10, 200, latencies);
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(10, 80);
+    wait_bx(bx_now() + 100);
+
+    // counters from a clean start
+    clear_bx = bx_now();
+    clear_partitions();
+    wait_bx(bx_now() + 50);
+
+    // correctable errors in every codeword
+    foreach (fault_default[link])
+      fault_default[link] = FAULT_CORRECTABLE;
+    wait_bx(bx_now() + 150);
+    foreach (fault_default[link])
+      fault_default[link] = FAULT_NONE;
+    wait_bx(bx_now() + 20);
+
+    // uncorrectable codewords and single header errors
+    repeat (6) begin
+      fault_plan[1].push_back(FAULT_UNCORRECTABLE);
+      fault_plan[5].push_back(FAULT_UNCORRECTABLE);
+      fault_plan[2].push_back(FAULT_HEADER);
+      fault_plan[6].push_back(FAULT_HEADER);
+      repeat (5) begin
+        fault_plan[1].push_back(FAULT_NONE);
+        fault_plan[5].push_back(FAULT_NONE);
+        fault_plan[2].push_back(FAULT_NONE);
+        fault_plan[6].push_back(FAULT_NONE);
+      end
+    end
+    fault_plan[0].push_back(FAULT_UNCORRECTABLE);
+    fault_plan[7].push_back(FAULT_HEADER);
+    wait_bx(bx_now() + 120);
+
+    end_bx = bx_now();
+    for (int link = 0; link < 8; link++) begin
+      check_counter(link, PAIR_RS_CORR, count_codewords(link, 1'b0, clear_bx, end_bx),
+                    "RS_CORR");
+      check_counter(link, PAIR_RS_UNCORR, count_codewords(link, 1'b1, clear_bx, end_bx),
+                    "RS_UNCORR");
+      check_counter(link, PAIR_HDR_ERR, count_header_errors(link, clear_bx, end_bx), "HDR_ERR");
+      check_counter(link, PAIR_LOCKS, 0, "LOCKS");
+    end
+
+    // four header errors in a row unlock link 3, which must lock again
+    header_before = count_header_errors(3, clear_bx, end_bx);
+    repeat (4)
+      fault_plan[3].push_back(FAULT_HEADER);
+    wait_bx(bx_now() + 200);
+    check_counter(3, PAIR_HDR_ERR, header_before + 4, "HDR_ERR");
+    check_counter(3, PAIR_LOCKS, 1, "LOCKS");
+    check_counter(2, PAIR_LOCKS, 0, "LOCKS");
+    check_link_status(1'b0);
+    wait_bx(bx_now() + 200);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  // Readout stopped, L1As at the rule's limit until the fill nears the level,
+  // then one every 20 BX, so that only the derandomizer can raise fc_busy
+  // as the level is crossed
+  task automatic fill_past_level(int level);
+    longint      limit;
+    logic [31:0] value;
+    ready_percent = 0;
+    l1a_period    = 0;
+    l1a_percent   = 100;
+    limit = bx_now() + 1200;
+    while (busy_run < 40 && bx_now() < limit) begin
+      if (18 * l1a_taken - words_transferred > level - 60)
+        l1a_period = 20;
+      wait_bx(bx_now() + 1);
+    end
+    check("busy", busy_run >= 40,
+          $sformatf("fc_busy did not stay high with the readout stopped (level %0d)", level));
+    l1a_period = 0;
+    l1a_percent = 30;
+    wait_bx(bx_now() + 60);
+    ring_read(0, TOP_STATUS, value);
+    check("registers", value[1] && value[13:3] > 11'(level) && value[13:3] <= 11'd1024,
+          $sformatf("TOP_STATUS %h with the derandomizer filled past level %0d", value, level));
+  endtask
+
+  task automatic run_backpressure();
+    int latencies[8];
+    required_groups.push_back("busy");
+    random_latencies(0, 300, latencies);
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(100, 60);
+    wait_bx(bx_now() + 200);
+    l1a_percent = 30;
+    wait_bx(bx_now() + 200);
+
+    // a lower level first, then the default
+    ring_write(0, TOP_BUSY_LEVEL, 600);
+    ring_sync();
+    wait_bx(bx_now() + 45);
+    fill_past_level(600);
+    ring_write(0, TOP_BUSY_LEVEL, BUSY_LEVEL_DEFAULT);
+    ring_sync();
+    wait_bx(bx_now() + 45);
+    fill_past_level(BUSY_LEVEL_DEFAULT);
+
+    // a burst beyond the accepted rule while busy
+    busy_check_enable = 1'b0;
+    over_burst        = 8;
+    wait_bx(bx_now() + 30);
+    ready_percent = 100;
+    wait_bx(bx_now() + 400);
+    drain();
+    check("l1a", lost_seen > 0, "the burst beyond the accepted rule lost no L1A");
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  task automatic run_reset_word();
+    int     latencies[8];
+    int     latency;
+    longint reset_bx;
+    longint release_bx;
+    required_groups.push_back("resets");
+    latency   = random_range(20, 120);
+    latencies = '{default: latency};
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 400);
+
+    #3.7;
+    rst_word_n = 1'b0;
+    reset_bx   = bx_now();
+    wait_bx(bx_now() + 3);
+    @(posedge clk_160);
+    #0.5;
+    rst_word_n = 1'b1;
+    word_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+    for (int link = 0; link < 8; link++) begin
+      forbid_valid(link, reset_bx + 1, release_bx + 12);
+      allow_invalid(link, reset_bx - 1, release_bx + RELOCK_BX);
+    end
+
+    wait_bx(bx_now() + 500);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  task automatic run_reset_core();
+    int     latencies[8];
+    int     latency;
+    longint reset_bx;
+    longint release_bx;
+    required_groups.push_back("resets");
+    read_defaults();
+    latency   = random_range(20, 120);
+    latencies = '{default: latency};
+    if (latency == default_latency[0])
+      latencies = '{default: latency + 1};
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 400);
+
+    // ro_ready stays high across the reset, so the port is offered a
+    // transfer in the first cycle after the reset input rises.
+    ready_percent = 100;
+    #2.9;
+    rst_core_n = 1'b0;
+    reset_bx   = bx_now();
+    foreach (l1a_pending[i])
+      l1a_pending[i].drop_allowed = 1'b1;
+    drop_window       = 1'b1;
+    lost_flag_free    = 1'b1;
+    busy_check_enable = 1'b0;
+    wait_bx(bx_now() + 3);
+    @(posedge clk_120);
+    #0.5;
+    rst_core_n = 1'b1;
+    core_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+    invalidate(reset_bx, release_bx + 1);
+    for (int link = 0; link < 8; link++) begin
+      forbid_valid(link, reset_bx + 1, release_bx - 4);
+      allow_invalid(link, reset_bx - 4, release_bx + 4);
+    end
+    wait_bx(bx_now() + 3);
+    drop_window   = 1'b0;
+    ready_percent = 80;
+
+    wait_bx(bx_now() + 500);
+    drain();
+    final_registers(1'b0, 1'b0, 0);
+  endtask
+
+  task automatic run_reset_tx();
+    int     latencies[8];
+    int     latency;
+    longint reset_bx;
+    longint release_bx;
+    required_groups.push_back("resets");
+    latency   = random_range(20, 120);
+    latencies = '{default: latency};
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 400);
+
+    // no L1A, BC0 or EC0 in the words that the reset cuts
+    quiet_words = 1'b1;
+    wait_bx(bx_now() + 4);
+    wait_boundary();
+    #3;
+    rst_tx_n = 1'b0;
+    reset_bx = bx_now();
+    for (longint bx = reset_bx - 2; bx <= reset_bx; bx++)
+      fc_taken_at[bx] = 1'b0;
+    next_number = 0;
+    note_bx_reference(reset_bx, 1'b0);
+    wait_bx(bx_now() + 4);
+
+    // Word m arrives while the domain is still in reset and must be ignored
+    // whole. Word m+1 is the first one taken.
+    release_bx = bx_now() + 2;
+    forced_word[release_bx]     = {3'b100, 29'(random32())};
+    forced_word[release_bx + 1] = {3'b110, 29'(random32())};
+    wait_bx(release_bx);
+    #0.5;
+    rst_tx_n = 1'b1;
+    tx_release_ps.push_back(now_ps());
+    new_count_epoch(release_bx);
+    invalidate(reset_bx, release_bx + 1);
+    for (int link = 0; link < 8; link++)
+      allow_invalid(link, reset_bx - 4, release_bx + 4);
+    wait_bx(release_bx + 4);
+    quiet_words = 1'b0;
+
+    wait_bx(bx_now() + 500);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  task automatic run_reset_ring();
+    int     latencies[8];
+    int     latency;
+    longint reset_ps;
+    longint release_ps;
+    required_groups.push_back("resets");
+    read_defaults();
+    latency   = random_range(20, 120);
+    latencies = '{default: latency};
+    if (latency == default_latency[0])
+      latencies = '{default: latency + 1};
+    program_latencies(latencies);
+    program_controls();
+    ring_write(0, TOP_BUSY_LEVEL, 800);
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 400);
+
+    // a packet sent in reset and one starting in the first cycle after the
+    // reset input rises must both vanish
+    ring_sync();
+    @(posedge ring_clk);
+    #2;
+    rst_ring_n = 1'b0;
+    reset_ps = now_ps();
+    note_ring_reset(reset_ps);
+    repeat (2)
+      @(posedge ring_clk);
+    ring_post_raw(1'b1, 1, PAIR_LATENCY, 123);
+    repeat (10)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_post_raw(1'b1, 2, PAIR_LATENCY + 1, 321);
+    @(posedge ring_clk);
+    #2;
+    rst_ring_n = 1'b1;
+    release_ps = now_ps();
+    ring_release_ps.push_back(release_ps);
+    note_ring_release(release_ps);
+    repeat (12)
+      @(posedge ring_clk);
+
+    check_defaults_read_back();
+    wait_bx(bx_now() + 200);
+    latency   = random_range(20, 120);
+    latencies = '{default: latency};
+    program_latencies(latencies);
+    wait_bx(bx_now() + 300);
+    drain();
+    final_registers(1'b0, 1'b0, 0);
+  endtask
+
+  task automatic run_latency();
+    int          latencies[8];
+    logic [31:0] values[8];
+    read_defaults();
+    foreach (latencies[link])
+      latencies[link] = link % 2 == 0 ? 0 : 500;
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 900);
+
+    // swapped, with 511 on the even links, which stores 500
+    foreach (latencies[link])
+      latencies[link] = link % 2 == 0 ? 511 : 0;
+    program_latencies(latencies);
+    ring_sync();
+    read_links(PAIR_LATENCY, values);
+    foreach (values[link])
+      check("registers", values[link][8:0] == (link % 2 == 0 ? 9'd500 : 9'd0),
+            $sformatf("LATENCY of link %0d reads %0d after the swap", link, values[link][8:0]));
+    wait_bx(bx_now() + 700);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  task automatic run_ring();
+    int          latencies[8];
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint      sent_ps;
+    int          ids[$];
+    int          lower;
+    int          upper;
+    int          events_base;
+    required_groups.push_back("counters");
+
+    // identity and unknown addresses on every node
+    ring_read(0, 8'h00, value);
+    check("ring", value == 32'h4454_0100, $sformatf("top ID reads %h", value));
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, 8'h00, value);
+      check("ring", value == 32'h4C50_0100, $sformatf("ID of hop %0d reads %h", hop, value));
+      ring_read(hop, 8'h0F, value);
+      ring_write(hop, 8'hF3, 32'h1234_5678);
+    end
+    ring_read(0, 8'h07, value);
+    ring_write(0, 8'h80, 32'h0000_0001);
+    ring_read(5, 8'h00, value);
+    ring_read(7, 8'h00, value);
+    read_defaults();
+
+    // writes and reads on every node
+    random_latencies(0, 300, latencies);
+    program_latencies(latencies);
+    program_controls();
+    ring_write(0, TOP_BUSY_LEVEL, 700);
+    ring_sync();
+    for (int link = 0; link < 8; link++) begin
+      ring_read(link / 2 + 1, PAIR_LATENCY + link % 2, value);
+      check("ring", value[8:0] == 9'(latencies[link]),
+            $sformatf("LATENCY of link %0d reads %0d, written %0d", link, value[8:0],
+                      latencies[link]));
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      ring_read(pair + 1, PAIR_LINK_CTRL, value);
+      check("ring", value[7:0] == 8'(setting_now(CONTROL_LOG + pair)),
+            $sformatf("LINK_CTRL of partition %0d reads %h, written %h", pair, value[7:0],
+                      setting_now(CONTROL_LOG + pair)));
+    end
+    ring_read(0, TOP_BUSY_LEVEL, value);
+    check("ring", value[9:0] == 10'd700,
+          $sformatf("BUSY_LEVEL reads %0d, written 700", value[9:0]));
+    ring_write(0, TOP_BUSY_LEVEL, BUSY_LEVEL_DEFAULT);
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 150);
+    check_link_status(1'b0);
+    ring_read(0, TOP_STATUS, value);
+    check("registers", !value[0] && value[13:3] <= 11'd1024,
+          $sformatf("TOP_STATUS reads %h at full rate", value));
+
+    // latency and control writes while L1As arrive
+    repeat (3) begin
+      random_latencies(0, 300, latencies);
+      program_latencies(latencies);
+      program_controls();
+      wait_bx(bx_now() + 120);
+    end
+
+    // counter reads while link 0 counts corrected codewords
+    clear_partitions();
+    wait_bx(bx_now() + 50);
+    check_counter(0, PAIR_RS_CORR, 0, "RS_CORR");
+    fault_default[0] = FAULT_CORRECTABLE;
+    previous = 0;
+    repeat (8) begin
+      wait_bx(bx_now() + random_range(5, 30));
+      sent_ps = now_ps();
+      ring_read(1, PAIR_RS_CORR, value);
+      lower = count_codewords(0, 1'b0, 0, bx_at(sent_ps - US_PS) - 4);
+      upper = count_codewords(0, 1'b0, 0, bx_now());
+      check("counters", value[15:0] >= previous[15:0] && value[15:0] >= 16'(lower) &&
+                        value[15:0] <= 16'(upper),
+            $sformatf("RS_CORR of link 0 reads %0d, previous %0d, range %0d..%0d", value[15:0],
+                      previous[15:0], lower, upper));
+      previous = value;
+    end
+    fault_default[0] = FAULT_NONE;
+
+    // the top's counters restart on CLEAR
+    l1a_enable = 1'b0;
+    wait_bx(bx_now() + 80);
+    ring_write(0, TOP_CLEAR, 1);
+    ring_sync();
+    events_base = events_received;
+    wait_bx(bx_now() + 50);
+    ring_read(0, TOP_EVENTS, value);
+    check("registers", value == 0, $sformatf("EVENTS reads %0d after CLEAR", value));
+    ring_read(0, TOP_L1A_LOST, value);
+    check("registers", value[15:0] == 0, $sformatf("L1A_LOST reads %0d after CLEAR", value[15:0]));
+    l1a_enable = 1'b1;
+    wait_bx(bx_now() + 300);
+    drain();
+    final_registers(1'b1, 1'b1, events_base);
+  endtask
+
+  // rate_half is asynchronous, so it changes at a random instant of the BX
+  task automatic switch_rate(bit half);
+    longint      toggle_bx;
+    logic [31:0] value;
+    #(random_range(100, 24800) * 1ps);
+    rate_half = half;
+    toggle_bx = bx_now();
+    rate_toggle_bx.push_back(toggle_bx);
+    invalidate(toggle_bx, toggle_bx + 16);
+    for (int link = 0; link < 8; link++) begin
+      forbid_valid(link, toggle_bx + 4, toggle_bx + 16);
+      allow_invalid(link, toggle_bx - 8, toggle_bx + RELOCK_BX);
+    end
+
+    // the PHY follows the word clock at the next boundary
+    wait_boundary();
+    #2;
+    phy_half = half;
+
+    wait_bx(toggle_bx + 150);
+    check("rate", ro_rate_half == half,
+          $sformatf("ro_rate_half %b 150 BX after rate_half became %b", ro_rate_half, half));
+    ring_read(0, TOP_STATUS, value);
+    check("registers", value[0] == half,
+          $sformatf("TOP_STATUS %h after rate_half became %b", value, half));
+    check_link_status(half);
+  endtask
+
+  task automatic run_rate_switch();
+    int latencies[8];
+    required_groups.push_back("rate");
+    random_latencies(0, 150, latencies);
+    program_latencies(latencies);
+    program_controls();
+    start_traffic(10, 85);
+    wait_bx(bx_now() + 300);
+    repeat (2) begin
+      switch_rate(1'b1);
+      wait_bx(bx_now() + 100);
+      switch_rate(1'b0);
+      wait_bx(bx_now() + 100);
+    end
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "full";
+    seed = 1;
+    foreach (test_name[i])
+      seed = seed * 31 + test_name[i];
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    init_settings();
+
+    initial_half      = test_name == "half";
+    phy_half          = initial_half;
+    phase_rotation    = random_range(0, 3);
+    outputs_judged    = 1'b0;
+    bench_done        = 1'b0;
+    l1a_enable        = 1'b0;
+    l1a_period        = 0;
+    over_burst        = 0;
+    busy_check_enable = 1'b0;
+    ready_percent     = 100;
+    foreach (fault_default[link])
+      fault_default[link] = FAULT_NONE;
+    required_groups = '{"entries", "events", "stream", "l1a", "downlink", "ring"};
+    sources_armed = 1'b1;
+
+    power_up();
+    case (test_name)
+      "full":         run_traffic(1'b0);
+      "half":         run_traffic(1'b1);
+      "workload":     run_workload();
+      "rs_errors":    run_rs_errors();
+      "backpressure": run_backpressure();
+      "reset_word":   run_reset_word();
+      "reset_core":   run_reset_core();
+      "reset_tx":     run_reset_tx();
+      "reset_ring":   run_reset_ring();
+      "latency":      run_latency();
+      "ring":         run_ring();
+      "rate_switch":  run_rate_switch();
+      default:        check_fail("events", $sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  // Watchdog in simulated time
+  initial begin
+    #150us;
+    if (!bench_done) begin
+      $display("ERROR watchdog: run %s still going at %0t ns", test_name, $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
