@@ -29,19 +29,22 @@ frame) lives in the package ``daq_pkg``. Its accepted range is 32 to 128.
 It is chosen once, after the first synthesis, as the value that brings the
 block nearest 79,000 cells (logic cells, without buffers and ties), and it
 never goes below 32 (section 12.4). The placed count, which adds the clock
-trees and the SRAM tie cells, is reported beside the synthesized one. The
-planned figures are given below, and the chosen value and the counts of the
-first synthesis replace them.
+trees and the SRAM tie cells, is reported beside the synthesized one. The first synthesis put every
+setting from 32 to 128 below 79,000, so the value is 128. The counts of
+that synthesis are given below (run R01 of the run records).
 
-================== ================= ============
-Item               Value             Ceiling
-================== ================= ============
-HEADER_OFFSETS     32 (planned)
-daq_top own cells  11,000 (estimate) 22,000
-link_pair cells    17,000 (estimate) 34,000
-Block cells        79,000 (estimate)
-SRAM macros        18
-================== ================= ============
+================== ================= =========== ============
+Item               Estimate          Synthesized Ceiling
+================== ================= =========== ============
+HEADER_OFFSETS     32 to 128         128
+daq_top own cells  11,000            12,075      22,000
+link_pair cells    17,000            16,551      34,000
+Block cells        79,000            78,279
+SRAM macros        18                18
+================== ================= =========== ============
+
+The synthesized counts include buffers and ties. Without them the block
+has 73,388 cells.
 
 2 Clocks, BX and modes
 ======================
@@ -841,8 +844,8 @@ A BUSY_LEVEL above 916 gives up this guarantee.
 ------------------
 
 After a rate change every link must be relocked with clean frames within
-64 BX. The budget at ``HEADER_OFFSETS`` = 32 is given below for the worst
-window order, in which the right offset lies in the last window searched.
+64 BX. The budget at the smallest setting, ``HEADER_OFFSETS`` = 32, is
+given below for the worst window order, in which the right offset lies in the last window searched.
 The payload is scrambled, so a wrong candidate matches the 2-bit header in
 one frame out of four, and after 6 frames 32 x 4^-6 = 0.008 wrong candidates
 of a window survive on average.
@@ -859,9 +862,11 @@ total                                                  54         52
 
 The search rows come to 34 and 22 BX. With 16 offsets the full-rate search
 alone takes 7 x 6 + 16 = 58 BX and the total 78 BX, over the limit, so
-``HEADER_OFFSETS`` stays at 32 or more. Above 64 offsets a half-rate window
-would span two frames, and offsets o and o+64 would both lock, so at half
-rate a window holds at most 64 candidates.
+``HEADER_OFFSETS`` stays at 32 or more. At the chosen 128 a single window
+covers a full-rate frame, and the full-rate search row falls to 16 BX.
+Above 64 offsets a half-rate window would span two frames, and offsets o
+and o+64 would both lock, so at half rate a window holds at most 64
+candidates.
 
 12.5 Clock relations
 --------------------
