@@ -17,6 +17,13 @@ SYNTH        = gatesyn tools/synth.tcl
 PNR          = laypnr -no_splash -threads $(THREADS) -exit
 PNR_LOG      = -log
 
+# Repair on routed wires by the router's own command
+ROUTED_REPAIR = tools/routed_repair.tcl
+
+# The router streams the GDS itself, with the kit's cell layouts
+STREAM       = tools/stream.tcl
+STREAM_RUN   = $(PNR) $(STREAM)
+
 # ---------------------------------------------------------------------------
 # Simulation and equivalence
 # ---------------------------------------------------------------------------
