@@ -9,22 +9,40 @@ BUILD  ?= build
 LEVELS := link_pair daq_top
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-flow count $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+.PHONY: FORCE ci ci-flow count views signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) gds-$(level))
 
 # ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
 
 PDK_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PDK_TECH     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+CORNERS      := slow typ fast
 
 TECH_LEF     := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF     := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB     := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_GDS     := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+CELL_LIB_slow := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ  := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB     := $(CELL_LIB_slow)
 
 SRAM         := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_LEF     := $(PDK_REF)/sg13g2_sram/lef/$(SRAM).lef
-SRAM_LIB     := $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_GDS     := $(PDK_REF)/sg13g2_sram/gds/$(SRAM).gds
+SRAM_LIB_slow := $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_typ  := $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_LIB_fast := $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+SRAM_LIB     := $(SRAM_LIB_slow)
+
+# Cells that the SRAM's GDS names and the kit ships without layout
+SRAM_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_.*
+
+LAYER_MAP    := $(PDK_TECH)/klayout/tech/sg13g2.map
+KLAYOUT_TECH := $(PDK_TECH)/klayout/tech/sg13g2.lyt
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
 # Levels
@@ -40,26 +58,37 @@ BLACKBOXES_link_pair :=
 SYNTH_LEFS_link_pair := $(SRAM_LEF)
 SYNTH_LIBS_link_pair := $(SRAM_LIB)
 MACRO_LEFS_link_pair := $(SRAM_LEF)
-MACRO_LIBS_link_pair := $(SRAM_LIB)
+MACRO_GDS_link_pair  := $(SRAM_GDS)
+$(foreach corner,$(CORNERS),$(eval MACRO_LIBS_link_pair_$(corner) := $(SRAM_LIB_$(corner))))
 
-# The top sees link_pair as a black box in synthesis and as its placed views
-# in layout
+# The top sees link_pair as a black box in synthesis and as the routed
+# partition's views in layout
 RTL_daq_top          = $(call design_files,daq_top)
 BLACKBOXES_daq_top   := link_pair
 SYNTH_LEFS_daq_top   := $(SRAM_LEF)
 SYNTH_LIBS_daq_top   := $(SRAM_LIB)
 MACRO_LEFS_daq_top   := $(SRAM_LEF) $(BUILD)/link_pair/link_pair.lef
-MACRO_LIBS_daq_top   := $(SRAM_LIB) $(BUILD)/link_pair/link_pair_slow.lib
+MACRO_GDS_daq_top    := $(SRAM_GDS)
+$(foreach corner,$(CORNERS),$(eval MACRO_LIBS_daq_top_$(corner) := $(SRAM_LIB_$(corner)) $(BUILD)/link_pair/link_pair_$(corner).lib))
+
+PARTITION_VIEWS      := $(BUILD)/link_pair/link_pair.lef $(foreach corner,$(CORNERS),$(BUILD)/link_pair/link_pair_$(corner).lib)
+
+# The top stitches its chains on through the partitions' chains
+STITCH_INPUTS_daq_top := $(BUILD)/link_pair/scan_chains.txt
 
 SDC_DIRS             := /opt/signoff
 FLOW_LIB             := $(wildcard flow/lib/*.tcl)
+
+# Checks of the project's own that make signoff runs after sign-off
+OWN_CHECKS           :=
 
 # ---------------------------------------------------------------------------
 # Stages of one level
 # ---------------------------------------------------------------------------
 
 # Every stage has a stamp of its inputs' contents (flow/stamp.sh) and runs
-# again only when that stamp changes.
+# again only when that stamp changes. A layout stage starts from the saved
+# database of the stage before it.
 define level_rules
 
 $(1)_dir        := $(BUILD)/$(1)
@@ -67,19 +96,25 @@ $(1)_sdc        := constraints/$(1)/flow.sdc
 $(1)_full_sdc   := constraints/$(1)/full.sdc
 $(1)_sdc_files   = $$(wildcard constraints/$(1)/*.tcl) $$($(1)_sdc)
 $(1)_setup      := flow/$(1)/setup.tcl
+$(1)_libs       := $(foreach corner,$(CORNERS),$(MACRO_LIBS_$(1)_$(corner)))
 
 $(1)_env = DESIGN=$(1) BUILD_DIR=$$($(1)_dir) THREADS=$(THREADS) \
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(CELL_LIB) \
+    $(foreach corner,$(CORNERS),CELL_LIB_$(corner)=$(CELL_LIB_$(corner)) MACRO_LIBS_$(corner)="$(MACRO_LIBS_$(1)_$(corner))") \
     SYNTH_MACRO_LEFS="$(SYNTH_LEFS_$(1))" SYNTH_MACRO_LIBS="$(SYNTH_LIBS_$(1))" \
-    MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+    MACRO_LEFS="$(MACRO_LEFS_$(1))" \
     RTL_FILES="$$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
     SDC_FILE=$$($(1)_sdc) SDC_DIRS="$(SDC_DIRS)" REPORT_SDC=$$($(1)_full_sdc) \
-    VIEW_SDC=constraints/$(1)/view.sdc \
+    MODE_SDCS="$$(wildcard constraints/$(1)/full.sdc constraints/$(1)/half.sdc constraints/$(1)/shift.sdc)" \
+    VIEW_SDC=constraints/$(1)/view.sdc RCX_RULES=$(RCX_RULES) ROUTED_REPAIR=$(ROUTED_REPAIR) \
     PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM)
 
 synth-$(1): $$($(1)_dir)/synth.v
 floorplan-$(1): $$($(1)_dir)/floorplan.odb
 place-$(1): $$($(1)_dir)/placed.odb $$($(1)_dir)/timing.rpt $$($(1)_dir)/placed.png
+clock-$(1): $$($(1)_dir)/clock.odb
+route-$(1): $$($(1)_dir)/final.odb $$($(1)_dir)/final_timing.rpt $$($(1)_dir)/final.png
+gds-$(1): $$($(1)_dir)/final.gds
 
 # Synthesis
 $$($(1)_dir)/synth.stamp: FORCE
@@ -93,9 +128,9 @@ $$($(1)_dir)/synth.v $$($(1)_dir)/synth_count.rpt $$($(1)_dir)/kept_cells.txt &:
 	@cat $$($(1)_dir)/synth_count.rpt
 
 # Floorplan
-$$($(1)_dir)/floorplan.stamp: FORCE $$($(1)_dir)/synth.v $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+$$($(1)_dir)/floorplan.stamp: FORCE $$($(1)_dir)/synth.v $(MACRO_LEFS_$(1)) $$($(1)_libs)
 	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/synth.v $$($(1)_dir)/kept_cells.txt $$($(1)_sdc_files) \
-	    flow/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_setup) $(FLOW_LIB) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+	    flow/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_setup) $(FLOW_LIB) $(MACRO_LEFS_$(1)) $$($(1)_libs)
 
 $$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.stamp $$($(1)_dir)/synth.v
 	@echo "floorplan of $(1)"
@@ -104,15 +139,16 @@ $$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.stamp $$($(1)_dir)/synth.v
 	@cat $$($(1)_dir)/floorplan.rpt
 	@if [ -f $$($(1)_dir)/band_tracks.rpt ]; then cat $$($(1)_dir)/band_tracks.rpt; fi
 
-# Global placement
-$$($(1)_dir)/global_place.stamp: FORCE $$($(1)_dir)/floorplan.odb
+# Global placement and scan stitching
+$$($(1)_dir)/global_place.stamp: FORCE $$($(1)_dir)/floorplan.odb $(STITCH_INPUTS_$(1))
 	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/floorplan.odb $$($(1)_sdc_files) \
-	    flow/global_place.tcl $$($(1)_setup) $(FLOW_LIB)
+	    flow/global_place.tcl $$($(1)_setup) $(FLOW_LIB) $(STITCH_INPUTS_$(1))
 
-$$($(1)_dir)/global_place.odb: $$($(1)_dir)/global_place.stamp $$($(1)_dir)/floorplan.odb
+$$($(1)_dir)/global_place.odb $$($(1)_dir)/scan_chains.txt &: $$($(1)_dir)/global_place.stamp $$($(1)_dir)/floorplan.odb
 	@echo "global placement of $(1)"
 	@env $$($(1)_env) $(PNR) $(PNR_LOG) $$($(1)_dir)/global_place.log flow/global_place.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/global_place.log; exit 1; }
+	@grep '^chain' $$($(1)_dir)/scan_chains.txt
 
 # Detailed placement
 $$($(1)_dir)/placed.stamp: FORCE $$($(1)_dir)/global_place.odb
@@ -136,17 +172,126 @@ $$($(1)_dir)/timing.rpt: $$($(1)_dir)/timing.stamp $$($(1)_dir)/placed.odb
 	    || { tail -20 $$($(1)_dir)/timing.log; exit 1; }
 	@sed -n '/^clock/,/^$$$$/p' $$@
 
-# Picture
+# Clock trees
+$$($(1)_dir)/clock.stamp: FORCE $$($(1)_dir)/placed.odb
+	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/placed.odb $$($(1)_sdc_files) \
+	    flow/clock.tcl flow/$(1)/clock.tcl $$($(1)_setup) $(FLOW_LIB)
+
+$$($(1)_dir)/clock.odb $$($(1)_dir)/clock_latency.rpt &: $$($(1)_dir)/clock.stamp $$($(1)_dir)/placed.odb
+	@echo "clock trees of $(1)"
+	@env $$($(1)_env) $(PNR) $(PNR_LOG) $$($(1)_dir)/clock.log flow/clock.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/clock.log; exit 1; }
+	@cat $$($(1)_dir)/clock_latency.rpt
+
+# Global route, repair at both corners and antennas
+$$($(1)_dir)/global_route.stamp: FORCE $$($(1)_dir)/clock.odb
+	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/clock.odb $$($(1)_sdc_files) \
+	    flow/global_route.tcl $$($(1)_setup) $(FLOW_LIB)
+
+$$($(1)_dir)/global_route.odb $$($(1)_dir)/global_route_timing.rpt &: $$($(1)_dir)/global_route.stamp $$($(1)_dir)/clock.odb
+	@echo "global route of $(1)"
+	@env $$($(1)_env) $(PNR) $(PNR_LOG) $$($(1)_dir)/global_route.log flow/global_route.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/global_route.log; exit 1; }
+	@cat $$($(1)_dir)/global_route.rpt
+	@sed -n '/^clock/,/^$$$$/p' $$($(1)_dir)/global_route_timing.rpt
+
+# Detailed route
+$$($(1)_dir)/route.stamp: FORCE $$($(1)_dir)/global_route.odb
+	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/global_route.odb flow/detail_route.tcl $$($(1)_setup) $(FLOW_LIB)
+
+$$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/global_route.odb
+	@echo "detailed route of $(1)"
+	@env $$($(1)_env) $(PNR) $(PNR_LOG) $$($(1)_dir)/route.log flow/detail_route.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/route.log; exit 1; }
+	@cat $$($(1)_dir)/route.rpt
+
+# Changes to the routed database
+$$($(1)_dir)/eco.stamp: FORCE $$($(1)_dir)/route.odb
+	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/route.odb $$($(1)_sdc_files) \
+	    flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_setup) $(FLOW_LIB) $(ROUTED_REPAIR)
+
+# One pass under the flow's constraints, then one under those of scan
+# shift, whose ports keep no hold margin
+$$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.stamp $$($(1)_dir)/route.odb
+	@echo "routed changes of $(1)"
+	@env $$($(1)_env) ECO_SDC=$$($(1)_sdc) ECO_FROM=route ECO_TO=eco_flow \
+	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_flow.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/eco_flow.log; exit 1; }
+	@env $$($(1)_env) ECO_SDC=constraints/$(1)/shift.sdc ECO_FROM=eco_flow ECO_TO=eco \
+	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_shift.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/eco_shift.log; exit 1; }
+	@cat $$($(1)_dir)/eco.rpt
+
+# Fill and final files
+$$($(1)_dir)/final.stamp: FORCE $$($(1)_dir)/eco.odb
+	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/eco.odb flow/final.tcl $$($(1)_setup) $(FLOW_LIB)
+
+$$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/final_count.rpt &: $$($(1)_dir)/final.stamp $$($(1)_dir)/eco.odb
+	@echo "final layout of $(1)"
+	@env $$($(1)_env) $(PNR) $(PNR_LOG) $$($(1)_dir)/final.log flow/final.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/final.log; exit 1; }
+	@cat $$($(1)_dir)/final_count.rpt
+
+# Timing of the routed level, each mode at each corner on extracted wires
+$$($(1)_dir)/final_timing.stamp: FORCE $$($(1)_dir)/final.odb
+	@flow/stamp.sh $$@ "$(PNR) $(CORNERS)" $$($(1)_dir)/final.odb $$(wildcard constraints/$(1)/*) \
+	    flow/final_timing.tcl $$($(1)_setup) $(FLOW_LIB) $$($(1)_libs)
+
+$$($(1)_dir)/final_timing.rpt: $$($(1)_dir)/final_timing.stamp $$($(1)_dir)/final.odb
+	@echo "routed timing of $(1)"
+	@rm -f $$@
+	@for sdc in $$(wildcard constraints/$(1)/full.sdc constraints/$(1)/half.sdc constraints/$(1)/shift.sdc); do \
+	    for corner in slow fast; do \
+	        log=$$($(1)_dir)/final_timing_$$$$(basename $$$$sdc .sdc)_$$$$corner.log; \
+	        env $$($(1)_env) CORNER=$$$$corner MODE_SDC=$$$$sdc $(PNR) $(PNR_LOG) $$$$log \
+	            flow/final_timing.tcl > /dev/null || { tail -20 $$$$log; exit 1; }; \
+	    done; \
+	done
+	@cat $$@
+
+# GDS of the level, with the partitions' own merged in at the top
+$$($(1)_dir)/gds.stamp: FORCE $$($(1)_dir)/final.def $(GDS_PARTS_$(1))
+	@flow/stamp.sh $$@ "$(PNR) $(KLAYOUT_TECH) $(LAYER_MAP) $(SRAM_EMPTY_CELLS)" $$($(1)_dir)/final.def \
+	    $(STREAM) flow/merge_gds.py $(CELL_GDS) $(MACRO_GDS_$(1)) $(GDS_PARTS_$(1))
+
+$$($(1)_dir)/final.gds: $$($(1)_dir)/gds.stamp $$($(1)_dir)/final.def
+	@echo "GDS of $(1)"
+	@env $$($(1)_env) KLAYOUT_TECH=$(KLAYOUT_TECH) LAYER_MAP=$(LAYER_MAP) \
+	    CELL_GDS="$(CELL_GDS) $(MACRO_GDS_$(1))" GDS_PARTS="$(GDS_PARTS_$(1))" \
+	    EMPTY_CELLS="$(SRAM_EMPTY_CELLS) $(foreach part,$(GDS_PARTS_$(1)),$(notdir $(patsubst %/,%,$(dir $(part)))))" \
+	    $(STREAM_RUN) > $$($(1)_dir)/gds.log 2>&1 \
+	    || { tail -20 $$($(1)_dir)/gds.log; exit 1; }
+	@if [ -n "$(GDS_PARTS_$(1))" ]; then \
+	    klayout -b -r flow/merge_gds.py -rd top=$$($(1)_dir)/final.gds \
+	        -rd parts="$(GDS_PARTS_$(1))" >> $$($(1)_dir)/gds.log 2>&1 \
+	        || { tail -20 $$($(1)_dir)/gds.log; exit 1; }; \
+	fi
+	@tail -2 $$($(1)_dir)/gds.log
+
+# Pictures
 $$($(1)_dir)/picture.stamp: FORCE $$($(1)_dir)/placed.def
 	@flow/stamp.sh $$@ "openroad" $$($(1)_dir)/placed.def flow/picture.tcl
 
 $$($(1)_dir)/placed.png: $$($(1)_dir)/picture.stamp $$($(1)_dir)/placed.def
 	@echo "picture of $(1)"
-	@env $$($(1)_env) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
+	@env $$($(1)_env) PICTURE=placed WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
 	    -log $$($(1)_dir)/picture.log flow/picture.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/picture.log; exit 1; }
 
+$$($(1)_dir)/final_picture.stamp: FORCE $$($(1)_dir)/final.def
+	@flow/stamp.sh $$@ "openroad" $$($(1)_dir)/final.def flow/picture.tcl
+
+$$($(1)_dir)/final.png: $$($(1)_dir)/final_picture.stamp $$($(1)_dir)/final.def
+	@echo "picture of routed $(1)"
+	@env $$($(1)_env) PICTURE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
+	    -log $$($(1)_dir)/final_picture.log flow/picture.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/final_picture.log; exit 1; }
+
 endef
+
+# The top's GDS takes the partition's whole
+GDS_PARTS_link_pair :=
+GDS_PARTS_daq_top   := $(BUILD)/link_pair/final.gds
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -154,14 +299,52 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Partition views for the top
 # ---------------------------------------------------------------------------
 
-$(BUILD)/link_pair/abstract.stamp: FORCE $(BUILD)/link_pair/placed.odb
-	@flow/stamp.sh $@ "$(PNR)" $(BUILD)/link_pair/placed.odb $(wildcard constraints/link_pair/*) \
-	    flow/abstract.tcl $(FLOW_LIB)
+# Each corner's Liberty is written in a session of its own, from the routed
+# partition
+$(BUILD)/link_pair/abstract.stamp: FORCE $(BUILD)/link_pair/final.odb
+	@flow/stamp.sh $@ "$(PNR) $(CORNERS)" $(BUILD)/link_pair/final.odb $(wildcard constraints/link_pair/*) \
+	    flow/abstract.tcl $(FLOW_LIB) $(link_pair_libs)
 
-$(BUILD)/link_pair/link_pair.lef $(BUILD)/link_pair/link_pair_slow.lib &: $(BUILD)/link_pair/abstract.stamp $(BUILD)/link_pair/placed.odb
+$(PARTITION_VIEWS) &: $(BUILD)/link_pair/abstract.stamp $(BUILD)/link_pair/final.odb
 	@echo "views of link_pair"
-	@env $(link_pair_env) $(PNR) $(PNR_LOG) $(BUILD)/link_pair/abstract.log flow/abstract.tcl > /dev/null \
-	    || { tail -20 $(BUILD)/link_pair/abstract.log; exit 1; }
+	@for corner in $(CORNERS); do \
+	    env $(link_pair_env) CORNER=$$corner $(PNR) $(PNR_LOG) $(BUILD)/link_pair/abstract_$$corner.log \
+	        flow/abstract.tcl > /dev/null \
+	        || { tail -20 $(BUILD)/link_pair/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/views.stamp: FORCE $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb $(PARTITION_VIEWS)
+	@mkdir -p $(HANDOFF)
+	@flow/stamp.sh $@ "$(PNR) $(CORNERS)" $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb \
+	    $(PARTITION_VIEWS) $(wildcard constraints/daq_top/*) flow/handoff.tcl $(FLOW_LIB)
+
+# Netlist, SPEF per corner and constraints per mode of each level, the
+# top's abstract and Liberty per corner and mode, the partition's own views
+handoff_level = for corner in $(CORNERS); do \
+	    for mode in full half shift; do \
+	        log=$(HANDOFF)/$(1)_$${corner}_$$mode.log; \
+	        env $($(1)_env) CORNER=$$corner MODE_SDC=constraints/$(1)/$$mode.sdc HANDOFF=$(HANDOFF) \
+	            $(PNR) $(PNR_LOG) $$log flow/handoff.tcl > /dev/null || { tail -20 $$log; exit 1; }; \
+	    done; \
+	done
+
+$(HANDOFF)/views.txt: $(HANDOFF)/views.stamp
+	@echo "hand-off views"
+	@find $(HANDOFF) -type f ! -name views.stamp -delete
+	@mkdir -p $(HANDOFF)
+	@$(call handoff_level,link_pair)
+	@$(call handoff_level,daq_top)
+	@cp $(PARTITION_VIEWS) $(HANDOFF)/
+	@cd $(HANDOFF) && ls -1 | grep -v 'views\.\|\.log$$' > views.txt
+	@cat $@
+
+views: $(HANDOFF)/views.txt
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -178,5 +361,12 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 	        echo "$$level $$stage"; cat $(BUILD)/$$level/$${stage}_count.rpt; echo; \
 	    done; \
 	done
+
+# Every level to GDS, then each sign-off whole, one after the other, then
+# the project's own checks
+signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
+	signoff run signoff/link_pair.toml
+	signoff run signoff/daq_top.toml
+	@set -e; for check in $(OWN_CHECKS); do echo "$$check"; $$check; done
 
 FORCE:

@@ -1,5 +1,5 @@
 # ===========================================================================
-# abstract.tcl : placed link_pair views for the top
+# abstract.tcl : routed link_pair views for the top
 # ===========================================================================
 
 foreach script [lsort [glob flow/lib/*.tcl]] {
@@ -8,14 +8,19 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 
 set design $::env(DESIGN)
 set build  $::env(BUILD_DIR)
+set corner $::env(CORNER)
 
-# Each corner's views are written in a session of their own. With several
-# corners loaded, a fast view takes the slow clock-to-output and hides hold
-# misses at the top.
-read_libraries
-read_db $build/placed.odb
+# One corner a session. With several corners loaded, a fast view takes the
+# slow clock-to-output and hides hold misses at the top.
+set ::clock_tree_built 1
+read_libraries $corner
+read_db $build/final.odb
+write_extracted_wires $build/final_$corner.spef
+read_spef $build/final_$corner.spef
 read_constraints $::env(VIEW_SDC)
-estimate_parasitics -placement
+read_spef $build/final_$corner.spef
 
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
-write_timing_model -library_name ${design}_slow $build/${design}_slow.lib
+write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}

@@ -13,7 +13,11 @@ source flow/$design/setup.tcl
 read_stage global_place
 set_routing_layers -signal $signal_layers
 
-# Slew, load and fan-out, scan_en's buffer tree among them, then setup
+# A buffer at every port that switches where the level asks for them, then
+# slew, load and fan-out, scan_en's buffer tree among them, then setup
+if {$port_buffers} {
+    buffer_ports
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -30,5 +34,5 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db  $build/placed.odb
-write_def $build/placed.def
+write_plain_def $build/placed.def
 write_cell_count $build/placed_count.rpt

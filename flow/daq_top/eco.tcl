@@ -2,6 +2,16 @@
 # eco.tcl : daq_top changes to the routed database
 # ===========================================================================
 
-# This file will hold the top's engineering changes after routing, among
-# them the antenna cells beside the partitions' inputs and beside each gate
-# that a partition drives, which the partition's abstract cannot show.
+# Setup, then hold at both corners on the extracted wires. Only the nets
+# that the repair touched are routed again. A router with a repair of its
+# own on extracted wires runs that in place of this round.
+if {$::env(ROUTED_REPAIR) ne ""} {
+    source $::env(ROUTED_REPAIR)
+} else {
+    global_route -start_incremental
+    repair_timing -setup -hold -hold_margin $hold_margin
+    adopt_cells_in_fences
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt
+}

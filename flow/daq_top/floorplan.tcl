@@ -121,6 +121,7 @@ place_pin_row [concat [bus_bits ring_out_data 0 7] ring_out_valid] east $pin_lay
 
 puts $report ""
 puts $report [format "  %-44s %10d" "PHY pins over their partitions" $phy_pins]
+puts $report [format "  %-44s %10d" "port nets held from repair" [keep_port_block_nets $partitions]]
 
 # ---------------------------------------------------------------------------
 # Scan flops
@@ -135,10 +136,9 @@ puts $report [format "  %-44s %10d" "flops swapped to scan" $swapped]
 # ---------------------------------------------------------------------------
 
 # The derandomizer's read buffer takes either bank's data with under a
-# nanosecond of the core period left after the SRAM's clock-to-output, and
-# the builder's decoder and CRC take words from both capture halves. Both
-# modules, less the capture halves, are held in the strip above the SRAMs,
-# which reaches a little way past them on each side.
+# nanosecond of the core period left after the SRAM's clock-to-output. The
+# modules named in the settings, less the capture halves, are held in the
+# strip above the SRAMs, which reaches a little way past them on each side.
 set strip [list [expr {$sram_x(0) - $strip_overhang}] [expr {$sram_top + $sram_halo}] \
                [expr {$sram_x(1) + $sram_width + $strip_overhang}] $band_top]
 set cells {}
@@ -148,7 +148,9 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
-fence_cells strip $strip $cells
+if {[llength $cells] > 0} {
+    fence_cells strip $strip $cells
+}
 puts $report [format "  %-44s %10d" "cells held in the strip over the SRAMs" [llength $cells]]
 
 # ---------------------------------------------------------------------------

@@ -13,12 +13,41 @@ set partition         link_pair
 set band_height       300.0
 set derandomizer_gap  120.0
 set strip_overhang    150.0
-set strip_modules     {u_derandomizer.* u_builder.*}
+# No module is held in the strip. Held there, the builder, its CRC and the
+# derandomizer asked 1,290 nets of global route across the strip's ends
+# over bank 1, against about 880 tracks of Metal3 and Metal5 in all. Free,
+# the placer keeps the read buffer by the SRAMs on timing alone.
+set strip_modules     {}
 set capture_halves    {u_builder.u_west.* u_builder.u_east.*}
 
 # The glitch-free muxes' control registers run on the mux input clocks and
 # stay out of the scan chains
 set unswapped_flops   {u_word_mux.* u_core_mux.*}
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Trees by the test mux at their root. Each chain of the top runs on into
+# the same chain of every partition, whose clock pins feed the same trees.
+set clock_trees {
+    u_word_test_mux.gate_out  word
+    u_core_test_mux.gate_out  core
+    u_tx_test_mux.gate_out    transmit
+    u_ring_test_mux.gate_out  ring
+}
+set partition_clock_pins {
+    word      clk_word
+    core      clk_core
+    transmit  clk_tx
+    ring      clk_ring
+}
+
+# Core before word: a lockup latch from the word tree into the core tree
+# would leave the chain a twelfth of a bunch crossing less half a word
+# period in the functional modes. The transmit tree then leads into the
+# ring tree, whose paths into the ring clock are bounded at the top.
+set scan_tree_order   {core word transmit ring}
 
 # Where the band's logic is expected, for the track count before placement.
 # The first pattern that matches a cell's name decides.
@@ -47,3 +76,72 @@ set band_areas {
 # must allow
 set signal_layers     Metal2-TopMetal1
 set place_density     0.70
+
+# Port buffers at the top left the detailed route with 853 violations and
+# 207 antenna faults, against none without them, and most ports run straight
+# into a partition, whose own ports are buffered
+set port_buffers      0
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# The top's registers and, through the partitions' own trees, theirs meet
+# 3.5 ns after the clock ports at the slow corner
+set tree_latency      3.50
+
+# The PLL clocks feed the muxes and the transmit root gate through one
+# buffer each, placed with them, so that the three root paths match
+set root_buffer       sg13g2_buf_8
+set root_groups {
+    clk_160  u_word_mux.*
+    clk_80   u_word_mux.*
+    clk_120  u_core_mux.*
+    clk_80   u_core_mux.*
+    clk_80   u_tx_gate.*
+}
+
+set mux_gates         {u_word_mux.gate_* u_core_mux.gate_* u_tx_gate.gate_*}
+
+set clock_roots {
+    u_word_test_mux.gate_out/Y  clk_160
+    u_core_test_mux.gate_out/Y  clk_120
+    u_tx_test_mux.gate_out/Y    clk_80
+    u_ring_test_mux.gate_out/Y  ring_clk
+}
+
+# The mux control registers run on the PLL clocks ahead of the muxes
+set latency_skip      {u_word_mux.* u_core_mux.*}
+
+# With test_mode free the test clock shares every root, and a register's
+# arrival would mix both clocks
+set latency_case      {test_mode 0}
+set latency_trees {
+    word      clk_160
+    core      clk_120
+    transmit  clk_80
+    ring      ring_clk
+}
+set port_groups       {}
+
+# Arrival at the partitions' clock pins, to which their own tree latency
+# adds
+set block_clock_pins {
+    pins_word      u_pair*/clk_word
+    pins_core      u_pair*/clk_core
+    pins_transmit  u_pair*/clk_tx
+    pins_ring      u_pair*/clk_ring
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The strip over each derandomizer SRAM lies between the SRAM and a
+# partition, so its wires leave it only sideways, on Metal3 and Metal5.
+# Over bank 1 they are 763 against 713 tracks with Metal3 at 0.5, so
+# Metal3 keeps the same small reserve as the layers above.
+set route_adjustments {
+    Metal2            0.65
+    Metal3-TopMetal1  0.15
+}

@@ -2,15 +2,23 @@
 # design.tcl : libraries, netlists and saved stages
 # ===========================================================================
 
-proc read_libraries {} {
+# Libraries of one corner, or of several for hold repair. Each corner's
+# Liberty files come from CELL_LIB_<corner> and MACRO_LIBS_<corner>.
+proc read_libraries {{corners slow}} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }
-    read_liberty $::env(CELL_LIB)
-    foreach lib $::env(MACRO_LIBS) {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$options $::env(CELL_LIB_$corner)
+        foreach lib $::env(MACRO_LIBS_$corner) {
+            read_liberty {*}$options $lib
+        }
     }
 }
 
@@ -21,8 +29,8 @@ proc read_constraints {sdc} {
 
 # A stage starts from the database of the one before, with the flow's
 # constraints
-proc read_stage {name} {
-    read_libraries
+proc read_stage {name {corners slow}} {
+    read_libraries $corners
     read_db $::env(BUILD_DIR)/$name.odb
     read_constraints $::env(SDC_FILE)
 }
@@ -59,4 +67,48 @@ proc connect_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
     add_global_connection -net VSS -pin_pattern {^VSS!$}
     global_connect
+}
+
+# Generated vias are written out as fixed vias, each by its rectangles.
+# Other readers take the technology LEF of the platform, whose TopVia1 rule
+# has another name, and refuse a DEF that names a rule they lack.
+proc write_plain_def {file} {
+    set block [ord::get_db_block]
+    set shapes {}
+    foreach via [$block getVias] {
+        if {![$via hasParams]} {
+            continue
+        }
+        set rects {}
+        foreach box [$via getBoxes] {
+            lappend rects "+ RECT [[$box getTechLayer] getName] ( [$box xMin] [$box yMin] ) ( [$box xMax] [$box yMax] )"
+        }
+        dict set shapes [$via getName] [join $rects " "]
+    }
+
+    write_def $file.part
+    set input  [open $file.part]
+    set output [open $file w]
+    set in_vias 0
+    while {[gets $input line] >= 0} {
+        if {[string match "VIAS *" $line]} {
+            set in_vias 1
+        } elseif {[string match "END VIAS*" $line]} {
+            set in_vias 0
+        } elseif {$in_vias && [regexp {^(\s*- )(\S+) \+ VIARULE } $line -> lead name] && [dict exists $shapes $name]} {
+            set line "$lead$name [dict get $shapes $name] ;"
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    file delete $file.part
+}
+
+# Extracted wires for timing. The timer takes an extraction only through a
+# SPEF file, and a load that the constraints set is timed right only once
+# the file is read after them, so a script reads it before and after.
+proc write_extracted_wires {file} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $file
 }

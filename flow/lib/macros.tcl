@@ -104,3 +104,65 @@ proc adopt_cells_in_fences {} {
     }
     return $adopted
 }
+
+# A diode beside each block input that a cell of this level drives, and
+# beside each cell input that a block drives. A net from a port straight to
+# a block pin gets none: its wire is a few microns long.
+proc protect_block_pins {blocks cell} {
+    set db     [ord::get_db]
+    set block  [ord::get_db_block]
+    set master [$db findMaster $cell]
+    set row    [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+    set count  0
+    foreach inst $blocks {
+        set outline [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set places {}
+            if {[$iterm isInputSignal]} {
+                set driver [net_driver $net]
+                if {$driver eq "" || [string match *dbBTerm* $driver]} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                lappend places [list [$box xMin] [expr {[$outline yMin] - $row}]]
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend places [[$load getInst] getLocation]
+                    }
+                }
+            }
+            foreach place $places {
+                set diode [odb::dbInst_create $block $master antenna_[incr count]]
+                [$diode findITerm A] connect $net
+                $diode setLocation {*}$place
+                $diode setPlacementStatus PLACED
+            }
+        }
+    }
+    return $count
+}
+
+# Nets that join a port straight to a block pin are held from repair. A
+# buffer on them would be placed in the band, since no row lies beside the
+# pin, and the net would run round the block to reach it.
+proc keep_port_block_nets {blocks} {
+    set kept 0
+    foreach inst $blocks {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
+                $net setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    return $kept
+}

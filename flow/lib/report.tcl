@@ -185,3 +185,102 @@ proc write_band_tracks {file cuts band_areas area_span band_top sram_spans sram_
     }
     close $report
 }
+
+# Worst setup and hold slack and total negative slack of each clock, for one
+# mode at one corner, added to a summary file
+proc append_timing_summary {file mode corner} {
+    foreach delay {max min} {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+            set clock [get_property $path endpoint_clock]
+            set name  [expr {$clock eq "" ? "none" : [get_name $clock]}]
+            set slack [get_property $path slack]
+            set pin   [get_full_name [get_property $path endpoint]]
+            if {![info exists worst($delay,$name,$pin)] || $slack < $worst($delay,$name,$pin)} {
+                set worst($delay,$name,$pin) $slack
+            }
+        }
+    }
+
+    set new [expr {![file exists $file]}]
+    set out [open $file a]
+    if {$new} {
+        puts $out [format "%-6s %-5s %-10s %10s %12s %8s %10s %12s %8s" \
+                       mode corner clock setup_wns setup_tns failing hold_wns hold_tns failing]
+    }
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set line [format "%-6s %-5s %-10s" $mode $corner $clock]
+        foreach delay {max min} {
+            set wns ""
+            set tns 0.0
+            set failing 0
+            foreach key [array names worst $delay,$clock,*] {
+                set slack $worst($key)
+                if {$wns eq "" || $slack < $wns} {
+                    set wns $slack
+                }
+                if {$slack < 0} {
+                    set tns [expr {$tns + $slack}]
+                    incr failing
+                }
+            }
+            if {$wns eq ""} {
+                append line [format " %10s %12s %8s" - - -]
+            } else {
+                append line [format " %10.3f %12.3f %8d" $wns $tns $failing]
+            }
+        }
+        puts $out $line
+    }
+    close $out
+}
+
+# Violations that the router left, antenna faults and wire length
+proc write_route_report {file drc_file} {
+    set violations 0
+    if {[file exists $drc_file]} {
+        set in [open $drc_file]
+        foreach line [split [read $in] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
+        }
+        close $in
+    }
+    set antennas [check_antennas]
+
+    set block  [ord::get_db_block]
+    set unit   [$block getDbUnitsPerMicron]
+    set length 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr length [[$net getWire] getLength]
+        }
+    }
+
+    set out [open $file w]
+    puts $out [format "%-28s %12d" "router violations" $violations]
+    puts $out [format "%-28s %12d" "antenna violations" $antennas]
+    puts $out [format "%-28s %12.0f um" "signal wire length" [expr {double($length) / $unit}]]
+    close $out
+}
+
+# Gcell edges that the global route fills past the reserve that the layer
+# adjustments keep. A route with an edge past its tracks has stopped the
+# stage before this.
+proc write_congestion_report {file congestion_file} {
+    set edges  0
+    set excess 0
+    set in [open $congestion_file]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+            incr edges
+            incr excess [expr {$usage - $capacity}]
+        }
+    }
+    close $in
+    set out [open $file w]
+    puts $out [format "%-40s %8d" "gcell edges over the adjusted capacity" $edges]
+    puts $out [format "%-40s %8d" "tracks taken from the reserve" $excess]
+    puts $out [format "%-40s %8d" "gcell edges over the tracks" 0]
+    close $out
+}

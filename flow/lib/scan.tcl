@@ -85,3 +85,326 @@ proc swap_scan_flops {scan_enable unswapped} {
     puts "scan swap: $swapped flops swapped, $kept left plain"
     return $swapped
 }
+
+# ---------------------------------------------------------------------------
+# Chains
+# ---------------------------------------------------------------------------
+
+proc is_scan_flop {inst} {
+    string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    return ""
+}
+
+# The tree that clocks a pin, found by tracing back through buffers,
+# inverters and clock gates to a port or a cell named in trees. A falling
+# edge counts as a tree of its own.
+proc clock_tree_of {iterm trees} {
+    set inverted 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match *dbBTerm* $driver]} {
+            set root [$driver getName]
+        } else {
+            set inst [$driver getInst]
+            set root [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $trees $root]} {
+                switch -glob $master {
+                    sg13g2_buf_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet]; continue }
+                    sg13g2_inv_*                   { set inverted [expr {!$inverted}]; set net [[$inst findITerm A] getNet]; continue }
+                    sg13g2_*lgcp*                  { set net [[$inst findITerm CLK] getNet]; continue }
+                }
+            }
+        }
+        if {![dict exists $trees $root]} {
+            error "clock_tree_of: [[$iterm getInst] getName] is clocked from $root, which is no known root"
+        }
+        set tree [dict get $trees $root]
+        return [expr {$inverted ? "$tree/fall" : $tree}]
+    }
+    error "clock_tree_of: [[$iterm getInst] getName] has no clock"
+}
+
+# Scan flops by tree, in the order given, each tree's flops in bands of the
+# given height and in alternate directions along the bands
+proc scan_flop_order {trees tree_order band} {
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
+    foreach tree $tree_order {
+        set flops($tree) {}
+    }
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} {
+            continue
+        }
+        set tree [clock_tree_of [$inst findITerm CLK] $trees]
+        if {![info exists flops($tree)]} {
+            error "scan_flop_order: [$inst getName] is on tree $tree, which has no place in the order"
+        }
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / ($band * $unit))}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend flops($tree) [list $row $along $inst]
+    }
+    set order {}
+    foreach tree $tree_order {
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($tree)]] {
+            lappend order [list flop $tree [lindex $entry 2]]
+        }
+    }
+    return $order
+}
+
+# A chain must not end on a synchronizer's first stage, which would take
+# the tester's data straight into a metastable stage: such an end changes
+# place with the nearest flop before it that is no first stage
+proc keep_first_stage_off_end {chain first_stages} {
+    set last [expr {[llength $chain] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        set element [lindex $chain $index]
+        if {[lindex $element 0] ne "flop" || ![is_unswapped [[lindex $element 2] getName] $first_stages]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        error "keep_first_stage_off_end: a chain of first stages only"
+    }
+    if {$index != $last} {
+        set end [lindex $chain $last]
+        lset chain $last [lindex $chain $index]
+        lset chain $index $end
+    }
+    return $chain
+}
+
+# Flops of one tree nearest a port, none of them a first stage, taken out
+# of the order to start and end the chains. Returns them and the rest.
+proc take_chain_ends {order tree count port first_stages} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    set candidates {}
+    set index 0
+    foreach element $order {
+        set inst [lindex $element 2]
+        if {[lindex $element 1] eq $tree && ![is_unswapped [$inst getName] $first_stages]} {
+            lassign [$inst getLocation] x y
+            lappend candidates [list [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}] $index]
+        }
+        incr index
+    }
+    if {[llength $candidates] < $count} {
+        error "take_chain_ends: $count flops of $tree wanted, [llength $candidates] found"
+    }
+    set taken [lsort -integer [lmap entry [lrange [lsort -real -index 0 $candidates] 0 $count-1] {lindex $entry 1}]]
+    set ends [lmap index $taken {lindex $order $index}]
+    foreach index [lreverse $taken] {
+        set order [lreplace $order $index $index]
+    }
+    return [list $ends $order]
+}
+
+proc split_evenly {items count} {
+    set parts {}
+    set total [llength $items]
+    for {set part 0} {$part < $count} {incr part} {
+        set from [expr {$part * $total / $count}]
+        set to   [expr {($part + 1) * $total / $count - 1}]
+        lappend parts [lrange $items $from $to]
+    }
+    return $parts
+}
+
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc reconnect {term net} {
+    if {[$term getNet] ne "NULL"} {
+        $term disconnect
+    }
+    $term connect $net
+}
+
+# Tie cells and nets that the stitching left without a load
+proc remove_unloaded_ties {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set loaded 1
+            }
+        }
+        if {!$loaded} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    $iterm disconnect
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return $removed
+}
+
+# A low-transparent latch after the last flop of one tree holds its bit
+# through the high phase, so that a later tree can still take the old bit
+proc add_lockup_latch {name data_net clock_net location} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    lassign $location x y
+
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie   [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set high  [odb::dbNet_create $block ${name}_reset_n]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm GATE_N] connect $clock_net
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $out
+    foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    return $out
+}
+
+# Stitches each chain: elements are flops, {flop TREE INST}, or chains of a
+# partition, {block TREE_IN TREE_OUT INST BIT}. A lockup latch goes wherever
+# the tree changes. Returns, for each chain, its elements with the latches.
+proc stitch_chains {chains} {
+    set block [ord::get_db_block]
+    set stitched {}
+    set index 0
+    foreach chain $chains {
+        set net [output_net [$block findBTerm "scan_in\[$index\]"] scan_in_$index]
+        set tree ""
+        set clock_net ""
+        set location ""
+        set lockups 0
+        set listed {}
+        foreach element $chain {
+            set kind [lindex $element 0]
+            set in_tree [lindex $element 1]
+            if {$tree ne "" && $in_tree ne $tree} {
+                set net [add_lockup_latch scan_lockup_${index}_$lockups $net $clock_net $location]
+                lappend listed [list lockup $tree scan_lockup_${index}_$lockups]
+                incr lockups
+            }
+            if {$kind eq "flop"} {
+                set inst [lindex $element 2]
+                reconnect [$inst findITerm SCD] $net
+                set net [output_net [$inst findITerm Q] [$inst getName]_q]
+                set tree $in_tree
+                set clock_net [[$inst findITerm CLK] getNet]
+                set location [$inst getLocation]
+                lappend listed [list flop $tree [$inst getName]]
+            } else {
+                lassign $element kind in_tree out_tree inst bit port_trees
+                reconnect [$inst findITerm "scan_in\[$bit\]"] $net
+                set net [output_net [$inst findITerm "scan_out\[$bit\]"] [$inst getName]_scan_out_$bit]
+                set tree $out_tree
+                set clock_net [[$inst findITerm [dict get $port_trees $out_tree]] getNet]
+                set pin [[$inst findITerm "scan_out\[$bit\]"] getBBox]
+                set location [list [$pin xMin] [$pin yMin]]
+                lappend listed [list block "$in_tree $out_tree" "[$inst getName] $bit"]
+            }
+        }
+        reconnect [$block findBTerm "scan_out\[$index\]"] $net
+        lappend stitched $listed
+        incr index
+    }
+    return $stitched
+}
+
+# Chain lists, a partition's chains spelled out flop by flop from its own
+# list so that a shift test can follow every bit
+proc write_scan_chains {file chains {partition_file ""}} {
+    set inner {}
+    if {$partition_file ne ""} {
+        set inner [read_chain_lists $partition_file]
+    }
+    set out [open $file w]
+    set index 0
+    foreach chain $chains {
+        set lines {}
+        foreach element $chain {
+            lassign $element kind tree name
+            if {$kind eq "block"} {
+                lassign $name inst bit
+                foreach line [dict get $inner $bit] {
+                    lassign $line inner_kind inner_tree inner_name
+                    lappend lines [list $inner_kind $inner_tree $inst.$inner_name]
+                }
+            } else {
+                lappend lines $element
+            }
+        }
+        set flops [llength [lsearch -all -index 0 $lines flop]]
+        puts $out "chain $index scan_in\[$index\] scan_out\[$index\] flops $flops"
+        foreach line $lines {
+            puts $out "  [join $line { }]"
+        }
+        incr index
+    }
+    close $out
+}
+
+proc read_chain_lists {file} {
+    set lists {}
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^chain (\d+)} $line -> index]} {
+            dict set lists $index {}
+        } elseif {[regexp {^\s+(flop|lockup) (\S+) (\S+)$} $line -> kind tree name]} {
+            dict lappend lists $index [list $kind $tree $name]
+        }
+    }
+    close $in
+    return $lists
+}
+
+# First and last tree of each chain of a partition
+proc read_chain_ends {file} {
+    set ends {}
+    dict for {index elements} [read_chain_lists $file] {
+        set trees [lmap element [lsearch -all -inline -index 0 $elements flop] {lindex $element 1}]
+        dict set ends $index [list [lindex $trees 0] [lindex $trees end]]
+    }
+    return $ends
+}

@@ -157,7 +157,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -extend_to_boundary
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Horizontal Metal5 straps across the partition, each midway between two
+# rails and clear of the via stacks. They form a grid of their own, since
+# pdngen takes straps parallel to the rails for a gap in the rails' grid.
+define_pdn_grid -name metal5 -voltage_domains CORE
+add_pdn_stripe -grid metal5 -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+    -offset $metal5_strap_offset -spacing [expr {$metal5_strap_pitch / 2 - $metal5_strap_width}]
+add_pdn_connect -grid metal5 -layers {Metal5 TopMetal1}
 
 # The SRAMs' supply pins run upright on Metal4, so horizontal Metal5 straps
 # cross them and meet the TopMetal1 straps

@@ -16,7 +16,10 @@ set core_margin_y     3.78
 set sram_width        784.48
 set sram_height       191.34
 set sram_halo         10.0
-set link_channel      50.0
+# Each link's channel carries its read bus, write data and SRAM pins out
+# through its mouth on Metal3 and Metal5 alone. At 50 um the mouth asked
+# 32 tracks a gcell against 20 to 24.
+set link_channel      70.0
 set channel_mouth     100.0
 
 # Channels between partitions at the top, 63 sites wide
@@ -30,6 +33,29 @@ set pin_margin           5.0
 set unswapped_flops   {}
 
 # ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+set scan_chain_count  8
+set scan_band         30.24
+set first_stages      {*.meta$*}
+set scan_port_tree    transmit
+set scan_last_tree    ring
+
+# Core before word: a lockup latch from the word tree into the core tree
+# leaves the next data pin about 1 ns at full rate, against 2.1 ns the
+# other way round
+set scan_tree_order   {transmit core word ring}
+
+# Trees by the port or cell at their root
+set clock_trees {
+    clk_word  word
+    clk_core  core
+    clk_tx    transmit
+    clk_ring  ring
+}
+
+# ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
 
@@ -39,6 +65,11 @@ set rail_width        0.44
 set strap_width       2.2
 set strap_pitch       76.8
 set strap_offset      13.6
+# Metal5 straps every 12 rows, VSS 6 rows above VDD, each centred midway
+# between two rails (the grid's offset counts to a strap's centre)
+set metal5_strap_width  2.0
+set metal5_strap_pitch  45.36
+set metal5_strap_offset [expr {1.5 * $row_height}]
 set sram_strap_width  2.0
 set sram_strap_pitch  20.0
 set sram_strap_offset 5.0
@@ -49,3 +80,61 @@ set sram_strap_offset 5.0
 
 set signal_layers     Metal2-Metal5
 set place_density     0.60
+set port_buffers      1
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+set cluster_size      8
+set tree_skew         0.1
+# Root delay in steps of about 110 ps, then 40 ps
+set root_delay_cells  {sg13g2_buf_4 sg13g2_buf_1}
+
+# Latency of every tree at the slow corner, from the partition's clock port
+# to the register clock pins. The four trees meet at one latency, so that
+# the top's root takes each of them to 3.5 ns alike.
+set tree_latency      1.30
+
+set clock_roots {
+    clk_word  clk_word
+    clk_core  clk_core
+    clk_tx    clk_tx
+    clk_ring  clk_ring
+}
+
+# Trees in the latency report, and the PHY-facing registers: the first
+# after each input and those that drive each output
+set latency_trees {
+    word      clk_word
+    core      clk_core
+    transmit  clk_tx
+    ring      clk_ring
+}
+set latency_skip      {}
+set latency_case      {}
+set block_clock_pins  {}
+set port_groups {
+    phy_rx_data  phy_rx_data*  {}            clk_word
+    phy_bitslip  {}            phy_bitslip*  clk_word
+    phy_tx_data  {}            phy_tx_data*  clk_tx
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Metal2 and Metal3 carry most pin access and take the larger reserve
+set route_adjustments {
+    Metal2         0.65
+    Metal3         0.50
+    Metal4-Metal5  0.15
+}
+# The SRAMs' data inputs ask about 1 ns of hold at the slow corner, which
+# moves with slew once the wires are extracted
+set hold_margin       0.10
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10
+
+# Plain fill, no decap cells
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

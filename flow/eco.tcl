@@ -1,0 +1,25 @@
+# ===========================================================================
+# eco.tcl : scripted changes to the routed database
+# ===========================================================================
+
+foreach script [lsort [glob flow/lib/*.tcl]] {
+    source $script
+}
+
+set design $::env(DESIGN)
+set build  $::env(BUILD_DIR)
+source flow/$design/setup.tcl
+
+set ::clock_tree_built 1
+read_libraries {slow fast}
+read_db $build/$::env(ECO_FROM).odb
+read_constraints $::env(ECO_SDC)
+set_routing_layers -signal $signal_layers
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+source flow/$design/eco.tcl
+
+write_route_report $build/$::env(ECO_TO).rpt $build/eco_drc.rpt
+write_db $build/$::env(ECO_TO).odb

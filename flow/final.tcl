@@ -1,0 +1,24 @@
+# ===========================================================================
+# final.tcl : fill cells and the final files of one level
+# ===========================================================================
+
+foreach script [lsort [glob flow/lib/*.tcl]] {
+    source $script
+}
+
+set design $::env(DESIGN)
+set build  $::env(BUILD_DIR)
+source flow/$design/setup.tcl
+
+set ::clock_tree_built 1
+read_stage eco
+
+# Plain fill only, since the kit's decap cells break rule M1.b
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db        $build/final.odb
+write_plain_def $build/final.def
+write_verilog   $build/final.v
+write_cell_count $build/final_count.rpt
