@@ -353,7 +353,31 @@ views: $(HANDOFF)/views.txt
 # Partition through global placement only
 ci-flow: $(BUILD)/link_pair/global_place.odb
 
-ci: ci-flow
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci-bench ci-early
+
+# The testbench on the RTL at both levels, with coverage and mutants drawn
+# over the whole RTL at the top. The partition's bench is the top's.
+ci-bench:
+	signoff run signoff/daq_top.toml --only lock,design,bench,coverage,mutants \
+	    -j $(THREADS) --out $(SIGNOFF_OUT)/ci_daq_top
+	signoff run signoff/link_pair.toml --only lock,design,bench \
+	    -j $(THREADS) --out $(SIGNOFF_OUT)/ci_link_pair
+
+# Constraints and taps of each level: the placed partition, and the top's
+# netlist against the partition's views
+ci-early: $(BUILD)/link_pair/placed.def $(BUILD)/daq_top/synth.v $(PARTITION_VIEWS)
+	signoff run signoff/link_pair.toml --early $(BUILD)/link_pair/placed.def \
+	    --out $(SIGNOFF_OUT)/early_link_pair
+	signoff run signoff/daq_top.toml --early $(BUILD)/daq_top/synth.v \
+	    --out $(SIGNOFF_OUT)/early_daq_top
+
+ci: ci-bench ci-flow ci-checks ci-early
 
 count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(level)/placed_count.rpt)
 	@for level in $(LEVELS); do \
@@ -370,3 +394,7 @@ signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
 	@set -e; for check in $(OWN_CHECKS); do echo "$$check"; $$check; done
 
 FORCE:
+
+include checks/checks.mk
+
+include checks/scan.mk
