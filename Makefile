@@ -80,7 +80,7 @@ SDC_DIRS             := /opt/signoff
 FLOW_LIB             := $(wildcard flow/lib/*.tcl)
 
 # Checks of the project's own that make signoff runs after sign-off
-OWN_CHECKS           :=
+OWN_CHECKS            = $(OWN_CHECKS_LIST) check-scan-link_pair check-scan-daq_top
 
 # ---------------------------------------------------------------------------
 # Stages of one level
@@ -391,7 +391,7 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
 	signoff run signoff/link_pair.toml
 	signoff run signoff/daq_top.toml
-	@set -e; for check in $(OWN_CHECKS); do echo "$$check"; $$check; done
+	@set -e; for check in $(OWN_CHECKS); do echo "$$check"; $(MAKE) --no-print-directory $$check; done
 
 FORCE:
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# checks.mk : equivalence, floorplan and clock relation checks
+# checks.mk : equivalence, floorplan, timing, clock and reset checks
 # ===========================================================================
 
 include tools/equiv.mk
@@ -8,7 +8,12 @@ BUILD ?= build
 
 .PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations \
     check-floorplan-link_pair check-floorplan-daq_top \
-    report-clock-relations-link_pair report-clock-relations-daq_top
+    report-clock-relations-link_pair report-clock-relations-daq_top \
+    own-checks check-flat-timing check-clocks check-utilization check-reset-x \
+    check-flat-timing-bad check-clocks-bad check-utilization-bad check-reset-x-bad
+
+# Checks of the routed block that make signoff runs after sign-off
+OWN_CHECKS_LIST := check-flat-timing check-clocks check-utilization check-reset-x
 
 # Layout read by the floorplan check: placed, or final for the routed DEF
 CHECK_STAGE ?= placed
@@ -117,6 +122,163 @@ report-clock-relations-link_pair: $(BUILD)/link_pair/placed.odb
 
 report-clock-relations-daq_top: $(BUILD)/daq_top/placed.odb
 	$(call clock_relations,daq_top)
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock trees
+# ---------------------------------------------------------------------------
+
+# The top's netlist with the partition's linked in for every instance, each
+# level's extracted wires, and the top's constraints of each mode
+flat_inputs := $(BUILD)/daq_top/final.v $(BUILD)/daq_top/final_timing.rpt \
+    $(BUILD)/link_pair/final.v $(BUILD)/link_pair/final_timing.rpt
+
+# flat_session SCRIPT,CORNER,REPORT,SETTINGS
+# Sets failed when the session fails or stops
+flat_session = rm -f $(3); \
+	env BUILD_ROOT=$(BUILD) CORNER=$(2) CELL_LIB=$(CELL_LIB_$(2)) MACRO_LIBS="$(SRAM_LIB_$(2))" \
+	    CHECK_REPORT=$(3) $(4) $(PNR) $(PNR_LOG) $(basename $(3)).log $(1) > /dev/null \
+	    || failed=1; \
+	if [ -s $(3) ]; then cat $(3); else tail -20 $(basename $(3)).log; failed=1; fi
+
+# One session for each corner, in which every mode is timed
+check-flat-timing: $(flat_inputs)
+	@failed=0; \
+	$(call flat_session,checks/flat_timing.tcl,slow,$(BUILD)/daq_top/flat_timing_slow.rpt,PATH_REPORT=$(BUILD)/daq_top/flat_paths_slow.rpt); \
+	$(call flat_session,checks/flat_timing.tcl,fast,$(BUILD)/daq_top/flat_timing_fast.rpt,PATH_REPORT=$(BUILD)/daq_top/flat_paths_fast.rpt); \
+	exit $$failed
+
+# Tree figures of the rate modes at the slow corner
+check-clocks: $(flat_inputs)
+	@failed=0; \
+	$(call flat_session,checks/clock_tree.tcl,slow,$(BUILD)/daq_top/flat_clocks.rpt); \
+	exit $$failed
+
+# The partition's wires with one loaded net left out must fail on the
+# wires of every mode
+flat_bad_spef     := $(BUILD)/daq_top/flat_bad/link_pair_slow.spef
+flat_bad_settings := PARTITION_SPEF=$(flat_bad_spef) PATH_REPORT=$(dir $(flat_bad_spef))flat_paths.rpt
+
+check-flat-timing-bad: $(flat_inputs)
+	@mkdir -p $(dir $(flat_bad_spef))
+	@python3 tests/cases/bad_spef.py $(BUILD)/link_pair/final_timing_slow.spef $(flat_bad_spef)
+	@failed=0; \
+	{ $(call flat_session,checks/flat_timing.tcl,slow,$(dir $(flat_bad_spef))flat_timing.rpt,$(flat_bad_settings)); } > /dev/null; \
+	checks/expect_failures.sh $$failed $(dir $(flat_bad_spef))flat_timing.rpt \
+	    "wires full slow" "wires half slow" "wires shift slow"
+
+# Limits far under the figures of a closed tree must fail on the
+# partitions' skew and the PHY-facing latency
+clock_bad_limits := PARTITION_SKEW_LIMIT=0.05 PHY_TOLERANCE=0.02
+
+check-clocks-bad: $(flat_inputs)
+	@mkdir -p $(BUILD)/daq_top/flat_bad
+	@failed=0; \
+	{ $(call flat_session,checks/clock_tree.tcl,slow,$(BUILD)/daq_top/flat_bad/flat_clocks.rpt,$(clock_bad_limits)); } > /dev/null; \
+	checks/expect_failures.sh $$failed $(BUILD)/daq_top/flat_bad/flat_clocks.rpt \
+	    "full skew in u_pair0" "half skew in u_pair3" "full latency of phy_rx_data registers"
+
+# ---------------------------------------------------------------------------
+# Utilization and partition row
+# ---------------------------------------------------------------------------
+
+# The starting utilization from the floorplan's own report and from the
+# scan-inserted netlist, then the row and channels of the top from its
+# floorplan check
+row_items := "partitions in a row, north edge" "channels between partitions"
+
+# utilization_session FLOORPLAN_DB,REPORT,SETTINGS
+utilization_session = rm -f $(2); \
+	env $(call check_env,link_pair) LAYOUT=$(1) FLOORPLAN_REPORT=$(BUILD)/link_pair/floorplan.rpt \
+	    CHECK_REPORT=$(2) $(3) $(PNR) $(PNR_LOG) $(basename $(2)).log checks/utilization.tcl > /dev/null \
+	    || failed=1; \
+	if [ -s $(2) ]; then cat $(2); else tail -20 $(basename $(2)).log; failed=1; fi
+
+# row_session LAYOUT,REPORT
+# Only the row items of the top's floorplan check are judged here
+row_session = rm -f $(2); \
+	env $(call check_env,daq_top) LAYOUT=$(1) FLOORPLAN_REPORT=$(BUILD)/daq_top/floorplan.rpt \
+	    CHECK_REPORT=$(2) $(PNR) $(PNR_LOG) $(basename $(2)).log checks/floorplan.tcl > /dev/null; \
+	for item in $(row_items); do \
+	    line=$$(grep -F "$$item" $(2) 2>/dev/null | head -1); \
+	    case $$line in \
+	        *PASS) echo "$$line" ;; \
+	        "")    printf '%-44s %-58s %s\n' "$$item" "not evaluated" FAIL; failed=1 ;; \
+	        *)     echo "$$line"; failed=1 ;; \
+	    esac; \
+	done
+
+check-utilization: $(BUILD)/link_pair/floorplan.odb $(BUILD)/link_pair/floorplan.rpt $(BUILD)/daq_top/$(CHECK_STAGE).def
+	@failed=0; \
+	$(call utilization_session,$(BUILD)/link_pair/floorplan.odb,$(BUILD)/link_pair/utilization.rpt); \
+	$(call row_session,$(BUILD)/daq_top/$(CHECK_STAGE).def,$(BUILD)/daq_top/row_check.rpt); \
+	exit $$failed
+
+# A tolerance of half a point must fail on both utilization figures, and a
+# copy of the placed top with u_pair3 moved 20 um east on the channels
+bad_row_def := $(BUILD)/daq_top/row_bad/placed.def
+
+check-utilization-bad: $(BUILD)/link_pair/floorplan.odb $(BUILD)/link_pair/floorplan.rpt $(BUILD)/daq_top/placed.def
+	@mkdir -p $(dir $(bad_row_def))
+	@python3 tests/cases/bad_channel.py $(BUILD)/daq_top/placed.def u_pair3 20 $(bad_row_def)
+	@failed=0; \
+	{ $(call utilization_session,$(BUILD)/link_pair/floorplan.odb,$(dir $(bad_row_def))utilization.rpt,UTILIZATION_TOLERANCE=0.005); \
+	  $(call row_session,$(bad_row_def),$(dir $(bad_row_def))row_check.rpt); } > $(dir $(bad_row_def))items.rpt; \
+	checks/expect_failures.sh $$failed $(dir $(bad_row_def))items.rpt \
+	    "starting utilization, floorplan report" "starting utilization, scan netlist" "channels between partitions"
+
+# ---------------------------------------------------------------------------
+# Reset from X
+# ---------------------------------------------------------------------------
+
+RESET_SIM ?= tools/reset_sim.sh
+
+reset_x_dir    := $(BUILD)/reset_x
+reset_x_models := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(PDK_REF)/sg13g2_sram/verilog/$(SRAM).v
+
+# reset_x_run LABEL,SOURCES,PLUSARGS
+# Every control output is judged in a report line, and the run's own
+# status, which a failed assertion of the RTL sets too, in one more
+reset_x_run = mkdir -p $(reset_x_dir)/$(1); \
+	printf '%s\n' $(2) $(reset_x_models) checks/reset_x_tb.sv > $(reset_x_dir)/$(1)/files.f; \
+	rm -f $(reset_x_dir)/$(1)/reset_x.rpt; \
+	SIM_THREADS=$(THREADS) $(RESET_SIM) $(reset_x_dir)/$(1)/files.f reset_x_tb +label=$(1) \
+	    +report=$(reset_x_dir)/$(1)/reset_x.rpt $(3) > $(reset_x_dir)/$(1)/sim.log 2>&1; \
+	status=$$?; \
+	if [ -s $(reset_x_dir)/$(1)/reset_x.rpt ]; then cat $(reset_x_dir)/$(1)/reset_x.rpt; \
+	else tail -20 $(reset_x_dir)/$(1)/sim.log; fi; \
+	printf '%-44s %-58s %s\n' "$(1) simulation" "exit status $$status" \
+	    $$([ $$status -eq 0 ] && [ -s $(reset_x_dir)/$(1)/reset_x.rpt ] && echo PASS || echo FAIL); \
+	if [ $$status -ne 0 ] || [ ! -s $(reset_x_dir)/$(1)/reset_x.rpt ]; then failed=1; fi
+
+# The RTL, then the routed netlists of both levels
+check-reset-x: $(RTL_daq_top) $(BUILD)/daq_top/final.v $(BUILD)/link_pair/final.v
+	@failed=0; \
+	$(call reset_x_run,rtl,$(RTL_daq_top)); \
+	$(call reset_x_run,netlist,$(BUILD)/link_pair/final.v $(BUILD)/daq_top/final.v); \
+	exit $$failed
+
+# The core reset never applied must leave the readout outputs unknown
+check-reset-x-bad: $(RTL_daq_top)
+	@failed=0; \
+	{ $(call reset_x_run,rtl_bad,$(RTL_daq_top),+skip_reset=rst_core_n); } > $(reset_x_dir)/rtl_bad.rpt; \
+	checks/expect_failures.sh $$failed $(reset_x_dir)/rtl_bad.rpt \
+	    "rtl_bad ro_valid after reset" "rtl_bad ro_last after reset"
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# Every check runs, whatever the ones before it gave
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS_LIST); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # CI
