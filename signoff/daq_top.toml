@@ -10,7 +10,7 @@ related_clocks = [["clk_160", "clk_120", "clk_80"]]
 
 [files]
 synth = "build/daq_top/synth.v"
-def   = "build/daq_top/placed.def"
+def   = "build/daq_top/final.def"
 gds   = "build/daq_top/final.gds"
 
 # ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@ related_clocks = [["clk_word", "clk_core", "clk_tx"]]
 
 [files]
 synth = "build/link_pair/synth.v"
-def   = "build/link_pair/placed.def"
+def   = "build/link_pair/final.def"
 gds   = "build/link_pair/final.gds"
 
 # ---------------------------------------------------------------------------

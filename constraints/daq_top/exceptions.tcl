@@ -8,11 +8,14 @@
 
 # The rate select and raw resets enter two-stage synchronizers, in the rate
 # muxes and in every domain. Each gets a zero delay on the first clock that
-# samples it, only so that its paths are timed.
-set_input_delay {*}[at_mean_arrival $word_clock] 0.0 [get_ports {rate_half rst_word_n}]
-set_input_delay {*}[at_mean_arrival $core_clock] 0.0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival clk_80]      0.0 [get_ports rst_tx_n]
-set_input_delay {*}[at_mean_arrival ring_clk]    0.0 [get_ports rst_ring_n]
+# samples it, only so that its paths are timed. The delay is given on the
+# clock alone, because the mean arrival would start the path a tree latency
+# late, and the bound below ignores clock latency and would not take that
+# back.
+set_input_delay -clock $word_clock 0.0 [get_ports {rate_half rst_word_n}]
+set_input_delay -clock $core_clock 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_80      0.0 [get_ports rst_tx_n]
+set_input_delay -clock ring_clk    0.0 [get_ports rst_ring_n]
 
 set asynchronous_inputs [get_ports {rate_half rst_word_n rst_core_n rst_tx_n rst_ring_n}]
 

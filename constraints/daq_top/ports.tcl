@@ -46,6 +46,14 @@ set_input_delay  {*}$outside -min 0.0                        [get_ports {fc_data
 set_output_delay {*}$outside -max [expr {0.55 * $period_80}] [get_ports fc_busy]
 set_output_delay {*}$outside -min 0.0                        [get_ports fc_busy]
 
+# Every chain starts and ends on a transmit-tree register, so in the
+# functional modes the scan ports are timed on clk_80, as the partition
+# times its own on clk_tx
+set_input_delay  {*}$outside -max [expr {0.50 * $period_80}] [get_ports scan_in]
+set_input_delay  {*}$outside -min 0.0                        [get_ports scan_in]
+set_output_delay {*}$outside -max [expr {0.50 * $period_80}] [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0                        [get_ports scan_out]
+
 # ---------------------------------------------------------------------------
 # Ring clock
 # ---------------------------------------------------------------------------
@@ -56,16 +64,3 @@ set_input_delay  {*}$outside -max 20.0 [get_ports {ring_in_data ring_in_valid}]
 set_input_delay  {*}$outside -min 0.0  [get_ports {ring_in_data ring_in_valid}]
 set_output_delay {*}$outside -max 30.0 [get_ports {ring_out_data ring_out_valid}]
 set_output_delay {*}$outside -min 0.0  [get_ports {ring_out_data ring_out_valid}]
-
-# ---------------------------------------------------------------------------
-# Test clock
-# ---------------------------------------------------------------------------
-
-# The scan ports keep their shift budget in the functional modes, where the
-# last register of a chain still drives scan_out
-set outside [at_mean_arrival test_clk]
-
-set_input_delay  {*}$outside -max [expr {0.50 * $test_period}] [get_ports scan_in]
-set_input_delay  {*}$outside -min 0.0                          [get_ports scan_in]
-set_output_delay {*}$outside -max [expr {0.50 * $test_period}] [get_ports scan_out]
-set_output_delay {*}$outside -min 0.0                          [get_ports scan_out]

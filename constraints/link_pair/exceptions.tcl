@@ -8,11 +8,13 @@
 
 # The rate select and raw resets enter two-stage synchronizers in their
 # domains. Each gets a zero delay on the first clock that samples it, only so
-# that its paths are timed.
-set_input_delay {*}[at_mean_arrival clk_word] 0.0 [get_ports {rate_half rst_word_n}]
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival clk_tx]   0.0 [get_ports rst_tx_n]
-set_input_delay {*}[at_mean_arrival clk_ring] 0.0 [get_ports rst_ring_n]
+# that its paths are timed. The delay is given on the clock alone, because
+# the mean arrival would start the path a tree latency late, and the bound
+# below ignores clock latency and would not take that back.
+set_input_delay -clock clk_word 0.0 [get_ports {rate_half rst_word_n}]
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_tx   0.0 [get_ports rst_tx_n]
+set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 
 set asynchronous_inputs [get_ports {rate_half rst_word_n rst_core_n rst_tx_n rst_ring_n}]
 

@@ -6,6 +6,12 @@
 # must follow the clocks, case analysis and loads.
 source /opt/signoff/sdc.tcl
 
+# PHY outputs hold 0.25 ns past the edge. At the fast corner the top's mean
+# arrival in half rate and scan shift, which its own long trees set, runs up
+# to 0.2 ns behind these registers, and the top has no rows by the PHY pins
+# for a hold delay of its own.
+set phy_hold -0.25
+
 # ---------------------------------------------------------------------------
 # Word clock
 # ---------------------------------------------------------------------------
@@ -18,7 +24,7 @@ set_input_delay  {*}$outside -max [expr {0.50 * $word_period}] [get_ports phy_rx
 set_input_delay  {*}$outside -min 0.8                          [get_ports phy_rx_data]
 
 set_output_delay {*}$outside -max [expr {0.65 * $word_period}] [get_ports phy_bitslip]
-set_output_delay {*}$outside -min 0.0                          [get_ports phy_bitslip]
+set_output_delay {*}$outside -min $phy_hold                    [get_ports phy_bitslip]
 
 # BX markers and fast commands come from top registers, whose launch and
 # route take 60% of the period
@@ -48,7 +54,7 @@ set_input_delay  {*}$outside -max [expr {0.40 * $tx_period}] [get_ports {fc_data
 set_input_delay  {*}$outside -min 0.0                        [get_ports {fc_data fc_strobe}]
 
 set_output_delay {*}$outside -max [expr {0.65 * $tx_period}] [get_ports phy_tx_data]
-set_output_delay {*}$outside -min 0.0                        [get_ports phy_tx_data]
+set_output_delay {*}$outside -min $phy_hold                  [get_ports phy_tx_data]
 
 # Scan ports carry no data in the functional modes. They are held to half
 # the transmit period, the slowest synchronous clock.
