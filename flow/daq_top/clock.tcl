@@ -46,9 +46,43 @@ foreach output $root_nets {
     }
 }
 
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -buf_list $tree_cells
 
 foreach {iterm net kept} $detached {
     $iterm connect $net
     [$iterm getInst] setDoNotTouch $kept
+}
+
+# ---------------------------------------------------------------------------
+# PLL port nets
+# ---------------------------------------------------------------------------
+
+# The tree builder buffers the clk_80 port net, which feeds three root
+# buffers, and not those of clk_160 and clk_120, which feed one. That stage
+# made the word and core trees 0.3 ns later through clk_80 than the root
+# delays allow for, so in half rate and scan shift the transmit registers,
+# the partitions' PHY outputs among them, ran ahead of the mean arrival. It
+# is taken out, and each PLL port drives its root buffers directly.
+foreach port {clk_160 clk_120 clk_80} {
+    puts "tree buffers taken off $port: [remove_port_buffers $port]"
+}
+
+# ---------------------------------------------------------------------------
+# Derandomizer SRAM clocks
+# ---------------------------------------------------------------------------
+
+# The SRAMs' read data leaves under a nanosecond of the core period, while
+# their data inputs carry about a nanosecond of hold padding. Each SRAM's
+# clock pin is moved up the core tree, so that it is clocked ahead of the
+# registers that read it.
+foreach {port value} $latency_case {
+    set_case_analysis $value [get_ports $port]
+}
+estimate_parasitics -placement
+foreach sram [instances_of $::env(SRAM)] {
+    set moved [advance_clock_pin [$sram getName] A_CLK $sram_clock_advance $sram_clock_buffer]
+    puts [format "clock of %s: %.3f ns earlier" [$sram getName] $moved]
+}
+foreach {port value} $latency_case {
+    unset_case_analysis [get_ports $port]
 }

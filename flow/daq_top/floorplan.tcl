@@ -154,6 +154,36 @@ if {[llength $cells] > 0} {
 puts $report [format "  %-44s %10d" "cells held in the strip over the SRAMs" [llength $cells]]
 
 # ---------------------------------------------------------------------------
+# Derandomizer read side
+# ---------------------------------------------------------------------------
+
+# Each read buffer bit takes the same bit of both banks, whose pins lie a
+# bank width and the gap apart. Left free, the placer put many bits beside
+# one bank and ran the other bank's data 900 um. The read registers and
+# their input muxes are held over the inner halves of the banks, so that no
+# bit lies further than half a bank from either pin.
+set read_box [list [expr {$sram_x(0) + $sram_width / 2}] [expr {$sram_top + $sram_halo}] \
+                  [expr {$sram_x(1) + $sram_width / 2}] [expr {$sram_top + $sram_halo + $read_fence_height}]]
+set read_cells [cells_with_fan_in $read_registers 2]
+fence_cells derandomizer_read $read_box $read_cells
+puts $report [format "  %-44s %10d" "read buffer cells held over the banks" [llength $read_cells]]
+
+# ---------------------------------------------------------------------------
+# Readout stream
+# ---------------------------------------------------------------------------
+
+# The stream's output registers follow the read buffer's bits along the
+# banks unless held, which spread them over 1,000 um and left ro_ready a
+# chain of small buffers to reach them. The stream is held in the gap
+# between the banks, over its pins. The fence admits other cells, so that
+# the glue between ro_ready and the stream can stay beside it.
+set stream_box [list [expr {$sram_x(0) + $sram_width + $sram_halo}] $core_margin_y \
+                    [expr {$sram_x(1) - $sram_halo}] [expr {$sram_top + $sram_halo}]]
+set stream_cells [cells_with_fan_in $stream_registers 0]
+fence_cells readout_stream $stream_box $stream_cells INCLUSIVE
+puts $report [format "  %-44s %10d" "stream cells held in the gap" [llength $stream_cells]]
+
+# ---------------------------------------------------------------------------
 # Band tracks
 # ---------------------------------------------------------------------------
 

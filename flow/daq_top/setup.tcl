@@ -20,6 +20,12 @@ set strip_overhang    150.0
 set strip_modules     {}
 set capture_halves    {u_builder.u_west.* u_builder.u_east.*}
 
+# The derandomizer's read registers, fenced with their input muxes in a band
+# of 12 rows along the banks' pin edges
+set read_registers    {u_derandomizer.buffer*}
+set read_fence_height 45.36
+set stream_registers  {u_stream.*}
+
 # The glitch-free muxes' control registers run on the mux input clocks and
 # stay out of the scan chains
 set unswapped_flops   {u_word_mux.* u_core_mux.*}
@@ -77,6 +83,11 @@ set band_areas {
 set signal_layers     Metal2-TopMetal1
 set place_density     0.70
 
+# Repair takes no buffer below drive 4. Its chains of buf_1 and buf_2 on the
+# band's long nets ran at slews of 0.5 to 1 ns, which sign-off's extraction
+# read up to 0.5 ns slower than the router's.
+set repair_dont_use   {sg13g2_buf_1 sg13g2_buf_2}
+
 # Port buffers at the top left the detailed route with 853 violations and
 # 207 antenna faults, against none without them, and most ports run straight
 # into a partition, whose own ports are buffered
@@ -103,6 +114,16 @@ set root_groups {
 
 set mux_gates         {u_word_mux.gate_* u_core_mux.gate_* u_tx_gate.gate_*}
 
+# Tree cells of drive 4 and up. The tree builder's delay chains of buf_1 and
+# inv_1 read up to 0.45 ns later in sign-off's extraction than in the
+# router's, which left the fast-command queue's clock late.
+set tree_cells        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The derandomizer SRAMs hang on the first tree net this much ahead of their
+# leaf. Their own buffer takes back about 0.2 ns of it.
+set sram_clock_advance 0.80
+set sram_clock_buffer  sg13g2_buf_8
+
 set clock_roots {
     u_word_test_mux.gate_out/Y  clk_160
     u_core_test_mux.gate_out/Y  clk_120
@@ -110,8 +131,9 @@ set clock_roots {
     u_ring_test_mux.gate_out/Y  ring_clk
 }
 
-# The mux control registers run on the PLL clocks ahead of the muxes
-set latency_skip      {u_word_mux.* u_core_mux.*}
+# The mux control registers run on the PLL clocks ahead of the muxes, and
+# the derandomizer SRAMs are clocked early on purpose
+set latency_skip      {u_word_mux.* u_core_mux.* u_derandomizer.u_bank*}
 
 # With test_mode free the test clock shares every root, and a register's
 # arrival would mix both clocks

@@ -100,6 +100,91 @@ proc delay_clock_root {root clock target cells skip} {
     return [llength $added]
 }
 
+# Takes out the tree builder's buffers between a clock port and the buffers
+# that the flow placed at its roots, which are kept cells, so that the port
+# drives those directly. Returns the number taken out.
+proc remove_port_buffers {port} {
+    set block   [ord::get_db_block]
+    set net     [[$block findBTerm $port] getNet]
+    set removed 0
+    set found   1
+    while {$found} {
+        set found 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst isDoNotTouch] ||
+                ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            set below  [$output getNet]
+            foreach load [$below getITerms] {
+                if {$load eq $output} {
+                    continue
+                }
+                set load_inst [$load getInst]
+                set kept [$load_inst isDoNotTouch]
+                $load_inst setDoNotTouch 0
+                $load disconnect
+                $load connect $net
+                $load_inst setDoNotTouch $kept
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $below
+            incr removed
+            set found 1
+            break
+        }
+    }
+    return $removed
+}
+
+proc pin_arrival {name} {
+    set pin [get_pins $name]
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# Moves a clock pin off its leaf net, onto the first net up the tree that
+# arrives at least the given time earlier, through a buffer of its own. Tree
+# buffers left without a load are removed. Returns how much earlier the pin
+# is then clocked.
+proc advance_clock_pin {inst_name pin_name advance cell} {
+    set block  [ord::get_db_block]
+    set iterm  [[$block findInst $inst_name] findITerm $pin_name]
+    set before [pin_arrival $inst_name/$pin_name]
+    set leaf   [$iterm getNet]
+    set net    $leaf
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[pin_arrival [$inst getName]/[[$driver getMTerm] getName]] <= $before - $advance} {
+            break
+        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+
+    $iterm disconnect
+    $iterm connect $net
+    insert_clock_buffer [$net getName] -buffer_cell $cell -load_pins [list $inst_name/$pin_name] \
+        -buffer_name [string map {. _} $inst_name]_clock
+
+    while {[llength [$leaf getITerms]] == 1} {
+        set driver [net_driver $leaf]
+        set inst   [$driver getInst]
+        set leaf   [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+    }
+
+    estimate_parasitics -placement
+    expr {$before - [pin_arrival $inst_name/$pin_name]}
+}
+
 # Latency and skew of each tree, of the registers given, and the clock
 # arrival at the pins of blocks given by pattern
 proc write_latency_report {file trees skip groups {block_pins {}}} {

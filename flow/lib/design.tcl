@@ -3,7 +3,8 @@
 # ===========================================================================
 
 # Libraries of one corner, or of several for hold repair. Each corner's
-# Liberty files come from CELL_LIB_<corner> and MACRO_LIBS_<corner>.
+# Liberty files come from CELL_LIB_<corner> and MACRO_LIBS_<corner>. Cells
+# that a level's settings list in repair_dont_use are kept from repair.
 proc read_libraries {{corners slow}} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
@@ -19,6 +20,9 @@ proc read_libraries {{corners slow}} {
         foreach lib $::env(MACRO_LIBS_$corner) {
             read_liberty {*}$options $lib
         }
+    }
+    if {[info exists ::repair_dont_use]} {
+        set_dont_use $::repair_dont_use
     }
 }
 

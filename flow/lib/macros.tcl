@@ -67,12 +67,50 @@ proc module_cells {macro levels} {
     return $cells
 }
 
-# A fence that holds the cells given and no others
-proc fence_cells {name box cells} {
+# Cells whose names match a pattern, with the cells of the same module that
+# drive their inputs, the given number of levels back
+proc cells_with_fan_in {pattern levels} {
+    set block  [ord::get_db_block]
+    set prefix [string range $pattern 0 [string last . $pattern]]
+    set found  [dict create]
+    set front  {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            dict set found [$inst getName] $inst
+            lappend front $inst
+        }
+    }
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+                    continue
+                }
+                set driver [net_driver [$iterm getNet]]
+                if {$driver eq "" || [string match *dbBTerm* $driver]} {
+                    continue
+                }
+                set cell [$driver getInst]
+                set name [$cell getName]
+                if {[string first $prefix $name] == 0 && ![dict exists $found $name] && ![[$cell getMaster] isBlock]} {
+                    dict set found $name $cell
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    dict values $found
+}
+
+# A fence that holds the cells given, and no others unless its type is
+# INCLUSIVE
+proc fence_cells {name box cells {type EXCLUSIVE}} {
     set block  [ord::get_db_block]
     set unit   [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $type
     lassign [lmap value $box {expr {round($value * $unit)}}] x1 y1 x2 y2
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region $name]
