@@ -193,8 +193,9 @@ An L1A of word n selects from link i the entry of BX n - L_i, where L_i is
 the link's latency (0 to 500). An L1A sequence is accepted without loss when
 both of these hold:
 
-* for every k >= 1, no window of 6k BX at full rate (9k BX at half rate)
-  holds more than k+1 L1As,
+* for every k >= 1, no window of 6k BX at full rate (9k BX at half rate,
+  and at either rate within 64 BX of a change of ``rate_half``) holds more
+  than k+1 L1As,
 * no more than 4 L1As arrive while ``fc_busy`` is high.
 
 ``fc_busy`` is high while the derandomizer holds more than ``BUSY_LEVEL``
@@ -208,6 +209,13 @@ An L1A that finds both capture entries taken is lost. It builds no event,
 carries the lost flag (word 0, bit 9). While the derandomizer lacks room for
 a whole event the builder waits, so the derandomizer never overflows, and
 further L1As are lost in the same way once both capture entries are taken.
+An L1A that finds the L1A queue of the transmit domain full, which only a
+sequence beyond the rule can do, is lost in the same way.
+
+Across a rate change no L1A of an accepted sequence is lost. An L1A whose
+entries cannot be read across the switch still builds its event, with
+every link invalid (Charlock-DAQ link receiver: specification, section
+6.5).
 
 5 Readout stream
 ================
@@ -236,9 +244,11 @@ this order:
    ``ro_valid`` then stays low.
 2. ``ro_rate_half`` changes at a core edge on the old core clock, together
    with the core mux select.
-3. The core mux switches. No core edge occurs for up to about one BX.
-4. ``ro_valid`` stays low until 8 BX after the core mux has switched, and
-   the stream then resumes where it paused.
+3. The core mux switches about 2 BX later. No core edge occurs for up to
+   42 ns (1.7 BX).
+4. ``ro_valid`` stays low until BX c+9, where c is the BX in which
+   ``ro_rate_half`` changed, so for at least 8 BX, and the stream then
+   resumes where it paused.
 
 The serializer must have switched its own clock within those 8 BX. No word
 is repeated or lost across the change. ``TOP_STATUS`` bit 2 is high while
@@ -364,7 +374,9 @@ registers. Their timing is listed below.
 Port        Timing
 =========== ==================================================================
 bx_core     high for exactly one core cycle per BX, the last core cycle of
-            BX n-1
+            BX n-1. The partition takes the rate of its core clock from
+            the spacing, two core cycles at half rate and three at full
+            rate.
 bx_count    holds n from the cycle in which bx_core is high before BX n until
             the next marker, so a register clocked at the edge that starts
             BX n samples bx_core = 1 and bx_count = n
@@ -408,8 +420,9 @@ The outcome of each reset alone is given below.
    * - core
      - ``ro_valid`` is low and ``ro_ready`` is ignored. The capture queue,
        builder, derandomizer and stream are emptied and the events in them
-       are lost. An L1A whose capture falls in the reset builds no event, is
-       not counted as lost and uses up its event number.
+       are lost. An L1A taken before the core leaves reset and not yet
+       captured builds no event, is not counted as lost and uses up its
+       event number.
      - Entries read as invalid until rewritten. ``LATENCY_x`` and
        ``BUSY_LEVEL`` are reloaded into the core domain. ``RS_CORR_x``,
        ``RS_UNCORR_x``, ``EVENTS`` and ``L1A_LOST`` restart at 0.
@@ -462,8 +475,10 @@ below.
      - The event gets BX number 0, event number 0, or both.
    * - Rate change with events in flight
      - Events already captured are sent after the pause, whole and in
-       order. Links whose entries straddle the change are shown invalid,
-       and an event built at one rate from a valid frame of the other rate
+       order. L1As taken across the change produce their events, and the
+       ones read while the core clock switches show every link invalid.
+       Links whose entries straddle the change are shown invalid, and an
+       event built at one rate from a valid frame of the other rate
        carries the rate-mix flag. A valid link word is never wrong.
    * - Rate change while a word waits for ``ro_ready``
      - The core mux switches only after that word has transferred.

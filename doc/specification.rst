@@ -117,11 +117,11 @@ from the same registers, so every partition sees them in the same cycle
 (section 9).
 
 The latency buffers load their addresses from ``bx_count`` every BX and
-never count markers themselves. The core clock stops for up to about one BX
-while the core mux switches, and a core reset, synchronized separately in
-each partition, can release one partition a cycle later than another. In
-either case a buffer that counted markers would run one BX late without any
-sign. A ``bx_count`` that is not the previous value plus one is a break, and
+never count markers themselves. The core clock stops for more than a BX
+while the core mux switches (section 6.5), and a core reset, synchronized
+separately in each partition, can release one partition a cycle later than
+another. In either case a buffer that counted markers would run one BX late
+without any sign. A ``bx_count`` that is not the previous value plus one is a break, and
 the buffers treat it as in section 3.7.
 
 3 Uplink
@@ -275,6 +275,16 @@ are combinational from the correct stage into the SRAM inputs. The SRAM of a
 link sees one access per core cycle at most, the read in phase 0 and the
 write in phase 1, and is idle in phase 2 at full rate.
 
+The partition places both slots from ``bx_core``. The read is set up in the
+marker cycle and the write in the cycle after it, so the slots follow the
+core clock that actually runs. The rate of the core domain is measured in
+the same way. At each marker the partition counts the core cycles of the BX
+that ends, two at half rate and three at full rate, and that rate sets the
+write offset (BX m-2 or m-3) and the half bit that a frame needs to be
+written. The core clock takes a new rate only after the readout has paused
+(section 6.5), so the partition's own synchronizer of ``rate_half`` serves
+only to stop valid writes as soon as a change is requested.
+
 3.7 Latency buffer entry
 ------------------------
 
@@ -297,7 +307,11 @@ E[101:0]   payload P (half rate: P in E[45:0], E[101:46] zero)
 
 An invalid entry has E = 0. After a core reset, a rate change or a break in
 ``bx_count``, entries read back as invalid until the BX that they hold has
-been rewritten.
+been rewritten. For a rate change this holds from the moment the core
+domain's synchronizer of ``rate_half`` changes. Until the core clock has
+then run three BX in a row at the requested rate, every write is invalid,
+because a frame may have been held up by the stopped clock and its BX is no
+longer known.
 
 3.8 SEC-DED (64,57)
 -------------------
@@ -393,8 +407,11 @@ as eight bytes from bits [7:0] upwards. The CRC of the ASCII bytes
 6.2 Capture, build and derandomizer
 -----------------------------------
 
-On an L1A the capture queue (two entries) takes the eight ``rd_data``
-slices, the BX number and the event number. The builder writes an event into
+Every L1A first enters the L1A queue (four entries) in the transmit
+domain, with its BX number, its event number and the BX of its read. The
+core takes the head in the bx_seen cycle (phase 1) of BX n+4, and the
+capture queue (two entries) then takes the eight ``rd_data`` slices, the BX
+number and the event number. The builder writes an event into
 the derandomizer in 18 core cycles. The derandomizer holds 1024 words in two
 banks interleaved by word address. A bank conflict between the writer and
 the reader is won by the writer, and the reader's buffer hides it.
@@ -404,11 +421,13 @@ the reader is won by the writer, and the reader's buffer hides it.
 
 An L1A sequence is accepted without loss when, for every k >= 1, no window
 of 6k BX at full rate (9k BX at half rate) holds more than k+1 L1As, and no
-more than 4 L1As arrive while ``fc_busy`` is high. ``fc_busy`` is high when
-the derandomizer holds more than 916 words or both capture entries are
+more than 4 L1As arrive while ``fc_busy`` is high. Within 64 BX of a change
+of ``rate_half`` the windows are 9k BX at either rate. ``fc_busy`` is high
+when the derandomizer holds more than 916 words or both capture entries are
 taken, and during a transmit reset. An L1A that finds both capture entries
 taken is counted as lost, its event number is used up, and the next event
-carries the lost flag.
+carries the lost flag. An L1A that finds the L1A queue full is lost in the
+same way, which the accepted rule never allows.
 
 6.4 Readout stream
 ------------------
@@ -424,7 +443,7 @@ which ``ro_valid`` and ``ro_ready`` are both high. At full rate with
 When ``rate_half`` changes, the readout finishes the word in progress and
 pauses (``ro_valid`` low) on the old core clock. Only then does the core
 mux select, and the output ``ro_rate_half`` for the serializer's own mux,
-change. The stream resumes 8 BX after the core mux has switched.
+change. The stream then stays paused for at least 8 BX.
 
 The serializer switches its own clock mux on its own synchronizers, so for
 a BX or two the two sides of the stream would run at different rates, and a
@@ -438,13 +457,27 @@ that time. A change runs in this order:
    low.
 3. The core mux select and ``ro_rate_half`` change together, on the old
    core clock.
-4. The core mux switches. No core edge occurs for up to about one BX.
-5. ``ro_valid`` may rise again 8 BX after the core mux has switched.
+4. The core mux switches about 2 BX after step 3. The core clock stops for
+   up to half an old period plus three new periods, which is 42 ns
+   (1.7 BX) on the way to half rate.
+5. ``ro_valid`` may rise again at core edge 1 of BX c+9, where c is the BX
+   in which ``ro_rate_half`` changed.
 
-L1As are taken as usual across the change, and their events wait in the
-derandomizer. The latency buffers treat the change as a break (section
-3.7), so links whose entries straddle it are shown invalid. An event built
-at one rate from a valid frame of the other rate carries the rate-mix flag.
+No L1A is missed while the core clock stops, because each one waits in the
+L1A queue until the core takes it. From the core domain's first sight of
+the change until the stream resumes, the read buses are not trusted. An L1A
+whose read slot falls in that time, or has already passed when the core
+takes it, builds its event with every link invalid, and it waits for a
+free capture entry instead of being lost. The stop costs the builder more
+time than the accepted rule leaves it to spare at half rate (section 12.3),
+so until the builder has next run empty an L1A that finds both capture
+entries taken is treated in the same way. Under the accepted rule of
+section 6.3 no L1A is lost across a rate change, and each one produces its
+event.
+
+The latency buffers treat the change as a break (section 3.7), so links
+whose entries straddle it are shown invalid. An event built at one rate
+from a valid frame of the other rate carries the rate-mix flag.
 
 7 Register ring
 ===============
@@ -550,9 +583,10 @@ Reset      What a reset of this domain alone does
 word       Aligners restart the search, ``phy_bitslip`` is low. Entries are
            written invalid until the links relock.
 core       Capture queue, builder, derandomizer and stream are emptied
-           (``ro_valid`` low), and events in flight are lost. Latency-buffer
-           entries read as invalid until rewritten. Core configuration is
-           reloaded from the ring registers.
+           (``ro_valid`` low), and events in flight are lost, as are the
+           L1As that wait in the L1A queue when the core leaves reset.
+           Latency-buffer entries read as invalid until rewritten. Core
+           configuration is reloaded from the ring registers.
 transmit   Fast commands are not taken and ``fc_busy`` is high. The BX
            number, event number and ``bx_count`` restart at 0. Downlink
            frames stop (``phy_tx_data`` 0).
@@ -562,7 +596,11 @@ ring       Ring inputs are ignored and ``ring_out_valid`` is low. Registers
 ========== ====================================================================
 
 Every register of a domain, counters included, takes its reset value with
-that domain's reset.
+that domain's reset. The top's clock muxes, rate sequencing, BX phase
+trackers and L1A queue are the exception. They are reset only while every
+domain reset is asserted, so that a domain leaving reset finds its clock and
+markers running, and an L1A queued before a transmit reset still produces
+its event.
 
 9 Partition interface timing
 ============================
@@ -832,7 +870,18 @@ They sit behind clock gates, split into the two halves of section 11.4.
 An event takes 18 core cycles to build, which is 6 BX at full rate and 9 BX
 at half rate. The builder therefore clears one event per 6 (9) BX, and the
 two capture entries absorb one more, which gives the rule of k+1 L1As in
-any window of 6k (9k) BX.
+any window of 6k (9k) BX. A capture entry is free again after slot 15 of
+its event, 8 of the 9 BX at half rate, so at the limit of the rule the
+builder has 1 BX to spare. The stop of a rate change takes up to 1.7 BX of
+building time, which is why an L1A may then wait for a capture entry
+instead (section 6.5). Near a change the 9k windows apply at full rate too, because
+events accepted at the full-rate rule just before a change to half rate
+would be built at the slower rate.
+
+The L1A queue holds four L1As of 46 bits (read BX, event number, BX number
+and a lost mark), and the core holds the next one in a register of its own.
+At one L1A per BX an L1A waits from the end of its BX to phase 1 of BX n+4,
+so four are queued at most, and the accepted rule never fills the queue.
 
 The derandomizer holds 1024 words, 56 whole events. When ``fc_busy`` rises,
 the capture queue can still hold two events (one of them partly written),

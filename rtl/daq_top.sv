@@ -52,14 +52,20 @@ module daq_top (
   logic          ring_rst_n;
   logic          word_chip_rst_n;
   logic          core_chip_rst_n;
+  logic          tx_chip_rst_n;
 
   logic [15:0]   pair_fc_data;
   logic          pair_fc_strobe;
   logic [8:0]    bx_count_next;
-  logic          l1a;
-  logic [3:0]    l1a_count;
   logic [23:0]   event_number;
-  logic [11:0]   bx_number;
+  logic [2:0]    queue_read_pointer;
+  logic          queue_aligned;
+  logic [2:0]    queue_write_pointer;
+  logic [2:0]    queue_dropped;
+  logic [8:0]    head_capture;
+  logic [23:0]   head_event;
+  logic [11:0]   head_bx;
+  logic          head_lost;
   logic          busy;
 
   logic          bx_word;
@@ -104,9 +110,9 @@ module daq_top (
   // ---------------------------------------------------------------------------
 
   // Low only while every domain reset is asserted, as at power-up. The rate
-  // muxes, the rate control and the BX phase trackers run on through the
-  // reset of a single domain, so that the domain leaves reset on the second
-  // edge of a running clock and finds its markers in place.
+  // muxes, the rate control, the BX phase trackers and the L1A queue run on
+  // through the reset of a single domain, so that the domain leaves reset on
+  // the second edge of a running clock and finds its markers in place.
   assign chip_rst_n = rst_word_n | rst_core_n | rst_tx_n | rst_ring_n;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -206,24 +212,37 @@ module daq_top (
     .rst_out_n (core_chip_rst_n)
   );
 
+  reset_sync u_reset_tx_chip (
+    .clk       (clk_tx),
+    .rst_in_n  (chip_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (tx_chip_rst_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Fast commands and BX markers
   // ---------------------------------------------------------------------------
 
   fast_command u_fast_command (
-    .clk               (clk_tx),
-    .rst_n             (tx_rst_n),
-    .fc_data           (fc_data),
-    .fc_strobe         (fc_strobe),
-    .fc_data_sampled   (pair_fc_data),
-    .fc_strobe_sampled (pair_fc_strobe),
-    .bx_count_next     (bx_count_next),
-    .l1a               (l1a),
-    .l1a_count         (l1a_count),
-    .event_number      (event_number),
-    .bx_number         (bx_number),
-    .busy              (busy),
-    .fc_busy           (fc_busy)
+    .clk                 (clk_tx),
+    .rst_n               (tx_rst_n),
+    .queue_rst_n         (tx_chip_rst_n),
+    .fc_data             (fc_data),
+    .fc_strobe           (fc_strobe),
+    .fc_data_sampled     (pair_fc_data),
+    .fc_strobe_sampled   (pair_fc_strobe),
+    .bx_count_next       (bx_count_next),
+    .event_number        (event_number),
+    .queue_read_pointer  (queue_read_pointer),
+    .queue_aligned       (queue_aligned),
+    .queue_write_pointer (queue_write_pointer),
+    .queue_dropped       (queue_dropped),
+    .head_capture        (head_capture),
+    .head_event          (head_event),
+    .head_bx             (head_bx),
+    .head_lost           (head_lost),
+    .busy                (busy),
+    .fc_busy             (fc_busy)
   );
 
   bx_markers u_markers (
@@ -367,27 +386,32 @@ module daq_top (
   // ---------------------------------------------------------------------------
 
   event_builder u_builder (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .core_bx_seen  (core_bx_seen),
-    .core_measured (core_measured),
-    .core_half     (core_half),
-    .switching     (rate_switching),
-    .l1a           (l1a),
-    .l1a_count     (l1a_count),
-    .event_number  (event_number),
-    .bx_number     (bx_number),
-    .rd_data       (rd_data),
-    .space_ok      (space_ok),
-    .event_base    (event_base),
-    .event_start   (event_start),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_data),
-    .event_done    (event_done),
-    .queue_full    (queue_full),
-    .l1a_lost      (l1a_lost)
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .core_bx_seen        (core_bx_seen),
+    .core_measured       (core_measured),
+    .core_half           (core_half),
+    .switching           (rate_switching),
+    .bx_count_next       (bx_count_next),
+    .queue_write_pointer (queue_write_pointer),
+    .queue_dropped       (queue_dropped),
+    .head_capture        (head_capture),
+    .head_event          (head_event),
+    .head_bx             (head_bx),
+    .head_lost           (head_lost),
+    .queue_read_pointer  (queue_read_pointer),
+    .queue_aligned       (queue_aligned),
+    .rd_data             (rd_data),
+    .space_ok            (space_ok),
+    .event_base          (event_base),
+    .event_start         (event_start),
+    .write_enable        (write_enable),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .event_done          (event_done),
+    .queue_full          (queue_full),
+    .l1a_lost            (l1a_lost)
   );
 
   derandomizer u_derandomizer (
@@ -430,7 +454,7 @@ module daq_top (
     .rate_half      (rate_half),
     .enable_full    (core_enable_full),
     .enable_half    (core_enable_half),
-    .bx_seen        (core_bx_seen),
+    .bx_count       (bx_count),
     .ro_valid       (ro_valid),
     .core_rate_half (ro_rate_half),
     .pause          (readout_paused),

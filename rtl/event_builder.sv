@@ -13,10 +13,15 @@ module event_builder
   input  logic          core_measured,
   input  logic          core_half,
   input  logic          switching,
-  input  logic          l1a,
-  input  logic [3:0]    l1a_count,
-  input  logic [23:0]   event_number,
-  input  logic [11:0]   bx_number,
+  input  logic [8:0]    bx_count_next,
+  input  logic [2:0]    queue_write_pointer,
+  input  logic [2:0]    queue_dropped,
+  input  logic [8:0]    head_capture,
+  input  logic [23:0]   head_event,
+  input  logic [11:0]   head_bx,
+  input  logic          head_lost,
+  output logic [2:0]    queue_read_pointer,
+  output logic          queue_aligned,
   input  logic [1023:0] rd_data,
   input  logic          space_ok,
   input  logic [9:0]    event_base,
@@ -29,7 +34,6 @@ module event_builder
   output logic [3:0]    l1a_lost
 );
 
-  localparam int          TRIGGER_STAGES = READ_DELAY_BX - 1;
   localparam logic [4:0]  LAST_LINK_SLOT = 5'd15;
   localparam logic [4:0]  TRAILER_SLOT   = 5'd16;
   localparam logic [4:0]  HEADER_SLOT    = 5'd17;
@@ -65,11 +69,26 @@ module event_builder
   // The unit starts every event from the state after the fixed header bits
   localparam logic [31:0] EVENT_INIT = crc32_step(32'hFFFF_FFFF, {EVENT_HEADER_MARK, 56'h0});
 
-  logic [TRIGGER_STAGES-1:0] trigger_valid;
-  logic [23:0]               trigger_event [TRIGGER_STAGES];
-  logic [11:0]               trigger_bx [TRIGGER_STAGES];
+  logic [2:0]  dropped_seen;
+  logic [2:0]  dropped;
+  logic [8:0]  count_now;
+  logic [2:0]  write_pointer_seen;
+  logic        queue_ready;
+  logic        trigger_load;
+  logic        trigger_valid;
+  logic [8:0]  trigger_capture;
+  logic [23:0] trigger_event;
+  logic [11:0] trigger_bx;
+  logic        trigger_lost;
+  logic [8:0]  head_ahead;
+  logic        head_due;
+  logic        head_late;
+  logic        head_taken;
+  logic        data_trusted;
+  logic        switch_backlog;
 
   logic        capture_now;
+  logic        capture_void;
   logic        fill_pointer;
   logic        entry_free;
   logic [1:0]  capture;
@@ -78,11 +97,9 @@ module event_builder
   logic [11:0] entry_bx [2];
   logic [1:0]  entry_lost;
   logic [1:0]  entry_half;
+  logic [1:0]  entry_void;
   logic        lost_pending;
   logic        capture_lost;
-  logic [3:0]  count_seen;
-  logic        count_known;
-  logic [3:0]  missed;
 
   logic        building;
   logic [4:0]  slot;
@@ -92,6 +109,7 @@ module event_builder
   logic [9:0]  issue_base;
   tag_t        issue_tag;
   tag_t        tag_words;
+  logic        void_words;
   logic        first_decoding;
 
   logic [63:0] west_word;
@@ -128,31 +146,59 @@ module event_builder
   logic [63:0] word_next;
 
   // ---------------------------------------------------------------------------
-  // Trigger pipeline
+  // L1A queue head
   // ---------------------------------------------------------------------------
 
-  // The transmit registers hold the L1A of BX n through BX n+1. Each BX
-  // shifts the stages once, at the end of its bx_seen cycle (phase 1), so
-  // the last stage holds the L1A through phase 1 of BX n+4. Until the core
-  // phase has been measured after a core reset, L1As are dropped like events
-  // in flight.
+  // Pointer, head and count are registered before any decision, because a
+  // transmit register reaches a core edge only BX/6 after it changes in the
+  // tightest relation. After a core reset the read pointer first catches up
+  // with the queue, so L1As taken before the release build no event and are
+  // not counted as lost.
+  assign queue_ready  = queue_aligned && (queue_read_pointer != write_pointer_seen);
+  assign trigger_load = queue_ready && (!trigger_valid || head_taken);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trigger_valid <= '0;
-      for (int stage = 0; stage < TRIGGER_STAGES; stage++) begin
-        trigger_event[stage] <= 24'd0;
-        trigger_bx[stage]    <= 12'd0;
+      queue_aligned      <= 1'b0;
+      queue_read_pointer <= 3'd0;
+      write_pointer_seen <= 3'd0;
+      dropped_seen       <= 3'd0;
+      count_now          <= 9'd0;
+      trigger_valid      <= 1'b0;
+      trigger_capture    <= 9'd0;
+      trigger_event      <= 24'd0;
+      trigger_bx         <= 12'd0;
+      trigger_lost       <= 1'b0;
+    end else begin
+      queue_aligned      <= 1'b1;
+      write_pointer_seen <= queue_write_pointer;
+      dropped_seen       <= queue_dropped;
+      count_now          <= bx_count_next;
+      if (!queue_aligned) begin
+        queue_read_pointer <= queue_write_pointer;
+      end else if (trigger_load) begin
+        queue_read_pointer <= queue_read_pointer + 3'd1;
       end
-    end else if (core_bx_seen) begin
-      trigger_valid    <= {trigger_valid[TRIGGER_STAGES-2:0], l1a && core_measured};
-      trigger_event[0] <= event_number;
-      trigger_bx[0]    <= bx_number;
-      for (int stage = 1; stage < TRIGGER_STAGES; stage++) begin
-        trigger_event[stage] <= trigger_event[stage - 1];
-        trigger_bx[stage]    <= trigger_bx[stage - 1];
+      if (trigger_load) begin
+        trigger_valid   <= 1'b1;
+        trigger_capture <= head_capture;
+        trigger_event   <= head_event;
+        trigger_bx      <= head_bx;
+        trigger_lost    <= head_lost;
+      end else if (head_taken) begin
+        trigger_valid <= 1'b0;
       end
     end
   end
+
+  assign dropped = queue_aligned ? queue_dropped - dropped_seen : 3'd0;
+
+  // The head is due in the bx_seen cycle of its read BX (phase 1 of BX
+  // n+4), when count_now has reached its capture value. It is at most three
+  // BX early, so any other distance means that its slot has passed.
+  assign head_ahead = trigger_capture - count_now;
+  assign head_due   = trigger_valid && core_bx_seen && head_ahead == 9'd0;
+  assign head_late  = trigger_valid && head_ahead[8:2] != 7'd0;
 
   // ---------------------------------------------------------------------------
   // Capture queue
@@ -161,15 +207,36 @@ module event_builder
   // Capture at the edge that ends phase 1 of BX n+4. An entry whose last
   // word is being read in that cycle counts as free, because the word
   // register samples the old contents at the same edge.
-  assign capture_now = core_bx_seen && trigger_valid[TRIGGER_STAGES-1];
-
   assign entry_free = !entry_busy[fill_pointer]
                    || (building && build_entry == fill_pointer && slot == LAST_LINK_SLOT);
 
-  assign capture[0] = capture_now && entry_free && !fill_pointer;
-  assign capture[1] = capture_now && entry_free && fill_pointer;
+  // The read buses are not trusted from the moment the core sees a rate
+  // change until the new clock has settled, nor before the first markers.
+  // An L1A captured then, or after its slot has passed, gets an empty entry
+  // (every link invalid).
+  assign data_trusted = core_measured && !switching;
 
-  assign capture_lost = capture_now && !entry_free;
+  // The switch costs the builder up to two BX, more than the accepted rule
+  // leaves it at half rate, and the delay lasts as long as the builder stays
+  // busy. Until it has run empty after a change, an L1A that finds both
+  // entries taken therefore waits and is built empty instead of being lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_backlog <= 1'b0;
+    end else if (switching) begin
+      switch_backlog <= 1'b1;
+    end else if (!building && entry_busy == 2'b00) begin
+      switch_backlog <= 1'b0;
+    end
+  end
+
+  assign capture_now  = (head_due || head_late) && entry_free;
+  assign capture_void = head_late || !data_trusted;
+  assign capture_lost = head_due && !entry_free && data_trusted && !switch_backlog;
+  assign head_taken   = capture_now || capture_lost;
+
+  assign capture[0] = capture_now && !capture_void && !fill_pointer;
+  assign capture[1] = capture_now && !capture_void && fill_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,45 +249,27 @@ module event_builder
         entry_bx[entry]    <= 12'd0;
         entry_lost[entry]  <= 1'b0;
         entry_half[entry]  <= 1'b0;
+        entry_void[entry]  <= 1'b0;
       end
     end else begin
-      l1a_lost <= missed + {3'd0, capture_lost};
+      l1a_lost <= {1'b0, dropped} + {3'd0, capture_lost};
 
       if (building && slot == LAST_LINK_SLOT) begin
         entry_busy[build_entry] <= 1'b0;
       end
 
-      if (capture_now && entry_free) begin
+      if (capture_now) begin
         fill_pointer              <= !fill_pointer;
         entry_busy[fill_pointer]  <= 1'b1;
-        entry_event[fill_pointer] <= trigger_event[TRIGGER_STAGES-1];
-        entry_bx[fill_pointer]    <= trigger_bx[TRIGGER_STAGES-1];
-        entry_lost[fill_pointer]  <= lost_pending;
+        entry_event[fill_pointer] <= trigger_event;
+        entry_bx[fill_pointer]    <= trigger_bx;
+        entry_lost[fill_pointer]  <= lost_pending || trigger_lost;
         entry_half[fill_pointer]  <= core_half;
+        entry_void[fill_pointer]  <= capture_void;
       end
 
       // A loss marks the next event captured after it
-      lost_pending <= (lost_pending && !(capture_now && entry_free)) || capture_lost || missed != 4'd0;
-    end
-  end
-
-  // L1As of the BX that pass while the core clock is switched are never
-  // sampled. The transmit count of L1As shows them at the first boundary on
-  // the new clock, and they count as lost.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_seen  <= 4'd0;
-      count_known <= 1'b0;
-    end else if (core_bx_seen && core_measured) begin
-      count_seen  <= l1a_count;
-      count_known <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    missed = 4'd0;
-    if (core_bx_seen && core_measured && count_known && switching) begin
-      missed = l1a_count - count_seen - {3'd0, l1a};
+      lost_pending <= (lost_pending && !capture_now) || capture_lost;
     end
   end
 
@@ -292,12 +341,16 @@ module event_builder
     issue_tag.word_index = slot[0];
   end
 
+  // The empty mark is taken with the word, so an entry refilled at the
+  // edge that reads its last word still decodes as it was.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_words      <= '0;
+      void_words     <= 1'b0;
       first_decoding <= 1'b0;
     end else begin
       tag_words      <= issue_tag;
+      void_words     <= entry_void[build_entry];
       first_decoding <= tag_words.first;
     end
   end
@@ -306,7 +359,15 @@ module event_builder
   // SEC-DED
   // ---------------------------------------------------------------------------
 
-  assign code = tag_words.link_index[2] ? east_word : west_word;
+  always_comb begin
+    if (void_words) begin
+      code = 64'd0;
+    end else if (tag_words.link_index[2]) begin
+      code = east_word;
+    end else begin
+      code = west_word;
+    end
+  end
 
   secded_decode #(
     .TAG_WIDTH ($bits(tag_t))

@@ -1,30 +1,51 @@
 // ===========================================================================
-// fast_command.sv : fast-command input, BX numbering and busy output
+// fast_command.sv : fast-command input, BX numbering and L1A queue
 // ===========================================================================
 
-module fast_command (
+module fast_command
+  import daq_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        queue_rst_n,
   input  logic [15:0] fc_data,
   input  logic        fc_strobe,
   output logic [15:0] fc_data_sampled,
   output logic        fc_strobe_sampled,
   output logic [8:0]  bx_count_next,
-  output logic        l1a,
-  output logic [3:0]  l1a_count,
   output logic [23:0] event_number,
-  output logic [11:0] bx_number,
+  input  logic [2:0]  queue_read_pointer,
+  input  logic        queue_aligned,
+  output logic [2:0]  queue_write_pointer,
+  output logic [2:0]  queue_dropped,
+  output logic [8:0]  head_capture,
+  output logic [23:0] head_event,
+  output logic [11:0] head_bx,
+  output logic        head_lost,
   input  logic        busy,
   output logic        fc_busy
 );
+
+  localparam int QUEUE_DEPTH = 4;
 
   logic        phase;
   logic        bx_end;
   logic        command_l1a;
   logic        command_bc0;
   logic        command_ec0;
+  logic [11:0] bx_number;
+  logic [11:0] bx_number_next;
   logic [23:0] event_count;
   logic [23:0] event_base;
+
+  logic [1:0]  write_index;
+  logic [1:0]  read_index;
+  logic        queue_full;
+  logic        drop_pending;
+  logic [8:0]  queue_capture [QUEUE_DEPTH];
+  logic [23:0] queue_event [QUEUE_DEPTH];
+  logic [11:0] queue_bx [QUEUE_DEPTH];
+  logic        queue_lost [QUEUE_DEPTH];
 
   // ---------------------------------------------------------------------------
   // Input registers
@@ -66,7 +87,8 @@ module fast_command (
   assign command_bc0 = fc_strobe_sampled & fc_data_sampled[14];
   assign command_ec0 = fc_strobe_sampled & fc_data_sampled[13];
 
-  assign event_base = command_ec0 ? 24'd0 : event_count;
+  assign event_base     = command_ec0 ? 24'd0 : event_count;
+  assign bx_number_next = command_bc0 ? 12'd0 : bx_number + 12'd1;
 
   // ---------------------------------------------------------------------------
   // BX and event numbers
@@ -80,16 +102,12 @@ module fast_command (
     if (!rst_n) begin
       bx_count_next <= 9'd1;
       bx_number     <= 12'hFFF;
-      l1a           <= 1'b0;
-      l1a_count     <= 4'd0;
       event_number  <= 24'd0;
       event_count   <= 24'd0;
     end else if (bx_end) begin
       bx_count_next <= bx_count_next + 9'd1;
-      bx_number     <= command_bc0 ? 12'd0 : bx_number + 12'd1;
-      l1a           <= command_l1a;
+      bx_number     <= bx_number_next;
       if (command_l1a) begin
-        l1a_count    <= l1a_count + 4'd1;
         event_number <= event_base;
         event_count  <= event_base + 24'd1;
       end else if (command_ec0) begin
@@ -97,6 +115,52 @@ module fast_command (
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // L1A queue
+  // ---------------------------------------------------------------------------
+
+  // Every L1A waits here until the core takes it, so none is missed while the
+  // core clock is stopped for a rate change. The L1A of word n is due in BX
+  // n+4, when bx_count_next has moved on by four. The queue resets only with
+  // the whole block, because the core keeps its read pointer through a
+  // transmit reset and realigns it after a core reset.
+  assign write_index = queue_write_pointer[1:0];
+  assign read_index  = queue_read_pointer[1:0];
+  assign queue_full  = queue_aligned && (queue_write_pointer - queue_read_pointer) == 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk or negedge queue_rst_n) begin
+    if (!queue_rst_n) begin
+      queue_write_pointer <= 3'd0;
+      queue_dropped       <= 3'd0;
+      drop_pending        <= 1'b0;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue_capture[entry] <= 9'd0;
+        queue_event[entry]   <= 24'd0;
+        queue_bx[entry]      <= 12'd0;
+        queue_lost[entry]    <= 1'b0;
+      end
+    end else if (bx_end && command_l1a) begin
+      if (queue_full) begin
+        queue_dropped <= queue_dropped + 3'd1;
+        drop_pending  <= 1'b1;
+      end else begin
+        queue_write_pointer        <= queue_write_pointer + 3'd1;
+        drop_pending               <= 1'b0;
+        queue_capture[write_index] <= bx_count_next + 9'(READ_DELAY_BX);
+        queue_event[write_index]   <= event_base;
+        queue_bx[write_index]      <= bx_number_next;
+        queue_lost[write_index]    <= drop_pending;
+      end
+    end
+  end
+
+  // The core reads the head straight from these registers, which change
+  // only at BX boundaries
+  assign head_capture = queue_capture[read_index];
+  assign head_event   = queue_event[read_index];
+  assign head_bx      = queue_bx[read_index];
+  assign head_lost    = queue_lost[read_index];
 
   // ---------------------------------------------------------------------------
   // Busy

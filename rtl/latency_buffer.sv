@@ -6,13 +6,18 @@ module latency_buffer
   import daq_pkg::*;
 (
   input  logic         clk,
+  // The assertions also sample the reset, to arm one cycle after release
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
-  input  logic         rate_half,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic         rate_request,
   input  logic         bx_core,
   input  logic [8:0]   bx_count,
   input  logic [8:0]   latency,
   input  logic [63:0]  write_upper,
   input  logic [63:0]  write_lower,
+  output logic         rate_half,
+  output logic         rate_settled,
   output logic         write_slot,
   output logic [2:0]   write_address_low,
   output logic [127:0] read_data
@@ -22,9 +27,11 @@ module latency_buffer
   logic [8:0]  bx_now;
   logic [8:0]  write_address;
   logic [8:0]  read_address;
-  logic        rate_previous;
   logic        bx_break;
-  logic        rate_change;
+  logic        interval_regular;
+  logic        interval_half;
+  logic        rate_next;
+  logic [1:0]  steady_count;
   logic [8:0]  written_slots;
   logic        entry_rewritten;
   logic        read_slot;
@@ -32,6 +39,38 @@ module latency_buffer
   logic [8:0]  sram_address;
   logic [63:0] upper_read;
   logic [63:0] lower_read;
+
+  // -------------------------------------------------------------------------
+  // Core rate from the clock
+  // -------------------------------------------------------------------------
+
+  // The rate is measured as the core cycles between markers (two at half
+  // rate, three at full), because the core mux switches well after
+  // rate_request changes and leaves one or two odd BX behind. Writes count
+  // as settled after three regular BX at the requested rate.
+  assign interval_regular = (phase == 2'd1) || (phase == 2'd2);
+  assign interval_half    = (phase == 2'd1);
+  assign rate_next        = interval_regular ? interval_half : rate_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_half    <= 1'b0;
+      steady_count <= 2'd0;
+    end else if (bx_core) begin
+      rate_half <= rate_next;
+      if (!interval_regular || interval_half != rate_request) begin
+        steady_count <= 2'd0;
+      end else if (interval_half != rate_half) begin
+        steady_count <= 2'd1;
+      end else if (steady_count != 2'd3) begin
+        steady_count <= steady_count + 2'd1;
+      end
+    end else if (rate_request != rate_half) begin
+      steady_count <= 2'd0;
+    end
+  end
+
+  assign rate_settled = (steady_count == 2'd3);
 
   // -------------------------------------------------------------------------
   // BX phase and addresses
@@ -53,16 +92,17 @@ module latency_buffer
       end
       if (bx_core) begin
         bx_now        <= bx_count;
-        write_address <= bx_count - 9'(rate_half ? WRITE_DELAY_HALF_BX : WRITE_DELAY_FULL_BX);
+        write_address <= bx_count - 9'(rate_next ? WRITE_DELAY_HALF_BX : WRITE_DELAY_FULL_BX);
         read_address  <= bx_count - latency - 9'(READ_DELAY_BX - 1);
       end
     end
   end
 
-  // The SRAMs sample at the end of the cycle, so the read slot (edge 0) is
-  // set up in the last phase of the BX and the write slot (edge 1) in phase 0.
-  // Phase 3 holds every access off until the first BX marker.
-  assign read_slot    = (phase == (rate_half ? 2'd1 : 2'd2));
+  // The SRAMs sample at the end of the cycle. The read slot (edge 0) is set
+  // up in the marker cycle and the write slot (edge 1) in phase 0, so both
+  // follow the clock that actually runs. Phase 3 holds every access off
+  // until the first BX marker.
+  assign read_slot    = bx_core && (phase != 2'd3);
   assign write_slot   = (phase == 2'd0);
   assign sram_enable  = read_slot || write_slot;
   assign sram_address = write_slot ? write_address : read_address;
@@ -73,22 +113,17 @@ module latency_buffer
   // Entry invalidation
   // -------------------------------------------------------------------------
 
-  // Count write slots since the numbering or the rate last changed. An entry
-  // read L + 4 BX back was written D BX after its own BX, so it is current
-  // once L + 4 - D slots have passed (D = 2 at full rate, 3 at half rate).
-  assign rate_change = (rate_half != rate_previous);
-
+  // Count settled write slots since the numbering or the rate last changed.
+  // An entry read L + 4 BX back was written D BX after its own BX, so it is
+  // current once L + 4 - D slots have passed (D = 2 at full rate, 3 at half
+  // rate).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rate_previous <= 1'b0;
       written_slots <= 9'd0;
-    end else begin
-      rate_previous <= rate_half;
-      if (bx_break || rate_change) begin
-        written_slots <= 9'd0;
-      end else if (write_slot && written_slots != 9'h1FF) begin
-        written_slots <= written_slots + 9'd1;
-      end
+    end else if (bx_break || !rate_settled) begin
+      written_slots <= 9'd0;
+    end else if (write_slot && written_slots != 9'h1FF) begin
+      written_slots <= written_slots + 9'd1;
     end
   end
 
@@ -97,7 +132,7 @@ module latency_buffer
     if (!rst_n) begin
       entry_rewritten <= 1'b0;
     end else if (read_slot) begin
-      entry_rewritten <= !bx_break && !rate_change
+      entry_rewritten <= !bx_break && rate_settled
                       && (written_slots >= latency + (rate_half ? 9'd1 : 9'd2));
     end
   end
@@ -137,10 +172,12 @@ module latency_buffer
   // Assertions
   // -------------------------------------------------------------------------
 
-  // The write edge must start core phase 1
+  // Armed one cycle after the reset releases. In a simulation that starts
+  // with the reset already low, the registers reset only at the first clock
+  // edge, so the cycle before it holds no real state.
   write_in_phase_one : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !$past(sram_enable && write_slot) || (phase == 2'd1)
+    !($past(rst_n) && $past(sram_enable && write_slot)) || (phase == 2'd1)
   );
 
 endmodule

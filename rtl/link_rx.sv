@@ -6,7 +6,10 @@ module link_rx (
   input  logic         clk_word,
   input  logic         rst_word_n,
   input  logic         clk_core,
+  // The assertions also sample the reset, to arm one cycle after release
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         rate_half_word,
   input  logic         rate_half_core,
   input  logic [31:0]  phy_rx_data,
@@ -69,6 +72,8 @@ module link_rx (
   logic [63:0]  write_lower;
   logic         write_slot;
   logic [2:0]   write_address_low;
+  logic         core_half;
+  logic         core_settled;
 
   // -------------------------------------------------------------------------
   // Word domain
@@ -226,7 +231,9 @@ module link_rx (
 
   // A frame of the other rate is still in flight after a rate change, and
   // the new write delay would file it under the wrong BX, so it is dropped.
-  assign entry = (correct_fresh && correct_valid && correct_half == rate_half_core)
+  // Until the core clock has settled at the requested rate a frame may have
+  // been held up by the mux switch, so nothing valid is written either.
+  assign entry = (correct_fresh && correct_valid && core_settled && correct_half == core_half)
                ? {correct_valid, correct_half, correct_header_error, rs_corrected,
                   rs_uncorrectable, write_address_low, payload}
                : '0;
@@ -244,12 +251,14 @@ module link_rx (
   latency_buffer u_buffer (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
-    .rate_half         (rate_half_core),
+    .rate_request      (rate_half_core),
     .bx_core           (bx_core),
     .bx_count          (bx_count),
     .latency           (latency),
     .write_upper       (write_upper),
     .write_lower       (write_lower),
+    .rate_half         (core_half),
+    .rate_settled      (core_settled),
     .write_slot        (write_slot),
     .write_address_low (write_address_low),
     .read_data         (rd_data)
@@ -262,9 +271,11 @@ module link_rx (
   // The age counts core cycles since the crossing capture, and the write
   // edge adds one. At full rate a frame launched in word phase 0 waits one
   // extra core cycle for its slot, hence five there and four at half rate.
+  // Armed one cycle after the reset releases, because a simulation that
+  // starts with the reset low resets the registers only at the first edge.
   valid_write_age : assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
-    !(write_slot && entry[113]) || (correct_age < (correct_half ? 3'd4 : 3'd5))
+    !($past(rst_core_n) && write_slot && entry[113]) || (correct_age < (correct_half ? 3'd4 : 3'd5))
   );
 
 endmodule

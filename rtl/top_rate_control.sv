@@ -3,16 +3,16 @@
 // ===========================================================================
 
 module top_rate_control (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic rate_half,
-  input  logic enable_full,
-  input  logic enable_half,
-  input  logic bx_seen,
-  input  logic ro_valid,
-  output logic core_rate_half,
-  output logic pause,
-  output logic switching
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       rate_half,
+  input  logic       enable_full,
+  input  logic       enable_half,
+  input  logic [8:0] bx_count,
+  input  logic       ro_valid,
+  output logic       core_rate_half,
+  output logic       pause,
+  output logic       switching
 );
 
   typedef enum logic [1:0] {
@@ -22,14 +22,15 @@ module top_rate_control (
     SETTLE
   } state_t;
 
-  localparam logic [3:0] SETTLE_LAST = 4'd8;
+  localparam logic [8:0] RESUME_BX = 9'd9;
 
   state_t     state;
   logic       rate_half_sync;
   logic       full_on;
   logic       half_on;
   logic       switched;
-  logic [3:0] settle_count;
+  logic [8:0] switch_bx;
+  logic [8:0] switch_age;
 
   // ---------------------------------------------------------------------------
   // Synchronizers
@@ -59,22 +60,27 @@ module top_rate_control (
 
   assign switched = core_rate_half ? (half_on && !full_on) : (full_on && !half_on);
 
-  assign switching = (state == SWITCH) || (state == SETTLE);
+  // From the first sight of a new rate until output resumes, the read buses
+  // may show entries of the wrong BX
+  assign switching = (state != RUN);
 
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
   // The stream is paused first and the select changes only after a whole
-  // cycle of the old clock with ro_valid low. Output resumes at the ninth
-  // boundary seen on the new clock, because the first one may follow the
-  // switch closely.
+  // cycle of the old clock with ro_valid low. Output resumes in the ninth
+  // BX after the one in which the select changed, so the serializer has at
+  // least 8 BX for its own mux. The BX count is reloaded from the transmit
+  // domain at every marker, so it catches up once the new clock runs.
+  assign switch_age = bx_count - switch_bx;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= RUN;
       core_rate_half <= 1'b0;
       pause          <= 1'b0;
-      settle_count   <= 4'd0;
+      switch_bx      <= 9'd0;
     end else begin
       case (state)
         RUN: begin
@@ -90,21 +96,18 @@ module top_rate_control (
           end else if (!ro_valid) begin
             state          <= SWITCH;
             core_rate_half <= rate_half_sync;
+            switch_bx      <= bx_count;
           end
         end
         SWITCH: begin
           if (switched) begin
-            state        <= SETTLE;
-            settle_count <= 4'd0;
+            state <= SETTLE;
           end
         end
         default: begin
-          if (bx_seen) begin
-            settle_count <= settle_count + 4'd1;
-            if (settle_count == SETTLE_LAST) begin
-              state <= RUN;
-              pause <= 1'b0;
-            end
+          if (switch_age >= RESUME_BX) begin
+            state <= RUN;
+            pause <= 1'b0;
           end
         end
       endcase
