@@ -173,7 +173,9 @@ reason for none) and the checks that cover it.
        serializer's mux switches on its own synchronizer.
      - The stream pauses on the old clock, the core mux select and the new
        output ``ro_rate_half`` then change together, and the stream resumes
-       8 BX after the switch (section 6.5).
+       at BX c+9, c being the BX of the select change, so the serializer has
+       8 BX to follow (section 6.5). L1As sampled while the core clock
+       stops wait in a queue and are never lost.
      - test=rate_switch and the rate-switch netlist simulation.
    * - C5
      - none

@@ -252,7 +252,9 @@ this order:
 
 The serializer must have switched its own clock within those 8 BX. No word
 is repeated or lost across the change. ``TOP_STATUS`` bit 2 is high while
-the stream is paused.
+the stream is paused. ``rate_half`` must hold each value for at least 1 us,
+because the word mux and the core domain synchronize it apart, and a
+shorter pulse can reach one and not the other.
 
 6 Register ring
 ===============
