@@ -102,6 +102,7 @@ proc link_mode {mode} {
     set ::clock_tree_built 1
     read_parasitics
     read_sdc constraints/daq_top/$mode.sdc
+    source checks/flat_crossings.tcl
     read_parasitics
 }
 

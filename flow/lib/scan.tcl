@@ -246,6 +246,35 @@ proc reconnect {term net} {
     $term connect $net
 }
 
+# The scan output's old driver, a buffer of the RTL's tie-low, keeps the
+# port's net name once the port moves to the chain, and the netlist would
+# then show two drivers on scan_out. Drop it with its net when nothing else
+# reads them.
+proc drop_dangling_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } else {
+            return
+        }
+    }
+    foreach iterm $drivers {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            drop_dangling_driver $input
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
 # Tie cells and nets that the stitching left without a load
 proc remove_unloaded_ties {} {
     set block [ord::get_db_block]
@@ -345,7 +374,10 @@ proc stitch_chains {chains} {
                 lappend listed [list block "$in_tree $out_tree" "[$inst getName] $bit"]
             }
         }
-        reconnect [$block findBTerm "scan_out\[$index\]"] $net
+        set port      [$block findBTerm "scan_out\[$index\]"]
+        set tied_low  [$port getNet]
+        reconnect $port $net
+        drop_dangling_driver $tied_low
         lappend stitched $listed
         incr index
     }
