@@ -149,7 +149,8 @@ package bench_pkg;
   bit     outputs_judged = 1'b0;
 
   // Rate of the front ends and the PHY, and the instants of rate_half changes
-  bit     phy_half = 1'b0;
+  bit     phy_half    = 1'b0;
+  bit     phy_stopped = 1'b0;
   longint rate_toggle_bx[$];
 
   // =========================================================================
@@ -168,6 +169,7 @@ package bench_pkg;
     int              header_run;
     int              phase;
     int              count;
+    bit              restart;
   } frame_record_t;
 
   typedef struct {
@@ -192,6 +194,34 @@ package bench_pkg;
 
   // Lock phases seen in valid entries
   bit phase_seen[4] = '{default: 1'b0};
+
+  // =========================================================================
+  // Search, bitslip and confirm as the PHY sees them
+  // =========================================================================
+
+  localparam int LOCK_HEADERS = 16;
+
+  // Length and BX of the last bitslip burst, and BX of the last cause that
+  // restarts a search, per link
+  int     last_slips[8]      = '{default: 0};
+  longint last_burst_bx[8]   = '{default: -1};
+  longint last_restart_bx[8] = '{default: -1};
+
+  // Word phase of the last word of the latest frame, per link
+  int     last_frame_phase[8] = '{default: 0};
+
+  // Lock offset read from STATUS, from which the PHY learns the phase of the
+  // block counter, and the offset at which the PHY puts the header after
+  // the next word reset. Bursts ended, per link.
+  int     reported_offset[8] = '{default: -1};
+  int     offset_target[8]   = '{default: -1};
+  int     bursts_seen[8]     = '{default: 0};
+
+  // Requests to the PHY models: a header error in the third frame after the
+  // next bitslip burst, and rounds of 15 good headers and one bad after the
+  // next word reset
+  bit     confirm_miss_request[8]  = '{default: 1'b0};
+  int     search_rounds_request[8] = '{default: 0};
 
   // Rate at the start of the run, and the turn of lock phases over the links
   bit initial_half = 1'b0;
@@ -427,6 +457,9 @@ package bench_pkg;
   // Words around a transmit reset carry no L1A, BC0 or EC0
   bit     quiet_words = 1'b0;
 
+  // Words sent without their strobe, which carry no command either
+  bit     strobe_dropped[longint];
+
   // fc_busy against the derandomizer fill that the stream implies
   bit     busy_check_enable = 1'b0;
 
@@ -441,8 +474,10 @@ package bench_pkg;
   int     lost_seen = 0;                 // L1A numbers skipped as lost
   bit     lost_flag_free = 1'b0;         // next event may carry the lost flag either way
 
-  // bx_count origin per transmit-reset epoch, learned from the first valid
-  // entry because only its value mod 8 is visible
+  // bx_count origin per transmit-reset epoch. The power-up origin is learned
+  // from the first valid entry, because only its value mod 8 is visible.
+  // After a transmit reset, bx_count restarts at 0 in the BX of the first
+  // strobe that the domain takes.
   longint count_start[$]   = '{-64'sd1000000};
   longint count_origin[$]  = '{0};
   bit     count_known[$]   = '{1'b0};
@@ -454,10 +489,10 @@ package bench_pkg;
     return 0;
   endfunction
 
-  function automatic void new_count_epoch(longint first_bx);
+  function automatic void new_count_epoch(longint first_bx, longint origin_bx);
     count_start.push_back(first_bx);
-    count_origin.push_back(0);
-    count_known.push_back(1'b0);
+    count_origin.push_back(origin_bx);
+    count_known.push_back(1'b1);
   endfunction
 
   // =========================================================================
@@ -479,13 +514,14 @@ package bench_pkg;
   bit            ring_done[int];
   logic [31:0]   ring_read_data[int];
 
+  // Reads carry junk in their data bytes, which the addressed node replaces
   function automatic int ring_post(bit write, int hop, int address, logic [31:0] data);
     ring_request_t request;
     request.id      = ring_next_id++;
     request.write   = write;
     request.hop     = hop;
     request.address = address;
-    request.data    = data;
+    request.data    = write ? data : random32();
     request.raw     = 1'b0;
     ring_queue.push_back(request);
     ring_outstanding++;

@@ -35,6 +35,10 @@ module daq_top_tb;
   logic         ring_in_valid;
   logic [7:0]   ring_out_data;
   logic         ring_out_valid;
+  logic         test_mode    = 1'b0;
+  logic         plls_running = 1'b1;
+  logic         ring_running = 1'b1;
+  logic         master_clk;
 
   // Top register addresses
   localparam int TOP_BUSY_LEVEL = 8'h01;
@@ -54,6 +58,16 @@ module daq_top_tb;
   localparam int PAIR_LOCKS     = 8'h0C;
   localparam int PAIR_CLEAR     = 8'h0E;
 
+  // Rounds of 15 good headers and a bad one after a word reset, and the
+  // time allowed for a bitslip burst after each reset of the offset sweep
+  localparam int SEARCH_ROUNDS = 10;
+  localparam int SWEEP_BX      = 40;
+
+  // Rate change bounds in BX: ro_rate_half after rate_half, and the first
+  // word after ro_rate_half
+  localparam int SWITCH_BX = 4;
+  localparam int RESUME_BX = 10;
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -69,7 +83,7 @@ module daq_top_tb;
     .rst_core_n     (rst_core_n),
     .rst_tx_n       (rst_tx_n),
     .rst_ring_n     (rst_ring_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out),
@@ -98,10 +112,11 @@ module daq_top_tb;
     link_source #(
       .LINK (link)
     ) u_source (
-      .clk_160 (clk_160),
-      .clk_80  (clk_80),
-      .bitslip (phy_bitslip[link]),
-      .word    (phy_rx_data[32 * link +: 32])
+      .clk_160    (clk_160),
+      .clk_80     (clk_80),
+      .rst_word_n (rst_word_n),
+      .bitslip    (phy_bitslip[link]),
+      .word       (phy_rx_data[32 * link +: 32])
     );
   end
 
@@ -130,8 +145,11 @@ module daq_top_tb;
     .ro_ready     (ro_ready)
   );
 
+  // The master follows the ring root, which test_mode moves to test_clk
+  assign master_clk = test_mode ? test_clk : ring_clk;
+
   ring_master u_ring (
-    .ring_clk       (ring_clk),
+    .ring_clk       (master_clk),
     .rst_ring_n     (rst_ring_n),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
@@ -153,7 +171,7 @@ module daq_top_tb;
     for (longint toggle = 0; ; toggle++) begin
       next_ps = toggle_ps(toggle, 8);
       #((next_ps - previous_ps) * 1ps);
-      clk_160     = ~clk_160;
+      clk_160     = plls_running ? ~clk_160 : 1'b0;
       previous_ps = next_ps;
     end
   end
@@ -166,7 +184,7 @@ module daq_top_tb;
     for (longint toggle = 0; ; toggle++) begin
       next_ps = toggle_ps(toggle, 6);
       #((next_ps - previous_ps) * 1ps);
-      clk_120     = ~clk_120;
+      clk_120     = plls_running ? ~clk_120 : 1'b0;
       previous_ps = next_ps;
     end
   end
@@ -179,7 +197,7 @@ module daq_top_tb;
     for (longint toggle = 0; ; toggle++) begin
       next_ps = toggle_ps(toggle, 4);
       #((next_ps - previous_ps) * 1ps);
-      clk_80      = ~clk_80;
+      clk_80      = plls_running ? ~clk_80 : 1'b0;
       previous_ps = next_ps;
     end
   end
@@ -189,7 +207,7 @@ module daq_top_tb;
     ring_clk = 1'b0;
     #7.313;
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = ring_running;
       #25;
       ring_clk = 1'b0;
       #25;
@@ -246,14 +264,14 @@ module daq_top_tb;
 
   task automatic ring_sync();
     while (ring_outstanding > 0 || ring_queue.size() > 0)
-      @(posedge ring_clk);
+      @(posedge master_clk);
   endtask
 
   task automatic ring_read(int hop, int address, output logic [31:0] data);
     int id;
     id = ring_post(1'b0, hop, address, 0);
     while (!ring_done.exists(id))
-      @(posedge ring_clk);
+      @(posedge master_clk);
     data = ring_read_data[id];
   endtask
 
@@ -323,14 +341,25 @@ module daq_top_tb;
           $sformatf("BUSY_LEVEL reads %0d, default %0d", value[9:0], BUSY_LEVEL_DEFAULT));
   endtask
 
+  // The offset's bit position is the length of the burst that followed the
+  // last restart, or 0 when the header was already in place.
   task automatic check_link_status(bit half);
     logic [31:0] values[8];
+    int          slips;
     read_links(PAIR_STATUS, values);
-    foreach (values[link])
+    foreach (values[link]) begin
+      slips = last_burst_bx[link] > last_restart_bx[link] ? last_slips[link] : 0;
       check("registers", values[link][0] && !values[link][1] && !values[link][2] &&
                          values[link][12] == half,
             $sformatf("STATUS of link %0d reads %h in steady %s-rate traffic", link,
                       values[link], half ? "half" : "full"));
+      check("registers", values[link][7:3] == 5'(slips) && !(half && values[link][9]),
+            $sformatf("STATUS of link %0d reads offset %0d after %0d slips at %s rate", link,
+                      values[link][9:3], slips, half ? "half" : "full"));
+      check("registers", values[link][11:10] == 2'(last_frame_phase[link]),
+            $sformatf("STATUS of link %0d reads word phase %0d, frames end in phase %0d", link,
+                      values[link][11:10], last_frame_phase[link]));
+    end
   endtask
 
   task automatic check_counter(int link, int address, int expected, string name);
@@ -462,14 +491,31 @@ module daq_top_tb;
 
   // Full or half rate traffic with random latencies and readout stalls
   task automatic run_traffic(bit half);
-    int latencies[8];
+    int          latencies[8];
+    logic [31:0] value;
     required_groups.push_back("lock");
     random_latencies(0, 500, latencies);
     program_latencies(latencies);
     program_controls();
     start_traffic(12, 70);
 
-    wait_bx(bx_now() + 700);
+    // the core runs at the rate of rate_half
+    check("rate", ro_rate_half == half,
+          $sformatf("ro_rate_half %b in steady %s-rate traffic", ro_rate_half,
+                    half ? "half" : "full"));
+    ring_read(0, TOP_STATUS, value);
+    check("registers", value[0] == half && !value[2],
+          $sformatf("TOP_STATUS reads %h in steady %s-rate traffic", value,
+                    half ? "half" : "full"));
+
+    // Words without their strobe, one alone and two in a row. The transmit
+    // phase runs on, so BX numbers, bx_count and the downlinks carry on.
+    wait_bx(bx_now() + 100);
+    strobe_dropped[bx_now() + 10] = 1'b1;
+    strobe_dropped[bx_now() + 30] = 1'b1;
+    strobe_dropped[bx_now() + 31] = 1'b1;
+
+    wait_bx(bx_now() + 600);
     request_ec0 = 1'b1;
     wait_bx(bx_now() + 200);
     request_bc0 = 1'b1;
@@ -538,21 +584,17 @@ module daq_top_tb;
       fault_default[link] = FAULT_NONE;
     wait_bx(bx_now() + 20);
 
-    // uncorrectable codewords and single header errors
-    repeat (6) begin
-      fault_plan[1].push_back(FAULT_UNCORRECTABLE);
-      fault_plan[5].push_back(FAULT_UNCORRECTABLE);
-      fault_plan[2].push_back(FAULT_HEADER);
-      fault_plan[6].push_back(FAULT_HEADER);
-      repeat (5) begin
-        fault_plan[1].push_back(FAULT_NONE);
-        fault_plan[5].push_back(FAULT_NONE);
-        fault_plan[2].push_back(FAULT_NONE);
-        fault_plan[6].push_back(FAULT_NONE);
+    // uncorrectable codewords and single header errors on every link
+    for (int link = 0; link < 8; link++)
+      repeat (6) begin
+        repeat (link % 3)
+          fault_plan[link].push_back(FAULT_NONE);
+        fault_plan[link].push_back(FAULT_UNCORRECTABLE);
+        fault_plan[link].push_back(FAULT_NONE);
+        fault_plan[link].push_back(FAULT_HEADER);
+        repeat (3 - link % 3)
+          fault_plan[link].push_back(FAULT_NONE);
       end
-    end
-    fault_plan[0].push_back(FAULT_UNCORRECTABLE);
-    fault_plan[7].push_back(FAULT_HEADER);
     wait_bx(bx_now() + 120);
 
     end_bx = bx_now();
@@ -636,56 +678,110 @@ module daq_top_tb;
     final_registers(1'b1, 1'b1, 0);
   endtask
 
-  task automatic run_reset_word();
-    int     latencies[8];
-    int     latency;
+  task automatic word_reset(int hold_bx, int rounds, output longint release_bx);
     longint reset_bx;
-    longint release_bx;
-    required_groups.push_back("resets");
-    latency   = random_range(20, 120);
-    latencies = '{default: latency};
-    program_latencies(latencies);
-    program_controls();
-    start_traffic(12, 80);
-    wait_bx(bx_now() + 400);
-
     #3.7;
     rst_word_n = 1'b0;
     reset_bx   = bx_now();
-    wait_bx(bx_now() + 3);
+    wait_bx(bx_now() + hold_bx);
     @(posedge clk_160);
     #0.5;
     rst_word_n = 1'b1;
     word_release_ps.push_back(now_ps());
     release_bx = bx_now();
     for (int link = 0; link < 8; link++) begin
-      forbid_valid(link, reset_bx + 1, release_bx + 12);
-      allow_invalid(link, reset_bx - 1, release_bx + RELOCK_BX);
+      forbid_valid(link, reset_bx + 1, release_bx + 16 * rounds + LOCK_HEADERS);
+      allow_invalid(link, reset_bx - 1, release_bx + 16 * rounds + RELOCK_BX);
     end
-
-    wait_bx(bx_now() + 500);
-    drain();
-    final_registers(1'b1, 1'b1, 0);
   endtask
 
-  task automatic run_reset_core();
-    int     latencies[8];
-    int     latency;
-    longint reset_bx;
-    longint release_bx;
+  // Every header error keeps the search from reaching 16 matches, so no
+  // link may lock until the rounds end. The lock after them is broken by a
+  // header error in a confirm frame, and only the lock after that counts.
+  // Then the PHY puts the header at each offset of the frame in turn, on
+  // every link, and each must lock there.
+  task automatic run_reset_word();
+    int          latencies[8];
+    int          latency;
+    longint      release_bx;
+    int          bursts[8];
+    int          target;
+    bit          waiting;
+    logic [31:0] values[8];
     required_groups.push_back("resets");
-    read_defaults();
     latency   = random_range(20, 120);
     latencies = '{default: latency};
-    if (latency == default_latency[0])
-      latencies = '{default: latency + 1};
     program_latencies(latencies);
     program_controls();
     start_traffic(12, 80);
     wait_bx(bx_now() + 400);
 
-    // ro_ready stays high across the reset, so the port is offered a
-    // transfer in the first cycle after the reset input rises.
+    foreach (search_rounds_request[link]) begin
+      search_rounds_request[link] = SEARCH_ROUNDS;
+      confirm_miss_request[link]  = 1'b1;
+    end
+    word_reset(3, SEARCH_ROUNDS, release_bx);
+
+    // still searching while the rounds last
+    wait_bx(release_bx + 45);
+    read_links(PAIR_STATUS, values);
+    foreach (values[link])
+      check("lock", values[link][1] && !values[link][0] && !values[link][2],
+            $sformatf("STATUS of link %0d reads %h during rounds of 15 good headers", link,
+                      values[link]));
+
+    wait_bx(release_bx + 16 * SEARCH_ROUNDS + 2 * RELOCK_BX);
+    check_link_status(1'b0);
+    for (int link = 0; link < 8; link++) begin
+      check_counter(link, PAIR_LOCKS, 1, "LOCKS");
+      check_counter(link, PAIR_HDR_ERR, 0, "HDR_ERR");
+    end
+
+    // offset sweep, without L1As
+    l1a_enable = 1'b0;
+    read_links(PAIR_STATUS, values);
+    foreach (values[link])
+      reported_offset[link] = int'(values[link][9:3]);
+    wait_bx(bx_now() + 2);
+    for (int step = 0; step < 128; step++) begin
+      foreach (offset_target[link])
+        offset_target[link] = (step + 16 * link + 1) % 128;
+      bursts = bursts_seen;
+      word_reset(1, 0, release_bx);
+      do begin
+        wait_bx(bx_now() + 1);
+        waiting = 1'b0;
+        for (int link = 0; link < 8; link++)
+          if ((step + 16 * link + 1) % 32 != 0 && bursts_seen[link] == bursts[link])
+            waiting = 1'b1;
+      end while (waiting && bx_now() < release_bx + SWEEP_BX);
+      for (int link = 0; link < 8; link++) begin
+        target = (step + 16 * link + 1) % 128;
+        if (target % 32 != 0)
+          check("lock", bursts_seen[link] > bursts[link],
+                $sformatf("link %0d did not lock at offset %0d within %0d BX of a word reset",
+                          link, target, SWEEP_BX));
+      end
+    end
+
+    // the last offsets as reported
+    wait_bx(bx_now() + RELOCK_BX);
+    read_links(PAIR_STATUS, values);
+    foreach (values[link])
+      check("lock", values[link][0] && values[link][9:3] == 7'((127 + 16 * link + 1) % 128),
+            $sformatf("STATUS of link %0d reads %h after the PHY put the header at offset %0d",
+                      link, values[link], (127 + 16 * link + 1) % 128));
+    l1a_enable = 1'b1;
+    wait_bx(bx_now() + 200);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  // ro_ready stays high across the reset, so the port is offered a transfer
+  // in the first cycle after the reset input rises.
+  task automatic core_reset();
+    longint reset_bx;
+    longint release_bx;
     ready_percent = 100;
     #2.9;
     rst_core_n = 1'b0;
@@ -709,17 +805,88 @@ module daq_top_tb;
     wait_bx(bx_now() + 3);
     drop_window   = 1'b0;
     ready_percent = 80;
+  endtask
 
-    wait_bx(bx_now() + 500);
+  // The latencies must come back after each reset whatever the number of
+  // writes behind it, so partitions 0 and 2 have an odd number before the
+  // first reset and an even one before the second, and 1 and 3 the reverse.
+  task automatic run_reset_core();
+    int latencies[8];
+    int latency;
+    required_groups.push_back("resets");
+    read_defaults();
+    latency   = random_range(20, 120);
+    latencies = '{default: latency};
+    if (latency == default_latency[0])
+      latencies = '{default: latency + 1};
+    program_latencies(latencies);
+    for (int pair = 0; pair < 4; pair += 2)
+      ring_write(pair + 1, PAIR_LATENCY, latencies[2 * pair]);
+    program_controls();
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 400);
+
+    core_reset();
+    wait_bx(bx_now() + 300);
+    for (int pair = 0; pair < 4; pair++)
+      ring_write(pair + 1, PAIR_LATENCY + 1, latencies[2 * pair + 1]);
+    ring_sync();
+    wait_bx(bx_now() + 60);
+    core_reset();
+
+    wait_bx(bx_now() + 400);
     drain();
     final_registers(1'b0, 1'b0, 0);
   endtask
 
-  task automatic run_reset_tx();
-    int     latencies[8];
-    int     latency;
+  // Word m arrives while the domain is still in reset and must be ignored
+  // whole, and word m+1 is the first one taken. A short pulse falls between
+  // two transmit edges, and the reset cuts the word in progress instead.
+  task automatic transmit_reset(bit short_pulse);
     longint reset_bx;
     longint release_bx;
+
+    // no L1A, BC0 or EC0 in the words that the reset cuts
+    quiet_words = 1'b1;
+    wait_bx(bx_now() + 4);
+    if (short_pulse) begin
+      release_bx = bx_now() + 2;
+      forced_word[release_bx + 1] = {3'b110, 29'(random32())};
+      wait_bx(release_bx);
+      #0.2;
+    end else begin
+      wait_boundary();
+      #3;
+    end
+    rst_tx_n = 1'b0;
+    reset_bx = bx_now();
+    for (longint bx = reset_bx - 2; bx <= reset_bx; bx++)
+      fc_taken_at[bx] = 1'b0;
+    next_number = 0;
+    note_bx_reference(reset_bx, 1'b0);
+    if (short_pulse) begin
+      #3;
+    end else begin
+      wait_bx(bx_now() + 4);
+      release_bx = bx_now() + 2;
+      forced_word[release_bx]     = {3'b100, 29'(random32())};
+      forced_word[release_bx + 1] = {3'b110, 29'(random32())};
+      wait_bx(release_bx);
+      #0.5;
+    end
+    rst_tx_n = 1'b1;
+    tx_release_ps.push_back(now_ps());
+    new_count_epoch(release_bx, release_bx + 1);
+    invalidate(reset_bx, release_bx + 1);
+    for (int link = 0; link < 8; link++)
+      allow_invalid(link, reset_bx - 4, release_bx + 4);
+    wait_bx(release_bx + 4);
+    quiet_words = 1'b0;
+  endtask
+
+  task automatic run_reset_tx();
+    int latencies[8];
+    int latency;
     required_groups.push_back("resets");
     latency   = random_range(20, 120);
     latencies = '{default: latency};
@@ -728,36 +895,19 @@ module daq_top_tb;
     start_traffic(12, 80);
     wait_bx(bx_now() + 400);
 
-    // no L1A, BC0 or EC0 in the words that the reset cuts
-    quiet_words = 1'b1;
-    wait_bx(bx_now() + 4);
-    wait_boundary();
-    #3;
-    rst_tx_n = 1'b0;
-    reset_bx = bx_now();
-    for (longint bx = reset_bx - 2; bx <= reset_bx; bx++)
-      fc_taken_at[bx] = 1'b0;
-    next_number = 0;
-    note_bx_reference(reset_bx, 1'b0);
-    wait_bx(bx_now() + 4);
-
-    // Word m arrives while the domain is still in reset and must be ignored
-    // whole. Word m+1 is the first one taken.
-    release_bx = bx_now() + 2;
-    forced_word[release_bx]     = {3'b100, 29'(random32())};
-    forced_word[release_bx + 1] = {3'b110, 29'(random32())};
-    wait_bx(release_bx);
-    #0.5;
-    rst_tx_n = 1'b1;
-    tx_release_ps.push_back(now_ps());
-    new_count_epoch(release_bx);
-    invalidate(reset_bx, release_bx + 1);
-    for (int link = 0; link < 8; link++)
-      allow_invalid(link, reset_bx - 4, release_bx + 4);
-    wait_bx(release_bx + 4);
-    quiet_words = 1'b0;
-
-    wait_bx(bx_now() + 500);
+    // LINK_CTRL written once on partitions 0 and 2 and twice on 1 and 3
+    // before the first reset, and once more on each before the second
+    for (int pair = 1; pair < 4; pair += 2)
+      ring_write(pair + 1, PAIR_LINK_CTRL, random_range(0, 255));
+    ring_sync();
+    wait_bx(bx_now() + 45);
+    transmit_reset(1'b0);
+    wait_bx(bx_now() + 300);
+    program_controls();
+    ring_sync();
+    wait_bx(bx_now() + 45);
+    transmit_reset(1'b1);
+    wait_bx(bx_now() + 300);
     drain();
     final_registers(1'b1, 1'b1, 0);
   endtask
@@ -775,6 +925,11 @@ module daq_top_tb;
       latencies = '{default: latency + 1};
     program_latencies(latencies);
     program_controls();
+
+    // odd numbers of writes on partitions 1 and 3, even ones on 0 and 2
+    for (int pair = 0; pair < 4; pair++)
+      ring_write(pair + 1, pair % 2 ? PAIR_LATENCY : PAIR_LINK_CTRL, pair % 2 ? latency :
+                 random_range(0, 255));
     ring_write(0, TOP_BUSY_LEVEL, 800);
     start_traffic(12, 80);
     wait_bx(bx_now() + 400);
@@ -804,7 +959,12 @@ module daq_top_tb;
       @(posedge ring_clk);
 
     check_defaults_read_back();
-    wait_bx(bx_now() + 200);
+
+    // the counters are cleared once within 1 us, and no link locks again
+    wait_bx(bx_now() + 45);
+    for (int link = 0; link < 8; link++)
+      check_counter(link, PAIR_LOCKS, 0, "LOCKS");
+    wait_bx(bx_now() + 100);
     latency   = random_range(20, 120);
     latencies = '{default: latency};
     program_latencies(latencies);
@@ -836,6 +996,99 @@ module daq_top_tb;
     wait_bx(bx_now() + 700);
     drain();
     final_registers(1'b1, 1'b1, 0);
+  endtask
+
+  // Every configuration register reads back its last written value, and
+  // nothing in the bits outside its field
+  task automatic check_read_back();
+    logic [31:0] values[8];
+    logic [31:0] value;
+    read_links(PAIR_LATENCY, values);
+    foreach (values[link])
+      check("ring", values[link] == 32'(setting_now(link)),
+            $sformatf("LATENCY of link %0d reads %h, written %0d", link, values[link],
+                      setting_now(link)));
+    for (int pair = 0; pair < 4; pair++) begin
+      ring_read(pair + 1, PAIR_LINK_CTRL, value);
+      check("ring", value == 32'(setting_now(CONTROL_LOG + pair)),
+            $sformatf("LINK_CTRL of partition %0d reads %h, written %h", pair, value,
+                      setting_now(CONTROL_LOG + pair)));
+    end
+    ring_read(0, TOP_BUSY_LEVEL, value);
+    check("ring", value == 32'(setting_now(BUSY_LOG)),
+          $sformatf("BUSY_LEVEL reads %h, written %0d", value, setting_now(BUSY_LOG)));
+  endtask
+
+  // Junk written to read-only registers leaves them as they were, and CLEAR
+  // reads as 0. Before the first L1A, with every link locked once and no
+  // faults, the values are known except for STATUS, which is read first.
+  task automatic check_read_only();
+    int          addresses[$];
+    int          expected[$];
+    int          ids[$];
+    int          status;
+    logic [31:0] value;
+    for (int hop = 0; hop <= 4; hop++) begin
+      if (hop == 0) begin
+        addresses = '{8'h00, TOP_L1A_COUNT, TOP_EVENTS, TOP_L1A_LOST, TOP_STATUS, TOP_CLEAR};
+        expected  = '{32'h4454_0100, 0, 0, 0, 0, 0};
+      end else begin
+        status = PAIR_STATUS + hop % 2;
+        ring_read(hop, status, value);
+        addresses = '{8'h00, status, PAIR_LOCKS + (hop + 1) % 2,
+                      (hop % 2 ? PAIR_HDR_ERR : PAIR_RS_CORR) + hop / 3,
+                      PAIR_RS_UNCORR + hop % 2, PAIR_CLEAR};
+        expected  = '{32'h4C50_0100, value, 1, 0, 0, 0};
+      end
+      for (int i = 0; i < addresses.size() - 1; i++)
+        ring_write(hop, addresses[i], random32());
+      ids = {};
+      foreach (addresses[i])
+        ids.push_back(ring_post(1'b0, hop, addresses[i], 0));
+      ring_sync();
+      foreach (addresses[i])
+        check("registers", ring_read_data[ids[i]] == 32'(expected[i]),
+              $sformatf("hop %0d address %h reads %h after a write, expected %h", hop,
+                        addresses[i], ring_read_data[ids[i]], expected[i]));
+    end
+  endtask
+
+  // Scan mode without shift: every root runs from test_clk while the PLL
+  // clocks and ring_clk stand still and the PHY sends zeros. The ring still
+  // answers, and a CLEAR reaches the word and core domains, whose counters
+  // then read 0.
+  task automatic test_clock_phase();
+    logic [31:0] values[8];
+    logic [31:0] value;
+    ring_sync();
+    ring_read(0, TOP_EVENTS, value);
+    check("registers", value != 0, "EVENTS reads 0 before the test clock phase");
+
+    plls_running = 1'b0;
+    ring_running = 1'b0;
+    phy_stopped  = 1'b1;
+    #100;
+    @(negedge test_clk);
+    test_mode = 1'b1;
+
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, 8'h00, value);
+      check("ring", value == 32'h4C50_0100,
+            $sformatf("ID of hop %0d reads %h on the test clock", hop, value));
+    end
+    ring_write(0, TOP_CLEAR, 1);
+    for (int pair = 0; pair < 4; pair++)
+      ring_write(pair + 1, PAIR_CLEAR, 1);
+    ring_sync();
+    #(US_PS * 1ps);
+    ring_read(0, TOP_EVENTS, value);
+    check("registers", value == 0,
+          $sformatf("EVENTS reads %0d after CLEAR on the test clock", value));
+    read_links(PAIR_LOCKS, values);
+    foreach (values[link])
+      check("registers", values[link] == 0,
+            $sformatf("LOCKS of link %0d reads %0d after CLEAR on the test clock", link,
+                      values[link]));
   endtask
 
   task automatic run_ring();
@@ -870,22 +1123,21 @@ module daq_top_tb;
     program_controls();
     ring_write(0, TOP_BUSY_LEVEL, 700);
     ring_sync();
-    for (int link = 0; link < 8; link++) begin
-      ring_read(link / 2 + 1, PAIR_LATENCY + link % 2, value);
-      check("ring", value[8:0] == 9'(latencies[link]),
-            $sformatf("LATENCY of link %0d reads %0d, written %0d", link, value[8:0],
-                      latencies[link]));
-    end
-    for (int pair = 0; pair < 4; pair++) begin
-      ring_read(pair + 1, PAIR_LINK_CTRL, value);
-      check("ring", value[7:0] == 8'(setting_now(CONTROL_LOG + pair)),
-            $sformatf("LINK_CTRL of partition %0d reads %h, written %h", pair, value[7:0],
-                      setting_now(CONTROL_LOG + pair)));
-    end
-    ring_read(0, TOP_BUSY_LEVEL, value);
-    check("ring", value[9:0] == 10'd700,
-          $sformatf("BUSY_LEVEL reads %0d, written 700", value[9:0]));
+    check_read_back();
+
+    // bits outside a field neither act nor read back
+    for (int link = 0; link < 8; link++)
+      ring_write(link / 2 + 1, PAIR_LATENCY + link % 2,
+                 {23'(random32() | 1), 9'(random_range(0, 500))});
+    for (int pair = 0; pair < 4; pair++)
+      ring_write(pair + 1, PAIR_LINK_CTRL, {24'(random32() | 1), 8'(random32())});
+    ring_write(0, TOP_BUSY_LEVEL, {22'(random32() | 1), 10'(random_range(600, 900))});
+    ring_sync();
+    check_read_back();
+    program_latencies(latencies);
     ring_write(0, TOP_BUSY_LEVEL, BUSY_LEVEL_DEFAULT);
+    ring_sync();
+    check_read_only();
     start_traffic(12, 80);
     wait_bx(bx_now() + 150);
     check_link_status(1'b0);
@@ -936,13 +1188,17 @@ module daq_top_tb;
     wait_bx(bx_now() + 300);
     drain();
     final_registers(1'b1, 1'b1, events_base);
+    test_clock_phase();
   endtask
 
   // rate_half is asynchronous, so it changes at a random instant of the BX
-  task automatic switch_rate(bit half);
+  task automatic switch_rate(bit half, bit backlog);
     longint      toggle_bx;
+    longint      resume_ps;
     logic [31:0] value;
+    int          bursts[8];
     #(random_range(100, 24800) * 1ps);
+    bursts    = bursts_seen;
     rate_half = half;
     toggle_bx = bx_now();
     rate_toggle_bx.push_back(toggle_bx);
@@ -957,6 +1213,33 @@ module daq_top_tb;
     #2;
     phy_half = half;
 
+    // With ro_ready high, ro_rate_half follows within the switch-over budget,
+    // and the stream resumes 8 BX after the core mux has switched, which
+    // takes up to about one BX.
+    while (ro_rate_half != half && bx_now() < toggle_bx + SWITCH_BX)
+      @(posedge clk_80);
+    check("rate", ro_rate_half == half,
+          $sformatf("ro_rate_half %b %0d BX after rate_half became %b", ro_rate_half, SWITCH_BX,
+                    half));
+    if (backlog) begin
+      resume_ps = now_ps() + RESUME_BX * 24950;
+      while (!ro_valid && now_ps() < resume_ps)
+        @(posedge clk_80);
+      check("rate", ro_valid,
+            $sformatf("no word %0d BX after ro_rate_half became %b, with events waiting",
+                      RESUME_BX, half));
+    end
+    ready_percent = 85;
+    l1a_enable    = 1'b1;
+
+    // the front ends restart at a new bit position, so every link slips
+    // before it locks again
+    wait_bx(toggle_bx + RELOCK_BX);
+    foreach (bursts[link])
+      check("lock", bursts_seen[link] > bursts[link],
+            $sformatf("link %0d has not slipped %0d BX after rate_half became %b", link,
+                      RELOCK_BX, half));
+
     wait_bx(toggle_bx + 150);
     check("rate", ro_rate_half == half,
           $sformatf("ro_rate_half %b 150 BX after rate_half became %b", ro_rate_half, half));
@@ -964,6 +1247,22 @@ module daq_top_tb;
     check("registers", value[0] == half,
           $sformatf("TOP_STATUS %h after rate_half became %b", value, half));
     check_link_status(half);
+  endtask
+
+  // Events pile up in the derandomizer, so that words wait across the switch
+  task automatic hold_readout();
+    ready_percent = 0;
+    wait_bx(bx_now() + 40);
+    ready_percent = 100;
+  endtask
+
+  // The stream runs dry, and one L1A comes so late that its event is built
+  // during the pause
+  task automatic late_event();
+    l1a_enable = 1'b0;
+    wait_bx(bx_now() + 60);
+    forced_word[bx_now() + 2] = {3'b100, 29'(random32())};
+    wait_bx(bx_now() + 9);
   endtask
 
   task automatic run_rate_switch();
@@ -974,12 +1273,18 @@ module daq_top_tb;
     program_controls();
     start_traffic(10, 85);
     wait_bx(bx_now() + 300);
-    repeat (2) begin
-      switch_rate(1'b1);
-      wait_bx(bx_now() + 100);
-      switch_rate(1'b0);
-      wait_bx(bx_now() + 100);
-    end
+    hold_readout();
+    switch_rate(1'b1, 1'b1);
+    wait_bx(bx_now() + 100);
+    late_event();
+    switch_rate(1'b0, 1'b0);
+    wait_bx(bx_now() + 100);
+    late_event();
+    switch_rate(1'b1, 1'b0);
+    wait_bx(bx_now() + 100);
+    hold_readout();
+    switch_rate(1'b0, 1'b1);
+    wait_bx(bx_now() + 100);
     drain();
     final_registers(1'b1, 1'b1, 0);
   endtask
@@ -1014,6 +1319,11 @@ module daq_top_tb;
     required_groups = '{"entries", "events", "stream", "l1a", "downlink", "ring"};
     sources_armed = 1'b1;
 
+    // a confirm miss in the first lock of every link
+    if (test_name == "rs_errors")
+      foreach (confirm_miss_request[link])
+        confirm_miss_request[link] = 1'b1;
+
     power_up();
     case (test_name)
       "full":         run_traffic(1'b0);
@@ -1035,7 +1345,7 @@ module daq_top_tb;
 
   // Watchdog in simulated time
   initial begin
-    #150us;
+    #250us;
     if (!bench_done) begin
       $display("ERROR watchdog: run %s still going at %0t ns", test_name, $realtime);
       $display("BENCH FAIL");

@@ -17,6 +17,9 @@ module downlink_monitor (
   longint      high_word_bx;
   logic [63:0] previous[8];
   bit          previous_usable[8];
+  bit          awaiting_start;
+  bit          started[8];
+  longint      start_ps[8];
 
   function automatic void check_frame(int link, longint bx, logic [63:0] frame);
     longint      word_bx;
@@ -26,9 +29,12 @@ module downlink_monitor (
     logic [63:0] expected;
     bit          matched;
 
+    // A frame whose word was not taken is not checked, but it still sets
+    // the scrambler history of the next one.
     word_bx = bx - 2;
     if (!fc_taken_at.exists(word_bx) || !fc_taken_at[word_bx]) begin
-      previous_usable[link] = 1'b0;
+      previous[link]        = frame;
+      previous_usable[link] = frame[63:60] == 4'b1001;
       return;
     end
 
@@ -59,11 +65,52 @@ module downlink_monitor (
     previous_usable[link] = frame[63:60] == 4'b1001;
   endfunction
 
+  // Every partition leaves a transmit reset at the same edge and takes its
+  // phase from the same strobe, so every link starts with a frame's high
+  // word, in transmit phase 0 and in the same cycle.
+  function automatic void check_start(bit phase);
+    int     waiting;
+    longint first_ps;
+    waiting = 0;
+    for (int link = 0; link < 8; link++) begin
+      if (started[link])
+        continue;
+      if (phy_tx_data[32 * link +: 32] == '0) begin
+        waiting++;
+        continue;
+      end
+      started[link]  = 1'b1;
+      start_ps[link] = now_ps();
+      check("resets", phase == 1'b0 && phy_tx_data[32 * link + 28 +: 4] == 4'b1001,
+            $sformatf("link %0d starts after a transmit reset with %h in transmit phase %0d",
+                      link, phy_tx_data[32 * link +: 32], phase));
+    end
+    if (waiting == 0) begin
+      awaiting_start = 1'b0;
+      first_ps       = start_ps[0];
+      foreach (start_ps[link])
+        if (start_ps[link] < first_ps)
+          first_ps = start_ps[link];
+      foreach (start_ps[link])
+        check("resets", start_ps[link] == first_ps,
+              $sformatf("link %0d starts %0d ps after the first link after a transmit reset",
+                        link, start_ps[link] - first_ps));
+    end
+  endfunction
+
   initial begin
-    high_word_bx = -1;
+    high_word_bx   = -1;
+    awaiting_start = 1'b0;
     foreach (previous_usable[link])
       previous_usable[link] = 1'b0;
   end
+
+  always @(posedge rst_tx_n)
+    if (outputs_judged) begin
+      awaiting_start = 1'b1;
+      foreach (started[link])
+        started[link] = 1'b0;
+    end
 
   // Each transmit cycle is sampled at its middle, away from the edges.
   always @(negedge clk_80) begin
@@ -74,6 +121,15 @@ module downlink_monitor (
     phase     = now_ps() - bx_start_ps(bx) > 12475;
     resetting = rst_tx_n == 1'b0 ||
                 (tx_release_ps.size() > 0 && now_ps() < tx_release_ps[$] + 24950);
+    if (outputs_judged && awaiting_start && rst_tx_n) begin
+      check_start(phase);
+      if (awaiting_start && now_ps() > tx_release_ps[$] + 4 * 24950) begin
+        foreach (started[link])
+          check("resets", started[link],
+                $sformatf("link %0d sends nothing 4 BX after a transmit reset", link));
+        awaiting_start = 1'b0;
+      end
+    end
     if (outputs_judged) begin
       if (resetting) begin
         if (rst_tx_n == 1'b0)

@@ -81,6 +81,8 @@ module fast_command_source (
 
     if (forced_word.exists(bx)) begin
       value = forced_word[bx];
+    end else if (strobe_dropped.exists(bx)) begin
+      taken = 1'b0;
     end else if (taken && !quiet_words) begin
       if (request_bc0) begin
         value[30]   = 1'b1;
@@ -196,7 +198,7 @@ module fast_command_source (
       word = compose(bx, sources_armed && edges_out_of_reset >= 2);
       #1;
       fc_data   = word[31:16];
-      fc_strobe = 1'b1;
+      fc_strobe = !strobe_dropped.exists(bx);
     end else begin
       #1;
       fc_data   = word[15:0];

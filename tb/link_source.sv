@@ -9,6 +9,7 @@ module link_source #(
 ) (
   input  logic        clk_160,
   input  logic        clk_80,
+  input  logic        rst_word_n,
   input  logic        bitslip,
   output logic [31:0] word
 );
@@ -21,6 +22,12 @@ module link_source #(
     frame_record_t record;
   } queued_frame_t;
 
+  typedef struct {
+    longint first_bit;
+    bit     good;
+    bit     half;
+  } header_t;
+
   bit            line[$];
   queued_frame_t queued[$];
   longint        produced;
@@ -32,6 +39,21 @@ module link_source #(
   longint        edges;
   longint        slip_due[$];
   bit            slip_seen;
+
+  header_t       headers[$];
+  longint        fault_at[$];
+  longint        restart_at[$];
+  int            good_headers;
+  bit            last_half;
+  bit            previous_half;
+  int            header_position;
+  int            slip_run;
+  int            slip_expected;
+  longint        confirm_edge;
+  longint        release_edge;
+  longint        header_edge;
+  int            block_phase;
+  bit            block_phase_known;
 
   // ==========================================================================
   // Front end
@@ -107,6 +129,7 @@ module link_source #(
     frame_record_t record;
     queued_frame_t entry;
     int            bits;
+    int            idle;
 
     half    = phy_half;
     payload = payload_t'(random_bits());
@@ -122,6 +145,20 @@ module link_source #(
 
     // faults
     fault = fault_plan[LINK].size() > 0 ? fault_plan[LINK].pop_front() : fault_default[LINK];
+    record.restart = 1'b0;
+    while (fault_at.size() > 0 && fault_at[0] < produced)
+      void'(fault_at.pop_front());
+    while (restart_at.size() > 0 && restart_at[0] < produced)
+      void'(restart_at.pop_front());
+    if (fault_at.size() > 0 && fault_at[0] == produced) begin
+      void'(fault_at.pop_front());
+      fault = FAULT_HEADER;
+    end
+    if (restart_at.size() > 0 && restart_at[0] == produced) begin
+      void'(restart_at.pop_front());
+      fault          = FAULT_HEADER;
+      record.restart = 1'b1;
+    end
     case (fault)
       FAULT_CORRECTABLE:   frame = add_correctable(half, frame);
       FAULT_UNCORRECTABLE: frame = add_uncorrectable(half, frame);
@@ -144,7 +181,17 @@ module link_source #(
     uplink_decode(half, frame, descrambler, record.payload, record.header_ok, record.corrected,
                   record.uncorrectable);
 
+    // The front end sends a few idle bits while it changes rate, which
+    // moves the header to a new bit position.
     bits = half ? 64 : 128;
+    if (half != previous_half && outputs_judged) begin
+      idle = random_range(4, 28);
+      repeat (idle)
+        line.push_back(1'(random_range(0, 1)));
+      produced += idle;
+    end
+    previous_half = half;
+    headers.push_back('{produced, fault != FAULT_HEADER, half});
     for (int b = bits - 1; b >= 0; b--)
       line.push_back(frame[b]);
     produced += bits;
@@ -165,17 +212,85 @@ module link_source #(
   // PHY
   // ==========================================================================
 
+  function automatic int frame_bits();
+    return phy_half ? 64 : 128;
+  endfunction
+
+  // First bit of the first header at or after a line position
+  function automatic longint next_header(longint position);
+    foreach (headers[i])
+      if (headers[i].first_bit >= position)
+        return headers[i].first_bit;
+    return produced + ((position > produced) ? (position - produced + frame_bits() - 1) /
+                                                frame_bits() * frame_bits() : 0);
+  endfunction
+
+  // Drops bits so that the header moves to a new position in the word
+  function automatic void misalign();
+    int target;
+    int drop;
+    target = random_range(4, 31);
+    drop   = ((header_position - target) % 32 + 32) % 32;
+    if (drop == 0)
+      drop = 32 - target;
+    repeat (drop)
+      void'(take_bit());
+  endfunction
+
+  // Drops bits so that the next header lies at a given offset of the block,
+  // with the block counter restarted at the first edge after the release.
+  function automatic void place_header(int target);
+    longint distance;
+    int     word_index;
+    distance   = next_header(consumed) - consumed;
+    word_index = (block_phase + target / 32) % 4;
+    repeat (((distance - target % 32 - 32 * word_index) % 128 + 128) % 128)
+      void'(take_bit());
+  endfunction
+
   task automatic launch();
     logic [31:0]   value;
     longint        bx;
     int            phase;
     frame_record_t record;
+    header_t       header;
+    longint        word_start;
+    longint        first;
 
     bx    = bx_now();
     phase = phy_half ? phase_now(2) : phase_now(4);
     edges++;
+    if (!rst_word_n)
+      release_edge = edges + 1;
+
+    // block counter phase from a reported offset, counted from the release
+    if (reported_offset[LINK] >= 0) begin
+      block_phase           = int'(((header_edge - release_edge - reported_offset[LINK] / 32)
+                                     % 4 + 4) % 4);
+      block_phase_known     = 1'b1;
+      reported_offset[LINK] = -1;
+    end
+
+    // A burst starts only after 16 good headers in a row, and its length is
+    // the header's bit position in the word.
     if (slip_seen && outputs_judged) begin
+      if (slip_run == 0) begin
+        check("lock", good_headers >= LOCK_HEADERS,
+              $sformatf("link %0d: bitslip after only %0d consecutive good headers", LINK,
+                        good_headers));
+        slip_expected = header_position;
+      end
+      slip_run++;
       slip_due.push_back(edges + 4);
+    end else if (slip_run > 0) begin
+      check("lock", slip_run == slip_expected,
+            $sformatf("link %0d: bitslip high for %0d word cycles, header at bit %0d", LINK,
+                      slip_run, slip_expected));
+      last_slips[LINK]    = slip_run;
+      last_burst_bx[LINK] = bx;
+      confirm_edge        = edges + 3;
+      slip_run            = 0;
+      bursts_seen[LINK]++;
     end
 
     // bitslip moves the word boundary one bit later and loses that bit
@@ -183,8 +298,49 @@ module link_source #(
       void'(slip_due.pop_front());
       void'(take_bit());
     end
+
+    // The first header after the last slip has taken effect opens the
+    // confirm frames. The third one gets a header error when asked.
+    if (edges == confirm_edge && confirm_miss_request[LINK]) begin
+      confirm_miss_request[LINK] = 1'b0;
+      restart_at.push_back(next_header(consumed) + 2 * frame_bits());
+    end
+
+    if (edges == release_edge && offset_target[LINK] >= 0 && block_phase_known) begin
+      place_header(offset_target[LINK]);
+      offset_target[LINK] = -1;
+    end
+
+    word_start = consumed;
     for (int b = 31; b >= 0; b--)
       value[b] = take_bit();
+
+    // rounds of 15 good headers and a bad one, from the first header the
+    // receiver can see after a word reset
+    if (edges == release_edge && search_rounds_request[LINK] > 0) begin
+      first = next_header(word_start);
+      for (int round = 1; round <= search_rounds_request[LINK]; round++)
+        fault_at.push_back(first + (16 * round - 1) * frame_bits());
+      search_rounds_request[LINK] = 0;
+    end
+
+    // consecutive good headers since the last restart
+    while (headers.size() > 0 && headers[0].first_bit < consumed) begin
+      header = headers.pop_front();
+      if (header.first_bit >= word_start) begin
+        header_position = int'(header.first_bit - word_start);
+        header_edge     = edges;
+      end
+      if (!rst_word_n || edges < release_edge) begin
+        good_headers = 0;
+      end else if (header.half != last_half) begin
+        good_headers          = header.good ? 1 : 0;
+        last_restart_bx[LINK] = bx;
+      end else begin
+        good_headers = header.good && header.first_bit >= word_start ? good_headers + 1 : 0;
+      end
+      last_half = header.half;
+    end
 
     // frames whose last bit left with this word belong to this BX
     while (queued.size() > 0 && queued[0].last_bit < consumed) begin
@@ -193,10 +349,17 @@ module link_source #(
       if (frame_at[LINK].exists(bx)) begin
         frame_at[LINK][bx].count++;
       end else begin
-        frame_at[LINK][bx] = record;
+        frame_at[LINK][bx]     = record;
+        last_frame_phase[LINK] = phase;
         if (record.fault == FAULT_HEADER && record.header_run == 4) begin
           forbid_valid(LINK, bx + 1, bx + 16);
           allow_invalid(LINK, bx, bx + RELOCK_BX);
+          last_restart_bx[LINK] = bx;
+        end
+        if (record.restart) begin
+          forbid_valid(LINK, bx, bx + LOCK_HEADERS);
+          allow_invalid(LINK, bx - 1, bx + RELOCK_BX);
+          last_restart_bx[LINK] = bx;
         end
       end
       void'(queued.pop_front());
@@ -213,23 +376,48 @@ module link_source #(
     int skip;
     words_per_frame = initial_half ? 2 : 4;
     skip = 32 * (((words_per_frame - 1 - lock_phase) % words_per_frame + words_per_frame)
-                 % words_per_frame + words_per_frame) - random_range(0, 31);
+                 % words_per_frame + words_per_frame) - random_range(1, 31);
     repeat (skip)
       void'(take_bit());
   endfunction
 
   initial begin
-    word        = '0;
-    produced    = 0;
-    consumed    = 0;
-    frame_number    = 0;
-    header_run  = 0;
-    edges       = 0;
-    slip_seen   = 1'b0;
+    word              = '0;
+    produced          = 0;
+    consumed          = 0;
+    frame_number      = 0;
+    header_run        = 0;
+    edges             = 0;
+    slip_seen         = 1'b0;
+    good_headers      = 0;
+    header_position   = 0;
+    slip_run          = 0;
+    slip_expected     = 0;
+    confirm_edge      = -1;
+    release_edge      = 0;
+    header_edge       = 0;
+    block_phase       = 0;
+    block_phase_known = 1'b0;
     wait (sources_armed);
-    scrambler   = 58'(random_bits());
-    descrambler = 58'(random_bits());
+    last_half     = initial_half;
+    previous_half = initial_half;
+    scrambler     = 58'(random_bits());
+    descrambler   = 58'(random_bits());
     start_stream((LINK + phase_rotation) % (initial_half ? 2 : 4));
+  end
+
+  // A stopped PHY sends zeros
+  always @(posedge phy_stopped)
+    word = '0;
+
+  // The PHY retrains while the word domain is in reset, which leaves the
+  // header at a new bit position.
+  always @(negedge rst_word_n) begin
+    if (outputs_judged) begin
+      if (offset_target[LINK] < 0 || !block_phase_known)
+        misalign();
+      last_restart_bx[LINK] = bx_now();
+    end
   end
 
   always @(negedge clk_160)

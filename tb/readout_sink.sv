@@ -95,6 +95,7 @@ module readout_sink (
     seen_ready = ro_ready;
     if (outputs_judged) begin
       if (ro_rate_half !== seen_rate) begin
+        check("rate", !ro_valid, "ro_rate_half changed while ro_valid was high");
         rate_change_ps = now_ps();
         quiet_ps       = (ro_rate_half ? 12475 : 8317) * 2;
         seen_rate      = ro_rate_half;

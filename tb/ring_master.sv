@@ -61,6 +61,18 @@ module ring_master (
                     head.request.write ? "write" : "read", hop, head.request.address,
                     packet[0], packet[1], packet[6], {head.request.write, returned_hop, 4'b0000},
                     8'(head.request.address), status));
+
+    // Writes and packets that no node executes keep their data bytes, and a
+    // read of an unknown address returns 0.
+    if (head.request.write || !executed)
+      check("ring", data == head.request.data,
+            $sformatf("%s hop %0d address %h: data %h returned, %h sent",
+                      head.request.write ? "write" : "read", hop, head.request.address, data,
+                      head.request.data));
+    else if (!known_register(hop, head.request.address))
+      check("ring", data == '0,
+            $sformatf("read of unknown address %h at hop %0d returned %h", head.request.address,
+                      hop, data));
     if (head.request.write)
       note_write_done(hop, head.request.address, now_ps());
     ring_read_data[head.request.id] = data;
