@@ -88,7 +88,8 @@ module pair_regs (
   // Configuration registers
   // -------------------------------------------------------------------------
 
-  assign latency_written = (reg_write_data > 32'(daq_pkg::MAX_LATENCY))
+  // Only the field's own bits count: the bits above it are ignored
+  assign latency_written = (reg_write_data[8:0] > 9'(daq_pkg::MAX_LATENCY))
                          ? 9'(daq_pkg::MAX_LATENCY)
                          : reg_write_data[8:0];
 
