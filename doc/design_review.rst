@@ -199,33 +199,25 @@ reason for none) and the checks that cover it.
 2 Checks
 ========
 
-The checks named above, and whether each exists yet, are listed below. All
-physical checks and the netlist simulations are planned.
+The checks named above, and whether each exists and runs, are listed
+below.
 
-======================================================= ============ =========
+======================================================= ============ ==============
 Check                                                   Kind         Status
-======================================================= ============ =========
-locked limits                                           sign-off     exists
-RTL assertions write_in_phase_one, valid_write_age      RTL          exists
-testbench run test=full                                 testbench    planned
-testbench run test=half                                 testbench    planned
-testbench run test=latency                              testbench    planned
-testbench run test=rs_errors                            testbench    planned
-testbench run test=ring                                 testbench    planned
-testbench run test=rate_switch                          testbench    planned
-testbench run test=reset_word                           testbench    planned
-testbench run test=reset_core                           testbench    planned
-testbench run test=reset_tx                             testbench    planned
-testbench run test=reset_ring                           testbench    planned
-timing reports of the crossing relations, both modes    timing       planned
+======================================================= ============ ==============
+locked limits                                           sign-off     runs in CI
+RTL assertions write_in_phase_one, valid_write_age      RTL          runs in CI
+testbench runs test=full to test=rate_switch (twelve)   testbench    runs in CI
+timing reports of the crossing relations, both modes    timing       runs in CI
+sign-off constraint checks (sdc, constrained)           sign-off     runs in CI
+band track count before the first top placement         floorplan    runs in the flow
+floorplan check script                                  floorplan    runs in CI
+global-route overflow of the top                        routing      runs in the flow
+sign-off timing of the port budgets, both levels        timing       whole runs
+sign-off in mode shift                                  sign-off     whole runs
+clock latency check of the PHY-facing registers         layout       exists
+scan shift simulation                                   simulation   exists
 clock-gating timing run without case analysis           timing       planned
-sign-off timing of the port budgets, both levels        timing       planned
-sign-off constraint check, and sign-off in mode shift   sign-off     planned
-clock latency check of the PHY-facing registers         layout       planned
-band track count before the first top placement         floorplan    planned
-floorplan check script                                  floorplan    planned
-global-route overflow of the top                        routing      planned
 rate-switch netlist simulation                          simulation   planned
-scan shift simulation                                   simulation   planned
-runs table                                              record       planned
-======================================================= ============ =========
+runs table                                              record       exists
+======================================================= ============ ==============

@@ -95,9 +95,9 @@ reason = "status copies, held while the snapshot request crosses"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in", "scan_out"]
+ports  = ["scan_in", "scan_out", "u_pair*/scan_in"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement, through the partitions' scan inputs"
 
 # ---------------------------------------------------------------------------
 # Structure
