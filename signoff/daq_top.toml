@@ -94,8 +94,8 @@ reason = "status copies, held while the snapshot request crosses"
 # ---------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in", "scan_out", "u_pair*/scan_in"]
+hold   = { scan_en = 0, "u_pair*/scan_in*" = 0 }
+ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement, through the partitions' scan inputs"
 
