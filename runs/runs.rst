@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. runs.rst : table of the implementation runs
+.. ===========================================================================
+
+==========
+Runs table
+==========
+
+Each run that decided something is listed below with the stage it reached
+and its figures at the slow corner in mode ``full`` (setup and hold in ns,
+area in mm2 of the outline). Overflow is the global router's, and DRC is
+the router's own violation count, or the kit deck's where sign-off ran it.
+A dash marks a figure that the stage does not give.
+
+====== ========== ========= ============== ======== ====== ======== ======== ===== =======
+Run    Commit     Level     Stage          WNS      TNS    Hold     Overflow DRC   Area
+====== ========== ========= ============== ======== ====== ======== ======== ===== =======
+R01    ede8665    link_pair synthesis      -        -      -        -        -     -
+R01    ede8665    daq_top   synthesis      -        -      -        -        -     -
+R02    ede8665    link_pair placement      +0.263   0      -        -        -     1.345
+R02    ede8665    daq_top   placement      +0.012   0      -        -        -     7.319
+R03    c6323b7    link_pair GDS            +0.060   0      +0.305   0        0     1.324
+R03    c6323b7    daq_top   GDS            -18.428  -      -2.708   0        0     7.146
+R03    53d8f4f    link_pair GDS            +0.292   0      +0.104   0        0     1.324
+R03    53d8f4f    daq_top   GDS            +0.144   0      +0.090   0        0     7.146
+R05    c4f80be    link_pair sign-off       +0.292   0      +0.104   0        0     1.324
+R06    63eae48    daq_top   sign-off       +0.144   0      +0.090   0        -     7.146
+R07    574a72b    link_pair sign-off       +0.226   0      +0.088   0        0     1.324
+====== ========== ========= ============== ======== ====== ======== ======== ===== =======
+
+The R03 rows after the fixes and R05 to R07 give sign-off's own slack over
+every mode and corner. R06's DRC had not finished when it was recorded. The other timing figures are the flow's. Run R04 changed
+the RTL only (rate change) and is recorded with its testbench runs.
