@@ -721,29 +721,30 @@ ignores clock latency, with no hold check.
 ------------
 
 The block lies between the PHY row to the north and the readout block to
-the south. Its outline is about 5,900 by 1,230 um, close to 5:1. The four
+the south. Its outline is 5,559.84 by 1,285.20 um, a little over 4:1. The four
 partitions sit in a row along the north edge, u_pair0 to the west, with
 30 um channels between them (limit 40 um), so that each partition's PHY pins
 face the PHY row. The top owns a band of about 300 um along the south edge.
-The main dimensions are given below, and they are redone once the first
-synthesis counts the cells.
+The main dimensions are given below, as the flow derives them from the
+first scan-inserted synthesis (run R03 of the run records).
 
 ============================= ==================== =========================
 Item                          Size (um)            Set by
 ============================= ==================== =========================
 SRAM macro                    784.48 x 191.34      kit
-partition                     1,440 x 925          SRAM column, 52% start
-channel between partitions    30                   limit 40
-south band height             300                  capture, builder, SRAMs
-block                         5,900 x 1,230        row plus band
+partition                     1,352.16 x 979.02    SRAM column, 52% start
+channel between partitions    30.24                limit 40
+south band height             302.40               capture, builder, SRAMs
+block                         5,559.84 x 1,285.20  row plus band
 ============================= ==================== =========================
 
 11.2 Partition
 --------------
 
 The partition's height is set by its SRAM column. The four SRAMs take
-765 um of the 925 um, and the two channels and the SRAM halos share the
-remaining 160 um. Its width is set by 52% starting utilization (cell area
+765 um of the 979 um, and the two 70 um link channels, the SRAM halos and
+the margins share the rest. A channel of 70 um gives the 32 routing tracks
+that its mouth needs. Its width is set by 52% starting utilization (cell area
 over the core area less the macros), taken from the first scan-inserted
 synthesis (section 12.1).
 
@@ -802,7 +803,9 @@ derandomizer control sit in the strip above the SRAMs, which carries only
 64-bit word paths. A gap between the SRAMs carries the stream to the
 readout pins at the south centre. The fast-command input registers and the
 top's ring node sit at the band's west end, and the clock muxes near the
-centre next to the clock pins.
+centre next to the clock pins. The derandomizer's read registers and the
+stream are held between the two banks, so that each bank's read data stays
+short.
 
 The SRAMs leave about 108 um of the band above them. An unsplit capture
 queue there would need about 660 nets to cross against 516 raw tracks, and
@@ -842,7 +845,11 @@ drops of the two levels add and the budget is 3% per rail.
 About 3,300 scan flops and 13,700 gates at about 21 um2 a cell come to
 about 360,000 um2. At 52% this needs 690,000 um2 of core area outside the
 macros. The four SRAMs add 600,400 um2 plus their halos, about 1.33 mm2 in
-all, which over the 925 um height gives a width of about 1,440 um.
+all, which over the 925 um height of the plan gives a width of about
+1,440 um. The first scan-inserted synthesis gave 322,758 um2 of cells,
+and with the 979 um column the width comes to 1,328.64 um, rounded up to
+1,352.16 um so that a partition and its channel span whole strap pitches
+of the top. The rows then start at 50.1% utilization.
 
 12.2 Latency buffer
 -------------------
