@@ -35,8 +35,10 @@ below.
       fail all: 76.667 % (at least 85), 23 of 30 caught
 
 The DRC with the kit's extra rules on the 7.1 mm2 die had not finished
-after more than 40 minutes when this record was written, so the verdict
-line and the checks after DRC (levels, goals, record) are not part of it.
+after about 70 minutes and the run was stopped, so it gave no verdict line,
+and DRC, levels, goals and record were not judged. The next run should
+take the extra rules out as at a release (``[decks] extra_rules``) or raise
+the run's patience.
 
 2 Diagnosis and what followed
 =============================
