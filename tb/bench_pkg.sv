@@ -223,6 +223,10 @@ package bench_pkg;
   bit     confirm_miss_request[8]  = '{default: 1'b0};
   int     search_rounds_request[8] = '{default: 0};
 
+  // Frames that end in a 1, so that the offset just below the header's
+  // sees 2'b11 in every frame and must never survive the search
+  bit     tail_set[8] = '{default: 1'b0};
+
   // Rate at the start of the run, and the turn of lock phases over the links
   bit initial_half = 1'b0;
   int phase_rotation = 0;

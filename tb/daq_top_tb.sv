@@ -375,6 +375,20 @@ module daq_top_tb;
     ring_sync();
   endtask
 
+  task automatic check_counters_cleared(string when);
+    int          addresses[4];
+    string       names[4];
+    logic [31:0] values[8];
+    addresses = '{PAIR_HDR_ERR, PAIR_RS_CORR, PAIR_RS_UNCORR, PAIR_LOCKS};
+    names     = '{"HDR_ERR", "RS_CORR", "RS_UNCORR", "LOCKS"};
+    foreach (addresses[i]) begin
+      read_links(addresses[i], values);
+      foreach (values[link])
+        check("counters", values[link] == 0,
+              $sformatf("%s of link %0d reads %0d %s", names[i], link, values[link], when));
+    end
+  endtask
+
   // ==========================================================================
   // Run skeleton
   // ==========================================================================
@@ -563,7 +577,8 @@ module daq_top_tb;
     int     latencies[8];
     longint clear_bx;
     longint end_bx;
-    int     header_before;
+    int     header_before[4];
+    fault_t short_runs[8];
     required_groups.push_back("counters");
     random_latencies(10, 200, latencies);
     program_latencies(latencies);
@@ -607,18 +622,37 @@ module daq_top_tb;
       check_counter(link, PAIR_LOCKS, 0, "LOCKS");
     end
 
-    // four header errors in a row unlock link 3, which must lock again
-    header_before = count_header_errors(3, clear_bx, end_bx);
-    repeat (4)
+    // Four header errors in a row unlock links 0 and 3, which must lock
+    // again. Runs of two and three keep link 1 locked, so the two links of
+    // partition 0 end with different counts.
+    short_runs = '{FAULT_HEADER, FAULT_HEADER, FAULT_NONE, FAULT_NONE, FAULT_NONE,
+                   FAULT_HEADER, FAULT_HEADER, FAULT_HEADER};
+    for (int link = 0; link < 4; link++)
+      header_before[link] = count_header_errors(link, clear_bx, end_bx);
+    repeat (4) begin
+      fault_plan[0].push_back(FAULT_HEADER);
       fault_plan[3].push_back(FAULT_HEADER);
+    end
+    foreach (short_runs[i])
+      fault_plan[1].push_back(short_runs[i]);
     wait_bx(bx_now() + 200);
-    check_counter(3, PAIR_HDR_ERR, header_before + 4, "HDR_ERR");
-    check_counter(3, PAIR_LOCKS, 1, "LOCKS");
+    check_counter(0, PAIR_HDR_ERR, header_before[0] + 4, "HDR_ERR");
+    check_counter(1, PAIR_HDR_ERR, header_before[1] + 5, "HDR_ERR");
+    check_counter(2, PAIR_HDR_ERR, header_before[2], "HDR_ERR");
+    check_counter(3, PAIR_HDR_ERR, header_before[3] + 4, "HDR_ERR");
+    check_counter(0, PAIR_LOCKS, 1, "LOCKS");
+    check_counter(1, PAIR_LOCKS, 0, "LOCKS");
     check_counter(2, PAIR_LOCKS, 0, "LOCKS");
+    check_counter(3, PAIR_LOCKS, 1, "LOCKS");
     check_link_status(1'b0);
     wait_bx(bx_now() + 200);
     drain();
     final_registers(1'b1, 1'b1, 0);
+
+    // every counter of every partition, in the word and core domains
+    clear_partitions();
+    wait_bx(bx_now() + 100);
+    check_counters_cleared("after CLEAR");
   endtask
 
   // Readout stopped, L1As at the rule's limit until the fill nears the level,
@@ -737,17 +771,26 @@ module daq_top_tb;
       check_counter(link, PAIR_HDR_ERR, 0, "HDR_ERR");
     end
 
-    // offset sweep, without L1As
+    // Offset sweep, without L1As. Every frame ends in a 1, so the offset
+    // below the header's matches its first bit and must still be dropped.
     l1a_enable = 1'b0;
     read_links(PAIR_STATUS, values);
     foreach (values[link])
       reported_offset[link] = int'(values[link][9:3]);
+    tail_set = '{default: 1'b1};
     wait_bx(bx_now() + 2);
     for (int step = 0; step < 128; step++) begin
       foreach (offset_target[link])
         offset_target[link] = (step + 16 * link + 1) % 128;
       bursts = bursts_seen;
       word_reset(1, 0, release_bx);
+
+      // Link 0 needs no slip in the last step. L1As read its first frames
+      // after the reset, which stay invalid until 16 headers have matched.
+      if (step == 127)
+        for (int frame = 8; frame <= LOCK_HEADERS; frame += 4)
+          forced_word[release_bx + frame + latency] = {3'b100, 29'(random32())};
+
       do begin
         wait_bx(bx_now() + 1);
         waiting = 1'b0;
@@ -765,6 +808,7 @@ module daq_top_tb;
     end
 
     // the last offsets as reported
+    tail_set = '{default: 1'b0};
     wait_bx(bx_now() + RELOCK_BX);
     read_links(PAIR_STATUS, values);
     foreach (values[link])
@@ -1058,11 +1102,12 @@ module daq_top_tb;
   // answers, and a CLEAR reaches the word and core domains, whose counters
   // then read 0.
   task automatic test_clock_phase();
-    logic [31:0] values[8];
     logic [31:0] value;
     ring_sync();
     ring_read(0, TOP_EVENTS, value);
     check("registers", value != 0, "EVENTS reads 0 before the test clock phase");
+    ring_read(1, PAIR_RS_CORR, value);
+    check("counters", value != 0, "RS_CORR of link 0 reads 0 before the test clock phase");
 
     plls_running = 1'b0;
     ring_running = 1'b0;
@@ -1084,11 +1129,7 @@ module daq_top_tb;
     ring_read(0, TOP_EVENTS, value);
     check("registers", value == 0,
           $sformatf("EVENTS reads %0d after CLEAR on the test clock", value));
-    read_links(PAIR_LOCKS, values);
-    foreach (values[link])
-      check("registers", values[link] == 0,
-            $sformatf("LOCKS of link %0d reads %0d after CLEAR on the test clock", link,
-                      values[link]));
+    check_counters_cleared("after CLEAR on the test clock");
   endtask
 
   task automatic run_ring();

@@ -121,17 +121,9 @@ module link_source #(
     return clean;
   endfunction
 
-  function automatic void make_frame();
-    bit            half;
-    payload_t      payload;
-    frame_t        frame;
-    fault_t        fault;
-    frame_record_t record;
-    queued_frame_t entry;
-    int            bits;
-    int            idle;
-
-    half    = phy_half;
+  // Random user bits around the link number and the frame count
+  function automatic payload_t make_payload(bit half);
+    payload_t payload;
     payload = payload_t'(random_bits());
     if (half) begin
       payload[101:46] = '0;
@@ -141,7 +133,30 @@ module link_source #(
       payload[97:95]  = 3'(LINK);
       payload[94:79]  = 16'(frame_number);
     end
-    frame = uplink_encode(half, payload, scrambler);
+    return payload;
+  endfunction
+
+  function automatic void make_frame();
+    bit            half;
+    payload_t      payload;
+    frame_t        frame;
+    fault_t        fault;
+    frame_record_t record;
+    queued_frame_t entry;
+    logic [57:0]   scrambler_before;
+    int            bits;
+    int            idle;
+
+    // The last bit is parity, so a frame that must end in 1 is drawn again
+    half             = phy_half;
+    scrambler_before = scrambler;
+    payload          = make_payload(half);
+    frame            = uplink_encode(half, payload, scrambler);
+    while (tail_set[LINK] && !frame[0]) begin
+      scrambler = scrambler_before;
+      payload   = make_payload(half);
+      frame     = uplink_encode(half, payload, scrambler);
+    end
 
     // faults
     fault = fault_plan[LINK].size() > 0 ? fault_plan[LINK].pop_front() : fault_default[LINK];
@@ -365,8 +380,9 @@ module link_source #(
       void'(queued.pop_front());
     end
 
+    // a word launched just before the PHY stops must not outlive it
     #1;
-    word = value;
+    word = phy_stopped ? '0 : value;
   endtask
 
   // Skip whole bits so that the frame ends at the wanted word phase after
