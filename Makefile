@@ -206,20 +206,31 @@ $$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/global_route.odb
 	@cat $$($(1)_dir)/route.rpt
 
 # Changes to the routed database
+$(1)_eco_prepare := $$(wildcard flow/$(1)/eco_prepare.tcl)
+
 $$($(1)_dir)/eco.stamp: FORCE $$($(1)_dir)/route.odb
 	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/route.odb $$($(1)_sdc_files) \
-	    flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_setup) $(FLOW_LIB) $(ROUTED_REPAIR)
+	    flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_eco_prepare) $$($(1)_setup) $(FLOW_LIB) $(ROUTED_REPAIR)
 
-# One pass under the flow's constraints, then one under those of scan
-# shift, whose ports keep no hold margin
+# The level's own changes first, where it has any. Then one repair pass
+# under the constraints of scan shift, whose ports keep no hold margin, and
+# the last under the flow's. In the other order the shift pass rebuffered a
+# partition's core reset tree and left its recovery check 0.12 ns short.
 $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.stamp $$($(1)_dir)/route.odb
 	@echo "routed changes of $(1)"
-	@env $$($(1)_env) ECO_SDC=$$($(1)_sdc) ECO_FROM=route ECO_TO=eco_flow \
-	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_flow.log flow/eco.tcl > /dev/null \
-	    || { tail -20 $$($(1)_dir)/eco_flow.log; exit 1; }
-	@env $$($(1)_env) ECO_SDC=constraints/$(1)/shift.sdc ECO_FROM=eco_flow ECO_TO=eco \
+	@from=route; \
+	if [ -n "$$($(1)_eco_prepare)" ]; then \
+	    env $$($(1)_env) ECO_STEP=prepare ECO_SDC=$$($(1)_sdc) ECO_FROM=route ECO_TO=eco_prepare \
+	        $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_prepare.log flow/eco.tcl > /dev/null \
+	        || { tail -20 $$($(1)_dir)/eco_prepare.log; exit 1; }; \
+	    from=eco_prepare; \
+	fi; \
+	env $$($(1)_env) ECO_STEP=repair ECO_SDC=constraints/$(1)/shift.sdc ECO_FROM=$$$$from ECO_TO=eco_shift \
 	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_shift.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/eco_shift.log; exit 1; }
+	@env $$($(1)_env) ECO_STEP=repair ECO_SDC=$$($(1)_sdc) ECO_FROM=eco_shift ECO_TO=eco \
+	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_flow.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/eco_flow.log; exit 1; }
 	@cat $$($(1)_dir)/eco.rpt
 
 # Fill and final files

@@ -465,8 +465,8 @@ if {$design eq "daq_top"} {
         item "derandomizer SRAMs, pins north" "[join $figures {, }] above the core edge" [verdict $ok]
     }
 
-    # The core of the top ends at the band, so the partitions are held to
-    # the die edge, within one row of margin
+    # The partitions are held to the die edge, with only the strip of rows
+    # for the PHY ports' buffers and one row of margin above them
     run_item "partitions in a row, north edge" {
         if {[llength $partitions] != [llength $partition_order]} {
             error "[llength $partitions] partitions, [llength $partition_order] planned"
@@ -478,7 +478,7 @@ if {$design eq "daq_top"} {
             set furthest [expr {max($furthest, [$die yMax] - [[$inst getBBox] yMax])}]
         }
         item "partitions in a row, north edge" [format "%s, %.2f um below the die edge" [join $names { }] [um $furthest]] \
-            [verdict {$names eq $partition_order && [um $furthest] <= $row_height + 1e-6}]
+            [verdict {$names eq $partition_order && [um $furthest] <= ($port_strip_rows + 1) * $row_height + 1e-6}]
     }
 
     run_item "channels between partitions" {

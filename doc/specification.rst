@@ -692,6 +692,16 @@ skew at the transfer and crossing register pairs    0.3 ns
 
 Balance is checked flat across both levels in both rate modes.
 
+Each partition is signed off with its word, core and transmit clocks
+arriving together at its pins, and the hold of its word-to-core transfer
+registers and scan lockup latches rests on that. After routing, the top
+measures the three pins of every partition on extracted wires and delays
+the earlier ones to the latest, one buffer stage at a time (about 0.12 ns at
+the slow corner). A lockup latch is followed by a delay cell, because it
+opens on the falling edge of one tree while the next flop samples on the
+rising edge of another, and the rise and fall delays of the trees differ by
+up to 0.1 ns.
+
 10.3 Timing constraints
 -----------------------
 
@@ -721,10 +731,13 @@ ignores clock latency, with no hold check.
 ------------
 
 The block lies between the PHY row to the north and the readout block to
-the south. Its outline is 5,559.84 by 1,285.20 um, a little over 4:1. The four
+the south. Its outline is 5,559.84 by 1,307.88 um, a little over 4:1. The four
 partitions sit in a row along the north edge, u_pair0 to the west, with
 30 um channels between them (limit 40 um), so that each partition's PHY pins
-face the PHY row. The top owns a band of about 300 um along the south edge.
+face the PHY row. A strip of six rows between the partitions and the north
+edge holds the buffer of every PHY port, since each port of the block must
+meet a buffer before a partition pin. The top owns a band of about 300 um
+along the south edge.
 The main dimensions are given below, as the flow derives them from the
 first scan-inserted synthesis (run R03 of the run records).
 
@@ -734,8 +747,9 @@ Item                          Size (um)            Set by
 SRAM macro                    784.48 x 191.34      kit
 partition                     1,352.16 x 979.02    SRAM column, 52% start
 channel between partitions    30.24                limit 40
+port buffer strip height      22.68                six rows
 south band height             302.40               capture, builder, SRAMs
-block                         5,559.84 x 1,285.20  row plus band
+block                         5,559.84 x 1,307.88  row, strip and band
 ============================= ==================== =========================
 
 11.2 Partition
@@ -775,7 +789,10 @@ an SRAM. Partitions route signals on Metal1 to Metal5.
 ---------
 
 Pins are placed by interface, as listed below. No partition pin lies under
-the SRAM column, because its lowest SRAM sits on the south edge.
+the SRAM column, because its lowest SRAM sits on the south edge. Every
+signal port of both levels meets one buffer before any logic or partition
+pin, and the flow puts one back wherever timing repair has taken it out or
+turned it into an inverter pair.
 
 ================= ============================== ==============================
 Interface         daq_top                        link_pair
@@ -950,8 +967,9 @@ timer finds no common edge and times a crossing at about -1 ns.
 ---------------------------
 
 The top's port budgets are locked, and the partition's are derived from
-them. The partition's PHY pins abut the top's north edge, so the top keeps
-5% of the period for its short route and the partition gets the top's
+them. The partition's PHY pins lie 22.68 um below the top's north edge,
+behind one port buffer, so the top keeps 5% of the period for that buffer
+and its short route and the partition gets the top's
 figure plus 5 points (50% for ``phy_rx_data``, 65% for ``phy_bitslip`` and
 ``phy_tx_data``). Every other partition input is driven by a top register,
 whose register and route across the band take 60% of the period, so
@@ -969,7 +987,8 @@ selects the test clock at each root and bypasses the reset synchronizers,
 and ``scan_en`` shifts. Each partition has eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, and the block has eight chains on the same port names.
 Block chain j threads the top's own segment j and then chain j of u_pair0 to
-u_pair3, with a lockup latch wherever a chain changes tree. No chain ends on
+u_pair3, with a lockup latch and a delay cell wherever a chain changes
+tree (section 10.2). No chain ends on
 a synchronizer's first stage. The mux control registers stay out of the
 chains (section 10.1). Clock gates are ``sg13g2_slgcp_1``, with ``scan_en``
 on their test pin.

@@ -21,6 +21,9 @@ if {$port_buffers} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+if {$port_buffers} {
+    puts "port buffers added after repair: [mend_port_buffers $port_buffer_cell]"
+}
 
 set adopted [adopt_cells_in_fences]
 puts "cells adopted by fences: $adopted"

@@ -19,7 +19,11 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-source flow/$design/eco.tcl
+if {$::env(ECO_STEP) eq "prepare"} {
+    source flow/$design/eco_prepare.tcl
+} else {
+    source flow/$design/eco.tcl
+}
 
 write_route_report $build/$::env(ECO_TO).rpt $build/eco_drc.rpt
 write_db $build/$::env(ECO_TO).odb

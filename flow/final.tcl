@@ -22,3 +22,10 @@ write_db        $build/final.odb
 write_plain_def $build/final.def
 write_verilog   $build/final.v
 write_cell_count $build/final_count.rpt
+
+# Ports that the stages after repair left without a buffer
+set report [open $build/port_buffers.rpt w]
+foreach bterm [unbuffered_ports] {
+    puts $report [$bterm getName]
+}
+close $report

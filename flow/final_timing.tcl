@@ -37,3 +37,15 @@ if {$mode ne "shift"} {
     }
     write_latency_report $build/final_latency_${mode}_$corner.rpt $trees $latency_skip $groups $block_clock_pins
 }
+
+# Arrival at each partition's aligned clock pins, and their spread
+if {[info exists partition] && $mode ne "shift"} {
+    set out [open $build/final_alignment_${mode}_$corner.rpt w]
+    puts $out [format "%-12s %s %9s" partition [join [lmap pin $aligned_clock_pins {format %9s $pin}] " "] spread]
+    foreach inst [instances_of $partition] {
+        set arrivals [lmap pin $aligned_clock_pins {pin_arrival [$inst getName]/$pin}]
+        puts $out [format "%-12s %s %9.3f" [$inst getName] [join [lmap value $arrivals {format %9.3f $value}] " "] \
+                       [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    }
+    close $out
+}

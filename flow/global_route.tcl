@@ -40,6 +40,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+if {$port_buffers} {
+    puts "port buffers added after repair: [mend_port_buffers $port_buffer_cell]"
+}
 set adopted [adopt_cells_in_fences]
 puts "cells adopted by fences: $adopted"
 detailed_placement

@@ -67,6 +67,12 @@ foreach port {clk_160 clk_120 clk_80} {
     puts "tree buffers taken off $port: [remove_port_buffers $port]"
 }
 
+# The same goes for test_clk, whose four test-mux gates sit together. Its
+# tree gave the word root one buffer stage less than the others, and scan
+# shift then missed hold by 0.25 ns between the partitions' word and core
+# registers in flat timing.
+puts "tree buffers taken off test_clk: [remove_port_buffers test_clk]"
+
 # ---------------------------------------------------------------------------
 # Derandomizer SRAM clocks
 # ---------------------------------------------------------------------------

@@ -12,8 +12,9 @@ set unit   [$block getDbUnitsPerMicron]
 
 # Four partitions in a row on the north edge, west to east by instance name,
 # with a channel west of each and one east of the last, and the band below
-# them. One row of margin all round keeps the grid's vias inside the
-# outline, as in the partition.
+# them. A strip of rows above them holds the PHY ports' buffers. One row of
+# margin all round keeps the grid's vias inside the outline, as in the
+# partition.
 set partitions [instances_of $partition]
 set master     [[lindex $partitions 0] getMaster]
 set partition_width  [expr {double([$master getWidth]) / $unit}]
@@ -22,7 +23,8 @@ set partition_pitch  [expr {$partition_width + $top_channel}]
 
 set band_top [expr {$core_margin_y + [snap_up [expr {$band_height - $core_margin_y}] $row_height]}]
 set width    [expr {[llength $partitions] * $partition_pitch + $top_channel}]
-set height   [expr {$band_top + $partition_height + $core_margin_y}]
+set strip_height [expr {$port_strip_rows * $row_height}]
+set height   [expr {$band_top + $partition_height + $strip_height + $core_margin_y}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] \
@@ -34,6 +36,7 @@ puts $report "Outline of daq_top"
 puts $report [format "  %-44s %10.2f x %.2f um" "partition" $partition_width $partition_height]
 puts $report [format "  %-44s %10.2f um" "channel" $top_channel]
 puts $report [format "  %-44s %10.2f um" "band height" $band_top]
+puts $report [format "  %-44s %10.2f um" "port buffer strip height" $strip_height]
 puts $report [format "  %-44s %10.2f x %.2f um" "outline" $width $height]
 
 # ---------------------------------------------------------------------------
@@ -71,8 +74,13 @@ set sram_top [expr {$core_margin_y + $sram_height}]
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # The channels between and beside the partitions carry wires only, so the
-# pieces of rows left in them go, and with them their rails
-remove_rows_above $band_top
+# pieces of rows left in them go, and with them their rails. The strip's
+# rows above the partitions stay.
+remove_rows_between $band_top [expr {$band_top + $partition_height}]
+
+# The partitions' halos leave pieces of the strip's rows over the channels
+# that no strap crosses, and the grid can't reach their rails
+remove_rows_narrower $strap_pitch
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -121,7 +129,6 @@ place_pin_row [concat [bus_bits ring_out_data 0 7] ring_out_valid] east $pin_lay
 
 puts $report ""
 puts $report [format "  %-44s %10d" "PHY pins over their partitions" $phy_pins]
-puts $report [format "  %-44s %10d" "port nets held from repair" [keep_port_block_nets $partitions]]
 
 # ---------------------------------------------------------------------------
 # Scan flops

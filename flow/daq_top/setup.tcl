@@ -11,6 +11,10 @@ source flow/link_pair/setup.tcl
 
 set partition         link_pair
 set band_height       300.0
+
+# Rows above the partitions for the buffers of the PHY ports, which pass
+# straight down into the partitions' north pins
+set port_strip_rows   6
 set derandomizer_gap  120.0
 set strip_overhang    150.0
 # No module is held in the strip. Held there, the builder, its CRC and the
@@ -88,10 +92,7 @@ set place_density     0.70
 # read up to 0.5 ns slower than the router's.
 set repair_dont_use   {sg13g2_buf_1 sg13g2_buf_2}
 
-# Port buffers at the top left the detailed route with 853 violations and
-# 207 antenna faults, against none without them, and most ports run straight
-# into a partition, whose own ports are buffered
-set port_buffers      0
+set port_buffers      1
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -145,6 +146,12 @@ set latency_trees {
     ring      ring_clk
 }
 set port_groups       {}
+
+# Clock pins of each partition that the routed top aligns, and the delay of
+# one stage of the cell that does it at the slow corner
+set aligned_clock_pins    {clk_word clk_core clk_tx}
+set alignment_cell        sg13g2_buf_4
+set alignment_stage_delay 0.125
 
 # Arrival at the partitions' clock pins, to which their own tree latency
 # adds

@@ -246,3 +246,36 @@ proc port_register_pins {inputs outputs} {
     }
     lsort -unique $pins
 }
+
+# Late arrival at the slow corner, with two corners loaded
+proc pin_late_arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
+}
+
+# Delays the earlier clock pins of each block to the latest of its pins, by
+# whole buffers of the given cell and its delay per stage, so that the
+# block's clocks arrive together as in its own sign-off. Returns the
+# buffers added.
+proc align_block_clock_pins {blocks pins cell stage_delay} {
+    set added 0
+    foreach inst $blocks {
+        set name [$inst getName]
+        set arrivals {}
+        foreach pin $pins {
+            dict set arrivals $pin [pin_late_arrival $name/$pin]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        foreach pin $pins {
+            set stages [expr {int(($latest - [dict get $arrivals $pin]) / $stage_delay + 0.5)}]
+            puts [format "clock pin %s/%s: %.3f ns, %d stages to %.3f ns" $name $pin \
+                      [dict get $arrivals $pin] $stages $latest]
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set net [[[$inst findITerm $pin] getNet] getName]
+                insert_clock_buffer $net -buffer_cell $cell -load_pins [list $name/$pin] \
+                    -buffer_name ${name}_${pin}_align
+                incr added
+            }
+        }
+    }
+    return $added
+}

@@ -20,14 +20,28 @@ proc make_kit_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-proc remove_rows_above {y} {
+proc remove_rows_between {low high} {
     set block [ord::get_db_block]
-    set limit [expr {round($y * [$block getDbUnitsPerMicron])}]
+    set unit  [$block getDbUnitsPerMicron]
     foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] >= $limit} {
+        set box [$row getBBox]
+        if {[$box yMin] >= round($low * $unit) && [$box yMax] <= round($high * $unit)} {
             odb::dbRow_destroy $row
         }
     }
+}
+
+proc remove_rows_narrower {width} {
+    set block [ord::get_db_block]
+    set limit [expr {round($width * [$block getDbUnitsPerMicron])}]
+    set removed 0
+    foreach row [$block getRows] {
+        if {[[$row getBBox] getDX] < $limit} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    return $removed
 }
 
 proc bus_bits {name low high} {
@@ -65,8 +79,9 @@ proc place_pin_row {pins edge layer from to} {
 }
 
 # A strap of the top that stops short of a block's supply pin on the same
-# layer and in the same column is drawn on to overlap the pin's end by the
-# given length, since the grid keeps its distance from the block's outline
+# layer and in the same column, south or north of the block, is drawn on to
+# overlap the pin's end by the given length, since the grid keeps its
+# distance from the block's outline
 proc join_straps_to_pins {blocks layer_name reach overlap} {
     set block  [ord::get_db_block]
     set unit   [$block getDbUnitsPerMicron]
@@ -89,15 +104,19 @@ proc join_straps_to_pins {blocks layer_name reach overlap} {
                     }
                     set x1 [expr {$origin_x + [$pin xMin]}]
                     set x2 [expr {$origin_x + [$pin xMax]}]
-                    set y2 [expr {$origin_y + $overlap}]
+                    set south $origin_y
+                    set north [expr {$origin_y + [[$inst getMaster] getHeight]}]
                     foreach swire [$net getSWires] {
                         foreach strap [$swire getWires] {
-                            if {[$strap isVia] || [$strap getTechLayer] ne $layer} {
+                            if {[$strap isVia] || [$strap getTechLayer] ne $layer ||
+                                [$strap xMin] != $x1 || [$strap xMax] != $x2} {
                                 continue
                             }
-                            if {[$strap xMin] == $x1 && [$strap xMax] == $x2 &&
-                                [$strap yMax] < $origin_y && [$strap yMax] >= $origin_y - $reach} {
-                                odb::dbSBox_create $swire $layer $x1 [$strap yMax] $x2 $y2 STRIPE
+                            if {[$strap yMax] < $south && [$strap yMax] >= $south - $reach} {
+                                odb::dbSBox_create $swire $layer $x1 [$strap yMax] $x2 [expr {$south + $overlap}] STRIPE
+                                incr joined
+                            } elseif {[$strap yMin] > $north && [$strap yMin] <= $north + $reach} {
+                                odb::dbSBox_create $swire $layer $x1 [expr {$north - $overlap}] $x2 [$strap yMin] STRIPE
                                 incr joined
                             }
                         }

@@ -165,8 +165,13 @@ proc protect_block_pins {blocks cell} {
                 if {$driver eq "" || [string match *dbBTerm* $driver]} {
                     continue
                 }
+                # Beside the edge that the pin lies on
                 set box [$iterm getBBox]
-                lappend places [list [$box xMin] [expr {[$outline yMin] - $row}]]
+                if {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax]} {
+                    lappend places [list [$box xMin] [expr {[$outline yMin] - $row}]]
+                } else {
+                    lappend places [list [$box xMin] [$outline yMax]]
+                }
             } else {
                 foreach load [$net getITerms] {
                     if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
@@ -183,24 +188,4 @@ proc protect_block_pins {blocks cell} {
         }
     }
     return $count
-}
-
-# Nets that join a port straight to a block pin are held from repair. A
-# buffer on them would be placed in the band, since no row lies beside the
-# pin, and the net would run round the block to reach it.
-proc keep_port_block_nets {blocks} {
-    set kept 0
-    foreach inst $blocks {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
-                $net setDoNotTouch 1
-                incr kept
-            }
-        }
-    }
-    return $kept
 }

@@ -324,9 +324,19 @@ proc add_lockup_latch {name data_net clock_net location} {
     [$latch findITerm RESET_B] connect $high
     [$latch findITerm D] connect $data_net
     [$latch findITerm GATE_N] connect $clock_net
-    set out [odb::dbNet_create $block ${name}_q]
-    [$latch findITerm Q] connect $out
-    foreach cell [list $latch $tie] {
+    set q [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $q
+
+    # A delay cell after the latch. The latch opens on the falling edge of
+    # one tree and the next flop takes its bit on the rising edge of
+    # another, and the trees' rise and fall delays differ by up to 0.1 ns
+    # once the top's roots are in front of them. Flat timing missed hold
+    # there by 0.05 ns at the fast corner without it.
+    set delay [odb::dbInst_create $block [$db findMaster $::lockup_delay_cell] ${name}_delay]
+    set out   [odb::dbNet_create $block ${name}_out]
+    [$delay findITerm A] connect $q
+    [$delay findITerm X] connect $out
+    foreach cell [list $latch $tie $delay] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
     }

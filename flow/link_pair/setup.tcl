@@ -46,6 +46,7 @@ set scan_last_tree    ring
 # leaves the next data pin about 1 ns at full rate, against 2.1 ns the
 # other way round
 set scan_tree_order   {transmit core word ring}
+set lockup_delay_cell sg13g2_dlygate4sd1_1
 
 # Trees by the port or cell at their root
 set clock_trees {
@@ -81,6 +82,7 @@ set sram_strap_offset 5.0
 set signal_layers     Metal2-Metal5
 set place_density     0.60
 set port_buffers      1
+set port_buffer_cell  sg13g2_buf_4
 
 # ---------------------------------------------------------------------------
 # Clock trees
