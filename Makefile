@@ -409,3 +409,5 @@ FORCE:
 include checks/checks.mk
 
 include checks/scan.mk
+
+include checks/gating.mk
