@@ -13,6 +13,12 @@ synth = "build/daq_top/synth.v"
 def   = "build/daq_top/final.def"
 gds   = "build/daq_top/final.gds"
 
+# The kit's main rules over the merged GDS, as at a release of over 10,000
+# cells. With the extra rules as well, their decks ran over 80 minutes each
+# on the merged top and had not finished after 90.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------

@@ -135,6 +135,11 @@ set route_adjustments {
 # The SRAMs' data inputs ask about 1 ns of hold at the slow corner, which
 # moves with slew once the wires are extracted
 set hold_margin       0.10
+
+# Sign-off times the slow corner with the extracted capacitance raised by
+# 12%, which the flow's extraction leaves out. A repair on routed wires that
+# stopped at +0.09 ns left an SRAM enable 0.15 ns short there.
+set routed_setup_margin 0.25
 set antenna_cell      sg13g2_antennanp
 set antenna_margin    10
 
