@@ -217,7 +217,7 @@ sign-off timing of the port budgets, both levels        timing       whole runs
 sign-off in mode shift                                  sign-off     whole runs
 clock latency check of the PHY-facing registers         layout       exists
 scan shift simulation                                   simulation   exists
-clock-gating timing run without case analysis           timing       planned
-rate-switch netlist simulation                          simulation   planned
+clock-gating timing run without case analysis           timing       exists
+rate-switch netlist simulation                          simulation   exists
 runs table                                              record       exists
 ======================================================= ============ ==============

@@ -969,8 +969,7 @@ timer finds no common edge and times a crossing at about -1 ns.
 The top's port budgets are locked, and the partition's are derived from
 them. The partition's PHY pins lie 22.68 um below the top's north edge,
 behind one port buffer, so the top keeps 5% of the period for that buffer
-and its short route and the partition gets the top's
-figure plus 5 points (50% for ``phy_rx_data``, 65% for ``phy_bitslip`` and
+and its short route, and the partition gets the top's figure plus 5 points (50% for ``phy_rx_data``, 65% for ``phy_bitslip`` and
 ``phy_tx_data``). Every other partition input is driven by a top register,
 whose register and route across the band take 60% of the period, so
 ``bx_word``, ``bx_core``, ``bx_count``, ``fc_data`` and ``fc_strobe`` get
@@ -988,7 +987,14 @@ and ``scan_en`` shifts. Each partition has eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, and the block has eight chains on the same port names.
 Block chain j threads the top's own segment j and then chain j of u_pair0 to
 u_pair3, with a lockup latch and a delay cell wherever a chain changes
-tree (section 10.2). No chain ends on
-a synchronizer's first stage. The mux control registers stay out of the
-chains (section 10.1). Clock gates are ``sg13g2_slgcp_1``, with ``scan_en``
+tree (section 10.2). No chain ends on a synchronizer's first stage. The mux
+control registers stay out of the chains (section 10.1). Clock gates are ``sg13g2_slgcp_1``, with ``scan_en``
 on their test pin.
+
+14 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit ``79a8f68``, the RTL that the
+layouts of the first full pass are built from. From then on an RTL change
+needs a reason from a report, a review or a failing test, and the change
+and its reason are recorded with the run that follows it.
