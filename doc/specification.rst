@@ -731,14 +731,13 @@ ignores clock latency, with no hold check.
 ------------
 
 The block lies between the PHY row to the north and the readout block to
-the south. Its outline is 5,559.84 by 1,307.88 um, a little over 4:1. The four
+the south. Its outline is 5,559.84 by 1,345.68 um, a little over 4:1. The four
 partitions sit in a row along the north edge, u_pair0 to the west, with
 30 um channels between them (limit 40 um), so that each partition's PHY pins
 face the PHY row. A strip of six rows between the partitions and the north
 edge holds the buffer of every PHY port, since each port of the block must
-meet a buffer before a partition pin. The top owns a band of about 300 um
-along the south edge.
-The main dimensions are given below, as the flow derives them from the
+meet a buffer before a partition pin. The top owns a band of 340 um along
+the south edge. The main dimensions are given below, as the flow derives them from the
 first scan-inserted synthesis (run R03 of the run records).
 
 ============================= ==================== =========================
@@ -748,8 +747,8 @@ SRAM macro                    784.48 x 191.34      kit
 partition                     1,352.16 x 979.02    SRAM column, 52% start
 channel between partitions    30.24                limit 40
 port buffer strip height      22.68                six rows
-south band height             302.40               capture, builder, SRAMs
-block                         5,559.84 x 1,307.88  row, strip and band
+south band height             340.20               strip over the SRAMs
+block                         5,559.84 x 1,345.68  row, strip and band
 ============================= ==================== =========================
 
 11.2 Partition
@@ -824,11 +823,14 @@ centre next to the clock pins. The derandomizer's read registers and the
 stream are held between the two banks, so that each bank's read data stays
 short.
 
-The SRAMs leave about 108 um of the band above them. An unsplit capture
-queue there would need about 660 nets to cross against 516 raw tracks, and
-its 2,120 flops alone would fill 79% of that strip. The track count at
-every cut of the band is checked against demand before the first top
-placement.
+The band was first 302 um high, which left about 108 um above the SRAMs.
+An unsplit capture queue there would have needed about 660 nets to cross
+against 516 raw tracks, and its 2,120 flops alone would have filled 79% of
+that strip. With the queue split, the routed top still needed 963 nets
+across the strip over bank 1 against 794 tracks, and its detailed route
+stalled there, so the band was raised by ten rows to 340 um, which leaves
+about 145 um above the SRAMs. The track count at every cut of the band is
+checked against demand before each top placement.
 
 11.5 Power grid
 ---------------

@@ -18,6 +18,14 @@ set_routing_layers -signal $signal_layers
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+foreach {layer adjustment} [expr {[info exists sram_route_adjustments] ? $sram_route_adjustments : {}}] {
+    foreach sram [instances_of $::env(SRAM)] {
+        set box [$sram getBBox]
+        set unit [[ord::get_db_block] getDbUnitsPerMicron]
+        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {expr {double($value) / $unit}}] -layer $layer -adjustment $adjustment
+    }
+}
 
 if {$::env(ECO_STEP) eq "prepare"} {
     source flow/$design/eco_prepare.tcl

@@ -10,7 +10,11 @@ source flow/link_pair/setup.tcl
 # ---------------------------------------------------------------------------
 
 set partition         link_pair
-set band_height       300.0
+# The strip over the derandomizer SRAMs carries the read buses of u_pair1
+# and u_pair2 sideways to the capture halves. At 300 um, 963 nets had to
+# cross the strip over bank 1 against 794 tracks, and the detailed route
+# stalled there. Ten more rows give it about 150 tracks more.
+set band_height       340.0
 
 # Rows above the partitions for the buffers of the PHY ports, which pass
 # straight down into the partitions' north pins
@@ -152,6 +156,7 @@ set port_groups       {}
 set aligned_clock_pins    {clk_word clk_core clk_tx}
 set alignment_cell        sg13g2_buf_4
 set alignment_stage_delay 0.125
+set alignment_passes      2
 
 # Arrival at the partitions' clock pins, to which their own tree latency
 # adds
@@ -173,4 +178,13 @@ set block_clock_pins {
 set route_adjustments {
     Metal2            0.65
     Metal3-TopMetal1  0.15
+}
+
+# Over the derandomizer SRAMs only Metal5 and TopMetal1 are free. Filled to
+# the global router's capacity there, the detailed route stalled at about
+# 1,100 violations over bank 1, so the capacity there is cut further and
+# the strip above takes the rest.
+set sram_route_adjustments {
+    Metal5     0.25
+    TopMetal1  0.25
 }
