@@ -411,3 +411,5 @@ include checks/checks.mk
 include checks/scan.mk
 
 include checks/gating.mk
+
+include checks/rate_switch.mk

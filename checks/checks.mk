@@ -13,7 +13,8 @@ BUILD ?= build
     check-flat-timing-bad check-clocks-bad check-utilization-bad check-reset-x-bad
 
 # Checks of the routed block that make signoff runs after sign-off
-OWN_CHECKS_LIST := check-flat-timing check-clocks check-utilization check-reset-x check-gating
+OWN_CHECKS_LIST := check-flat-timing check-clocks check-utilization check-reset-x check-gating \
+    check-rate-switch
 
 # Layout read by the floorplan check: placed, or final for the routed DEF
 CHECK_STAGE ?= placed

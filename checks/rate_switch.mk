@@ -1,0 +1,122 @@
+# ===========================================================================
+# rate_switch.mk : rate-switch simulation of the routed block with delays
+# ===========================================================================
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+BUILD         ?= build
+PDK_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+RCX_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
+TECH_LEF      ?= $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF      ?= $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_slow ?= $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ  ?= $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM          ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LEF      ?= $(PDK_REF)/sg13g2_sram/lef/$(SRAM).lef
+SRAM_LIB_slow ?= $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_typ  ?= $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+RATE_SWITCH_SIM     ?= tools/rate_switch_sim.sh
+RATE_SWITCH_THREADS ?= 4
+RATE_SWITCH_TIMEOUT ?= 3600
+
+.PHONY: check-rate-switch check-rate-switch-bad
+
+rate_switch_dir     := $(BUILD)/rate_switch
+rate_switch_corners := slow typ
+
+# ---------------------------------------------------------------------------
+# Delays
+# ---------------------------------------------------------------------------
+
+# Extracted wires of each level, for every corner
+$(rate_switch_dir)/%.spef: $(BUILD)/%/final.odb checks/extract_wires.tcl
+	@mkdir -p $(@D)
+	@env LAYOUT=$< SPEF=$@ RCX_RULES=$(RCX_RULES) \
+	    $(PNR) $(PNR_LOG) $(basename $@)_extract.log checks/extract_wires.tcl > /dev/null \
+	    || { tail -20 $(basename $@)_extract.log; exit 1; }
+
+rate_switch_env = CORNER=$(1) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB_$(1)=$(CELL_LIB_$(1)) \
+    PLATFORM_DIR=$(PLATFORM_DIR)
+
+# The top's session reads the partition's Liberty to link its instances.
+# Their arcs are then dropped, and the top's wires into their pins join the
+# partition's own SDF. Both rate-mux inputs are timed, and the mean clock
+# latency of the mode full is kept for the simulation.
+rate_switch_free_pins := u_word_mux.enable_a_reg/Q u_word_mux.enable_b_reg/Q \
+    u_core_mux.enable_a_reg/Q u_core_mux.enable_b_reg/Q
+
+define rate_switch_delays
+
+$(rate_switch_dir)/link_pair_$(1).sdf: $(BUILD)/link_pair/final.odb $(rate_switch_dir)/link_pair.spef checks/write_sdf.tcl
+	@env $(call rate_switch_env,$(1)) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS_$(1)="$(SRAM_LIB_$(1))" \
+	    LAYOUT=$$< SPEF=$(rate_switch_dir)/link_pair.spef SDF=$$@ MODE_SDC=constraints/link_pair/full.sdc \
+	    $(PNR) $(PNR_LOG) $$(basename $$@).log checks/write_sdf.tcl > /dev/null \
+	    || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(rate_switch_dir)/daq_top_$(1).sdf $(rate_switch_dir)/latency_$(1).txt &: $(BUILD)/daq_top/final.odb \
+    $(rate_switch_dir)/daq_top.spef $(rate_switch_dir)/link_pair_$(1).sdf \
+    $(BUILD)/link_pair/link_pair.lef $(BUILD)/link_pair/link_pair_$(1).lib checks/write_sdf.tcl checks/sdf_partitions.py
+	@env $(call rate_switch_env,$(1)) MACRO_LEFS="$(SRAM_LEF) $(BUILD)/link_pair/link_pair.lef" \
+	    MACRO_LIBS_$(1)="$(SRAM_LIB_$(1)) $(BUILD)/link_pair/link_pair_$(1).lib" \
+	    LAYOUT=$$< SPEF=$(rate_switch_dir)/daq_top.spef SDF=$(rate_switch_dir)/daq_top_$(1)_router.sdf \
+	    MODE_SDC=constraints/daq_top/full.sdc FREE_PINS="$(rate_switch_free_pins)" \
+	    LATENCY_FILE=$(rate_switch_dir)/latency_$(1).txt \
+	    $(PNR) $(PNR_LOG) $(rate_switch_dir)/daq_top_$(1).log checks/write_sdf.tcl > /dev/null \
+	    || { tail -20 $(rate_switch_dir)/daq_top_$(1).log; exit 1; }
+	@python3 checks/sdf_partitions.py $(rate_switch_dir)/daq_top_$(1)_router.sdf \
+	    $(rate_switch_dir)/link_pair_$(1).sdf link_pair $(rate_switch_dir)/daq_top_$(1).sdf \
+	    >> $(rate_switch_dir)/daq_top_$(1).log
+
+endef
+
+$(foreach corner,$(rate_switch_corners),$(eval $(call rate_switch_delays,$(corner))))
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+rate_switch_models := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(PDK_REF)/sg13g2_sram/verilog/$(SRAM).v
+
+rate_switch_inputs = $(BUILD)/daq_top/final.v $(BUILD)/link_pair/final.v \
+    $(rate_switch_dir)/daq_top_$(1).sdf $(rate_switch_dir)/link_pair_$(1).sdf $(rate_switch_dir)/latency_$(1).txt
+
+# rate_switch_run CORNER,WORK,TOP_SDF
+rate_switch_run = env RATE_SWITCH_SIM=$(RATE_SWITCH_SIM) RATE_SWITCH_MODELS="$(rate_switch_models)" \
+	    BENCH_FILES="$$(cat tb/bench.f)" SRAM=$(SRAM) SIM_TIMEOUT=$(RATE_SWITCH_TIMEOUT) \
+	    SIM_THREADS=$(RATE_SWITCH_THREADS) \
+	    checks/rate_switch.sh $(1) $(2) $(3) $(rate_switch_dir)/link_pair_$(1).sdf \
+	    $(rate_switch_dir)/latency_$(1).txt $(BUILD)/daq_top/final.v $(BUILD)/link_pair/final.v
+
+# Each corner runs, whatever the one before it gave
+check-rate-switch: $(foreach corner,$(rate_switch_corners),$(call rate_switch_inputs,$(corner)))
+	@failed=0; \
+	$(call rate_switch_run,slow,$(rate_switch_dir)/slow,$(rate_switch_dir)/daq_top_slow.sdf) || failed=1; \
+	$(call rate_switch_run,typ,$(rate_switch_dir)/typ,$(rate_switch_dir)/daq_top_typ.sdf) || failed=1; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Bad input
+# ---------------------------------------------------------------------------
+
+# A copy of the slow delays with the rise of the word mux's output stage
+# 50 ps slower must fail on that mux's pulses and distortion, and on no
+# item of the core mux
+rate_switch_bad_dir := $(rate_switch_dir)/bad
+rate_switch_bad_sdf := $(rate_switch_bad_dir)/daq_top_slow.sdf
+
+check-rate-switch-bad: $(call rate_switch_inputs,slow)
+	@mkdir -p $(rate_switch_bad_dir)
+	@python3 tests/cases/bad_mux_sdf.py $(rate_switch_dir)/daq_top_slow.sdf $(rate_switch_bad_sdf) \
+	    u_word_mux.gate_out 50
+	@{ $(call rate_switch_run,slow,$(rate_switch_bad_dir)/run,$(rate_switch_bad_sdf)); } > /dev/null; \
+	checks/expect_failures.sh $$? $(rate_switch_bad_dir)/run/rate_switch.rpt \
+	    "slow u_word_mux pulses" "slow u_word_mux distortion on clk_160" "slow u_word_mux distortion on clk_80" \
+	    && ! grep "u_core_mux" $(rate_switch_bad_dir)/run/rate_switch.rpt | grep -q ' FAIL$$' \
+	    || { echo "check-rate-switch-bad: expected the word mux alone to fail"; exit 1; }
