@@ -70,8 +70,16 @@ foreach port {clk_160 clk_120 clk_80} {
 # The same goes for test_clk, whose four test-mux gates sit together. Its
 # tree gave the word root one buffer stage less than the others, and scan
 # shift then missed hold by 0.25 ns between the partitions' word and core
-# registers in flat timing.
+# registers in flat timing. One root buffer then drives all four gates.
 puts "tree buffers taken off test_clk: [remove_port_buffers test_clk]"
+set test_gates {}
+foreach iterm [[root_net test_clk] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend test_gates [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+}
+insert_clock_buffer [[root_net test_clk] getName] -buffer_cell $root_buffer -load_pins $test_gates \
+    -buffer_name test_clk_root
 
 # ---------------------------------------------------------------------------
 # Derandomizer SRAM clocks
