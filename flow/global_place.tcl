@@ -34,7 +34,7 @@ set chains {}
 set index 0
 foreach part [split_evenly $main_flops $scan_chain_count] last [split_evenly $last_flops $scan_chain_count] {
     set chain [concat [lrange $ends $index $index] $part $last [lrange $ends $index+1 $index+1]]
-    lappend chains [keep_first_stage_off_end $chain $first_stages]
+    lappend chains [keep_first_stages_off_tree_ends $chain $first_stages]
     incr index 2
 }
 

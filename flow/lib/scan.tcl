@@ -172,24 +172,32 @@ proc scan_flop_order {trees tree_order band} {
     return $order
 }
 
-# A chain must not end on a synchronizer's first stage, which would take
-# the tester's data straight into a metastable stage: such an end changes
-# place with the nearest flop before it that is no first stage
-proc keep_first_stage_off_end {chain first_stages} {
+# Neither a chain nor a tree's run within it may end on a synchronizer's
+# first stage. At a chain's end the tester's data would go straight into a
+# metastable stage, and a lockup latch after one counts as a second load.
+# Such a flop changes place with the nearest flop before it in the same run
+# that is no first stage.
+proc keep_first_stages_off_tree_ends {chain first_stages} {
     set last [expr {[llength $chain] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
+    for {set index 0} {$index <= $last} {incr index} {
         set element [lindex $chain $index]
         if {[lindex $element 0] ne "flop" || ![is_unswapped [[lindex $element 2] getName] $first_stages]} {
-            break
+            continue
         }
-    }
-    if {$index < 0} {
-        error "keep_first_stage_off_end: a chain of first stages only"
-    }
-    if {$index != $last} {
-        set end [lindex $chain $last]
-        lset chain $last [lindex $chain $index]
-        lset chain $index $end
+        set tree [lindex $element 1]
+        if {$index < $last && [lindex $chain $index+1 1] eq $tree} {
+            continue
+        }
+        set other [expr {$index - 1}]
+        while {$other >= 0 && [lindex $chain $other 0] eq "flop" && [lindex $chain $other 1] eq $tree &&
+               [is_unswapped [[lindex $chain $other 2] getName] $first_stages]} {
+            incr other -1
+        }
+        if {$other < 0 || [lindex $chain $other 0] ne "flop" || [lindex $chain $other 1] ne $tree} {
+            error "keep_first_stages_off_tree_ends: a run of first stages only on tree $tree"
+        }
+        lset chain $index [lindex $chain $other]
+        lset chain $other $element
     }
     return $chain
 }
