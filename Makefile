@@ -398,11 +398,17 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 	done
 
 # Every level to GDS, then each sign-off whole, one after the other, then
-# the project's own checks
+# the project's own checks. Every step runs, whatever the ones before gave.
 signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
-	signoff run signoff/link_pair.toml
-	signoff run signoff/daq_top.toml
-	@set -e; for check in $(OWN_CHECKS); do echo "$$check"; $(MAKE) --no-print-directory $$check; done
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 FORCE:
 
