@@ -26,8 +26,18 @@ R03    53d8f4f    daq_top   GDS            +0.144   0      +0.090   0        0  
 R05    c4f80be    link_pair sign-off       +0.292   0      +0.104   0        0     1.324
 R06    63eae48    daq_top   sign-off       +0.144   0      +0.090   0        -     7.146
 R07    574a72b    link_pair sign-off       +0.226   0      +0.088   0        0     1.324
+R08    7ea0be2    link_pair sign-off       -0.152   -0.152 +0.100   0        0     1.324
+R09    155354f    link_pair sign-off       +0.109   0      +0.100   0        0     1.324
+R10    1350f25    daq_top   sign-off       +0.199   0      +0.102   0        0     7.482
+R11    a601f72    link_pair sign-off       +0.161   0      +0.098   0        0     1.324
+R12    a601f72    daq_top   sign-off       +0.146   0      +0.118   0        0     7.482
+R13    138cb1b    daq_top   sign-off       +0.090   0      +0.100   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
-The R03 rows after the fixes and R05 to R07 give sign-off's own slack over
-every mode and corner. R06's DRC had not finished when it was recorded. The other timing figures are the flow's. Run R04 changed
-the RTL only (rate change) and is recorded with its testbench runs.
+The R03 rows after the fixes and R05 to R13 give sign-off's own slack over
+every mode and corner. R06's DRC had not finished when it was recorded.
+From R10 on, the top's DRC runs the kit's main rules, as at a release. The
+other timing figures are the flow's. Run R04 changed the RTL only (rate
+change) and is recorded with its testbench runs. R10 and R12 of the top
+were built from commits ``a924dac`` and ``b5c3462``, R11 from ``b5c3462``,
+and R13 from ``138cb1b``, whose partition is the same file as R11's.

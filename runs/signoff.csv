@@ -1,18 +1,18 @@
 name,figure,value
 daq_top,bench_event_cycles,18
-daq_top,cell_area_um2,473020
+daq_top,cell_area_um2,477454
 daq_top,core_area_um2,7.43588e+06
 daq_top,die_area_um2,7.48177e+06
 daq_top,excepted_endpoints,812
 daq_top,exceptions,27
-daq_top,hold_slack_ns,0.101827
+daq_top,hold_slack_ns,0.099718
 daq_top,max_delays_ns,67.0293
 daq_top,period_ns,6.23752
-daq_top,power_mw,251
-daq_top,setup_slack_ns,0.198874
+daq_top,power_mw,250.512
+daq_top,setup_slack_ns,0.089818
 daq_top,synth_cells,12745
 daq_top,timed_endpoints,37200
-daq_top,wire_length_um,2.54433e+06
+daq_top,wire_length_um,2.53687e+06
 link_pair,bench_event_cycles,18
 link_pair,cell_area_um2,378821
 link_pair,core_area_um2,1.31077e+06
