@@ -14,16 +14,16 @@ daq_top,synth_cells,12745
 daq_top,timed_endpoints,37200
 daq_top,wire_length_um,2.53687e+06
 link_pair,bench_event_cycles,18
-link_pair,cell_area_um2,378821
+link_pair,cell_area_um2,379074
 link_pair,core_area_um2,1.31077e+06
 link_pair,die_area_um2,1.32379e+06
 link_pair,excepted_endpoints,880
 link_pair,exceptions,15
-link_pair,hold_slack_ns,0.100182
+link_pair,hold_slack_ns,0.097969
 link_pair,max_delays_ns,27.0293
 link_pair,period_ns,6.23752
-link_pair,power_mw,53.822
-link_pair,setup_slack_ns,0.109255
+link_pair,power_mw,53.8368
+link_pair,setup_slack_ns,0.161025
 link_pair,synth_cells,16602
 link_pair,timed_endpoints,29417
-link_pair,wire_length_um,1.7931e+06
+link_pair,wire_length_um,1.79259e+06
