@@ -108,3 +108,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_event_cycles"
 max = 18
+
+# Outline frozen with the RTL: 5,559.84 x 1,345.68 um, from the 52% starting utilization of the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 7481800

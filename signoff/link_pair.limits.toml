@@ -48,3 +48,8 @@ name = ["test_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline frozen with the RTL: 1,352.16 x 979.02 um, from the 52% starting utilization of the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 1323800
