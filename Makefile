@@ -44,6 +44,17 @@ LAYER_MAP    := $(PDK_TECH)/klayout/tech/sg13g2.map
 KLAYOUT_TECH := $(PDK_TECH)/klayout/tech/sg13g2.lyt
 RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Sign-off extracts once and scales capacitance by corner. The flow's rules
+# for each corner carry the same factor.
+RCX_SCALE_slow := 1.12
+RCX_SCALE_typ  := 1.0
+RCX_SCALE_fast := 0.88
+RCX_FILES      := $(foreach corner,$(CORNERS),$(BUILD)/rcx/rcx_$(corner).rules)
+
+$(BUILD)/rcx/rcx_%.rules: $(RCX_RULES) flow/scale_rcx.py
+	@mkdir -p $(@D)
+	@python3 flow/scale_rcx.py $(RCX_RULES) $(RCX_SCALE_$*) $@ > /dev/null
+
 # ---------------------------------------------------------------------------
 # Levels
 # ---------------------------------------------------------------------------
@@ -107,6 +118,7 @@ $(1)_env = DESIGN=$(1) BUILD_DIR=$$($(1)_dir) THREADS=$(THREADS) \
     SDC_FILE=$$($(1)_sdc) SDC_DIRS="$(SDC_DIRS)" REPORT_SDC=$$($(1)_full_sdc) \
     MODE_SDCS="$$(wildcard constraints/$(1)/full.sdc constraints/$(1)/half.sdc constraints/$(1)/shift.sdc)" \
     VIEW_SDC=constraints/$(1)/view.sdc RCX_RULES=$(RCX_RULES) ROUTED_REPAIR=$(ROUTED_REPAIR) \
+    $(foreach corner,$(CORNERS),RCX_RULES_$(corner)=$(BUILD)/rcx/rcx_$(corner).rules) \
     PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM)
 
 synth-$(1): $$($(1)_dir)/synth.v
@@ -208,9 +220,9 @@ $$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/global_route.odb
 # Changes to the routed database
 $(1)_eco_prepare := $$(wildcard flow/$(1)/eco_prepare.tcl)
 
-$$($(1)_dir)/eco.stamp: FORCE $$($(1)_dir)/route.odb
-	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/route.odb $$($(1)_sdc_files) \
-	    flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_eco_prepare) $$($(1)_setup) $(FLOW_LIB) $(ROUTED_REPAIR)
+$$($(1)_dir)/eco.stamp: FORCE $$($(1)_dir)/route.odb $(RCX_FILES)
+	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/route.odb $$($(1)_sdc_files) $$(wildcard constraints/$(1)/shift*.sdc) \
+	    flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_eco_prepare) $$($(1)_setup) $(FLOW_LIB) $(ROUTED_REPAIR) $(RCX_FILES)
 
 # The level's own changes first, where it has any. Then one repair pass
 # under the constraints of scan shift, whose ports keep no hold margin, and
@@ -225,7 +237,7 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.stamp $$($(1)_dir)/route.odb
 	        || { tail -20 $$($(1)_dir)/eco_prepare.log; exit 1; }; \
 	    from=eco_prepare; \
 	fi; \
-	env $$($(1)_env) ECO_STEP=repair ECO_SDC=constraints/$(1)/shift.sdc ECO_FROM=$$$$from ECO_TO=eco_shift \
+	env $$($(1)_env) ECO_STEP=repair ECO_SDC=$$(or $$(wildcard constraints/$(1)/shift_repair.sdc),constraints/$(1)/shift.sdc) ECO_FROM=$$$$from ECO_TO=eco_shift \
 	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_shift.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/eco_shift.log; exit 1; }
 	@env $$($(1)_env) ECO_STEP=repair ECO_SDC=$$($(1)_sdc) ECO_FROM=eco_shift ECO_TO=eco \
@@ -244,13 +256,13 @@ $$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/
 	@cat $$($(1)_dir)/final_count.rpt
 
 # Timing of the routed level, each mode at each corner on extracted wires
-$$($(1)_dir)/final_timing.stamp: FORCE $$($(1)_dir)/final.odb
+$$($(1)_dir)/final_timing.stamp: FORCE $$($(1)_dir)/final.odb $(RCX_FILES)
 	@flow/stamp.sh $$@ "$(PNR) $(CORNERS)" $$($(1)_dir)/final.odb $$(wildcard constraints/$(1)/*) \
-	    flow/final_timing.tcl $$($(1)_setup) $(FLOW_LIB) $$($(1)_libs)
+	    flow/final_timing.tcl $$($(1)_setup) $(FLOW_LIB) $$($(1)_libs) $(RCX_FILES)
 
 $$($(1)_dir)/final_timing.rpt: $$($(1)_dir)/final_timing.stamp $$($(1)_dir)/final.odb
 	@echo "routed timing of $(1)"
-	@rm -f $$@
+	@rm -f $$@ $$($(1)_dir)/final_reset_timing.rpt
 	@for sdc in $$(wildcard constraints/$(1)/full.sdc constraints/$(1)/half.sdc constraints/$(1)/shift.sdc); do \
 	    for corner in slow fast; do \
 	        log=$$($(1)_dir)/final_timing_$$$$(basename $$$$sdc .sdc)_$$$$corner.log; \
@@ -258,7 +270,7 @@ $$($(1)_dir)/final_timing.rpt: $$($(1)_dir)/final_timing.stamp $$($(1)_dir)/fina
 	            flow/final_timing.tcl > /dev/null || { tail -20 $$$$log; exit 1; }; \
 	    done; \
 	done
-	@cat $$@
+	@cat $$@ $$($(1)_dir)/final_reset_timing.rpt
 
 # GDS of the level, with the partitions' own merged in at the top
 $$($(1)_dir)/gds.stamp: FORCE $$($(1)_dir)/final.def $(GDS_PARTS_$(1))
@@ -312,9 +324,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Each corner's Liberty is written in a session of its own, from the routed
 # partition
-$(BUILD)/link_pair/abstract.stamp: FORCE $(BUILD)/link_pair/final.odb
+$(BUILD)/link_pair/abstract.stamp: FORCE $(BUILD)/link_pair/final.odb $(RCX_FILES)
 	@flow/stamp.sh $@ "$(PNR) $(CORNERS)" $(BUILD)/link_pair/final.odb $(wildcard constraints/link_pair/*) \
-	    flow/abstract.tcl $(FLOW_LIB) $(link_pair_libs)
+	    flow/abstract.tcl $(FLOW_LIB) $(link_pair_libs) $(RCX_FILES)
 
 $(PARTITION_VIEWS) &: $(BUILD)/link_pair/abstract.stamp $(BUILD)/link_pair/final.odb
 	@echo "views of link_pair"
@@ -330,10 +342,10 @@ $(PARTITION_VIEWS) &: $(BUILD)/link_pair/abstract.stamp $(BUILD)/link_pair/final
 
 HANDOFF := $(BUILD)/handoff
 
-$(HANDOFF)/views.stamp: FORCE $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb $(PARTITION_VIEWS)
+$(HANDOFF)/views.stamp: FORCE $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb $(PARTITION_VIEWS) $(RCX_FILES)
 	@mkdir -p $(HANDOFF)
 	@flow/stamp.sh $@ "$(PNR) $(CORNERS)" $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb \
-	    $(PARTITION_VIEWS) $(wildcard constraints/daq_top/*) flow/handoff.tcl $(FLOW_LIB)
+	    $(PARTITION_VIEWS) $(wildcard constraints/daq_top/*) flow/handoff.tcl $(FLOW_LIB) $(RCX_FILES)
 
 # Netlist, SPEF per corner and constraints per mode of each level, the
 # top's abstract and Liberty per corner and mode, the partition's own views
@@ -370,15 +382,15 @@ ci-flow: $(BUILD)/link_pair/global_place.odb
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci-bench ci-early
+.PHONY: ci-bench ci-early ci-layout
 
 # The testbench on the RTL at both levels, with coverage and mutants drawn
 # over the whole RTL at the top. The partition's bench is the top's.
 ci-bench:
 	signoff run signoff/daq_top.toml --only lock,design,bench,coverage,mutants \
-	    -j $(THREADS) --out $(SIGNOFF_OUT)/ci_daq_top
+	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_daq_top
 	signoff run signoff/link_pair.toml --only lock,design,bench \
-	    -j $(THREADS) --out $(SIGNOFF_OUT)/ci_link_pair
+	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_link_pair
 
 # Constraints and taps of each level: the placed partition, and the top's
 # netlist against the partition's views
@@ -388,7 +400,16 @@ ci-early: $(BUILD)/link_pair/placed.def $(BUILD)/daq_top/synth.v $(PARTITION_VIE
 	signoff run signoff/daq_top.toml --early $(BUILD)/daq_top/synth.v \
 	    --out $(SIGNOFF_OUT)/early_daq_top
 
-ci: ci-bench ci-flow ci-checks ci-early
+# The bench runs beside the layout steps, which share no file with it. The
+# bench's jobs and the layout's threads together fill the machine's cores.
+CI_BENCH_JOBS ?= 6
+
+ci:
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse ci-bench ci-layout
+
+ci-layout:
+	@$(MAKE) --no-print-directory ci-checks
+	@$(MAKE) --no-print-directory ci-early
 
 count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(level)/placed_count.rpt)
 	@for level in $(LEVELS); do \

@@ -15,7 +15,7 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $build/final.odb
-write_extracted_wires $build/final_$corner.spef
+write_extracted_wires $build/final_$corner.spef $corner
 read_spef $build/final_$corner.spef
 read_constraints $::env(VIEW_SDC)
 read_spef $build/final_$corner.spef

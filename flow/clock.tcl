@@ -32,6 +32,10 @@ foreach {port value} $latency_case {
     unset_case_analysis [get_ports $port]
 }
 
+if {$keep_lockup_cells} {
+    puts "lockup latches kept out of repair: [keep_lockup_latches]"
+}
+
 # ---------------------------------------------------------------------------
 # Timing on the trees
 # ---------------------------------------------------------------------------

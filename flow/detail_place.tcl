@@ -13,11 +13,15 @@ source flow/$design/setup.tcl
 read_stage global_place
 set_routing_layers -signal $signal_layers
 
+# Each domain's reset gets its designed tree before repair sees the net
+build_reset_trees $reset_fanout {*}$reset_cells $build/reset_trees.rpt
+
 # A buffer at every port that switches where the level asks for them, then
 # slew, load and fan-out, scan_en's buffer tree among them, then setup
 if {$port_buffers} {
     buffer_ports
 }
+puts "reset input repeaters: [build_reset_input_paths $reset_input_spacing $reset_input_cell]"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -27,6 +27,21 @@ foreach {layer adjustment} [expr {[info exists sram_route_adjustments] ? $sram_r
     }
 }
 
+# The routed repair's new cells join no fence, and an exclusive fence kept
+# them out, so buffers on the SRAM pins in a link channel stood 300 um away
+# at the channel's mouth
+puts "fences opened to other cells: [open_fences]"
+
+# The top's PHY ports each keep one plain buffer in the strip by the north
+# edge, and nothing else between it and the partition, as the partition's
+# budgets allow for. Hold repair under the shift constraints had turned 313
+# port buffers into delay cells, or put a delay cell ahead of them where
+# hold was already met, and one of them cost a bitslip output 0.76 ns at
+# full rate.
+if {[info exists kept_port_buffers]} {
+    puts "port buffers kept out of repair: [keep_port_buffers $kept_port_buffers]"
+}
+
 if {$::env(ECO_STEP) eq "prepare"} {
     source flow/$design/eco_prepare.tcl
 } else {

@@ -22,6 +22,7 @@ write_db        $build/final.odb
 write_plain_def $build/final.def
 write_verilog   $build/final.v
 write_cell_count $build/final_count.rpt
+write_reset_paths $build/reset_trees.rpt $build/reset_paths.txt $build/reset_paths.rpt
 
 # Ports that the stages after repair left without a buffer
 set report [open $build/port_buffers.rpt w]

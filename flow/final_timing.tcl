@@ -16,12 +16,13 @@ source flow/$design/setup.tcl
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $build/final.odb
-write_extracted_wires $build/final_timing_$corner.spef
+write_extracted_wires $build/final_timing_$corner.spef $corner
 read_spef $build/final_timing_$corner.spef
 read_constraints $sdc
 read_spef $build/final_timing_$corner.spef
 
 append_timing_summary $build/final_timing.rpt [file rootname [file tail $sdc]] $corner
+append_reset_summary $build/final_reset_timing.rpt [file rootname [file tail $sdc]] $corner
 
 # Latency and skew of every clock in the functional modes, the PHY-facing
 # registers and the partitions' clock pins among them

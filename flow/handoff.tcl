@@ -19,7 +19,7 @@ read_db $build/final.odb
 
 set spef $handoff/${design}_$corner.spef
 if {![file exists $spef]} {
-    write_extracted_wires $spef
+    write_extracted_wires $spef $corner
 }
 read_spef $spef
 read_constraints $sdc

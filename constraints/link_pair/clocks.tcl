@@ -36,6 +36,14 @@ if {$mode eq "shift"} {
     set clock_periods [list clk_word $word_period clk_core $core_period clk_tx $tx_period clk_ring $ring_period]
 }
 
+# At the top the test clock reaches the ring pin of a partition through a
+# tree of its own, and at the fast corner its late arrival runs up to
+# 0.17 ns behind the early arrival at the word, core and transmit pins
+# (run R13, derates included), which the top aligns. The flow's repair lets
+# the ring port lag the others by that much and a margin, so that scan
+# shift holds into the ring tree here as it does flat.
+set test_clock_lag 0.20
+
 # The flow reads these constraints again once the tree is built, and the
 # clocks are then propagated
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -18,8 +18,11 @@ set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 
 set asynchronous_inputs [get_ports {rate_half rst_word_n rst_core_n rst_tx_n rst_ring_n}]
 
-# Asynchronous inputs are bounded to one word period, with no hold check
-set_max_delay -ignore_clock_latency -from $asynchronous_inputs $word_period
+# Asynchronous inputs are bounded to 40% of the full-rate word period in
+# either mode, with no hold check. The top's route to the pin takes the
+# rest of the one period that the top allows. Flat timing checks the sum,
+# since the timing views cannot carry a bound that ignores clock latency.
+set_max_delay -ignore_clock_latency -from $asynchronous_inputs [expr {0.40 * $bx_ns / 4}]
 set_false_path -hold -from $asynchronous_inputs
 
 # ---------------------------------------------------------------------------

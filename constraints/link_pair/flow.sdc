@@ -18,6 +18,7 @@ source [file join $here clocks.tcl]
 create_clock -name test_clk -period $test_period -add [get_ports {clk_word clk_core clk_tx clk_ring}]
 set_clock_uncertainty -setup [expr {0.03 * $test_period}] [get_clocks test_clk]
 set_clock_uncertainty -hold  0.05                         [get_clocks test_clk]
+set_clock_latency -source -late $test_clock_lag -clock [get_clocks test_clk] [get_ports clk_ring]
 
 # A port never carries the test clock and a functional clock together
 set_clock_groups -physically_exclusive -group test_clk -group {clk_word clk_core clk_tx clk_ring}

@@ -19,6 +19,7 @@ set band_height       340.0
 # Rows above the partitions for the buffers of the PHY ports, which pass
 # straight down into the partitions' north pins
 set port_strip_rows   6
+set kept_port_buffers {phy_rx_data* phy_bitslip* phy_tx_data*}
 set derandomizer_gap  120.0
 set strip_overhang    150.0
 # No module is held in the strip. Held there, the builder, its CRC and the

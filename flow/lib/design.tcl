@@ -29,6 +29,15 @@ proc read_libraries {{corners slow}} {
 proc read_constraints {sdc} {
     read_sdc $sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_via_resistances
+}
+
+# The platform's via resistances are a tenth of the technology LEF's, which
+# sign-off extracts with
+proc set_via_resistances {} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
 }
 
 # A stage starts from the database of the one before, with the flow's
@@ -112,7 +121,10 @@ proc write_plain_def {file} {
 # Extracted wires for timing. The timer takes an extraction only through a
 # SPEF file, and a load that the constraints set is timed right only once
 # the file is read after them, so a script reads it before and after.
-proc write_extracted_wires {file} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Each corner's rules carry sign-off's factor on capacitance
+proc write_extracted_wires {file {corner slow}} {
+    set rules [expr {[info exists ::env(RCX_RULES_$corner)] ? $::env(RCX_RULES_$corner) : $::env(RCX_RULES)}]
+    set_via_resistances
+    extract_parasitics -ext_model_file $rules
     write_spef $file
 }

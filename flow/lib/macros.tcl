@@ -122,6 +122,18 @@ proc fence_cells {name box cells {type EXCLUSIVE}} {
 # Repair buffers and tie cells join no group, and legalization would push
 # them out of the fence where the placer or repair put them. Each cell that
 # stands inside a fence without a group joins that fence.
+# Exclusive fences admit other cells from now on, and keep their own
+proc open_fences {} {
+    set opened 0
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getRegionType] eq "EXCLUSIVE"} {
+            $region setRegionType INCLUSIVE
+            incr opened
+        }
+    }
+    return $opened
+}
+
 proc adopt_cells_in_fences {} {
     set block   [ord::get_db_block]
     set adopted 0
@@ -188,4 +200,48 @@ proc protect_block_pins {blocks cell} {
         }
     }
     return $count
+}
+
+# Input pins of a master's instances whose slew at the slow corner is over
+# the given limit, on the parasitics at hand
+proc macro_inputs_over_slew {master_name limit} {
+    set pins {}
+    foreach inst [instances_of $master_name] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] > $limit} {
+                lappend pins [list $iterm [get_full_name $pin] [get_property $pin slew_max]]
+            }
+        }
+    }
+    return $pins
+}
+
+# A buffer at each macro input pin that a routed repair left over its slew
+# limit, so that a long wire ends on a cell input, whose limit is higher.
+# Only the nets that change are routed again.
+proc mend_macro_input_slews {master_name limit cell drc_file} {
+    set pins [macro_inputs_over_slew $master_name $limit]
+    foreach entry $pins {
+        puts [format "macro pin over its slew limit: %s %.3f ns" [lindex $entry 1] [lindex $entry 2]]
+    }
+    if {[llength $pins] == 0} {
+        return 0
+    }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    global_route -start_incremental
+    foreach entry $pins {
+        set box [[lindex $entry 0] getBBox]
+        set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $unit}] \
+                          [expr {double([$box yMin] + [$box yMax]) / 2 / $unit}]]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $entry 1]] -location $location \
+            -buffer_name macro_input -net_name macro_input
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file
+    return [llength $pins]
 }

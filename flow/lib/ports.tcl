@@ -76,3 +76,25 @@ proc mend_port_buffers {cell} {
     }
     return $mended
 }
+
+# The buffers of the named ports, and the nets on both sides of them, keep
+# out of repair. Returns the number of buffers.
+proc keep_port_buffers {patterns} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![skipped [$bterm getName] $patterns]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[is_port_buffer $inst]} {
+                $inst setDoNotTouch 1
+                foreach pin {A X} {
+                    [[$inst findITerm $pin] getNet] setDoNotTouch 1
+                }
+                incr kept
+            }
+        }
+    }
+    return $kept
+}

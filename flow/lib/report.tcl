@@ -284,3 +284,31 @@ proc write_congestion_report {file congestion_file} {
     puts $out [format "%-40s %8d" "gcell edges over the tracks" 0]
     close $out
 }
+
+# Worst recovery and removal slack at the asynchronous reset pins, for one
+# mode at one corner, added to a summary file
+proc append_reset_summary {file mode corner} {
+    set pins [get_pins */RESET_B]
+    set new [expr {![file exists $file]}]
+    set out [open $file a]
+    if {$new} {
+        puts $out [format "%-6s %-5s %8s %14s %8s %14s %8s" mode corner pins recovery_wns failing removal_wns failing]
+    }
+    set line [format "%-6s %-5s %8d" $mode $corner [llength $pins]]
+    foreach delay {max min} {
+        set wns ""
+        set failing 0
+        foreach path [find_timing_paths -path_delay $delay -to $pins -group_path_count 1000000 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$wns eq "" || $slack < $wns} {
+                set wns $slack
+            }
+            if {$slack < 0} {
+                incr failing
+            }
+        }
+        append line [expr {$wns eq "" ? [format " %14s %8s" - -] : [format " %14.3f %8d" $wns $failing]}]
+    }
+    puts $out $line
+    close $out
+}

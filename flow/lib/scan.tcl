@@ -348,7 +348,23 @@ proc add_lockup_latch {name data_net clock_net location} {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
     }
+
+    # Repair took the delay cell out for setup at full rate and left the
+    # hold miss that it was there for. The latch keeps out of repair too,
+    # once the tree builder has moved its clock pin (keep_lockup_latches).
+    $delay setDoNotTouch $::keep_lockup_cells
     return $out
+}
+
+proc keep_lockup_latches {} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    return $kept
 }
 
 # Stitches each chain: elements are flops, {flop TREE INST}, or chains of a

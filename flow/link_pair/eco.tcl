@@ -15,3 +15,11 @@ if {$::env(ROUTED_REPAIR) ne ""} {
     global_route -end_incremental
     detailed_route -output_drc $build/eco_drc.rpt
 }
+
+# SRAM inputs that the repair left over their slew limit, less the margin
+# on slew, get a buffer at the pin. Rounds that mended them in the repair
+# were taken back for setup elsewhere.
+set limit [expr {$sram_input_slew_limit * (1.0 - $routed_slew_margin / 100.0)}]
+write_extracted_wires $build/eco_mend.spef slow
+read_spef $build/eco_mend.spef
+puts "SRAM inputs given a buffer: [mend_macro_input_slews $::env(SRAM) $limit sg13g2_buf_4 $build/eco_drc.rpt]"

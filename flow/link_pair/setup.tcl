@@ -46,7 +46,12 @@ set scan_last_tree    ring
 # leaves the next data pin about 1 ns at full rate, against 2.1 ns the
 # other way round
 set scan_tree_order   {transmit core word ring}
-set lockup_delay_cell sg13g2_dlygate4sd1_1
+# The delay cell after each lockup latch. With the smaller dlygate4sd1 the
+# next data pin held by 0.001 ns less than nothing at the fast corner flat,
+# where the top's core and word pins differ in fall and rise.
+set lockup_delay_cell sg13g2_dlygate4sd2_1
+# Lockup latches and their delay cells keep out of repair
+set keep_lockup_cells 1
 
 # Trees by the port or cell at their root
 set clock_trees {
@@ -83,6 +88,13 @@ set signal_layers     Metal2-Metal5
 set place_density     0.60
 set port_buffers      1
 set port_buffer_cell  sg13g2_buf_4
+
+# Reset trees: leaf, inner and top buffer, at the library's fan-out limit
+set reset_fanout      8
+set reset_cells       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Repeaters from the raw reset's driver to its moved synchronizer
+set reset_input_spacing 350.0
+set reset_input_cell  sg13g2_buf_8
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -136,10 +148,14 @@ set route_adjustments {
 # moves with slew once the wires are extracted
 set hold_margin       0.10
 
-# Sign-off times the slow corner with the extracted capacitance raised by
-# 12%, which the flow's extraction leaves out. A repair on routed wires that
-# stopped at +0.09 ns left an SRAM enable 0.15 ns short there.
-set routed_setup_margin 0.25
+# Routed repair extracts with sign-off's rules and factors. What remains
+# between the two, on the endpoints and nets that bind, sets these margins
+# (specification, section 12.7).
+set routed_setup_margin 0.05
+set routed_cap_margin   10
+set routed_slew_margin  11
+# The SRAM's Liberty limit on input slew at the slow corner
+set sram_input_slew_limit 0.5952
 set antenna_cell      sg13g2_antennanp
 set antenna_margin    10
 
