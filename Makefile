@@ -340,34 +340,61 @@ $(PARTITION_VIEWS) &: $(BUILD)/link_pair/abstract.stamp $(BUILD)/link_pair/final
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_MODES := full half shift
+HANDOFF_GDS   := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
-$(HANDOFF)/views.stamp: FORCE $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb $(PARTITION_VIEWS) $(RCX_FILES)
+# Files of views/, copied from the hand-off by make views-commit
+COMMITTED_VIEWS := daq_top.lef link_pair.lef \
+    $(foreach corner,$(CORNERS),$(foreach mode,$(HANDOFF_MODES),daq_top_$(corner)_$(mode).lib)) \
+    $(foreach corner,$(CORNERS),link_pair_$(corner).lib)
+
+.PHONY: views-commit
+
+$(HANDOFF)/views.stamp: FORCE $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb $(PARTITION_VIEWS) $(HANDOFF_GDS) $(RCX_FILES)
 	@mkdir -p $(HANDOFF)
-	@flow/stamp.sh $@ "$(PNR) $(CORNERS)" $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb \
-	    $(PARTITION_VIEWS) $(wildcard constraints/daq_top/*) flow/handoff.tcl $(FLOW_LIB) $(RCX_FILES)
+	@flow/stamp.sh $@ "$(PNR) $(CORNERS) $(HANDOFF_MODES)" $(BUILD)/link_pair/final.odb $(BUILD)/daq_top/final.odb \
+	    $(PARTITION_VIEWS) $(HANDOFF_GDS) $(wildcard constraints/link_pair/* constraints/daq_top/*) \
+	    flow/handoff.tcl $(FLOW_LIB) checks/views_manifest.py $(RCX_FILES)
 
-# Netlist, SPEF per corner and constraints per mode of each level, the
-# top's abstract and Liberty per corner and mode, the partition's own views
+# handoff_session LEVEL,CORNER,MODE
+handoff_session = log=$(HANDOFF)/logs/$(1)_$(2)_$(3).log; \
+	env $($(1)_env) CORNER=$(2) MODE_SDC=constraints/$(1)/$(3).sdc HANDOFF=$(HANDOFF) \
+	    $(PNR) $(PNR_LOG) $$log flow/handoff.tcl > /dev/null || { tail -20 $$log; exit 1; }
+
+# Each corner's views in sessions of their own, one a mode, then the flow's
+# constraints once
 handoff_level = for corner in $(CORNERS); do \
-	    for mode in full half shift; do \
-	        log=$(HANDOFF)/$(1)_$${corner}_$$mode.log; \
-	        env $($(1)_env) CORNER=$$corner MODE_SDC=constraints/$(1)/$$mode.sdc HANDOFF=$(HANDOFF) \
-	            $(PNR) $(PNR_LOG) $$log flow/handoff.tcl > /dev/null || { tail -20 $$log; exit 1; }; \
+	    for mode in $(HANDOFF_MODES); do \
+	        $(call handoff_session,$(1),$${corner},$${mode}); \
 	    done; \
-	done
+	done; \
+	$(call handoff_session,$(1),slow,flow)
 
-$(HANDOFF)/views.txt: $(HANDOFF)/views.stamp
+# Every level's netlist, SPEF per corner, constraints per mode and GDS, the
+# top's abstract and model per corner and mode, and the partition's own
+# abstract and models, with a manifest of them
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF)/views.stamp
 	@echo "hand-off views"
 	@find $(HANDOFF) -type f ! -name views.stamp -delete
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF)/logs
 	@$(call handoff_level,link_pair)
 	@$(call handoff_level,daq_top)
-	@cp $(PARTITION_VIEWS) $(HANDOFF)/
-	@cd $(HANDOFF) && ls -1 | grep -v 'views\.\|\.log$$' > views.txt
+	@for level in $(LEVELS); do cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; done
+	@python3 checks/views_manifest.py $(HANDOFF) "$(CORNERS)" "$(HANDOFF_MODES)" "$(SRAM)" > $(HANDOFF)/logs/manifest.log 2>&1 \
+	    || { cat $(HANDOFF)/logs/manifest.log; rm -f $@; exit 1; }
 	@cat $@
 
-views: $(HANDOFF)/views.txt
+views: $(HANDOFF)/MANIFEST.txt
+
+# The abstracts and models that are committed, so that every whole sign-off
+# proves them equal to the views built from the layout it judges
+views-commit: $(HANDOFF)/MANIFEST.txt
+	@mkdir -p views
+	@cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+	@echo "copied to views/: $(COMMITTED_VIEWS)"
+
+include checks/views.mk
 
 # ---------------------------------------------------------------------------
 # Checks

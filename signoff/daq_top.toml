@@ -113,3 +113,17 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+
+# The abstract and the model of every corner and mode that the chip takes,
+# which make views-commit copies from the hand-off
+[[rebuilt]]
+committed = "views/daq_top.lef"
+built     = "build/handoff/daq_top.lef"
+
+[[rebuilt]]
+committed = "views/daq_top_*.lib"
+built     = "build/handoff/daq_top_*.lib"

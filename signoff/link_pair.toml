@@ -159,3 +159,17 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+
+# The abstract and the model of every corner that the top was built with,
+# which make views-commit copies from the hand-off
+[[rebuilt]]
+committed = "views/link_pair.lef"
+built     = "build/handoff/link_pair.lef"
+
+[[rebuilt]]
+committed = "views/link_pair_*.lib"
+built     = "build/handoff/link_pair_*.lib"
