@@ -15,8 +15,9 @@
 # instances fully annotated, annotatable instances, partly annotated, not
 # annotated and path rows left at the model's value. A wire of zero delay
 # into a port is neither applied nor unresolved. Each line of
-# violations.txt is one timing-check violation: instance, check and limit
-# in ps.
+# violations.txt is one timing-check violation: instance, check, limit and
+# shortfall in ps, and time in ns. No violations.txt is written when the
+# simulator's report is missing, cut short or not understood.
 
 list=$1
 work=$2
@@ -63,21 +64,39 @@ for line in sys.stdin:
     print(" ".join(fields))
 ' > "$work/annotation.txt"
 
-# Timing-check limits in ps, from the run's own unit
-touch "$work/timing_checks.txt"
-unit=$(sed -n 's/^\[tchk\] timing checks (.*unit \([0-9]*[munpf]*s\)).*/\1/p' "$work/simulation.log")
+# Timing-check violations in ps, from the run's own unit. The summary line
+# gives the count that the report must hold.
+rm -f "$work/violations.txt"
+summary=$(sed -n 's/^\[tchk\] timing checks (.*unit \([0-9]*[munpf]*s\)): \([0-9]*\) violation.*/\1 \2/p' "$work/simulation.log")
 python3 -c '
 import sys
 
+report, summary, violations = sys.argv[1:]
 scale = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
-unit = sys.argv[2]
+header = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
+if len(summary.split()) != 2:
+    sys.exit("rate_switch_sim.sh: no timing-check summary in the simulation log")
+unit, count = summary.split()
 digits = unit.rstrip("munpfs")
 ps = int(digits or 1) * scale[unit[len(digits):]]
-for line in open(sys.argv[1]):
-    fields = line.rstrip("\n").split("\t")
-    if len(fields) < 8 or fields[0] == "t":
-        continue
-    print(fields[1], fields[3].lstrip("$"), f"{int(fields[6]) * ps:.1f}")
-' "$work/timing_checks.txt" "${unit:-1ps}" > "$work/violations.txt"
+try:
+    lines = open(report).read().splitlines()
+except OSError:
+    sys.exit(f"rate_switch_sim.sh: no timing-check report {report}")
+if not lines or lines[0].split("\t") != header:
+    sys.exit(f"rate_switch_sim.sh: {report} does not start with its header")
+rows = []
+for number, line in enumerate(lines[1:], 2):
+    fields = line.split("\t")
+    if len(fields) != len(header) or not all(fields[column].isdigit() for column in (0, 6, 7)):
+        sys.exit(f"rate_switch_sim.sh: line {number} of {report} not understood")
+    time, limit, short = (int(fields[column]) * ps for column in (0, 6, 7))
+    check = fields[3].lstrip("$")
+    rows.append(f"{fields[1]} {check} {limit:.1f} {short:.1f} {time / 1000:.4f}")
+if len(rows) != int(count):
+    sys.exit(f"rate_switch_sim.sh: {report} holds {len(rows)} violations, the log counts {count}")
+with open(violations, "w") as output:
+    output.writelines(row + "\n" for row in rows)
+' "$work/timing_checks.txt" "$summary" "$work/violations.txt"
 
 exit $status
