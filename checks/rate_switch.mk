@@ -22,11 +22,13 @@ SRAM_LIB_typ  ?= $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 RATE_SWITCH_SIM     ?= tools/rate_switch_sim.sh
 RATE_SWITCH_THREADS ?= 4
 RATE_SWITCH_TIMEOUT ?= 3600
+FIRST_STAGES        ?= checks/first_stages.txt
 
-.PHONY: check-rate-switch check-rate-switch-bad
+.PHONY: check-rate-switch check-rate-switch-bad check-rate-switch-bad-timing check-rate-switch-bad-scan first-stages
 
 rate_switch_dir     := $(BUILD)/rate_switch
 rate_switch_corners := slow typ
+rate_switch_entries := $(rate_switch_dir)/scan_entries.txt
 
 # ---------------------------------------------------------------------------
 # Delays
@@ -90,16 +92,36 @@ rate_switch_inputs = $(BUILD)/daq_top/final.v $(BUILD)/link_pair/final.v \
 # rate_switch_run CORNER,WORK,TOP_SDF
 rate_switch_run = env RATE_SWITCH_SIM=$(RATE_SWITCH_SIM) RATE_SWITCH_MODELS="$(rate_switch_models)" \
 	    BENCH_FILES="$$(cat tb/bench.f)" SRAM=$(SRAM) SIM_TIMEOUT=$(RATE_SWITCH_TIMEOUT) \
-	    SIM_THREADS=$(RATE_SWITCH_THREADS) \
+	    SIM_THREADS=$(RATE_SWITCH_THREADS) FIRST_STAGES=$(FIRST_STAGES) SCAN_ENTRIES=$(rate_switch_entries) \
 	    checks/rate_switch.sh $(1) $(2) $(3) $(rate_switch_dir)/link_pair_$(1).sdf \
 	    $(rate_switch_dir)/latency_$(1).txt $(BUILD)/daq_top/final.v $(BUILD)/link_pair/final.v
 
 # Each corner runs, whatever the one before it gave
-check-rate-switch: $(foreach corner,$(rate_switch_corners),$(call rate_switch_inputs,$(corner)))
+check-rate-switch: $(foreach corner,$(rate_switch_corners),$(call rate_switch_inputs,$(corner))) $(FIRST_STAGES) \
+    $(rate_switch_entries)
 	@failed=0; \
 	$(call rate_switch_run,slow,$(rate_switch_dir)/slow,$(rate_switch_dir)/daq_top_slow.sdf) || failed=1; \
 	$(call rate_switch_run,typ,$(rate_switch_dir)/typ,$(rate_switch_dir)/daq_top_typ.sdf) || failed=1; \
 	exit $$failed
+
+# ---------------------------------------------------------------------------
+# First stages
+# ---------------------------------------------------------------------------
+
+# The list is committed with its generator, and the simulation compares it
+# with the netlists
+first-stages:
+	@python3 checks/first_stages.py designs/daq_top.json $(FIRST_STAGES) $(CELL_LIB_typ) $(SRAM_LIB_typ)
+
+# ---------------------------------------------------------------------------
+# Asynchronous scan entries
+# ---------------------------------------------------------------------------
+
+# The chains enter and leave the ring tree once in each partition and at
+# the top, where they follow the layout, so the list is built with it
+$(rate_switch_entries): $(BUILD)/daq_top/scan_chains.txt $(BUILD)/link_pair/scan_chains.txt checks/scan_entries.py
+	@mkdir -p $(@D)
+	@python3 checks/scan_entries.py $(BUILD)/daq_top/scan_chains.txt $(BUILD)/link_pair/scan_chains.txt $@
 
 # ---------------------------------------------------------------------------
 # Bad input
@@ -120,3 +142,59 @@ check-rate-switch-bad: $(call rate_switch_inputs,slow)
 	    "slow u_word_mux pulses" "slow u_word_mux distortion on clk_160" "slow u_word_mux distortion on clk_80" \
 	    && ! grep "u_core_mux" $(rate_switch_bad_dir)/run/rate_switch.rpt | grep -q ' FAIL$$' \
 	    || { echo "check-rate-switch-bad: expected the word mux alone to fail"; exit 1; }
+
+# A copy of the slow delays with a 2 ns hold at the data pin of one flop of
+# the top must fail on that flop's hold, and on no item outside the timing
+# checks. The same run judged against a list without its most violated
+# first stage must fail on the list and on that first stage.
+rate_switch_hold_dir   := $(rate_switch_dir)/bad_hold
+rate_switch_hold_sdf   := $(rate_switch_hold_dir)/daq_top_slow.sdf
+rate_switch_hold_list  := $(rate_switch_hold_dir)/first_stages.txt
+rate_switch_hold_flop  := u_fast_command.bx_number[0]$$_DFFE_PP1P_
+rate_switch_hold_judge  = python3 checks/timing_checks.py $(rate_switch_hold_dir)/run/violations.txt $(1) \
+    --scan-entries $(rate_switch_entries) --design daq_top_tb.dut --netlists daq_top $(BUILD)/daq_top/final.v link_pair $(BUILD)/link_pair/final.v \
+    daq_top_tb.dut=$(rate_switch_hold_sdf) \
+    $(foreach partition,u_pair0 u_pair1 u_pair2 u_pair3,daq_top_tb.dut.$(partition)=$(rate_switch_dir)/link_pair_slow.sdf)
+
+check-rate-switch-bad-timing: $(call rate_switch_inputs,slow) $(FIRST_STAGES) $(rate_switch_entries)
+	@mkdir -p $(rate_switch_hold_dir)
+	@python3 tests/cases/bad_hold_sdf.py $(rate_switch_dir)/daq_top_slow.sdf $(rate_switch_hold_sdf) \
+	    '$(rate_switch_hold_flop)' D 2000
+	@{ $(call rate_switch_run,slow,$(rate_switch_hold_dir)/run,$(rate_switch_hold_sdf)); } > /dev/null; \
+	checks/expect_failures.sh $$? $(rate_switch_hold_dir)/run/rate_switch.rpt "timing checks" '$(rate_switch_hold_flop)' \
+	    && grep -F '$(rate_switch_hold_flop)' $(rate_switch_hold_dir)/run/rate_switch.rpt | grep -q ' hold at D, .* FAIL$$' \
+	    && ! grep -v -e 'timing checks' -e 'unexpected violations' $(rate_switch_hold_dir)/run/rate_switch.rpt | grep -q ' FAIL$$' \
+	    || { echo 'check-rate-switch-bad-timing: expected the hold at $(rate_switch_hold_flop) to fail'; exit 1; }
+	@dropped=$$(python3 tests/cases/bad_first_stages.py $(FIRST_STAGES) $(rate_switch_hold_dir)/run/violations.txt \
+	    daq_top_tb.dut $(rate_switch_hold_list)) || exit 1; \
+	$(call rate_switch_hold_judge,$(rate_switch_hold_list)) > $(rate_switch_hold_dir)/list.rpt; \
+	checks/expect_failures.sh $$? $(rate_switch_hold_dir)/list.rpt "first stages" "$$dropped\$$" \
+	    || { echo "check-rate-switch-bad-timing: expected the list without $$dropped to fail"; exit 1; }
+
+# A copy of the slow delays with a 2 ns hold at the data pin of a flop that
+# the transmit tree enters from the ring tree, and at the scan data pin of
+# a flop of the transmit tree inside its segment, must fail on both holds.
+# The scan entries keep their own violations and fail on no other item.
+rate_switch_scan_dir   := $(rate_switch_dir)/bad_scan
+rate_switch_scan_sdf   := $(rate_switch_scan_dir)/daq_top_slow.sdf
+rate_switch_scan_entry := u_fast_command.queue_write_pointer[2]$$_DFFE_PN0P_
+rate_switch_scan_inner := u_fast_command.bx_number[5]$$_DFFE_PP1P_
+
+check-rate-switch-bad-scan: $(call rate_switch_inputs,slow) $(FIRST_STAGES) $(rate_switch_entries)
+	@mkdir -p $(rate_switch_scan_dir)
+	@grep -q -F '$(rate_switch_scan_entry) ' $(rate_switch_entries) \
+	    && ! grep -q -F '$(rate_switch_scan_inner) ' $(rate_switch_entries) \
+	    || { echo 'check-rate-switch-bad-scan: $(rate_switch_scan_entry) must be a scan entry, $(rate_switch_scan_inner) not'; exit 1; }
+	@python3 tests/cases/bad_hold_sdf.py $(rate_switch_dir)/daq_top_slow.sdf $(rate_switch_scan_sdf).entry \
+	    '$(rate_switch_scan_entry)' D 2000
+	@python3 tests/cases/bad_hold_sdf.py $(rate_switch_scan_sdf).entry $(rate_switch_scan_sdf) \
+	    '$(rate_switch_scan_inner)' SCD 2000
+	@{ $(call rate_switch_run,slow,$(rate_switch_scan_dir)/run,$(rate_switch_scan_sdf)); } > /dev/null; \
+	checks/expect_failures.sh $$? $(rate_switch_scan_dir)/run/rate_switch.rpt "timing checks" \
+	    '$(rate_switch_scan_entry) ' '$(rate_switch_scan_inner) ' \
+	    && grep -F '$(rate_switch_scan_entry) ' $(rate_switch_scan_dir)/run/rate_switch.rpt | grep -q ' hold at D, .* FAIL$$' \
+	    && grep -F '$(rate_switch_scan_inner) ' $(rate_switch_scan_dir)/run/rate_switch.rpt | grep -q ' hold at SCD, .* FAIL$$' \
+	    && grep -q 'asynchronous scan entries .* PASS$$' $(rate_switch_scan_dir)/run/rate_switch.rpt \
+	    && ! grep -v -e 'timing checks' -e 'unexpected violations' $(rate_switch_scan_dir)/run/rate_switch.rpt | grep -q ' FAIL$$' \
+	    && test $$(grep -c 'unexpected violations' $(rate_switch_scan_dir)/run/rate_switch.rpt) -eq 2 \
+	    || { echo 'check-rate-switch-bad-scan: expected the holds at $(rate_switch_scan_entry)/D and $(rate_switch_scan_inner)/SCD alone to fail'; exit 1; }

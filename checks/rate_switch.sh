@@ -4,10 +4,10 @@
 # ===========================================================================
 #
 # rate_switch.sh CORNER WORK TOP_SDF PARTITION_SDF LATENCY TOP_NETLIST PARTITION_NETLIST
-# RATE_SWITCH_SIM, RATE_SWITCH_MODELS, BENCH_FILES, SRAM and SIM_TIMEOUT
-# come from the environment. Exits 0 when every item passes, 1 when an
-# item fails, and 2 when the simulation cannot run or ends without the
-# monitor's report.
+# RATE_SWITCH_SIM, RATE_SWITCH_MODELS, BENCH_FILES, SRAM, SIM_TIMEOUT,
+# FIRST_STAGES and SCAN_ENTRIES come from the environment. Exits 0 when
+# every item passes, 1 when an item fails, and 2 when the simulation cannot
+# run or ends without the monitor's report.
 
 corner=$1
 work=$2
@@ -131,24 +131,28 @@ fi
 # Timing checks
 # ---------------------------------------------------------------------------
 
-# Scan-data checks do not apply with scan_en held low, and the first stage
-# of a synchronizer samples an asynchronous input. Any other violation
+# The first stage of a synchronizer may fail a check at the pin of its
+# asynchronous input. A scan flop whose scan predecessor runs on a clock
+# asynchronous to its own may fail setup and hold at SCD, because the kit's
+# model checks SCD although scan_en is held low. A violation anywhere else
 # fails.
+first_stages=${FIRST_STAGES:-checks/first_stages.txt}
 scopes="daq_top_tb.dut=$top_sdf"
 for partition in $partitions; do
     scopes="$scopes daq_top_tb.dut.$partition=$partition_sdf"
 done
 # shellcheck disable=SC2086
-if python3 checks/timing_checks.py "$work/violations.txt" $scopes > "$work/violation_kinds.txt"; then
-    read -r total first scan other example < "$work/violation_kinds.txt"
-    figure="$total violations, $first at synchronizer first stages, $scan at scan data"
-    if [ "$other" = 0 ]; then
-        line "timing checks" "$figure" PASS
-    else
-        line "timing checks" "$figure, $other other, first $example" FAIL
-    fi
+python3 checks/timing_checks.py "$work/violations.txt" "$first_stages" --scan-entries "$SCAN_ENTRIES" \
+    --design daq_top_tb.dut \
+    --netlists daq_top "$top_netlist" link_pair "$partition_netlist" $scopes \
+    > "$work/timing_checks.rpt" 2> "$work/timing_checks.err"
+if [ $? -le 1 ] && [ -s "$work/timing_checks.rpt" ]; then
+    tab=$(printf '\t')
+    while IFS=$tab read -r item figure verdict; do
+        line "$item" "$figure" "$verdict"
+    done < "$work/timing_checks.rpt"
 else
-    line "timing checks" "not evaluated" FAIL
+    line "timing checks" "not evaluated: $(head -1 "$work/timing_checks.err")" FAIL
 fi
 
 # ---------------------------------------------------------------------------
