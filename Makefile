@@ -91,7 +91,7 @@ SDC_DIRS             := /opt/signoff
 FLOW_LIB             := $(wildcard flow/lib/*.tcl)
 
 # Checks of the project's own that make signoff runs after sign-off
-OWN_CHECKS            = $(OWN_CHECKS_LIST) check-scan-link_pair check-scan-daq_top
+OWN_CHECKS            = $(OWN_CHECKS_LIST) check-scan-link_pair check-scan-daq_top check-views
 
 # ---------------------------------------------------------------------------
 # Stages of one level
@@ -445,9 +445,10 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 	    done; \
 	done
 
-# Every level to GDS, then each sign-off whole, one after the other, then
-# the project's own checks. Every step runs, whatever the ones before gave.
-signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
+# Every level to GDS and the hand-off views, then each sign-off whole, one
+# after the other, then the project's own checks. Every step runs, whatever
+# the ones before gave.
+signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level)) views
 	@failed=""; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml || failed="$$failed $$level"; \

@@ -7,4 +7,4 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 }
 
 read_db $::env(LAYOUT)
-write_extracted_wires $::env(SPEF)
+write_extracted_wires $::env(SPEF) $::env(CORNER)

@@ -35,11 +35,17 @@ rate_switch_entries := $(rate_switch_dir)/scan_entries.txt
 # ---------------------------------------------------------------------------
 
 # Extracted wires of each level, for every corner
-$(rate_switch_dir)/%.spef: $(BUILD)/%/final.odb checks/extract_wires.tcl
-	@mkdir -p $(@D)
-	@env LAYOUT=$< SPEF=$@ RCX_RULES=$(RCX_RULES) \
-	    $(PNR) $(PNR_LOG) $(basename $@)_extract.log checks/extract_wires.tcl > /dev/null \
-	    || { tail -20 $(basename $@)_extract.log; exit 1; }
+define rate_switch_wires
+
+$(rate_switch_dir)/$(1)_$(2).spef: $(BUILD)/$(1)/final.odb $(BUILD)/rcx/rcx_$(2).rules checks/extract_wires.tcl
+	@mkdir -p $$(@D)
+	@env LAYOUT=$$< SPEF=$$@ CORNER=$(2) RCX_RULES=$(RCX_RULES) RCX_RULES_$(2)=$(BUILD)/rcx/rcx_$(2).rules \
+	    $(PNR) $(PNR_LOG) $$(basename $$@)_extract.log checks/extract_wires.tcl > /dev/null \
+	    || { tail -20 $$(basename $$@)_extract.log; exit 1; }
+
+endef
+
+$(foreach level,link_pair daq_top,$(foreach corner,$(rate_switch_corners),$(eval $(call rate_switch_wires,$(level),$(corner)))))
 
 rate_switch_env = CORNER=$(1) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB_$(1)=$(CELL_LIB_$(1)) \
     PLATFORM_DIR=$(PLATFORM_DIR)
@@ -53,18 +59,18 @@ rate_switch_free_pins := u_word_mux.enable_a_reg/Q u_word_mux.enable_b_reg/Q \
 
 define rate_switch_delays
 
-$(rate_switch_dir)/link_pair_$(1).sdf: $(BUILD)/link_pair/final.odb $(rate_switch_dir)/link_pair.spef checks/write_sdf.tcl
+$(rate_switch_dir)/link_pair_$(1).sdf: $(BUILD)/link_pair/final.odb $(rate_switch_dir)/link_pair_$(1).spef checks/write_sdf.tcl
 	@env $(call rate_switch_env,$(1)) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS_$(1)="$(SRAM_LIB_$(1))" \
-	    LAYOUT=$$< SPEF=$(rate_switch_dir)/link_pair.spef SDF=$$@ MODE_SDC=constraints/link_pair/full.sdc \
+	    LAYOUT=$$< SPEF=$(rate_switch_dir)/link_pair_$(1).spef SDF=$$@ MODE_SDC=constraints/link_pair/full.sdc \
 	    $(PNR) $(PNR_LOG) $$(basename $$@).log checks/write_sdf.tcl > /dev/null \
 	    || { tail -20 $$(basename $$@).log; exit 1; }
 
 $(rate_switch_dir)/daq_top_$(1).sdf $(rate_switch_dir)/latency_$(1).txt &: $(BUILD)/daq_top/final.odb \
-    $(rate_switch_dir)/daq_top.spef $(rate_switch_dir)/link_pair_$(1).sdf \
+    $(rate_switch_dir)/daq_top_$(1).spef $(rate_switch_dir)/link_pair_$(1).sdf \
     $(BUILD)/link_pair/link_pair.lef $(BUILD)/link_pair/link_pair_$(1).lib checks/write_sdf.tcl checks/sdf_partitions.py
 	@env $(call rate_switch_env,$(1)) MACRO_LEFS="$(SRAM_LEF) $(BUILD)/link_pair/link_pair.lef" \
 	    MACRO_LIBS_$(1)="$(SRAM_LIB_$(1)) $(BUILD)/link_pair/link_pair_$(1).lib" \
-	    LAYOUT=$$< SPEF=$(rate_switch_dir)/daq_top.spef SDF=$(rate_switch_dir)/daq_top_$(1)_router.sdf \
+	    LAYOUT=$$< SPEF=$(rate_switch_dir)/daq_top_$(1).spef SDF=$(rate_switch_dir)/daq_top_$(1)_router.sdf \
 	    MODE_SDC=constraints/daq_top/full.sdc FREE_PINS="$(rate_switch_free_pins)" \
 	    LATENCY_FILE=$(rate_switch_dir)/latency_$(1).txt \
 	    $(PNR) $(PNR_LOG) $(rate_switch_dir)/daq_top_$(1).log checks/write_sdf.tcl > /dev/null \
