@@ -378,13 +378,21 @@ proc stitch_chains {chains} {
         set net [output_net [$block findBTerm "scan_in\[$index\]"] scan_in_$index]
         set tree ""
         set clock_net ""
-        set location ""
         set lockups 0
         set listed {}
         foreach element $chain {
             set kind [lindex $element 0]
             set in_tree [lindex $element 1]
+            # The latch stands by the element that it feeds. The wire ahead
+            # of it has a whole period of its own tree, the one after it only
+            # the time from that tree's fall to the next tree's rise.
             if {$tree ne "" && $in_tree ne $tree} {
+                if {$kind eq "flop"} {
+                    set location [[lindex $element 2] getLocation]
+                } else {
+                    set pin [[[lindex $element 3] findITerm "scan_in\[[lindex $element 4]\]"] getBBox]
+                    set location [list [$pin xMin] [$pin yMin]]
+                }
                 set net [add_lockup_latch scan_lockup_${index}_$lockups $net $clock_net $location]
                 lappend listed [list lockup $tree scan_lockup_${index}_$lockups]
                 incr lockups
@@ -395,7 +403,6 @@ proc stitch_chains {chains} {
                 set net [output_net [$inst findITerm Q] [$inst getName]_q]
                 set tree $in_tree
                 set clock_net [[$inst findITerm CLK] getNet]
-                set location [$inst getLocation]
                 lappend listed [list flop $tree [$inst getName]]
             } else {
                 lassign $element kind in_tree out_tree inst bit port_trees
@@ -403,8 +410,6 @@ proc stitch_chains {chains} {
                 set net [output_net [$inst findITerm "scan_out\[$bit\]"] [$inst getName]_scan_out_$bit]
                 set tree $out_tree
                 set clock_net [[$inst findITerm [dict get $port_trees $out_tree]] getNet]
-                set pin [[$inst findITerm "scan_out\[$bit\]"] getBBox]
-                set location [list [$pin xMin] [$pin yMin]]
                 lappend listed [list block "$in_tree $out_tree" "[$inst getName] $bit"]
             }
         }
