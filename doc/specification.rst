@@ -731,14 +731,15 @@ ignores clock latency, with no hold check.
 ------------
 
 The block lies between the PHY row to the north and the readout block to
-the south. Its outline is 5,559.84 by 1,345.68 um, a little over 4:1. The four
-partitions sit in a row along the north edge, u_pair0 to the west, with
-30 um channels between them (limit 40 um), so that each partition's PHY pins
-face the PHY row. A strip of six rows between the partitions and the north
-edge holds the buffer of every PHY port, since each port of the block must
-meet a buffer before a partition pin. The top owns a band of 340 um along
-the south edge. The main dimensions are given below, as the flow derives them from the
-first scan-inserted synthesis (run R03 of the run records).
+the south. Its outline is 5,559.84 by 1,345.68 um, 4.13 times as long as it
+is tall (section 11.6). The four partitions sit in a row along the north
+edge, u_pair0 to the west, with 30 um channels between them (limit 40 um),
+so that each partition's PHY pins face the PHY row. A strip of six rows
+between the partitions and the north edge holds the buffer of every PHY
+port, since each port of the block must meet a buffer before a partition
+pin. The top owns a band of 340 um along the south edge. The main
+dimensions are given below, as the flow derives them from the first
+scan-inserted synthesis (run R03 of the run records).
 
 ============================= ==================== =========================
 Item                          Size (um)            Set by
@@ -849,11 +850,92 @@ TopMetal1  vertical   partition straps over the full height, which are the
 TopMetal2  horizontal chip straps that feed the block
 ========== ========== ==========================================================
 
-The top's TopMetal1 straps meet the partitions' straps at their south
-edges. TopMetal2 belongs to the chip, and sign-off places the supply
-sources where its straps cross the TopMetal1 straps. The top routes up to
-TopMetal1. Static IR drop is limited to 1.5% at each level, because the
-drops of the two levels add and the budget is 3% per rail.
+The top's TopMetal1 straps meet the partitions' straps at their south and
+north edges, so every strap column runs the full height of the block.
+TopMetal2 belongs to the chip, whose straps cross the TopMetal1 straps and
+feed them. Sign-off takes the supplies as ideal at each level's TopMetal1
+pins, at the strap ends on both edges of the top and along the whole
+length of the partition's straps. The top routes up to TopMetal1. Static IR
+drop is limited to 1.5% at each level, because the drops of the two levels
+add and the budget is 3% per rail.
+
+11.6 Aspect ratio
+-----------------
+
+The requirements ask for an outline about five times as long as it is
+tall. The outline is 4.13 times as long, because its height is a stack of
+parts that each have a fixed size, and its width follows from the
+partitions' starting utilization. The parts of the height are given below.
+
+====================== =========== ==========================================
+Part                   Height (um) Set by
+====================== =========== ==========================================
+south margin           3.78        one row, grid vias inside the outline
+south band             336.42      derandomizer SRAM (191.34), its halo and
+                                   the strip above it for the read buses
+partition              979.02      SRAM column
+port buffer strip      22.68       six rows, one buffer per PHY port
+north margin           3.78        one row
+block                  1,345.68
+====================== =========== ==========================================
+
+The partition's column holds four SRAMs of 191.34 um (765.36 um), two link
+channels of 70 um with the halos of the SRAMs beside them and the rounding
+to rows (92.16 um each), the halos between link a's SRAM 1 and link b's
+SRAM 0 (20.34 um), and the margins (9.00 um). A channel of 70 um gives its
+mouth the 32 tracks that it needs, where 50 um gave 20 to 24, and each
+channel holds its link's buffer (1,712 cells in run R13). The band's strip
+above the SRAMs is 145.08 um high, which gives 345 Metal3 and 718 Metal5
+tracks across a bank (run R13, section 11.4).
+
+The width is four partitions of 1,352.16 um and five channels of 30.24 um,
+5,559.84 um. In run R13 a partition needs (322,689 um2 / 0.52 +
+680,075 um2) / 979.02 um = 1,328.50 um, rounded up so that a partition and
+its channel span whole strap pitches (section 12.1).
+
+The ways towards a 5:1 outline at the same starting utilization are given
+below, and none of them keeps every target.
+
+======================= ===================== ========== ============================================
+Way                     Outline (um)          Area (mm2) What no longer holds
+======================= ===================== ========== ============================================
+same height             6,728.40 x 1,345.68   9.054      The cells stay as they are, so the
+                                                         1,168.56 um more width either widens the
+                                                         channels to 264 um (limit 40 um) or the
+                                                         partitions to 1,644 um, which starts their
+                                                         rows at 35% against the 52% target. The outer
+                                                         partitions move 351 um (wider channels) to
+                                                         438 um (wider partitions) further from the
+                                                         clock pins and the builder at the band's
+                                                         centre, which lie 2,074 um from them now.
+same area               6,116.28 x 1,223.26   7.482      122.42 um of the height must go. Taken
+                                                         from the band, the strip above the SRAMs
+                                                         falls to 23 um and the tracks across a bank
+                                                         from 1,063 to about 480, where the routed top
+                                                         needed 963 nets across the strip over
+                                                         bank 1. Taken from the link channels, each
+                                                         falls to 8.8 um, where 50 um already left
+                                                         its mouth 20 to 24 tracks of the 32 it
+                                                         needs.
+SRAMs two by two        11,089.44 x 850.50    9.432      The partition becomes 2,734.56 by 483.84 um
+                                                         and the outline overshoots to 13.0:1.
+======================= ===================== ========== ============================================
+
+With the band and the strip as they are, a 5:1 block of the same area
+would need partitions of about 1,514 by 875 um. A column of four SRAMs
+cannot be shorter than 979.02 um, and the next shorter arrangement sets
+the four SRAMs two high and two wide, so the partition has only these two
+shapes, and 4.13:1 is the one nearer five. Dropping the port buffer strip would give 4.20:1 and leave the
+PHY ports without their buffers.
+
+Setting the derandomizer SRAMs under the SRAM columns of u_pair1 and
+u_pair2, where no read bus drops, was also weighed. The band could then
+shrink to about 253 um (an SRAM, its halo and the 45.36 um read fence), for
+about 4.4:1. The two pins of each read bit would then lie 1,382.40 um apart
+instead of 904.48 um, and the read buffer has under a nanosecond of the
+core period left after the SRAM's clock-to-output. Run R03 had to fence the
+read side between the banks once one bank's read data ran 900 um. The
+floorplan is kept as it is.
 
 12 Sizes and margins
 ====================
