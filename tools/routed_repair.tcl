@@ -9,7 +9,11 @@
 # The extraction takes the slow corner's rules, whose capacitance carries
 # sign-off's factor, and prices every net exactly. Load and slew keep the
 # margins that the specification derives from the remaining mismatch.
+# The pass under the shift constraints repairs hold alone. Load and slew
+# are repaired once, in the pass under the flow's constraints: in both, the
+# first built chains of small buffers on SRAM outputs that cost 2.5 ns.
+set design_repair [expr {[string match *shift* $::env(ECO_SDC)] ? [list -skip_design] : {}}]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES_slow) -exact] \
     -design_args [list -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin] \
-    -route_args [list -output_drc $build/eco_drc.rpt]
+    -route_args [list -output_drc $build/eco_drc.rpt] {*}$design_repair
