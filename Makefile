@@ -118,7 +118,7 @@ $(1)_env = DESIGN=$(1) BUILD_DIR=$$($(1)_dir) THREADS=$(THREADS) \
     SDC_FILE=$$($(1)_sdc) SDC_DIRS="$(SDC_DIRS)" REPORT_SDC=$$($(1)_full_sdc) \
     MODE_SDCS="$$(wildcard constraints/$(1)/full.sdc constraints/$(1)/half.sdc constraints/$(1)/shift.sdc)" \
     VIEW_SDC=constraints/$(1)/view.sdc RCX_RULES=$(RCX_RULES) ROUTED_REPAIR=$(ROUTED_REPAIR) \
-    $(foreach corner,$(CORNERS),RCX_RULES_$(corner)=$(BUILD)/rcx/rcx_$(corner).rules) \
+    $(foreach corner,$(CORNERS),RCX_RULES_$(corner)=$(BUILD)/rcx/rcx_$(corner).rules) RCX_SCALE_slow=$(RCX_SCALE_slow) \
     PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM)
 
 synth-$(1): $$($(1)_dir)/synth.v

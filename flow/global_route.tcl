@@ -46,7 +46,7 @@ global_route
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
 repair_timing -setup -hold -hold_margin $hold_margin
 if {$port_buffers} {
     puts "port buffers added after repair: [mend_port_buffers $port_buffer_cell]"

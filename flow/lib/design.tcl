@@ -28,15 +28,38 @@ proc read_libraries {{corners slow}} {
 
 proc read_constraints {sdc} {
     read_sdc $sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_estimate_rc
     set_via_resistances
 }
 
-# The platform's via resistances are a tenth of the technology LEF's, which
-# sign-off extracts with
+# Via resistances of the technology LEF, in ohms, which sign-off extracts
+# with. The platform's are a tenth of them.
+set via_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 proc set_via_resistances {} {
-    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    foreach {layer ohms} $::via_resistances {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# Wire estimates before routing: the platform's figures per layer with
+# their capacitance raised by sign-off's slow-corner factor, where repair
+# works, and the LEF's via resistances
+proc set_estimate_rc {} {
+    set factor [expr {[info exists ::env(RCX_SCALE_slow)] ? $::env(RCX_SCALE_slow) : 1.0}]
+    set in [open $::env(PLATFORM_DIR)/setRC.tcl]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+            set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $factor}]
+        } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+            set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $factor}]
+        }
+    }
+    close $in
+    foreach {layer ohms} $::via_resistances {
+        if {$layer ne "Cont"} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
     }
 }
 
