@@ -149,8 +149,9 @@ proc move_reset_source {root location} {
 # Replaces synthesis's buffers on each domain reset by a tree of equal
 # depth: leaves of at most max_fanout pins cut by location, a buffer at the
 # middle of each group, and one buffer at the top beside the synchronizer,
-# which moves to the middle of its loads. The tree, the root net and the
-# cell that drives it keep out of repair, so that no later change to the
+# which moves to the middle of its loads. The tree and the root net keep
+# out of repair, and the cell that drives the root too, once its input has
+# its repeaters (build_reset_input_paths), so that no later change to the
 # design can rebuild the reset as a chain or pad it for hold.
 proc build_reset_trees {max_fanout leaf_cell inner_cell root_cell report} {
     set ::reset_sources {}
@@ -207,7 +208,7 @@ proc build_reset_trees {max_fanout leaf_cell inner_cell root_cell report} {
             incr level
         }
         [lindex $items 0 0] connect $root
-        lappend kept $root [net_driver_inst $root]
+        lappend kept $root
         foreach object $kept {
             $object setDoNotTouch 1
         }
@@ -304,6 +305,9 @@ proc build_reset_input_paths {spacing cell} {
             set pins [get_pins "[$inst getName]/A"]
             incr created
         }
+    }
+    foreach names $::reset_sources {
+        lappend kept [$block findInst [lindex $names 0]]
     }
     foreach object $kept {
         $object setDoNotTouch 1
