@@ -12,7 +12,9 @@
 # The pass under the shift constraints repairs hold alone. Load and slew
 # are repaired once, in the pass under the flow's constraints: in both, the
 # first built chains of small buffers on SRAM outputs that cost 2.5 ns.
-set design_repair [expr {[string match *shift* $::env(ECO_SDC)] ? [list -skip_design] : {}}]
+# That pass takes every round that gains, since one that mended loads was
+# taken back for too little gain and left 22 pins over their limits.
+set design_repair [expr {[string match *shift* $::env(ECO_SDC)] ? [list -skip_design] : [list -all_gains]}]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES_slow) -exact] \
     -design_args [list -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin] \
