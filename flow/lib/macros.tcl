@@ -202,44 +202,117 @@ proc protect_block_pins {blocks cell} {
     return $count
 }
 
-# Input pins of a master's instances whose slew at the slow corner is over
-# the given limit, on the parasitics at hand
-proc macro_inputs_over_slew {master_name limit} {
+# A cell within reach of a fence, such as one at a macro's pin across the
+# macro's halo from the fence of its channel, moves just inside the fence
+# and joins it, so that legalizing keeps it there
+proc join_nearby_fence {inst reach} {
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
+    set reach [expr {round(($reach + 2.0) * $unit)}]
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+            set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+            if {abs($inside_x - $x) + abs($inside_y - $y) <= $reach} {
+                $inst setLocation $inside_x $inside_y
+                [lindex [$region getGroups] 0] addInst $inst
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Cells whose output is over its load limit, on the parasitics at hand,
+# take the next drive strength of the library, a buffer four times its
+# own. The router's own repair left a few of them. Returns their number.
+proc grow_overloaded_cells {report} {
+    report_check_types -max_capacitance -violators > $report
+    set grown 0
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name pin]} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+            continue
+        }
+        set step [expr {[string match sg13g2_buf_* $master] ? 4 : 2}]
+        set bigger ${family}_[expr {$strength * $step}]
+        if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
+            set bigger ${family}_[expr {$strength * 2}]
+        }
+        if {[[ord::get_db] findMaster $bigger] ne "NULL"} {
+            replace_cell $name $bigger
+            puts "cell grown for its load: $name $master to $bigger"
+            incr grown
+        }
+    }
+    close $in
+    return $grown
+}
+
+# Pins of a master's instances over a limit, on the parasitics at hand:
+# inputs whose slew is over slew_limit and outputs whose net is over
+# load_limit. Returns {iterm pin_name figure} for each.
+proc macro_pins_over_limits {master_name slew_limit load_limit} {
     set pins {}
     foreach inst [instances_of $master_name] {
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
                 continue
             }
             set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {[get_property $pin slew_max] > $limit} {
-                lappend pins [list $iterm [get_full_name $pin] [get_property $pin slew_max]]
+            if {[$iterm isInputSignal]} {
+                set figure [get_property $pin slew_max]
+                set limit $slew_limit
+            } elseif {[$iterm isOutputSignal]} {
+                set figure [get_property [get_nets -of_objects $pin] capacitance]
+                set limit $load_limit
+            } else {
+                continue
+            }
+            if {$figure > $limit} {
+                lappend pins [list $iterm [get_full_name $pin] $figure]
             }
         }
     }
     return $pins
 }
 
-# A buffer at each macro input pin that a routed repair left over its slew
-# limit, so that a long wire ends on a cell input, whose limit is higher.
+# A buffer at each macro pin that a routed repair left over its limit: ahead
+# of an input whose slew is too slow, so that the long wire ends on a cell
+# input, whose limit is higher, and after an output whose load is too large.
 # Only the nets that change are routed again.
-proc mend_macro_input_slews {master_name limit cell drc_file} {
-    set pins [macro_inputs_over_slew $master_name $limit]
+proc mend_macro_pins {master_name slew_limit load_limit cell macro_halo drc_file report} {
+    set pins [macro_pins_over_limits $master_name $slew_limit $load_limit]
     foreach entry $pins {
-        puts [format "macro pin over its slew limit: %s %.3f ns" [lindex $entry 1] [lindex $entry 2]]
+        puts [format "macro pin over its limit: %s %.3f" [lindex $entry 1] [lindex $entry 2]]
     }
-    if {[llength $pins] == 0} {
-        return 0
-    }
-    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
     global_route -start_incremental
     foreach entry $pins {
-        set box [[lindex $entry 0] getBBox]
+        lassign $entry iterm name
+        set box [$iterm getBBox]
         set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $unit}] \
                           [expr {double([$box yMin] + [$box yMax]) / 2 / $unit}]]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $entry 1]] -location $location \
-            -buffer_name macro_input -net_name macro_input
+        if {[$iterm isInputSignal]} {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+                            -buffer_name macro_input -net_name macro_input]
+        } else {
+            set buffer [insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -location $location \
+                            -buffer_name macro_output -net_name macro_output]
+        }
+        join_nearby_fence [$block findInst [get_full_name $buffer]] $macro_halo
     }
+    puts "cells grown for their load: [grow_overloaded_cells $report]"
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $drc_file

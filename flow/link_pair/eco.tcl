@@ -16,10 +16,13 @@ if {$::env(ROUTED_REPAIR) ne ""} {
     detailed_route -output_drc $build/eco_drc.rpt
 }
 
-# SRAM inputs that the repair left over their slew limit, less the margin
-# on slew, get a buffer at the pin. Rounds that mended them in the repair
-# were taken back for setup elsewhere.
-set limit [expr {$sram_input_slew_limit * (1.0 - $routed_slew_margin / 100.0)}]
+# SRAM pins that the repair left over their limits, less the margins, get
+# a buffer at the pin: inputs over their slew limit and outputs over their
+# load limit. Cells over their load limit grow. Rounds that mended them in
+# the repair were taken back for setup elsewhere.
+set slew_limit [expr {$sram_input_slew_limit * (1.0 - $routed_slew_margin / 100.0)}]
+set load_limit [expr {$sram_output_load_limit * (1.0 - $routed_cap_margin / 100.0)}]
 write_extracted_wires $build/eco_mend.spef slow
 read_spef $build/eco_mend.spef
-puts "SRAM inputs given a buffer: [mend_macro_input_slews $::env(SRAM) $limit sg13g2_buf_4 $build/eco_drc.rpt]"
+puts "SRAM pins given a buffer: [mend_macro_pins $::env(SRAM) $slew_limit $load_limit sg13g2_buf_4 $sram_halo $build/eco_drc.rpt \
+    $build/eco_loads.rpt]"

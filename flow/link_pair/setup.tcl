@@ -154,8 +154,10 @@ set hold_margin       0.10
 set routed_setup_margin 0.05
 set routed_cap_margin   10
 set routed_slew_margin  11
-# The SRAM's Liberty limit on input slew at the slow corner
-set sram_input_slew_limit 0.5952
+# The SRAM's Liberty limits at the slow corner, on input slew and on the
+# load of an output
+set sram_input_slew_limit  0.5952
+set sram_output_load_limit 0.064
 set antenna_cell      sg13g2_antennanp
 set antenna_margin    10
 
