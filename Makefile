@@ -468,3 +468,6 @@ include checks/scan.mk
 include checks/gating.mk
 
 include checks/rate_switch.mk
+
+include tb/unit/counters.mk
+OWN_CHECKS_LIST += check-counters
