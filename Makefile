@@ -469,5 +469,7 @@ include checks/gating.mk
 
 include checks/rate_switch.mk
 
+include checks/rc.mk
+
 include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
