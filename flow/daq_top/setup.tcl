@@ -153,14 +153,14 @@ set latency_trees {
 set port_groups       {}
 
 # Clock pins of each partition that the routed top aligns, and the delay of
-# one stage of the cell that does it at the slow corner. Stages of buf_4
-# took 0.15 ns where 0.125 was planned, the second pass overshot the
-# first, and a spread of 0.13 ns cost the word-to-core transfers 0.04 ns
-# of hold at the fast corner. The smaller stage and a third pass leave
-# half as much.
+# one stage of the cell that does it at the slow corner, as measured on the
+# routed top. A pass adds at most one stage to a pin, and only to one that
+# lags by more than 60% of a stage, so that no pass overshoots the one
+# before: with whole stages rounded, a spread of 0.13 ns was left, which
+# cost the word-to-core transfers 0.04 ns of hold at the fast corner.
 set aligned_clock_pins    {clk_word clk_core clk_tx}
-set alignment_cell        sg13g2_buf_1
-set alignment_stage_delay 0.08
+set alignment_cell        sg13g2_buf_4
+set alignment_stage_delay 0.15
 set alignment_passes      3
 
 # Arrival at the partitions' clock pins, to which their own tree latency

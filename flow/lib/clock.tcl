@@ -252,10 +252,10 @@ proc pin_late_arrival {name} {
     get_property [get_pins $name] arrival_max_rise
 }
 
-# Delays the earlier clock pins of each block to the latest of its pins, by
-# whole buffers of the given cell and its delay per stage, so that the
-# block's clocks arrive together as in its own sign-off. Returns the
-# buffers added.
+# Delays the earlier clock pins of each block towards the latest of its
+# pins, by at most one buffer of the given cell a call, and only where a pin
+# lags by more than 60% of the cell's delay, so that the block's clocks
+# arrive together as in its own sign-off. Returns the buffers added.
 proc align_block_clock_pins {blocks pins cell stage_delay} {
     set added 0
     foreach inst $blocks {
@@ -266,7 +266,7 @@ proc align_block_clock_pins {blocks pins cell stage_delay} {
         }
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
         foreach pin $pins {
-            set stages [expr {int(($latest - [dict get $arrivals $pin]) / $stage_delay + 0.5)}]
+            set stages [expr {min(1, int(($latest - [dict get $arrivals $pin]) / $stage_delay + 0.4))}]
             puts [format "clock pin %s/%s: %.3f ns, %d stages to %.3f ns" $name $pin \
                       [dict get $arrivals $pin] $stages $latest]
             for {set stage 0} {$stage < $stages} {incr stage} {
