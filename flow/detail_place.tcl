@@ -29,6 +29,13 @@ if {$port_buffers} {
     puts "port buffers added after repair: [mend_port_buffers $port_buffer_cell]"
 }
 
+# The top's PHY ports keep one plain buffer in the strip by the north edge,
+# and nothing else between it and the partition, as the partition's budgets
+# allow for (flow/eco.tcl)
+if {[info exists kept_port_buffers]} {
+    puts "port buffers kept out of repair: [keep_port_buffers $kept_port_buffers]"
+}
+
 set adopted [adopt_cells_in_fences]
 puts "cells adopted by fences: $adopted"
 

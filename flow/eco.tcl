@@ -34,10 +34,11 @@ puts "fences opened to other cells: [open_fences]"
 
 # The top's PHY ports each keep one plain buffer in the strip by the north
 # edge, and nothing else between it and the partition, as the partition's
-# budgets allow for. Hold repair under the shift constraints had turned 313
-# port buffers into delay cells, or put a delay cell ahead of them where
-# hold was already met, and one of them cost a bitslip output 0.76 ns at
-# full rate.
+# budgets allow for. They are kept from detailed placement on. Hold repair
+# under the shift constraints had turned 313 port buffers into delay cells,
+# or put a delay cell ahead of them where hold was already met, and one of
+# them cost a bitslip output 0.76 ns at full rate. At global route, two
+# delay cells had stood after a transmit output's buffer.
 if {[info exists kept_port_buffers]} {
     puts "port buffers kept out of repair: [keep_port_buffers $kept_port_buffers]"
 }
