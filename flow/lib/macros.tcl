@@ -191,12 +191,16 @@ proc protect_block_pins {blocks cell} {
                     }
                 }
             }
+            # A net kept out of repair still takes its diode
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             foreach place $places {
                 set diode [odb::dbInst_create $block $master antenna_[incr count]]
                 [$diode findITerm A] connect $net
                 $diode setLocation {*}$place
                 $diode setPlacementStatus PLACED
             }
+            $net setDoNotTouch $kept
         }
     }
     return $count
