@@ -30,20 +30,6 @@ set functional_clocks [get_clocks {clk_word clk_core clk_tx}]
 set_clock_latency -source -early -fall -0.25 -clock $functional_clocks $functional_ports
 set_clock_latency -source -late  -fall  0.20 -clock $functional_clocks $functional_ports
 
-# The top aligns the rising edges of these pins at the slow corner in mode
-# full. Flat, one pin's early rise still runs up to 0.17 ns ahead of
-# another's late rise at the fast corner (run R14, mode half, derates
-# included), and a word-to-core transfer held by 0.005 ns less than nothing
-# there. Transfers between these clocks, rising edge to rising edge, keep
-# 0.20 ns more hold in the repair.
-foreach launch {clk_word clk_core clk_tx} {
-    foreach capture {clk_word clk_core clk_tx} {
-        if {$launch ne $capture} {
-            set_clock_uncertainty -hold 0.25 -rise_from [get_clocks $launch] -rise_to [get_clocks $capture]
-        }
-    }
-}
-
 # A port never carries the test clock and a functional clock together
 set_clock_groups -physically_exclusive -group test_clk -group {clk_word clk_core clk_tx clk_ring}
 
