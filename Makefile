@@ -447,11 +447,12 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 
 # Every level to GDS and the hand-off views, then each sign-off whole, one
 # after the other, then the project's own checks. Every step runs, whatever
-# the ones before gave.
+# the ones before gave. SIGNOFF_FLAGS passes --record or --release on.
+SIGNOFF_FLAGS ?=
 signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level)) views
 	@failed=""; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \

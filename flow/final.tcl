@@ -18,6 +18,17 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# A cell and a net of one name stop the netlist readers of sign-off
+set nets [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] 1
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+        error "final: a cell and a net are both named [$inst getName]"
+    }
+}
+
 write_db        $build/final.odb
 write_plain_def $build/final.def
 write_verilog   $build/final.v
