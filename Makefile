@@ -449,6 +449,7 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 # after the other, then the project's own checks. Every step runs, whatever
 # the ones before gave. SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
+
 signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level)) views
 	@failed=""; \
 	for level in $(LEVELS); do \
