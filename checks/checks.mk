@@ -73,7 +73,7 @@ equiv-bad: $(equiv_dir)/global_place.odb
 define floorplan_check
 	@rm -f $(BUILD)/$(1)/floorplan_check.rpt
 	@env $(call check_env,$(1)) LAYOUT=$(BUILD)/$(1)/$(CHECK_STAGE).def FLOORPLAN_REPORT=$(BUILD)/$(1)/floorplan.rpt \
-	    CHECK_REPORT=$(BUILD)/$(1)/floorplan_check.rpt \
+	    START_REPORT=$(BUILD)/link_pair/utilization.rpt CHECK_REPORT=$(BUILD)/$(1)/floorplan_check.rpt \
 	    $(PNR) $(PNR_LOG) $(BUILD)/$(1)/floorplan_check.log checks/floorplan.tcl > /dev/null; \
 	status=$$?; \
 	if [ -f $(BUILD)/$(1)/floorplan_check.rpt ]; then cat $(BUILD)/$(1)/floorplan_check.rpt; \
@@ -81,7 +81,11 @@ define floorplan_check
 	exit $$status
 endef
 
-check-floorplan-link_pair: $(BUILD)/link_pair/$(CHECK_STAGE).def
+# Starting utilization of the scan netlist, which the floorplan check reads
+$(BUILD)/link_pair/utilization.rpt: $(BUILD)/link_pair/floorplan.odb $(BUILD)/link_pair/floorplan.rpt checks/utilization.tcl
+	@failed=0; $(call utilization_session,$<,$@) > /dev/null; exit 0
+
+check-floorplan-link_pair: $(BUILD)/link_pair/$(CHECK_STAGE).def $(BUILD)/link_pair/utilization.rpt
 	$(call floorplan_check,link_pair)
 
 check-floorplan-daq_top: $(BUILD)/daq_top/$(CHECK_STAGE).def
@@ -93,11 +97,11 @@ bad_pin    := rd_data[0]
 bad_def    := $(BUILD)/link_pair/bad_floorplan.def
 bad_report := $(BUILD)/link_pair/bad_floorplan_check.rpt
 
-check-floorplan-bad: $(BUILD)/link_pair/placed.def
+check-floorplan-bad: $(BUILD)/link_pair/placed.def $(BUILD)/link_pair/utilization.rpt
 	@python3 tests/cases/bad_floorplan.py $< $(SRAM_LEF) '$(bad_pin)' $(bad_def)
 	@rm -f $(bad_report)
 	@env $(call check_env,link_pair) LAYOUT=$(bad_def) FLOORPLAN_REPORT=$(BUILD)/link_pair/floorplan.rpt \
-	    CHECK_REPORT=$(bad_report) $(PNR) $(PNR_LOG) $(basename $(bad_report)).log checks/floorplan.tcl > /dev/null; \
+	    START_REPORT=$(BUILD)/link_pair/utilization.rpt CHECK_REPORT=$(bad_report) $(PNR) $(PNR_LOG) $(basename $(bad_report)).log checks/floorplan.tcl > /dev/null; \
 	checks/expect_failures.sh $$? $(bad_report) "south pins under the SRAM column" "SRAM orientation, north to south" \
 	    && grep -F "south pins under the SRAM column" $(bad_report) | grep -qF '$(bad_pin)'
 

@@ -246,29 +246,22 @@ if {$design eq "link_pair"} {
             [verdict {abs($figure - $plan_utilization) <= $utilization_tolerance + 1e-9}]
     }
 
-    # Core less the SRAMs with their halos, as the plan counts it, and
-    # cells less fill. The clock trees and repairs of a routed layout have
-    # left the starting figure behind, so it is taken from a placed one.
-    run_item "utilization, database" {
-        if {[llength $routed_nets] > 0} {
-            item "utilization, database" "routed layout, taken from the placed one" N/A
-        } else {
-            set cell_area 0.0
-            foreach inst [$block getInsts] {
-                set master [$inst getMaster]
-                if {![$master isBlock] && ![string match sg13g2_fill* [$master getName]] &&
-                    ![string match sg13g2_decap* [$master getName]]} {
-                    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-                }
-            }
-            set core_box  [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-            set keep_outs [lmap sram $srams {grow [box_of $sram] $halo}]
-            set free_area [expr {double([$core dx]) * [$core dy] - [union_area $keep_outs $core_box]}]
-            set figure    [expr {$cell_area / $free_area}]
-            item "utilization, database" \
-                [format "%.3f (%.0f of %.0f um2)" $figure [expr {$cell_area / $unit / $unit}] [expr {$free_area / $unit / $unit}]] \
-                [verdict {abs($figure - $plan_utilization) <= $utilization_tolerance + 1e-9}]
+    # The designed reset trees, port buffers and repairs of the placed
+    # layout have left the starting figure behind, so it is taken from the
+    # scan netlist as the floorplan leaves it (utilization.tcl)
+    run_item "utilization, scan netlist" {
+        set figure ""
+        set start [open $::env(START_REPORT)]
+        foreach line [split [read $start] \n] {
+            regexp {^starting utilization, scan netlist\s+([0-9.]+)} $line -> figure
         }
+        close $start
+        if {$figure eq ""} {
+            error "no scan netlist line in $::env(START_REPORT)"
+        }
+        item "utilization, scan netlist" \
+            [format "%.3f (plan %.2f +/- %.2f)" $figure $plan_utilization $utilization_tolerance] \
+            [verdict {abs($figure - $plan_utilization) <= $utilization_tolerance + 1e-9}]
     }
 }
 
