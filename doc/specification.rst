@@ -695,12 +695,40 @@ Balance is checked flat across both levels in both rate modes.
 Each partition is signed off with its word, core and transmit clocks
 arriving together at its pins, and the hold of its word-to-core transfer
 registers and scan lockup latches rests on that. After routing, the top
-measures the three pins of every partition on extracted wires and delays
-the earlier ones to the latest, one buffer stage at a time (about 0.12 ns at
-the slow corner). A lockup latch is followed by a delay cell, because it
-opens on the falling edge of one tree while the next flop samples on the
-rising edge of another, and the rise and fall delays of the trees differ by
-up to 0.1 ns.
+measures the three pins of every partition on extracted wires, in mode full
+at the slow corner, and delays the earlier ones towards the latest by one
+``buf_4`` stage (about 0.15 ns) a pass at most, over up to three passes,
+and only where a pin lags by more than 60% of a stage. The spread left is
+0.053 ns at most (run R14). In mode half at the fast corner, one pin's
+early rise still runs up to 0.17 ns ahead of another's late rise, and the
+word-to-core transfers of ``u_pair1`` miss hold there by 0.005 ns flat, an
+open item. A lockup latch is followed by a delay cell
+(``sg13g2_dlygate4sd2_1``), because it opens on the falling edge of one
+tree while the next flop samples on the rising edge of another, and at the
+fast corner the fall of the top's core root and the rise of its word root
+reach a partition up to 0.1 ns apart. Latch and delay cell are kept out of
+timing repair, which otherwise takes the delay cell out for setup at full
+rate. The latch stands by the flop or partition pin that it feeds, since
+the wire ahead of it has a whole period of its own tree and the wire after
+it only the time from that tree's fall to the next tree's rise (2.079 ns
+from a transmit fall to a core rise at full rate).
+
+The top aligns the rising edges of a partition's word, core and transmit
+pins, but their falling edges arrive from 0.25 ns ahead of another of these
+clocks' rising edge at the fast corner to 0.20 ns after it at the slow one
+(run R14, derates included). The partition's repair gives the falling edges
+of its three functional clock ports that spread, so that the paths out of
+its lockup latches hold and meet setup flat as they do in the partition.
+
+In scan shift one test clock reaches a partition's four clock pins through
+four trees of the top. The word, core and transmit pins are aligned, but
+the ring pin is not. Flat, its late arrival runs up to 0.17 ns behind the
+early arrival at another pin at the fast corner (run R13, derates
+included). The partition's repair therefore lets ``clk_ring`` lag the other
+clock ports by 0.20 ns for the test clock, in the flow's constraints and in
+the repair pass of scan shift. The same lag on all four ports padded the
+word-to-core transfers for hold and cost them 0.9 ns of setup at full rate.
+Sign-off of the partition keeps the plain constraints of mode shift.
 
 10.3 Timing constraints
 -----------------------
@@ -723,6 +751,44 @@ within 0.4 ns, so the clock latency on both sides of the PHY interface is
 accounted for. ``ring_clk`` is asynchronous to the other clocks. Its
 crossings and the asynchronous inputs are bounded by a maximum delay that
 ignores clock latency, with no hold check.
+
+10.4 Reset distribution
+-----------------------
+
+Each domain's reset leaves its synchronizer through the test-bypass mux and
+reaches every asynchronous reset pin of the domain through a buffer tree of
+equal depth, built by the flow before any timing repair. The loads are cut
+by location into groups of at most eight, the fan-out limit of the library,
+with a ``sg13g2_buf_4`` at the middle of each group, then the same again
+with ``sg13g2_buf_8`` until one ``sg13g2_buf_16`` drives the whole tree.
+The synchronizer, its mux and the buffers between them move to the middle
+of the loads. Synthesis's own buffers on these nets are removed first, since
+they formed chains of 2 to 15 stages. The tree's buffers and nets, the
+root net and the bypass mux are kept out of timing repair, so no later
+change to the design can rebuild the reset as a chain or pad it for hold.
+The trees are given below.
+
+========= ============ ===================== ======= ====== =========
+Level     Domain       Root                  Loads   Depth  Buffers
+========= ============ ===================== ======= ====== =========
+link_pair core         ``u_reset_core``      1,413   4      204
+link_pair word         ``u_reset_word``      1,125   4      163
+link_pair ring         ``u_reset_ring``      258     3      39
+link_pair transmit     ``u_reset_tx``        245     3      36
+daq_top   core         ``u_reset_core``      3,254   4      466
+daq_top   transmit     ``u_reset_tx_chip``   191     3      28
+daq_top   ring         ``u_reset_ring``      170     3      26
+daq_top   transmit     ``u_reset_tx``        118     3      18
+daq_top   core         ``u_reset_core_chip`` 38      2      6
+daq_top   word         ``u_reset_word_chip`` 10      2      3
+========= ============ ===================== ======= ====== =========
+
+The raw reset reaches a moved synchronizer through ``sg13g2_buf_8``
+repeaters at most 350 um apart on the line from its driver, also kept out of
+repair. Left to repair, that route grew into a chain of 22 buffers and
+2.7 ns. The raw resets are asynchronous inputs with a budget at each level
+(section 12.6). Recovery and removal are timed in every mode at both
+corners at each level, and flat across both.
 
 11 Floorplan
 ============
@@ -1061,6 +1127,60 @@ whose register and route across the band take 60% of the period, so
 takes half the core period. The ring and scan ports keep the top's figures,
 with one node per hop. The budgets of every port are listed in Charlock-DAQ
 link receiver: interface, section 2.
+
+The top's part of a PHY path is one ``sg13g2_buf_4`` in the strip and its
+route to the partition's pin. That buffer and the nets on both sides of it
+are kept out of the top's timing repair, because hold repair in scan shift
+had turned 313 port buffers into delay cells and put 0.76 ns into a
+``phy_bitslip`` output at full rate. Measured at the slow corner with the
+late derate (run R14), the buffer and its wires take 0.184 ns at most on
+``phy_bitslip`` and 0.155 ns on ``phy_rx_data``, against the 0.312 ns (5%)
+that the derivation keeps for them, and 0.252 ns on ``phy_tx_data``
+against 0.624 ns.
+
+The rate select and the raw resets are asynchronous. The top bounds each to
+one 160 MHz period from its port to the synchronizer that takes it, in both
+rate modes. The partition takes 40% of that period (2.495 ns) from its pin,
+and the top's route to the partition's pin the other 60%. A partition's
+timing view cannot carry a bound that ignores clock latency, so flat timing
+checks the sum.
+
+12.7 Extraction and repair margins
+---------------------------------
+
+Sign-off extracts the routed layout once with the kit's OpenRCX rules and
+the via resistances of the technology LEF, and scales capacitance by 1.12
+at the slow corner and 0.88 at the fast one. The flow extracts with the
+same rules, each corner's copy scaled by the same factor, and the same via
+resistances, where the platform's defaults are a tenth of them. Before this
+change the flow's slow-corner capacitance was 0.92 of sign-off's over all
+nets and its net resistance 0.27 of it, and a setup slack read by the flow
+was up to 0.44 ns better than the same endpoint timed on sign-off's
+parasitics (an SRAM data input).
+
+The mismatch that remains sets the margins of the repair on routed wires.
+The comparison is given below, on the routed layouts of run R13, over
+sign-off's 100 worst endpoints of every mode.
+
+============================================ ========== ================
+Item                                         Remaining  Margin
+============================================ ========== ================
+setup slack, slow corner, flow better by     0.038 ns   0.05 ns
+hold slack, fast corner, flow better by      0.085 ns   0.10 ns
+capacitance of nets of 10 fF or more         1.098      10%
+net resistance                               1.007      11% on slew
+============================================ ========== ================
+
+Wire estimates before routing take the platform's figures per layer with
+the slow corner's factor on capacitance and the LEF's via resistances, and
+the design repair at global route keeps the same load and slew margins, so
+that routed repair meets few new violations.
+
+The hold figure is larger because the repair judges both corners on one
+extraction with the slow corner's capacitance. Slew follows load and wire
+RC, so its margin covers both ratios (1.098 x 1.007). The flow's timer
+reads slack up to 0.20 ns lower than sign-off's on the same parasitics at
+the top. That difference is not taken as margin.
 
 13 Test
 =======
