@@ -18,16 +18,10 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# A cell and a net of one name stop the netlist readers of sign-off
-set nets [dict create]
-foreach net [[ord::get_db_block] getNets] {
-    dict set nets [$net getName] 1
-}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $nets [$inst getName]]} {
-        error "final: a cell and a net are both named [$inst getName]"
-    }
-}
+# A cell and a net of one name stop the netlist readers of sign-off. The
+# reset trees name each buffer after the net that it drives, so such a net
+# takes a suffix here, where no later stage can move anything for it.
+puts "nets renamed apart from cells: [rename_nets_apart_from_cells]"
 
 write_db        $build/final.odb
 write_plain_def $build/final.def

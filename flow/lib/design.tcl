@@ -151,3 +151,24 @@ proc write_extracted_wires {file {corner slow}} {
     extract_parasitics -ext_model_file $rules
     write_spef $file
 }
+
+# Nets named like a cell take the suffix _net. Returns their number.
+proc rename_nets_apart_from_cells {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] 1
+    }
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $cells $name]} {
+            if {[$block findNet ${name}_net] ne "NULL" || [dict exists $cells ${name}_net]} {
+                error "rename_nets_apart_from_cells: ${name}_net is taken"
+            }
+            $net rename ${name}_net
+            incr renamed
+        }
+    }
+    return $renamed
+}

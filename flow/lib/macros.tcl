@@ -309,10 +309,10 @@ proc mend_macro_pins {master_name slew_limit load_limit cell macro_halo drc_file
                           [expr {double([$box yMin] + [$box yMax]) / 2 / $unit}]]
         if {[$iterm isInputSignal]} {
             set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
-                            -buffer_name macro_input_buffer -net_name macro_input_net]
+                            -buffer_name macro_input -net_name macro_input]
         } else {
             set buffer [insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -location $location \
-                            -buffer_name macro_output_buffer -net_name macro_output_net]
+                            -buffer_name macro_output -net_name macro_output]
         }
         join_nearby_fence [$block findInst [get_full_name $buffer]] $macro_halo
     }

@@ -188,9 +188,9 @@ proc build_reset_trees {max_fanout leaf_cell inner_cell root_cell report} {
             set next {}
             set index 0
             foreach group $groups {
-                # A cell and a net of one name stop a netlist reader
-                set inst  [odb::dbInst_create $block [$db findMaster $cell] ${root_name}_reset_buffer_${level}_$index]
-                set net   [odb::dbNet_create $block ${root_name}_reset_${level}_$index]
+                set name  ${root_name}_reset_${level}_$index
+                set inst  [odb::dbInst_create $block [$db findMaster $cell] $name]
+                set net   [odb::dbNet_create $block $name]
                 [$inst findITerm X] connect $net
                 foreach item $group {
                     set term [lindex $item 0]
@@ -297,9 +297,9 @@ proc build_reset_input_paths {spacing cell} {
         for {set index $count} {$index >= 1} {incr index -1} {
             set share [expr {double($index) / ($count + 1)}]
             set location [list [expr {($x0 + ($x1 - $x0) * $share) / $unit}] [expr {($y0 + ($y1 - $y0) * $share) / $unit}]]
+            set name [$mux getName]_reset_input_$index
             set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-                            -buffer_name [$mux getName]_reset_repeater_$index \
-                            -net_name [$mux getName]_reset_input_$index -load_pins_on_diff_nets]
+                            -buffer_name $name -net_name $name -load_pins_on_diff_nets]
             set inst [$block findInst [get_full_name $buffer]]
             lappend kept $inst [[$inst findITerm X] getNet]
             set pins [get_pins "[$inst getName]/A"]
