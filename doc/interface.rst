@@ -47,11 +47,11 @@ clk_120        in  1         clock    none
 clk_80         in  1         clock    none
 ring_clk       in  1         clock    none
 test_clk       in  1         clock    none
-rate_half      in  1         async    none, synchronized inside
-rst_word_n     in  1         async    none, synchronized inside
-rst_core_n     in  1         async    none, synchronized inside
-rst_tx_n       in  1         async    none, synchronized inside
-rst_ring_n     in  1         async    none, synchronized inside
+rate_half      in  1         async    max 6.238 ns to each synchronizer
+rst_word_n     in  1         async    max 6.238 ns to each synchronizer
+rst_core_n     in  1         async    max 6.238 ns to each synchronizer
+rst_tx_n       in  1         async    max 6.238 ns to each synchronizer
+rst_ring_n     in  1         async    max 6.238 ns to each synchronizer
 test_mode      in  1         static   50% in shift
 scan_en        in  1         static   50% in shift
 scan_in        in  [7:0]     test_clk input 50% in every mode
@@ -87,11 +87,11 @@ clk_word       in  1         clock    none
 clk_core       in  1         clock    none
 clk_tx         in  1         clock    none
 clk_ring       in  1         clock    none
-rst_word_n     in  1         async    none, raw reset synchronized inside
-rst_core_n     in  1         async    none, raw reset synchronized inside
-rst_tx_n       in  1         async    none, raw reset synchronized inside
-rst_ring_n     in  1         async    none, raw reset synchronized inside
-rate_half      in  1         async    none, synchronized in each domain
+rst_word_n     in  1         async    max 2.495 ns to the synchronizer
+rst_core_n     in  1         async    max 2.495 ns to the synchronizer
+rst_tx_n       in  1         async    max 2.495 ns to the synchronizer
+rst_ring_n     in  1         async    max 2.495 ns to the synchronizer
+rate_half      in  1         async    max 2.495 ns to the synchronizer
 test_mode      in  1         static   none
 scan_en        in  1         static   none
 scan_in        in  [7:0]     test_clk input 50%
