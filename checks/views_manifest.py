@@ -193,12 +193,12 @@ def main():
         *note(1, f"The GDS of daq_top holds its {partitions} partitions and all {expected[1]} SRAMs that "
                  f"the netlists place. The cells {empty} "
                  "are named by the kit's SRAM layout and shipped without shapes, so they are empty here "
-                 "and the chip must merge them from the foundry's SRAM data."),
+                 "and the chip must merge them from SRAM layout data that the kit does not ship."),
         *note(2, "The netlists carry no supply ports. VDD and VSS stand in the LEF and GDS only. "
                  f"daq_top.v instantiates {PARTITION} as a black box, whose netlist is {PARTITION}.v."),
         *note(3, "The SPEF files hold each level's own wires, so the top's leave out the partitions, "
-                 f"whose wires are in {PARTITION}'s files. Every corner is extracted with the same rules, "
-                 "so the corner files differ only by rounding."),
+                 f"whose wires are in {PARTITION}'s files. Each corner is extracted with the kit's rules, "
+                 "its capacitance scaled by 1.12 (slow), 1.0 (typical) or 0.88 (fast), as sign-off does."),
         *note(4, "The supply pins of daq_top.lef are the TopMetal1 straps of the top and of the "
                  "partitions. TopMetal1 and the layers below are obstructed over the whole outline, "
                  "so the chip joins the straps from TopMetal2 by vias."),
