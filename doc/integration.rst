@@ -18,13 +18,15 @@ along the south edge with the two derandomizer SRAMs at its centre
 supply pair, ``VDD`` and ``VSS``, at 1.2 V, and routes up to TopMetal1.
 TopMetal2 belongs to the chip.
 
-Both levels are signed off whole in modes full, half and shift, the
-partition in run R11 and the top in run R13. Every figure below that comes
-from a run report names its run. A figure of run R13 comes from the layout
-that R13 signed off, and where it comes from that layout timed flat across
-both levels, the text says so. Flat timing still misses by up to 0.084 ns
-(section 10). Ports, budgets, formats and registers are specified in
-Charlock-DAQ link receiver: interface.
+The layout described here is that of run R14. Both levels of it are signed
+off whole in modes full, half and shift in run R16, from a clean checkout,
+and both pass. Every figure below names its run. A figure of run R14 comes
+from the flow's reports of that layout, or from that layout timed flat
+across both levels where the text says so, and a figure of run R16 comes
+from sign-off. Flat timing passes in every mode and corner except hold in
+mode half at the fast corner, which misses by 0.005 ns (section 10). Ports,
+budgets, formats and registers are specified in Charlock-DAQ link receiver:
+interface.
 
 2 Outline and pins
 ==================
@@ -32,7 +34,7 @@ Charlock-DAQ link receiver: interface.
 2.1 Outline
 -----------
 
-The outline and the main objects inside it are given below (run R13).
+The outline and the main objects inside it are given below (run R14).
 Coordinates are in um from the lower left corner of the outline.
 
 .. list-table::
@@ -53,7 +55,8 @@ Coordinates are in um from the lower left corner of the outline.
    * - south band
      - y = 0 to 340.20
    * - port buffer strip
-     - y = 1,319.22 to 1,341.90, six rows
+     - y = 1,319.22 to 1,341.90, with the buffers in its three upper rows
+       from y = 1,330.56
    * - derandomizer SRAMs
      - lower left corners at (1,935.20, 3.78) and (2,839.68, 3.78),
        mirrored (MX) with their pins north
@@ -71,7 +74,7 @@ receiver: specification, section 11.6).
 ---------------
 
 The signal pins are listed below by edge and group, in order from west to
-east or from south to north (run R13). Positions are pin centres. North and
+east or from south to north (run R14). Positions are pin centres. North and
 south pins are on Metal4, 0.20 um wide and 0.72 um deep, and west and east
 pins are the same shape turned, on Metal3.
 
@@ -116,7 +119,7 @@ pins are the same shape turned, on Metal3.
 The 85 pins of the second south group lie about 1.3 um apart in the gap
 between the derandomizer SRAMs, so the chip reaches them on Metal4 from
 below. Each link's 65 PHY pins lie 3.84 or 4.32 um apart, each right above
-the partition pin that it feeds, at the positions below (run R13).
+the partition pin that it feeds, at the positions below (run R14).
 
 ====== ========= =================== ===================
 Link   Partition First pin, x (um)   Last pin, x (um)
@@ -152,10 +155,11 @@ The keep-outs that the block sets for the chip are listed below.
    * - signal pins
      - on the edges, Metal3 west and east, Metal4 north and south
      - reached from outside the outline on the pin's own layer
-   * - TopMetal1 strap ends
-     - pin squares of 2.20 x 1.64 um on the north and south edges
-     - chip TopMetal1 along these edges joins a square of its own net or
-       keeps the layer's spacing from it
+   * - TopMetal1 straps
+     - supply pins over the full height, reaching the north and south
+       edges
+     - reached from TopMetal2 by TopVia2. Chip TopMetal1 along these edges
+       joins a strap of its own net or keeps the layer's spacing from it.
 
 3 Power
 =======
@@ -165,7 +169,7 @@ The keep-outs that the block sets for the chip are listed below.
 
 Both levels feed their cells from vertical TopMetal1 straps 2.20 um wide,
 on a pitch of 76.80 um for each net, with each VDD strap 38.40 um east of a
-VSS strap. The strap columns are given below (run R13).
+VSS strap. The strap columns are given below (run R14).
 
 ====== ======== ============================ ============================
 Net    Columns  Centre of the first, x (um)  Centre of the last, x (um)
@@ -179,17 +183,18 @@ in the port strip the straps are the top's own. Over the partitions they
 are the partitions' straps, which are the partitions' supply pins, and the
 top joins its straps to both ends of them. The four VDD columns at
 x = 1,389.28, 2,771.68, 4,154.08 and 5,536.48 um lie in the channels and
-are the top's over the full height. Each column ends in a pin square on
-both edges, so each net has 144 pin shapes. The SRAMs' array and periphery
-supplies join VDD and VSS inside the block.
+are the top's over the full height. In the LEF every column is a supply pin
+shape of its net over its whole length, drawn as the pieces of the top and
+the partitions (344 rectangles for VDD and 360 for VSS). The SRAMs' array
+and periphery supplies join VDD and VSS inside the block.
 
 The chip's TopMetal2 straps run east to west across these columns, and each
 must drop a TopVia2 onto every strap of its own net that it crosses.
-Sign-off fed the top at its strap ends on both edges and each partition
-along the whole length of its straps. To match this, at least one VDD and
-one VSS TopMetal2 strap must cross the band (y = 0 to 340.20 um), and the
-straps that cross the partition row (y = 340.20 to 1,319.22 um) must be no
-more than 200 um apart (section 3.2).
+Sign-off fed the top at its strap ends on both edges, 144 pin shapes a net,
+and each partition along the whole length of its straps. To match this, at
+least one VDD and one VSS TopMetal2 strap must cross the band (y = 0 to
+340.20 um), and the straps that cross the partition row (y = 340.20 to
+1,319.22 um) must be no more than 200 um apart (section 3.2).
 
 3.2 Static IR drop
 ------------------
@@ -202,26 +207,25 @@ and both draw the power of the workload run at the typical corner
 =========== ====== ======== ======== ===== ==========================================
 Level       Limit  VDD      VSS      Run   Supplies taken as ideal at
 =========== ====== ======== ======== ===== ==========================================
-link_pair   1.5%   0.186%   0.096%   R11   its straps, along their whole length
-daq_top     1.5%   0.233%   0.163%   R13   its strap ends on both edges, without
-                                           the partitions' current
+link_pair   1.5%   0.186%   0.132%   R16   its straps, along their whole length
+daq_top     1.5%   0.244%   0.170%   R16   its strap ends on both edges
 =========== ====== ======== ======== ===== ==========================================
 
 The specification's budget is 3% per rail, and each level is held to 1.5%
-of it, because the drops of the two levels add. At the limits nothing of
-the 3% is left for the chip's grid down to the block's TopMetal1 straps. At
-the measured drops 2.58% is left. The chip's share is therefore open
-(section 10). Either the chip's drop to the straps is budgeted outside the
-3%, or the levels' limits come down towards their measured drops and the
-rest goes to the chip.
+of it, because the drops of the two levels add. The two limits alone would
+take the whole 3%, so the chip's share rests on the measured drops. At
+these, 2.57% is left on VDD and 2.70% on VSS for the chip's grid down to
+the block's TopMetal1 straps, and the chip's own analysis must hold its
+drop within that.
 
-Neither analysis carries the partitions' current along the TopMetal1
-straps over the partition row. A partition draws 44.9 mA (53.84 mW in run
-R11 at 1.2 V), which is 2.64 mA on each of its 17 VDD straps. Fed only from
-the block's edges, that current drops about 5.1 mV (0.43%) at the middle of
-the partition row. Fed from TopMetal2 straps 200 um apart, it drops about
-0.13 mV (0.01%). Both figures are estimates, with the current spread evenly
-along the straps and TopMetal1 at 0.021 ohm per square.
+The partition's analysis takes its straps as ideal along their whole
+length, so the drop along them over the partition row is estimated here. A
+partition draws 44.3 mA (53.18 mW in run R16 at 1.2 V), which is 2.61 mA
+on each of its 17 VDD straps. Fed only from the block's edges, that current
+drops about 5.0 mV (0.42%) at the middle of the partition row. Fed from
+TopMetal2 straps 200 um apart, it drops about 0.13 mV (0.01%). Both figures
+are estimates, with the current spread evenly along the straps and
+TopMetal1 at 0.021 ohm per square.
 
 4 Clocks
 ========
@@ -252,10 +256,11 @@ section 1).
 
 At full rate the word mux passes every high phase of clk_160, and no pulse
 at its output may be shorter than 3.1 ns. At the slow corner the shortest
-high pulse there was 3.1072 ns, from a high phase of 3.1188 ns at the port
-(run R13, rate-switch netlist simulation). The chip must therefore deliver
-clk_160 with its high phase no more than 7 ps short of half the period,
-duty-cycle error and jitter together. The low phase has 29 ps in hand.
+pulses there were 3.1169 ns high and 3.1191 ns low, from a high phase of
+3.1188 ns at the port (run R16, rate-switch netlist simulation). The chip
+must therefore deliver clk_160 with its high phase no more than 16 ps short
+of half the period, duty-cycle error and jitter together. The low phase has
+19 ps in hand.
 
 4.2 Skew between the PLL clock ports
 ------------------------------------
@@ -263,21 +268,21 @@ duty-cycle error and jitter together. The low phase has 29 ps in hand.
 Sign-off takes the three PLL clocks as ideal and aligned at the ports, so
 any skew between the ports comes out of the slack of the paths that cross
 between their domains. The worst functional crossing paths in mode full are
-given below (run R13, layout timed flat, scan data pins aside, estimate).
-There is no functional path from clk_120 to clk_160 or from clk_160 to
-clk_80. In mode half every domain runs on clk_80, and skew between the
-ports does not matter.
+given below (layout of run R14 timed flat, scan data pins and asynchronous
+inputs aside, estimate). There is no functional path from clk_120 to
+clk_160 or from clk_160 to clk_80. In mode half every domain runs on
+clk_80, and skew between the ports does not matter.
 
 =========== =========== ================= ================= ================================
 Launch      Capture     Setup, slow (ns)  Hold, fast (ns)   Path
 =========== =========== ================= ================= ================================
-clk_160     clk_120     0.099             0.061             word-to-core transfer in the
+clk_160     clk_120     0.317             0.023             word-to-core transfer in the
                                                             partitions
-clk_120     clk_80      0.372             0.296             builder to the fast-command
+clk_120     clk_80      0.057             0.451             builder to the fast-command
                                                             queue
-clk_80      clk_120     0.830             0.311             fast-command queue to the
+clk_80      clk_120     0.952             0.222             fast-command queue to the
                                                             builder
-clk_80      clk_160     3.871             0.365             BX count to the word phase
+clk_80      clk_160     3.847             0.395             BX count to the word phase
                                                             tracker
 =========== =========== ================= ================= ================================
 
@@ -289,63 +294,85 @@ in setup and 50 ps in hold.
 ========== ========== ===================== =======================
 Port       Against    Later by at most (ns) Earlier by at most (ns)
 ========== ========== ===================== =======================
-clk_120    clk_160    0.061                 0.099
-clk_80     clk_120    0.296                 0.311
-clk_80     clk_160    3.871                 0.365
+clk_120    clk_160    0.023                 0.317
+clk_80     clk_120    0.451                 0.057
+clk_80     clk_160    3.847                 0.395
 ========== ========== ===================== =======================
 
-clk_160 and clk_120 are the tight pair, so the chip should feed those two
-ports from one balanced point of its clock tree.
+clk_120 may lag clk_160 by only 23 ps, and clk_80 may lead clk_120 by only
+57 ps, so the chip should feed all three ports from one balanced point of
+its clock tree.
 
 4.3 Insertion delay
 -------------------
 
 The insertion delay from each clock port to the register clock pins is
-given below for each mode and corner, in ns (run R13, flow reports). For
-the partitions it adds the arrival at their clock pins to the partition's
-own tree, which bounds their registers. In mode half clk_80 feeds the word,
-core and transmit domains.
+given below for each mode and corner, in ns (run R14, flow reports). For
+the partitions it adds the arrival at their clock pins to the range of the
+partition's own tree. In mode half clk_80 feeds the word, core and transmit
+domains.
 
 ====== ====== ========== ================ =====================
 Mode   Corner Port       Top's registers  Partitions' registers
 ====== ====== ========== ================ =====================
-full   slow   clk_160    3.578 to 3.582   3.417 to 3.503
-full   slow   clk_120    3.384 to 3.813   3.511 to 3.615
-full   slow   clk_80     3.482 to 3.527   3.474 to 3.539
-full   slow   ring_clk   3.576 to 3.583   3.401 to 3.500
-full   fast   clk_160    1.561 to 1.564   1.495 to 1.559
-full   fast   clk_120    1.520 to 1.647   1.507 to 1.589
-full   fast   clk_80     1.533 to 1.542   1.533 to 1.584
-full   fast   ring_clk   1.558 to 1.564   1.466 to 1.550
-half   slow   clk_80     3.422 to 3.851   3.472 to 3.653
-half   slow   ring_clk   3.576 to 3.583   3.401 to 3.500
-half   fast   clk_80     1.533 to 1.667   1.522 to 1.610
-half   fast   ring_clk   1.558 to 1.564   1.466 to 1.550
+full   slow   clk_160    3.586 to 3.590   3.459 to 3.541
+full   slow   clk_120    3.447 to 3.837   3.345 to 3.553
+full   slow   clk_80     3.547 to 3.607   3.398 to 3.536
+full   slow   ring_clk   3.555 to 3.573   3.459 to 3.571
+full   fast   clk_160    1.540 to 1.542   1.474 to 1.527
+full   fast   clk_120    1.441 to 1.593   1.432 to 1.536
+full   fast   clk_80     1.590 to 1.626   1.502 to 1.589
+full   fast   ring_clk   1.533 to 1.548   1.508 to 1.533
+half   slow   clk_80     3.542 to 3.932   3.398 to 3.648
+half   slow   ring_clk   3.555 to 3.573   3.459 to 3.571
+half   fast   clk_80     1.500 to 1.652   1.492 to 1.596
+half   fast   ring_clk   1.533 to 1.548   1.508 to 1.533
 ====== ====== ========== ================ =====================
 
-The largest insertion delay, at a register of the builder, is 4.039 ns in
-mode full and 4.078 ns in mode half at the slow corner, against a ceiling
-of 5.1 ns (run R13, flat clock check). In mode shift test_clk reaches the
-top's registers at a mean of 3.744 ns at the slow corner and 1.656 ns at
-the fast corner (run R13, sign-off). The flow does not report the typical
-corner.
+Timed flat at the slow corner, the largest insertion delay, at a register
+of the builder, is 4.065 ns in mode full and 4.164 ns in mode half, against
+a ceiling of 5.1 ns. The core tree spans 3.304 to 3.837 ns over its 8,956
+registers in mode full, a skew of 0.533 ns against 0.8 ns (layout of run
+R14, flat clock check). In mode shift test_clk reaches the top's registers
+at a mean of 3.534 ns at the slow corner and 1.499 ns at the fast corner
+(run R16, sign-off). The flow does not report the typical corner.
+
+After routing, the top delays the earlier of each partition's word, core
+and transmit pins towards the latest, in mode full at the slow corner. The
+spread left between the three pins of each partition is given below, in ns
+(run R14, flow reports).
+
+========== ========== ========== ========== ==========
+Partition  full, slow full, fast half, slow half, fast
+========== ========== ========== ========== ==========
+u_pair0    0.042      0.070      0.108      0.011
+u_pair1    0.053      0.078      0.058      0.045
+u_pair2    0.048      0.031      0.143      0.091
+u_pair3    0.033      0.046      0.126      0.026
+========== ========== ========== ========== ==========
+
+With the early and late derates, one pin's early rise at ``u_pair1`` still
+runs up to 0.17 ns ahead of another's late rise in mode half at the fast
+corner (run R14). This is the cause of the one flat-timing miss
+(section 10).
 
 4.4 Clock delay of the neighbours
 ---------------------------------
 
 Port budgets count from the mean clock arrival at the block's registers,
-about 3.5 ns after the clock port at the slow corner and about 1.55 ns at
-the fast corner (section 4.3). The PHYs, the serializer and the trigger
-source are taken to clock their own registers at that same delay after the
-point that feeds the block's clock ports, the PHYs through their own 3.5 ns
-tree. The block's PHY-facing registers sit at 3.436 to 3.557 ns at the slow
-corner (run R13, flat clock check, limit 3.5 +/- 0.4 ns).
+which lies between 3.5 and 3.7 ns after the clock port at the slow corner
+and between 1.5 and 1.6 ns at the fast corner (section 4.3). The PHYs, the
+serializer and the trigger source are taken to clock their own registers at
+that same delay after the point that feeds the block's clock ports, the
+PHYs through their own 3.5 ns tree. The block's PHY-facing registers sit at
+3.424 to 3.620 ns at the slow corner (layout of run R14, flat clock check,
+limit 3.5 +/- 0.4 ns).
 
 A neighbour whose clock arrives later than this takes the difference from
 the block's input setup and output hold, and one whose clock arrives
 earlier takes it from input hold and output setup. The margins of each port
-group are listed below, each the worst of modes full and half (run R13,
-layout timed flat, estimate).
+group are listed below, each the worst of modes full and half at both
+corners (layout of run R14 timed flat, estimate).
 
 .. list-table::
    :header-rows: 1
@@ -357,39 +384,39 @@ layout timed flat, estimate).
      - Neighbour earlier, ns
    * - ``phy_rx_data``
      - PHY
-     - 1.620, setup (full, slow)
-     - 0.822, hold (full, fast)
+     - 1.420, setup (full, slow)
+     - 0.861, hold (full, fast)
    * - ``phy_bitslip``
      - PHY
-     - 0.431, hold (half, fast)
-     - -0.084, setup (full, slow)
+     - 0.342, hold (half, fast)
+     - 0.527, setup (full, slow)
    * - ``phy_tx_data``
      - PHY
-     - 0.409, hold (half, fast)
-     - 1.906, setup (half, slow)
+     - 0.226, hold (half, fast)
+     - 1.604, setup (half, slow)
    * - ``ro_ready``
      - serializer
-     - 0.026, setup (full, slow)
-     - 0.180, hold (half, fast)
+     - 0.401, setup (full, slow)
+     - 0.176, hold (half, fast)
    * - ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_rate_half``
      - serializer
-     - 0.193, hold (full, fast)
-     - 2.071, setup (full, slow)
+     - 0.094, hold (half, fast)
+     - 1.824, setup (full, slow)
    * - ``fc_data``, ``fc_strobe``
      - trigger
-     - 3.531, setup (half, slow)
-     - 0.137, hold (full, fast)
+     - 2.747, setup (half, slow)
+     - 0.290, hold (full, fast)
    * - ``fc_busy``
      - trigger
-     - 0.445, hold (half, fast)
-     - 2.896, setup (half, slow)
+     - 0.281, hold (half, fast)
+     - 3.263, setup (half, slow)
 
-A PHY whose tree is longer than the block's arrival by more than 0.409 ns
-breaks the hold of ``phy_tx_data``. A PHY whose tree is shorter by any
-amount adds to the setup miss of ``phy_bitslip`` that flat timing already
-shows (section 10), and by more than 0.822 ns it breaks the hold of
-``phy_rx_data``. The serializer's clock may be no more than 26 ps later
-than the block's before ``ro_ready`` misses setup. The PHYs' trees must
+A PHY whose tree is longer than the block's arrival by more than 0.226 ns
+breaks the hold of ``phy_tx_data``. One whose tree is shorter by more than
+0.527 ns breaks the setup of ``phy_bitslip``, and by more than 0.861 ns the
+hold of ``phy_rx_data``. The serializer's clock may be no more than 94 ps
+later than the block's before the readout outputs miss hold, and no more
+than 0.176 ns earlier before ``ro_ready`` does. The neighbours' trees must
 follow the block's at the fast corner too. Where every neighbour's tree
 differs from the block's arrival by the same amount, a delay before the
 block's clock ports moves every budget together, because the block's own
@@ -399,14 +426,14 @@ paths do not depend on the latency.
 =============
 
 ``rate_half`` selects the rate, 0 for full and 1 for half. It is
-asynchronous, is synchronized inside, and must hold each value for at
-least 1 us, because the word mux and the core domain synchronize it apart.
-``ro_rate_half`` is the core mux's select. It changes on a core edge of the
-old clock, timed at the readout budget of 50% of the core period. The
-serializer switches its own clock mux from ``ro_rate_half`` on its own
-synchronizers, and it must have switched within 8 BX (199.6 ns) of that
-edge. A change runs in the order below (Charlock-DAQ link receiver:
-specification, section 6.5).
+asynchronous, is synchronized inside (section 6.4), and must hold each
+value for at least 1 us, because the word mux and the core domain
+synchronize it apart. ``ro_rate_half`` is the core mux's select. It changes
+on a core edge of the old clock, timed at the readout budget of 50% of the
+core period. The serializer switches its own clock mux from
+``ro_rate_half`` on its own synchronizers, and it must have switched within
+8 BX (199.6 ns) of that edge. A change runs in the order below
+(Charlock-DAQ link receiver: specification, section 6.5).
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +463,7 @@ specification, section 6.5).
      - core edge 1 of BX c+9, at least 8 BX after step 3
    * - 6
      - Every link is relocked with clean frames.
-     - within 64 BX, 45.1 BX at most in run R13 (rate-switch netlist
+     - within 64 BX, 45.0 BX at most in run R16 (rate-switch netlist
        simulation, worst link over four changes)
 
 L1As keep arriving through a change and wait in the L1A queue, so none of
@@ -516,6 +543,71 @@ domain.
        1 us, and every counter is cleared once. A node takes the first
        packet after an idle cycle.
 
+6.3 Reset distribution
+----------------------
+
+Each synchronizer drives the reset pins of its domain through a buffer tree
+of equal depth, with at most eight loads on a buffer, and the tree is kept
+out of timing repair (Charlock-DAQ link receiver: specification, section
+10.4). The top's three synchronizers named ``_chip`` are held in reset
+only while all four reset ports are low, and they reset the rate
+sequencing, the BX phase trackers and the L1A queue. The trees are given
+below (run R14, flow reports).
+
+========= ===================== ======= ====== =========
+Level     Synchronizer          Loads   Depth  Buffers
+========= ===================== ======= ====== =========
+link_pair ``u_reset_core``      1,413   4      204
+link_pair ``u_reset_word``      1,125   4      163
+link_pair ``u_reset_ring``      258     3      39
+link_pair ``u_reset_tx``        245     3      36
+daq_top   ``u_reset_core``      3,254   4      466
+daq_top   ``u_reset_tx_chip``   191     3      28
+daq_top   ``u_reset_ring``      170     3      26
+daq_top   ``u_reset_tx``        118     3      18
+daq_top   ``u_reset_core_chip`` 38      2      6
+daq_top   ``u_reset_word_chip`` 10      2      3
+========= ===================== ======= ====== =========
+
+Recovery and removal at the reset pins are met in every mode at both
+corners. The worst slack of each level is given below, recovery at the
+slow corner and removal at the fast one (run R14, flow reports). In mode
+shift ``test_mode`` bypasses the synchronizers, and the reset ports reach
+the pins directly.
+
+========= =========== ====== ============== =============
+Level     Mode        Pins   Recovery (ns)  Removal (ns)
+========= =========== ====== ============== =============
+link_pair full, half  3,074  1.274          0.430
+link_pair shift       3,074  16.250         0.163
+daq_top   full, half  3,839  2.212          0.205
+daq_top   shift       3,839  14.133         0.352
+========= =========== ====== ============== =============
+
+6.4 Asynchronous inputs
+-----------------------
+
+``rate_half`` and the four resets reach a synchronizer in the top and one
+in every partition. The block bounds each of them to one clk_160 period,
+6.238 ns, from its port to every synchronizer that takes it, in both rate
+modes and with no hold check. Of that period the partition takes 2.495 ns
+from its pin, and the top's route to the partition's pin the rest. The
+bound ignores clock latency, which the Liberty views can't express, so they
+time these ports as plain setup arcs. The chip must therefore constrain
+them as asynchronous inputs of its own. The worst arrival of each input, at
+a synchronizer of ``u_pair0`` in every case, is given below (layout of run
+R14 timed flat, slow corner, the same in modes full and half).
+
+============ ============= ============
+Port         Arrival (ns)  Slack (ns)
+============ ============= ============
+rate_half    3.000         2.909
+rst_word_n   2.954         3.077
+rst_core_n   3.374         2.604
+rst_tx_n     4.270         1.761
+rst_ring_n   3.824         2.192
+============ ============= ============
+
 7 Scan
 ======
 
@@ -524,7 +616,7 @@ in eight chains. Chain j runs from ``scan_in[j]`` through the top's own
 segment j and then chain j of ``u_pair0`` to ``u_pair3`` to
 ``scan_out[j]``. A lockup latch sits wherever a chain passes from one
 clock tree to another, and adds no shift cycle. The chains are given below
-(run R13).
+(run R14).
 
 ====== =================== ============ ================ ===============
 Chain  Flops, shift cycles Top segment  Each partition   Lockup latches
@@ -561,76 +653,112 @@ and ``scan_out`` then follows the last register of its chain.
 8 Views
 =======
 
-The views of the block are listed below. The corners are slow (1.08 V,
-125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), with the SRAMs' fast
-view at -55 C. The file names follow the hand-off folder and may still
-change.
+The views of the block are built from the routed layout of run R14 into
+the hand-off folder, whose ``MANIFEST.txt`` lists every file with its
+content. The abstracts and timing models are also kept in the repository
+under ``views/``. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C)
+and fast (1.32 V, -40 C), with the SRAMs' fast view at -55 C. The views are
+listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 12 14 32
+   :widths: 24 10 10 12 44
 
-   * - View
-     - File
+   * - File
+     - In ``views/``
      - Corner
      - Mode
-     - Models
-   * - GDS
-     - ``daq_top.gds``
+     - Content
+   * - ``daq_top.gds``
+     - no
      - all
      - all
-     - the layout of the whole block, partitions, SRAMs and cells merged
-   * - LEF
-     - ``daq_top.lef``
+     - the layout of the whole block, with the four partitions, all 18
+       SRAMs and the cells merged
+   * - ``daq_top.lef``
+     - yes
      - all
      - all
-     - outline, signal pins, supply pin squares and the obstruction of
-       Metal1 to TopMetal1
-   * - Liberty
-     - ``daq_top_<corner>_full.lib``
+     - outline of 5,559.84 x 1,345.68 um, 652 signal pins on Metal3 and
+       Metal4, VDD and VSS as the TopMetal1 straps (section 3.1), and
+       Metal1 to TopMetal1 obstructed over the outline
+   * - ``daq_top_<corner>_<mode>.lib``
+     - yes
      - slow, typ, fast
-     - full
-     - port timing at full rate, with the drivers and loads of the
-       constraints
-   * - Liberty
-     - ``daq_top_<corner>_half.lib``
-     - slow, typ, fast
-     - half
-     - port timing at half rate
-   * - Liberty
-     - ``daq_top_<corner>_shift.lib``
-     - slow, typ, fast
-     - shift
-     - port timing in scan shift on ``test_clk``
-   * - Liberty
-     - ``link_pair_<corner>.lib``
-     - slow, typ, fast
-     - full, used in all
-     - the partition, with ``test_mode`` low and ``scan_en`` free, for
-       timing the top and the block flat
-   * - netlist
-     - ``daq_top.v``, ``link_pair.v``
+     - full, half, shift
+     - port timing of one mode with that mode's case analysis, 652 pins
+   * - ``daq_top.v``
+     - no
      - all
      - all
-     - routed netlists with scan chains and port buffers, each partition
-       an instance in the top
-   * - SPEF
-     - ``daq_top_<corner>.spef``, ``link_pair_<corner>.spef``
+     - routed netlist with scan chains and port buffers, without supply
+       ports, each partition an instance of ``link_pair``
+   * - ``daq_top_<corner>.spef``
+     - no
      - slow, typ, fast
      - all
-     - extracted wires of each level
-   * - SDC
-     - ``daq_top_full.sdc``, ``daq_top_half.sdc``, ``daq_top_shift.sdc``
+     - the top's own wires, 22,843 nets, without the partitions' wires
+   * - ``daq_top_full.sdc``, ``daq_top_half.sdc``, ``daq_top_shift.sdc``
+     - no
      - all
      - full, half, shift
-     - the sign-off constraints of each mode, written after the clock
-       trees
-   * - SDC
-     - ``flow.sdc``
+     - the sign-off constraints of each mode
+   * - ``daq_top_flow.sdc``
+     - no
      - all
      - full, test inputs free
      - the constraints of synthesis and layout, with ``test_mode`` and
        ``scan_en`` free
+   * - ``link_pair.lef``
+     - yes
+     - all
+     - all
+     - the partition's abstract, 1,352.16 x 979.02 um, 459 signal pins
+   * - ``link_pair_<corner>.lib``
+     - yes
+     - slow, typ, fast
+     - full, used in all
+     - the partition views that the top was built and signed off with,
+       with ``test_mode`` low and ``scan_en`` free, for reference
+   * - ``link_pair.gds``, ``link_pair.v``
+     - no
+     - all
+     - all
+     - the partition's layout and routed netlist, which ``daq_top.v``
+       instantiates
+   * - ``link_pair_<corner>.spef``
+     - no
+     - slow, typ, fast
+     - all
+     - the partition's own wires, 21,741 nets, read for each of
+       ``u_pair0`` to ``u_pair3``
+   * - ``link_pair_<mode>.sdc``
+     - no
+     - all
+     - full, half, shift, flow
+     - the partition's constraints of each mode and of the flow
+
+The typ SPEF holds the kit's nominal capacitance, and the slow and fast
+files hold 1.12 and 0.88 times it, as sign-off scales them. The models
+check setup, hold, pulse width and period with the block's derates of 0.95
+early and 1.05 late. Every arc is a table over the slew or load at the pin,
+so drivers and loads are the chip's own.
+
+To use the block, the chip must add the following:
+
+* the eight SRAM cells that the kit's SRAM layout names and ships without
+  shapes (``RM_IHPSG13_1P_BITKIT_16x2_CORNER``, ``_EDGE_TB``,
+  ``_LE_con_corner``, ``_LE_con_edge_lr``, ``_LE_con_tap_lr``,
+  ``_POWER_ramtap``, ``_TAP`` and ``_TAP_LR``), which are empty in
+  ``daq_top.gds`` and must be merged from SRAM layout data that the kit
+  does not ship,
+* the VDD and VSS connections, which stand in the LEF and GDS only, since
+  the netlists carry no supply ports,
+* TopMetal2 straps with TopVia2 onto the TopMetal1 straps (section 3.1),
+* its own cell-delay derates on the models' clock-to-output delays, which
+  are written without the block's derates,
+* constraints of its own for ``rate_half`` and the four resets as
+  asynchronous inputs (section 6.4).
 
 9 Estimates
 ===========
@@ -644,32 +772,40 @@ estimates.
 
    * - Figure
      - Rests on
-   * - top's sign-off slack, +0.090 ns setup and +0.100 ns hold (run R13)
+   * - top's sign-off slack, +0.183 ns setup and +0.100 ns hold (run R16)
      - the partitions timed through their Liberty views. Flat timing of the
-       same layout misses (section 10).
+       same layout misses hold by 0.005 ns in one mode (section 10).
    * - timing from the Liberty views of ``daq_top``
      - an abstract of the routed layout, which leaves out path exceptions
        given with ``-through`` or ``-to`` and may be tight on those paths
-   * - power, 250.5 mW (run R13)
+   * - power, 247.9 mW (run R16)
      - the typical corner only, the workload run without cell delays, and
-       each partition at the 53.84 mW of its own run (R11)
+       each partition at the 53.18 mW of its own sign-off in the same run
    * - static IR drops (section 3.2)
      - that typical power
    * - drop along the partitions' straps (section 3.2)
      - the current spread evenly along the straps
-   * - flat slack (sections 4.2 and 4.4) and insertion delays (section 4.3)
-     - the flow's extraction, without the 12% more capacitance that
-       sign-off adds at the slow corner
+   * - flat slack (sections 4.2, 4.4 and 6.4) and insertion delays (section
+       4.3)
+     - the flow's extraction and timer. On the layouts of run R13 the
+       flow's extraction read setup slack up to 0.038 ns and hold slack up
+       to 0.085 ns better than sign-off's parasitics, and at the top the
+       flow's timer reads slack up to 0.20 ns lower than sign-off's on the
+       same parasitics (Charlock-DAQ link receiver: specification, section
+       12.7).
    * - every slack and delay
      - the kit's nominal RC rules, whose maximum and minimum are taken as
        1.12 and 0.88 times the capacitance
-   * - mux pulses, distortion and relock (run R13)
+   * - mux pulses, distortion and relock (run R16)
      - the slow and typical corners only
 
 10 Margins and open items
 =========================
 
-The open items are listed below.
+One item is open. Flat timing across both levels misses hold on ten
+word-to-core transfer registers of ``u_pair1`` in mode half at the fast
+corner, where the partition is signed off with its word and core pins
+together and the top delivers them up to 0.17 ns apart (section 4.3).
 
 .. list-table::
    :header-rows: 1
@@ -678,34 +814,10 @@ The open items are listed below.
    * - Item
      - Figure
      - Run
-   * - flat timing, setup of three ``phy_bitslip`` outputs (full, slow)
-     - -0.084 ns
-     - R13
-   * - flat timing, hold of scan lockup latches whose delay cell repair
-       took out (full, fast)
-     - -0.050 ns
-     - R13
-   * - flat timing, hold of the core snapshot's data in ``u_pair0``
-       (shift, fast)
-     - -0.036 ns
-     - R13
-   * - the chip's share of the 3% rail budget (section 3.2)
-     - none at the limits, 2.58% at the measured drops
-     - R11, R13
-   * - hand-off views written from the earlier outline. The abstract is
-       1,285.20 um tall, it shows the supply pins only as the strap-end
-       squares under an obstruction of all TopMetal1, so the chip can't
-       drop TopVia2 onto the straps from it, and mode shift has no Liberty
-       view.
-     - 1,285.20 against 1,345.68 um
-     - R06 outline
-   * - the capture cycle in test mode, timed only by the flow's
-       constraints, and no capture patterns
-     -
-     -
-   * - the rate-switch netlist simulation at the fast corner
-     - not run
-     -
+   * - flat timing, hold of word-to-core transfers in ``u_pair1`` (half,
+       fast)
+     - -0.005 ns, TNS -0.044 ns
+     - R14
 
 The known margins are listed below.
 
@@ -718,50 +830,63 @@ The known margins are listed below.
      - Limit
      - Run
    * - shortest pulse of the word mux, slow corner
-     - 3.1072 ns, 7 ps clear
+     - 3.1169 ns, 16.9 ps clear
      - 3.1 ns
-     - R13
+     - R16
    * - shortest pulse of the word mux, typical corner
-     - 3.1125 ns
+     - 3.1177 ns
      - 3.1 ns
-     - R13
+     - R16
    * - duty-cycle distortion of a mux
-     - 6.5 ps
+     - 5.5 ps
      - 10 ps
-     - R13
-   * - clk_120 later than clk_160 at the ports (flat, hold, fast)
-     - 0.061 ns
-     - 0
-     - R13
-   * - ``ro_ready`` setup (flat, full, slow)
-     - 0.026 ns
-     - 0
-     - R13
-   * - setup and hold slack, top at sign-off
-     - +0.090 and +0.100 ns
-     - 0
-     - R13
-   * - setup and hold slack, partition at sign-off
-     - +0.161 and +0.098 ns
-     - 0
-     - R11
+     - R16
    * - relock after a rate change
-     - 45.1 BX
+     - 45.0 BX
      - 64 BX
-     - R13
-   * - insertion delay
-     - 4.078 ns
+     - R16
+   * - clk_120 later than clk_160 at the ports (flat, hold, fast)
+     - 0.023 ns
+     - 0
+     - R14
+   * - clk_80 earlier than clk_120 at the ports (flat, setup, slow)
+     - 0.057 ns
+     - 0
+     - R14
+   * - serializer's clock later than the block's (flat, readout outputs'
+       hold, half, fast)
+     - 0.094 ns
+     - 0
+     - R14
+   * - flat timing, worst setup (full, slow)
+     - +0.017 ns
+     - 0
+     - R14
+   * - setup and hold slack, top at sign-off
+     - +0.183 and +0.100 ns
+     - 0
+     - R16
+   * - setup and hold slack, partition at sign-off
+     - +0.076 and +0.059 ns
+     - 0
+     - R16
+   * - insertion delay (flat, half, slow)
+     - 4.164 ns
      - 5.1 ns
-     - R13
-   * - latency of the PHY-facing registers
-     - 3.436 to 3.557 ns
+     - R14
+   * - latency of the PHY-facing registers (flat, slow)
+     - 3.424 to 3.620 ns
      - 3.5 +/- 0.4 ns
-     - R13
-   * - skew of the core tree across the block
-     - 0.429 ns
+     - R14
+   * - skew of the core tree across the block (flat, slow)
+     - 0.533 ns
      - 0.8 ns
-     - R13
+     - R14
+   * - asynchronous inputs, port to synchronizer (flat, slow)
+     - 4.270 ns
+     - 6.238 ns
+     - R14
    * - static IR drop on VDD
-     - 0.233% (top), 0.186% (partition)
+     - 0.244% (top), 0.186% (partition)
      - 1.5%
-     - R13, R11
+     - R16
