@@ -32,12 +32,22 @@ R10    1350f25    daq_top   sign-off       +0.199   0      +0.102   0        0  
 R11    a601f72    link_pair sign-off       +0.161   0      +0.098   0        0     1.324
 R12    a601f72    daq_top   sign-off       +0.146   0      +0.118   0        0     7.482
 R13    138cb1b    daq_top   sign-off       +0.090   0      +0.100   0        0     7.482
+R14    caeb9de    link_pair GDS            +0.017   0      +0.262   0        0     1.324
+R14    caeb9de    daq_top   GDS            +0.111   0      +0.344   0        0     7.482
+R16    bd95d9d    link_pair sign-off       +0.076   0      +0.059   0        0     1.324
+R16    bd95d9d    daq_top   sign-off       +0.183   0      +0.100   0        0     7.482
+R17    bd95d9d    link_pair release        +0.076   0      +0.059   0        0     1.324
+R17    bd95d9d    daq_top   release        +0.183   0      +0.100   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
-The R03 rows after the fixes and R05 to R13 give sign-off's own slack over
-every mode and corner. R06's DRC had not finished when it was recorded.
+The R03 rows after the fixes and R05 to R13, R16 and R17 give sign-off's
+own slack over every mode and corner. R06's DRC had not finished when it was recorded.
 From R10 on, the top's DRC runs the kit's main rules, as at a release. The
 other timing figures are the flow's. Run R04 changed the RTL only (rate
 change) and is recorded with its testbench runs. R10 and R12 of the top
 were built from commits ``a924dac`` and ``b5c3462``, R11 from ``b5c3462``,
-and R13 from ``138cb1b``, whose partition is the same file as R11's.
+and R13 from ``138cb1b``, whose partition is the same file as R11's. R14's
+figures are the flow's own on extracted wires, after its rebuilds; R15
+changed the bench and the own checks and built no layout. R16 built both
+levels from a clean checkout and signed them off whole, and R17 ran the
+release sign-off on the same build.
