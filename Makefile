@@ -414,7 +414,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # The testbench on the RTL at both levels, with coverage and mutants drawn
 # over the whole RTL at the top. The partition's bench is the top's.
 ci-bench:
-	signoff run signoff/daq_top.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/daq_top_ci.toml --only lock,design,bench,coverage,mutants \
 	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_daq_top
 	signoff run signoff/link_pair.toml --only lock,design,bench \
 	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_link_pair
