@@ -409,15 +409,19 @@ ci-flow: $(BUILD)/link_pair/global_place.odb
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci-bench ci-early ci-layout
+.PHONY: ci-bench ci-bench-daq_top ci-bench-link_pair ci-early ci-layout
 
 # The testbench on the RTL at both levels, with coverage and mutants drawn
 # over the whole RTL at the top. The partition's bench is the top's.
-ci-bench:
-	signoff run signoff/daq_top_ci.toml --only lock,design,bench,coverage,mutants \
+ci-bench: ci-bench-daq_top ci-bench-link_pair
+
+ci-bench-daq_top:
+	signoff run signoff/daq_top.toml --only lock,design,bench,coverage,mutants \
 	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_daq_top
+
+ci-bench-link_pair:
 	signoff run signoff/link_pair.toml --only lock,design,bench \
-	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_link_pair
+	    -j 1 --out $(SIGNOFF_OUT)/ci_link_pair
 
 # Constraints and taps of each level: the placed partition, and the top's
 # netlist against the partition's views
@@ -427,12 +431,14 @@ ci-early: $(BUILD)/link_pair/placed.def $(BUILD)/daq_top/synth.v $(PARTITION_VIE
 	signoff run signoff/daq_top.toml --early $(BUILD)/daq_top/synth.v \
 	    --out $(SIGNOFF_OUT)/early_daq_top
 
-# The bench runs beside the layout steps, which share no file with it. The
-# bench's jobs and the layout's threads together fill the machine's cores.
+# The benches of both levels run beside the layout steps, which share no
+# file with them. The benches' jobs and the layout's threads together fill
+# the machine's cores. The top's mutant check is most of CI's time: its
+# survivors are tried for equivalence for up to 15 minutes.
 CI_BENCH_JOBS ?= 6
 
 ci:
-	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse ci-bench ci-layout
+	@$(MAKE) --no-print-directory -k -j3 --output-sync=recurse ci-bench-daq_top ci-bench-link_pair ci-layout
 
 ci-layout:
 	@$(MAKE) --no-print-directory ci-checks
