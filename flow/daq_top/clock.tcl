@@ -8,14 +8,14 @@
 
 # The mux control registers take their clock from the mux inputs, ahead of
 # any tree, so that each enable changes within the low phase that the output
-# stage needs. Each PLL port drives its mux side through one buffer.
+# stage needs. Each PLL port drives its mux sides through one buffer.
 set root_nets {}
-foreach {port pattern} $root_groups {
+foreach {port patterns} $root_groups {
     set net   [root_net $port]
     set loads {}
     foreach iterm [$net getITerms] {
         set cell [[$iterm getInst] getName]
-        if {[$iterm isInputSignal] && [string match $pattern $cell]} {
+        if {[$iterm isInputSignal] && [skipped $cell $patterns]} {
             lappend loads [get_full_name [get_pins $cell/[[$iterm getMTerm] getName]]]
         }
     }
@@ -80,6 +80,26 @@ foreach iterm [[root_net test_clk] getITerms] {
 }
 insert_clock_buffer [[root_net test_clk] getName] -buffer_cell $root_buffer -load_pins $test_gates \
     -buffer_name test_clk_root
+
+# ---------------------------------------------------------------------------
+# Trunks
+# ---------------------------------------------------------------------------
+
+# Stages after each root buffer, which carry the mux gates and their
+# control registers alike, and after the ring clock port
+foreach output $root_nets {
+    set root_cell [[$output getInst] getName]
+    for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+        set net_name [[root_net $root_cell/X] getName]
+        insert_clock_buffer $net_name -buffer_cell $trunk_cell -net $net_name -buffer_name ${root_cell}_trunk
+    }
+}
+foreach port $trunk_ports {
+    for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+        set net_name [[root_net $port] getName]
+        insert_clock_buffer $net_name -buffer_cell $trunk_cell -net $net_name -buffer_name ${port}_trunk
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Derandomizer SRAM clocks

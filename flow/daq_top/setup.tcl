@@ -17,7 +17,10 @@ set partition         link_pair
 set band_height       340.0
 
 # Rows above the partitions for the buffers of the PHY ports, which pass
-# straight down into the partitions' north pins
+# straight down into the partitions' north pins. Each buffer stands under
+# its port, so the upper three rows hold them all. The strip's height is
+# set by the wires that run along it: with three rows, global route found
+# 1,065 nets to cross into the partitions' row against 352 tracks.
 set port_strip_rows   6
 set kept_port_buffers {phy_rx_data* phy_bitslip* phy_tx_data*}
 set derandomizer_gap  120.0
@@ -107,16 +110,23 @@ set port_buffers      1
 # 3.5 ns after the clock ports at the slow corner
 set tree_latency      3.50
 
-# The PLL clocks feed the muxes and the transmit root gate through one
-# buffer each, placed with them, so that the three root paths match
+# Each PLL clock feeds its muxes and the transmit root gate through one
+# root buffer and a trunk, so that the root paths match. In mode half the
+# word and core trees both carry clk_80, and a hold check between them
+# gets back the derates of every stage that they share. One clk_80 buffer
+# and trunk therefore serve both muxes and the transmit gate, and the
+# trunk takes part of the root delay ahead of the split. The ring clock
+# gets a trunk of the same depth ahead of its test mux, so that the test
+# clock, which enters at the test muxes, meets equal remainders.
 set root_buffer       sg13g2_buf_8
 set root_groups {
-    clk_160  u_word_mux.*
-    clk_80   u_word_mux.*
-    clk_120  u_core_mux.*
-    clk_80   u_core_mux.*
-    clk_80   u_tx_gate.*
+    clk_160  {u_word_mux.*}
+    clk_120  {u_core_mux.*}
+    clk_80   {u_word_mux.* u_core_mux.* u_tx_gate.*}
 }
+set trunk_stages      3
+set trunk_cell        sg13g2_buf_4
+set trunk_ports       {ring_clk}
 
 set mux_gates         {u_word_mux.gate_* u_core_mux.gate_* u_tx_gate.gate_*}
 
