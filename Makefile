@@ -218,16 +218,19 @@ $$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/global_route.odb
 	@cat $$($(1)_dir)/route.rpt
 
 # Changes to the routed database
-$(1)_eco_prepare := $$(wildcard flow/$(1)/eco_prepare.tcl)
+$(1)_eco_prepare  := $$(wildcard flow/$(1)/eco_prepare.tcl)
+$(1)_eco_transfer := $$(wildcard flow/$(1)/eco_transfer.tcl)
 
 $$($(1)_dir)/eco.stamp: FORCE $$($(1)_dir)/route.odb $(RCX_FILES)
 	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/route.odb $$($(1)_sdc_files) $$(wildcard constraints/$(1)/shift*.sdc) \
-	    flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_eco_prepare) $$($(1)_setup) $(FLOW_LIB) $(ROUTED_REPAIR) $(RCX_FILES)
+	    flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_eco_prepare) $$($(1)_eco_transfer) $$($(1)_setup) $(FLOW_LIB) \
+	    $(ROUTED_REPAIR) $(RCX_FILES)
 
 # The level's own changes first, where it has any. Then one repair pass
 # under the constraints of scan shift, whose ports keep no hold margin, and
-# the last under the flow's. In the other order the shift pass rebuffered a
+# one under the flow's. In the other order the shift pass rebuffered a
 # partition's core reset tree and left its recovery check 0.12 ns short.
+# A level with transfers between its clock ports pads their hold last.
 $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.stamp $$($(1)_dir)/route.odb
 	@echo "routed changes of $(1)"
 	@from=route; \
@@ -240,9 +243,15 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.stamp $$($(1)_dir)/route.odb
 	env $$($(1)_env) ECO_STEP=repair ECO_SDC=$$(or $$(wildcard constraints/$(1)/shift_repair.sdc),constraints/$(1)/shift.sdc) ECO_FROM=$$$$from ECO_TO=eco_shift \
 	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_shift.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/eco_shift.log; exit 1; }
-	@env $$($(1)_env) ECO_STEP=repair ECO_SDC=$$($(1)_sdc) ECO_FROM=eco_shift ECO_TO=eco \
+	@env $$($(1)_env) ECO_STEP=repair ECO_SDC=$$($(1)_sdc) ECO_FROM=eco_shift ECO_TO=$$(if $$($(1)_eco_transfer),eco_flow,eco) \
 	    $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_flow.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/eco_flow.log; exit 1; }
+	@if [ -n "$$($(1)_eco_transfer)" ]; then \
+	    env $$($(1)_env) ECO_STEP=transfer ECO_SDC=$$($(1)_sdc) ECO_FROM=eco_flow ECO_TO=eco \
+	        $(PNR) $(PNR_LOG) $$($(1)_dir)/eco_transfer.log flow/eco.tcl > /dev/null \
+	        || { tail -20 $$($(1)_dir)/eco_transfer.log; exit 1; }; \
+	    grep '^transfer endpoints' $$($(1)_dir)/eco_transfer.log; \
+	fi
 	@cat $$($(1)_dir)/eco.rpt
 
 # Fill and final files

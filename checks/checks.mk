@@ -6,7 +6,7 @@ include tools/equiv.mk
 
 BUILD ?= build
 
-.PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations \
+.PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations report-transfer-endpoints delivered-clocks check-delivered-clocks check-delivered-clocks-bad \
     check-floorplan-link_pair check-floorplan-daq_top \
     report-clock-relations-link_pair report-clock-relations-daq_top \
     own-checks check-flat-timing check-clocks check-utilization check-reset-x \
@@ -14,7 +14,7 @@ BUILD ?= build
 
 # Checks of the routed block that make signoff runs after sign-off
 OWN_CHECKS_LIST := check-flat-timing check-clocks check-utilization check-reset-x check-gating \
-    check-rate-switch
+    check-rate-switch check-delivered-clocks
 
 # Layout read by the floorplan check: placed, or final for the routed DEF
 CHECK_STAGE ?= placed
@@ -307,3 +307,57 @@ ci-checks:
 	done; \
 	echo "=== summary"; cat $(BUILD)/ci_checks.rpt; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Tight hold endpoints
+# ---------------------------------------------------------------------------
+
+# Partition endpoints within 0.05 ns of a hold miss in mode half at the fast
+# corner, flat, with their flat setup slack in mode full at the slow corner
+transfer_dir := $(BUILD)/daq_top/transfers
+
+report-transfer-endpoints: $(flat_inputs)
+	@mkdir -p $(transfer_dir)
+	@failed=0; \
+	transfer_settings="HOLD_LIMIT=0.05 HOLD_MODE=half SETUP_MODE=full ENDPOINT_LIST=$(transfer_dir)/hold.txt SETUP_LIST=$(transfer_dir)/setup.txt"; \
+	$(call flat_session,checks/transfer_endpoints.tcl,fast,$(transfer_dir)/hold.rpt,$$transfer_settings STEP=hold); \
+	$(call flat_session,checks/transfer_endpoints.tcl,slow,$(transfer_dir)/setup.rpt,$$transfer_settings STEP=setup); \
+	[ $$failed = 0 ] && python3 checks/transfer_endpoints.py $(transfer_dir)/hold.txt $(transfer_dir)/setup.txt \
+	    "hold half fast and setup full slow, flat" > $(transfer_dir)/transfer_endpoints.rpt || failed=1; \
+	cat $(transfer_dir)/transfer_endpoints.rpt; exit $$failed
+
+# ---------------------------------------------------------------------------
+# Clocks that the top delivers to the partitions
+# ---------------------------------------------------------------------------
+
+# Early and late arrivals at every partition clock pin of the routed top,
+# one session for each mode and corner, and the spreads of the partition's
+# transfers. 'make delivered-clocks RUN="..."' writes the partition's
+# constraint file from them. The check fails where the routed top delivers
+# more spread than that file allows.
+delivered_dir      := $(BUILD)/daq_top/delivered
+delivered_arrivals := $(foreach mode,full half,$(foreach corner,slow fast,$(delivered_dir)/$(mode)_$(corner).txt))
+delivered_file     := constraints/link_pair/delivered_clocks.tcl
+
+$(delivered_dir)/%.txt: $(BUILD)/daq_top/final_timing.rpt flow/delivered_clocks.tcl $(FLOW_LIB)
+	@mkdir -p $(@D)
+	@env $(daq_top_env) CORNER=$(lastword $(subst _, ,$*)) MODE_SDC=constraints/daq_top/$(firstword $(subst _, ,$*)).sdc \
+	    ARRIVALS=$@.part $(PNR) $(PNR_LOG) $(basename $@).log flow/delivered_clocks.tcl > /dev/null \
+	    || { tail -20 $(basename $@).log; exit 1; }
+	@mv $@.part $@
+
+delivered-clocks: $(delivered_arrivals)
+	@test -n "$(RUN)" || { echo "RUN names the layout, for example RUN=\"run R18\""; exit 1; }
+	@python3 flow/delivered_clocks.py write $(delivered_file) "$(RUN)" $(delivered_arrivals)
+
+check-delivered-clocks: $(delivered_arrivals)
+	@python3 flow/delivered_clocks.py check $(delivered_file) $(delivered_arrivals)
+
+# The constraints with every figure cut to nothing must fail
+check-delivered-clocks-bad: $(delivered_arrivals)
+	@mkdir -p $(delivered_dir)/bad
+	@sed -E 's/^( +(full|half) +clk_[a-z]+ +clk_[a-z]+ +)[0-9.]+ +[0-9.]+$$/\10.000  0.000/' $(delivered_file) \
+	    > $(delivered_dir)/bad/delivered_clocks.tcl
+	@failed=0; python3 flow/delivered_clocks.py check $(delivered_dir)/bad/delivered_clocks.tcl $(delivered_arrivals) \
+	    > $(delivered_dir)/bad/check.rpt || failed=1; \
+	checks/expect_failures.sh $$failed $(delivered_dir)/bad/check.rpt "hold  half  clk_word  -> clk_core"

@@ -692,17 +692,27 @@ skew at the transfer and crossing register pairs    0.3 ns
 
 Balance is checked flat across both levels in both rate modes.
 
-Each partition is signed off with its word, core and transmit clocks
-arriving together at its pins, and the hold of its word-to-core transfer
-registers and scan lockup latches rests on that. After routing, the top
-measures the three pins of every partition on extracted wires, in mode full
-at the slow corner, and delays the earlier ones towards the latest by one
-``buf_4`` stage (about 0.15 ns) a pass at most, over up to three passes,
-and only where a pin lags by more than 60% of a stage. The spread left is
-0.053 ns at most (run R14). In mode half at the fast corner, one pin's
-early rise still runs up to 0.17 ns ahead of another's late rise, and the
-word-to-core transfers of ``u_pair1`` miss hold there by 0.005 ns flat, an
-open item. A lockup latch is followed by a delay cell
+Each PLL clock reaches its mux inputs through one root buffer and a trunk
+of three ``buf_4`` stages, which also clock the mux control registers.
+clk_80 has one root buffer and one trunk for the word mux, the core mux
+and the transmit gate, and ``ring_clk`` a trunk of the same depth ahead of
+its test mux. The rest of each tree's root delay stands after the muxes.
+In mode half the word and core trees both carry clk_80, so a transfer
+between them shares the root buffer and the trunk, and reconvergence
+pessimism removal gives back their derates (0.035 ns at the fast corner,
+run R18). In mode full the two trees carry different clocks and nothing is
+shared. The test clock enters at the test muxes, after the trunks, so every
+tree loses the same three stages in scan shift.
+
+After routing, the top measures the word, core and transmit pins of every
+partition on extracted wires, in mode full at the slow corner, and delays
+the earlier ones towards the latest by one ``buf_4`` stage (about 0.15 ns)
+a pass at most, over up to three passes, and only where a pin lags by more
+than 60% of a stage. The pins still differ by up to 60% of a stage, and
+the derates act on the whole tree of each clock. Each partition's
+constraints therefore carry, for each pair of its clocks with transfers
+between them, the spread of rising edges that the routed top delivers
+(section 12.7). A lockup latch is followed by a delay cell
 (``sg13g2_dlygate4sd2_1``), because it opens on the falling edge of one
 tree while the next flop samples on the rising edge of another, and at the
 fast corner the fall of the top's core root and the rise of its word root
@@ -803,7 +813,12 @@ edge, u_pair0 to the west, with 30 um channels between them (limit 40 um),
 so that each partition's PHY pins face the PHY row. A strip of six rows
 between the partitions and the north edge holds the buffer of every PHY
 port, since each port of the block must meet a buffer before a partition
-pin. The top owns a band of 340 um along the south edge. The main
+pin. Each buffer stands under its port, so the buffers fill the upper
+three rows and the lower three stay empty. The strip's height is set by
+the wires that run along it to the west channel rather than by its cells.
+With three rows, and the band three rows taller, global routing overflowed
+at the strip's west end (three times the capacity near x = 29 um) and
+stopped (run R18). The top owns a band of 340 um along the south edge. The main
 dimensions are given below, as the flow derives them from the first
 scan-inserted synthesis (run R03 of the run records).
 
@@ -813,7 +828,7 @@ Item                          Size (um)            Set by
 SRAM macro                    784.48 x 191.34      kit
 partition                     1,352.16 x 979.02    SRAM column, 52% start
 channel between partitions    30.24                limit 40
-port buffer strip height      22.68                six rows
+port buffer strip height      22.68                six rows, wires along it
 south band height             340.20               strip over the SRAMs
 block                         5,559.84 x 1,345.68  row, strip and band
 ============================= ==================== =========================
@@ -940,7 +955,8 @@ south margin           3.78        one row, grid vias inside the outline
 south band             336.42      derandomizer SRAM (191.34), its halo and
                                    the strip above it for the read buses
 partition              979.02      SRAM column
-port buffer strip      22.68       six rows, one buffer per PHY port
+port buffer strip      22.68       six rows, wires along it, one buffer
+                                   per PHY port in the upper three
 north margin           3.78        one row
 block                  1,345.68
 ====================== =========== ==========================================

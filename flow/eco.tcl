@@ -43,10 +43,10 @@ if {[info exists kept_port_buffers]} {
     puts "port buffers kept out of repair: [keep_port_buffers $kept_port_buffers]"
 }
 
-if {$::env(ECO_STEP) eq "prepare"} {
-    source flow/$design/eco_prepare.tcl
-} else {
-    source flow/$design/eco.tcl
+switch $::env(ECO_STEP) {
+    prepare  { source flow/$design/eco_prepare.tcl }
+    transfer { source flow/$design/eco_transfer.tcl }
+    default  { source flow/$design/eco.tcl }
 }
 
 write_route_report $build/$::env(ECO_TO).rpt $build/eco_drc.rpt

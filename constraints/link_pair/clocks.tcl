@@ -60,6 +60,34 @@ foreach {clock period} $clock_periods {
 }
 
 # ---------------------------------------------------------------------------
+# Transfers between clock ports
+# ---------------------------------------------------------------------------
+
+# The top's trees reach the clock pins at different times, derates and
+# shared stages counted, where the ports here arrive together. Each
+# transfer meets the spread that the routed top delivers in this mode, on
+# top of the clocks' own uncertainty. The spreads are of rising edges, and
+# the lockup latches' paths from falling edges keep the clocks' own. The
+# layout's constraints leave them out, and a routed stage of its own pads
+# the transfers' hold against them.
+source [file join $here delivered_clocks.tcl]
+if {![info exists spread_sides]} {
+    set spread_sides {hold setup}
+}
+foreach {spread_mode launch capture hold setup} $delivered_spread {
+    if {$spread_mode ne $mode} {
+        continue
+    }
+    if {"hold" in $spread_sides} {
+        set_clock_uncertainty -hold [expr {0.05 + $hold}] -rise_from [get_clocks $launch] -rise_to [get_clocks $capture]
+    }
+    if {"setup" in $spread_sides} {
+        set_clock_uncertainty -setup [expr {0.03 * [dict get $clock_periods $capture] + $setup}] \
+            -rise_from [get_clocks $launch] -rise_to [get_clocks $capture]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Derates
 # ---------------------------------------------------------------------------
 

@@ -5,6 +5,7 @@
 # Full rate with test_mode and scan_en left free, so that the reset bypass
 # and the shift paths are timed and repaired along with the functional ones.
 set mode full
+set spread_sides {}
 set here [file dirname [info script]]
 
 source [file join $here clocks.tcl]

@@ -154,6 +154,10 @@ set hold_margin       0.10
 set routed_setup_margin 0.05
 set routed_cap_margin   10
 set routed_slew_margin  11
+
+# Hold of the transfers between clock ports, padded after the routed repair
+set transfer_hold_cell   sg13g2_buf_1
+set transfer_max_buffers 4
 # The SRAM's Liberty limits at the slow corner, on input slew and on the
 # load of an output
 set sram_input_slew_limit  0.5952

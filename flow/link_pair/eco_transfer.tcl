@@ -1,0 +1,106 @@
+# ===========================================================================
+# eco_transfer.tcl : link_pair hold of the transfers between clock ports
+# ===========================================================================
+
+# The top delivers the clocks of a transfer with a spread that the repair
+# leaves out for hold. With it, the repair padded the word-to-core transfers
+# with delay cells up to its margin, 0.67 ns at the slow corner where 0.3
+# would have served, and they lost their setup at full rate. Here each
+# endpoint under the hold target gets buffers at its D pin, one at a time,
+# only as many as it needs and none that takes its setup under the target.
+# A buffer gives 1.9 times its fast-corner delay at the slow corner, a
+# delay cell 2.1 times.
+
+# ---------------------------------------------------------------------------
+# Spread of each transfer
+# ---------------------------------------------------------------------------
+
+# Hold takes the worse of the two rate modes, setup the mode full of these
+# constraints
+source constraints/link_pair/delivered_clocks.tcl
+set hold_spreads {}
+foreach {mode launch capture hold setup} $delivered_spread {
+    set key [list $launch $capture]
+    if {![dict exists $hold_spreads $key] || [dict get $hold_spreads $key] < $hold} {
+        dict set hold_spreads $key $hold
+    }
+    if {$mode eq "full"} {
+        set_clock_uncertainty -setup [expr {0.03 * [get_property [get_clocks $capture] period] + $setup}] \
+            -rise_from [get_clocks $launch] -rise_to [get_clocks $capture]
+    }
+}
+dict for {key hold} $hold_spreads {
+    lassign $key launch capture
+    set_clock_uncertainty -hold [expr {0.05 + $hold}] -rise_from [get_clocks $launch] -rise_to [get_clocks $capture]
+}
+
+foreach corner {slow fast} {
+    write_extracted_wires $build/eco_transfer_$corner.spef $corner
+    read_spef -corner $corner $build/eco_transfer_$corner.spef
+}
+
+# ---------------------------------------------------------------------------
+# Endpoints
+# ---------------------------------------------------------------------------
+
+proc pin_slack {pin delay corner} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "no $delay path to $pin at the $corner corner"
+    }
+    get_property [lindex $paths 0] slack
+}
+
+set endpoints {}
+dict for {key hold} $hold_spreads {
+    lassign $key launch capture
+    foreach path [find_timing_paths -path_delay min -corner fast -from [get_clocks $launch] -to [get_clocks $capture] \
+                      -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {$pin ni $endpoints} {
+            lappend endpoints $pin
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Buffers
+# ---------------------------------------------------------------------------
+
+set block  [ord::get_db_block]
+set report [open $build/eco_transfer.rpt w]
+puts $report [format "%-56s %8s %8s %8s %8s %s" endpoint hold setup hold_now setup_now buffers]
+set total 0
+global_route -start_incremental
+foreach pin $endpoints {
+    set hold_before  [pin_slack $pin min fast]
+    set setup_before [pin_slack $pin max slow]
+    set hold  $hold_before
+    set setup $setup_before
+    set added 0
+    set inst  [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    set unit  [$block getDbUnitsPerMicron]
+    set location [lmap value [$inst getLocation] {expr {double($value) / $unit}}]
+    while {$hold < $hold_margin && $added < $transfer_max_buffers} {
+        set buffer [insert_buffer -buffer_cell $transfer_hold_cell -load_pins [get_pins $pin] -location $location \
+                        -buffer_name transfer_hold -net_name transfer_hold]
+        set hold_next  [pin_slack $pin min fast]
+        set setup_next [pin_slack $pin max slow]
+        if {$setup_next < $routed_setup_margin} {
+            remove_buffers [list [get_full_name $buffer]]
+            break
+        }
+        set hold  $hold_next
+        set setup $setup_next
+        incr added
+    }
+    incr total $added
+    puts $report [format "%-56s %8.3f %8.3f %8.3f %8.3f %d" $pin $hold_before $setup_before $hold $setup $added]
+}
+close $report
+puts "transfer endpoints under the hold target: [llength $endpoints], buffers added: $total"
+
+adopt_cells_in_fences
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/eco_drc.rpt
