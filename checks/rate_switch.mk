@@ -14,10 +14,12 @@ TECH_LEF      ?= $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF      ?= $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CELL_LIB_slow ?= $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_typ  ?= $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast ?= $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM          ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_LEF      ?= $(PDK_REF)/sg13g2_sram/lef/$(SRAM).lef
 SRAM_LIB_slow ?= $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_LIB_typ  ?= $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_LIB_fast ?= $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 RATE_SWITCH_SIM     ?= tools/rate_switch_sim.sh
 RATE_SWITCH_THREADS ?= 4
@@ -27,7 +29,7 @@ FIRST_STAGES        ?= checks/first_stages.txt
 .PHONY: check-rate-switch check-rate-switch-bad check-rate-switch-bad-timing check-rate-switch-bad-scan first-stages
 
 rate_switch_dir     := $(BUILD)/rate_switch
-rate_switch_corners := slow typ
+rate_switch_corners := slow typ fast
 rate_switch_entries := $(rate_switch_dir)/scan_entries.txt
 
 # ---------------------------------------------------------------------------
@@ -106,8 +108,7 @@ rate_switch_run = env RATE_SWITCH_SIM=$(RATE_SWITCH_SIM) RATE_SWITCH_MODELS="$(r
 check-rate-switch: $(foreach corner,$(rate_switch_corners),$(call rate_switch_inputs,$(corner))) $(FIRST_STAGES) \
     $(rate_switch_entries)
 	@failed=0; \
-	$(call rate_switch_run,slow,$(rate_switch_dir)/slow,$(rate_switch_dir)/daq_top_slow.sdf) || failed=1; \
-	$(call rate_switch_run,typ,$(rate_switch_dir)/typ,$(rate_switch_dir)/daq_top_typ.sdf) || failed=1; \
+	$(foreach corner,$(rate_switch_corners),$(call rate_switch_run,$(corner),$(rate_switch_dir)/$(corner),$(rate_switch_dir)/daq_top_$(corner).sdf) || failed=1;) \
 	exit $$failed
 
 # ---------------------------------------------------------------------------
@@ -177,30 +178,37 @@ check-rate-switch-bad-timing: $(call rate_switch_inputs,slow) $(FIRST_STAGES) $(
 	checks/expect_failures.sh $$? $(rate_switch_hold_dir)/list.rpt "first stages" "$$dropped\$$" \
 	    || { echo "check-rate-switch-bad-timing: expected the list without $$dropped to fail"; exit 1; }
 
-# A copy of the slow delays with a 2 ns hold at the data pin of a flop that
-# the transmit tree enters from the ring tree, and at the scan data pin of
-# a flop of the transmit tree inside its segment, must fail on both holds.
+# A copy of the delays with a 2 ns hold at the data pin of a flop that the
+# transmit tree enters from the ring tree, and at the scan data pin of a
+# flop of the transmit tree inside its segment, must fail on both holds.
 # The scan entries keep their own violations and fail on no other item.
-rate_switch_scan_dir   := $(rate_switch_dir)/bad_scan
-rate_switch_scan_sdf   := $(rate_switch_scan_dir)/daq_top_slow.sdf
-rate_switch_scan_entry := u_fast_command.queue_write_pointer[2]$$_DFFE_PN0P_
-rate_switch_scan_inner := u_fast_command.bx_number[5]$$_DFFE_PP1P_
+# The case runs at the fast corner too, where setup at D and at SCD of some
+# entries lie 0.1 ps apart.
+rate_switch_scan_corners := slow fast
+rate_switch_scan_targets := $(foreach corner,$(rate_switch_scan_corners),check-rate-switch-bad-scan-$(corner))
+rate_switch_scan_entry   := u_fast_command.queue_bx[1][0]$$_DFFE_PN0P_
+rate_switch_scan_inner   := u_fast_command.bx_number[5]$$_DFFE_PP1P_
 
-check-rate-switch-bad-scan: $(call rate_switch_inputs,slow) $(FIRST_STAGES) $(rate_switch_entries)
-	@mkdir -p $(rate_switch_scan_dir)
+.PHONY: $(rate_switch_scan_targets)
+
+$(rate_switch_scan_targets): check-rate-switch-bad-scan-%: $(rate_switch_dir)/daq_top_%.sdf $(rate_switch_dir)/link_pair_%.sdf \
+    $(rate_switch_dir)/latency_%.txt $(BUILD)/daq_top/final.v $(BUILD)/link_pair/final.v $(FIRST_STAGES) $(rate_switch_entries)
+	@mkdir -p $(rate_switch_dir)/bad_scan_$*
 	@grep -q -F '$(rate_switch_scan_entry) ' $(rate_switch_entries) \
 	    && ! grep -q -F '$(rate_switch_scan_inner) ' $(rate_switch_entries) \
-	    || { echo 'check-rate-switch-bad-scan: $(rate_switch_scan_entry) must be a scan entry, $(rate_switch_scan_inner) not'; exit 1; }
-	@python3 tests/cases/bad_hold_sdf.py $(rate_switch_dir)/daq_top_slow.sdf $(rate_switch_scan_sdf).entry \
+	    || { echo '$@: $(rate_switch_scan_entry) must be a scan entry, $(rate_switch_scan_inner) not'; exit 1; }
+	@python3 tests/cases/bad_hold_sdf.py $(rate_switch_dir)/daq_top_$*.sdf $(rate_switch_dir)/bad_scan_$*/daq_top_$*.sdf.entry \
 	    '$(rate_switch_scan_entry)' D 2000
-	@python3 tests/cases/bad_hold_sdf.py $(rate_switch_scan_sdf).entry $(rate_switch_scan_sdf) \
+	@python3 tests/cases/bad_hold_sdf.py $(rate_switch_dir)/bad_scan_$*/daq_top_$*.sdf.entry $(rate_switch_dir)/bad_scan_$*/daq_top_$*.sdf \
 	    '$(rate_switch_scan_inner)' SCD 2000
-	@{ $(call rate_switch_run,slow,$(rate_switch_scan_dir)/run,$(rate_switch_scan_sdf)); } > /dev/null; \
-	checks/expect_failures.sh $$? $(rate_switch_scan_dir)/run/rate_switch.rpt "timing checks" \
-	    '$(rate_switch_scan_entry) ' '$(rate_switch_scan_inner) ' \
-	    && grep -F '$(rate_switch_scan_entry) ' $(rate_switch_scan_dir)/run/rate_switch.rpt | grep -q ' hold at D, .* FAIL$$' \
-	    && grep -F '$(rate_switch_scan_inner) ' $(rate_switch_scan_dir)/run/rate_switch.rpt | grep -q ' hold at SCD, .* FAIL$$' \
-	    && grep -q 'asynchronous scan entries .* PASS$$' $(rate_switch_scan_dir)/run/rate_switch.rpt \
-	    && ! grep -v -e 'timing checks' -e 'unexpected violations' $(rate_switch_scan_dir)/run/rate_switch.rpt | grep -q ' FAIL$$' \
-	    && test $$(grep -c 'unexpected violations' $(rate_switch_scan_dir)/run/rate_switch.rpt) -eq 2 \
-	    || { echo 'check-rate-switch-bad-scan: expected the holds at $(rate_switch_scan_entry)/D and $(rate_switch_scan_inner)/SCD alone to fail'; exit 1; }
+	@report=$(rate_switch_dir)/bad_scan_$*/run/rate_switch.rpt; \
+	{ $(call rate_switch_run,$*,$(rate_switch_dir)/bad_scan_$*/run,$(rate_switch_dir)/bad_scan_$*/daq_top_$*.sdf); } > /dev/null; \
+	checks/expect_failures.sh $$? $$report "timing checks" '$(rate_switch_scan_entry) ' '$(rate_switch_scan_inner) ' \
+	    && grep -F '$(rate_switch_scan_entry) ' $$report | grep -q ' hold at D, .* FAIL$$' \
+	    && grep -F '$(rate_switch_scan_inner) ' $$report | grep -q ' hold at SCD, .* FAIL$$' \
+	    && grep -q 'asynchronous scan entries .* PASS$$' $$report \
+	    && ! grep -v -e 'timing checks' -e 'unexpected violations' $$report | grep -q ' FAIL$$' \
+	    && test $$(grep -c 'unexpected violations' $$report) -eq 2 \
+	    || { echo '$@: expected the holds at $(rate_switch_scan_entry)/D and $(rate_switch_scan_inner)/SCD alone to fail'; exit 1; }
+
+check-rate-switch-bad-scan: $(rate_switch_scan_targets)

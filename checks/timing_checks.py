@@ -27,6 +27,11 @@ FIRST_STAGE_PATTERN = "*.meta$*"
 ENTRY_PIN = "SCD"
 ENTRY_CHECKS = {"setup", "hold"}
 
+# The SDF and the violation list both give limits to 0.1 ps, so a pin is
+# matched to a limit within half of that. Setup at D and at SCD of one flop
+# differ by 0.1 ps at the fast corner.
+LIMIT_MATCH_PS = 0.05
+
 CHECK = re.compile(r"\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH|PERIOD) (?:\((?:posedge|negedge) )?(\w+)")
 INSTANCE = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 
@@ -157,7 +162,7 @@ def judge(violations, stages, entries, design, scopes):
         for prefix, limits in scopes:
             if instance.startswith(prefix):
                 pins = {pin for pin, value in limits.get((instance[len(prefix):], check), [])
-                        if abs(value - limit) < 0.15}
+                        if abs(value - limit) < LIMIT_MATCH_PS}
                 break
         pin_name = "/".join(sorted(pins)) or "unknown pin"
 

@@ -13,8 +13,6 @@ set spef   $::env(SPEF)
 # Layout and wires
 # ---------------------------------------------------------------------------
 
-# The rules hold one process corner, so each level's wires are extracted
-# once and serve every corner.
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $::env(LAYOUT)
