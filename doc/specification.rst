@@ -311,7 +311,12 @@ been rewritten. For a rate change this holds from the moment the core
 domain's synchronizer of ``rate_half`` changes. Until the core clock has
 then run three BX in a row at the requested rate, every write is invalid,
 because a frame may have been held up by the stopped clock and its BX is no
-longer known.
+longer known. After a core reset alone, with the core domain leaving reset
+in BX r (section 8), writes are invalid until the core clock has run the
+three BX that follow r at its rate, so the first valid write is made in the
+write slot of BX r+4 and holds the entry of BX r+2 at full rate or of BX r+1
+at half rate. With the reset input rising in BX t, that is the entry of BX
+t+2, or of BX t+3 at full rate when the input rises in core phase 1 or 2.
 
 3.8 SEC-DED (64,57)
 -------------------

@@ -170,6 +170,7 @@ package bench_pkg;
     int              phase;
     int              count;
     bit              restart;
+    bit              round_end;
   } frame_record_t;
 
   typedef struct {
@@ -188,6 +189,10 @@ package bench_pkg;
   // change, bx_count break)
   span_t invalidations[$];
 
+  // Lone core resets, from the BX in which the reset input fell to the last
+  // BX whose entry stays invalid once the domain has left reset
+  span_t core_restarts[$];
+
   // Faults for the next frames of each link, then the standing fault
   fault_t fault_plan[8][$];
   fault_t fault_default[8] = '{default: FAULT_NONE};
@@ -199,7 +204,8 @@ package bench_pkg;
   // Search, bitslip and confirm as the PHY sees them
   // =========================================================================
 
-  localparam int LOCK_HEADERS = 16;
+  localparam int LOCK_HEADERS    = 16;
+  localparam int CONFIRM_HEADERS = 4;
 
   // Length and BX of the last bitslip burst, and BX of the last cause that
   // restarts a search, per link
@@ -222,6 +228,11 @@ package bench_pkg;
   // next word reset
   bit     confirm_miss_request[8]  = '{default: 1'b0};
   int     search_rounds_request[8] = '{default: 0};
+
+  // A round of 15 good headers and a bad one after the next confirm miss,
+  // and the BX of the last bad header that ended a round, per link
+  bit     restart_round_request[8] = '{default: 1'b0};
+  longint round_end_bx[8]          = '{default: -1};
 
   // Frames that end in a 1, so that the offset just below the header's
   // sees 2'b11 in every frame and must never survive the search
@@ -558,6 +569,9 @@ package bench_pkg;
   function automatic expectation_t entry_expectation(int link, longint source_bx, longint l1a_bx);
     if (in_spans(must_invalid[link], source_bx))
       return EXPECT_INVALID;
+    foreach (core_restarts[i])
+      if (l1a_bx + 4 > core_restarts[i].first && source_bx <= core_restarts[i].last)
+        return EXPECT_INVALID;
     foreach (invalidations[i])
       if (source_bx + 3 < invalidations[i].first && l1a_bx + 4 > invalidations[i].last)
         return EXPECT_INVALID;

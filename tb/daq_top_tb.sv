@@ -741,6 +741,8 @@ module daq_top_tb;
     int          bursts[8];
     int          target;
     bit          waiting;
+    longint      latest_end;
+    longint      earliest_end;
     logic [31:0] values[8];
     required_groups.push_back("resets");
     latency   = random_range(20, 120);
@@ -815,6 +817,53 @@ module daq_top_tb;
       check("lock", values[link][0] && values[link][9:3] == 7'((127 + 16 * link + 1) % 128),
             $sformatf("STATUS of link %0d reads %h after the PHY put the header at offset %0d",
                       link, values[link], (127 + 16 * link + 1) % 128));
+
+    // Confirm miss with the header in the last word of the block, then a
+    // round of 15 good headers and a bad one after the restart. The search
+    // sees the first header after the miss, and it must still wait for 16
+    // matches after the round.
+    foreach (offset_target[link]) begin
+      offset_target[link]         = 100 + link;
+      confirm_miss_request[link]  = 1'b1;
+      restart_round_request[link] = 1'b1;
+    end
+    word_reset(1, 0, release_bx);
+    do begin
+      wait_bx(bx_now() + 1);
+      waiting = 1'b0;
+      foreach (round_end_bx[link])
+        if (round_end_bx[link] < release_bx)
+          waiting = 1'b1;
+    end while (waiting && bx_now() < release_bx + 2 * RELOCK_BX);
+    check("lock", !waiting,
+          $sformatf("no round after a confirm miss within %0d BX of a word reset", 2 * RELOCK_BX));
+
+    // L1As every 6 BX read the frames after the bad header on every link
+    latest_end   = round_end_bx[0];
+    earliest_end = round_end_bx[0];
+    foreach (round_end_bx[link]) begin
+      if (round_end_bx[link] > latest_end)
+        latest_end = round_end_bx[link];
+      if (round_end_bx[link] < earliest_end)
+        earliest_end = round_end_bx[link];
+    end
+    check("lock", latest_end - earliest_end <= 6,
+          $sformatf("rounds end %0d BX apart", latest_end - earliest_end));
+    for (longint source = latest_end + 1; source <= earliest_end + LOCK_HEADERS + CONFIRM_HEADERS;
+         source += 6)
+      forced_word[source + latency] = {3'b100, 29'(random32())};
+
+    // the relock after the slip is at the start of the last word
+    wait_bx(latest_end + RELOCK_BX + 10);
+    read_links(PAIR_STATUS, values);
+    foreach (values[link])
+      check("lock", values[link][0] && values[link][9:3] == 7'd96,
+            $sformatf("STATUS of link %0d reads %h after a round that followed a confirm miss",
+                      link, values[link]));
+    for (int link = 0; link < 8; link++) begin
+      check_counter(link, PAIR_LOCKS, 1, "LOCKS");
+      check_counter(link, PAIR_HDR_ERR, 0, "HDR_ERR");
+    end
     l1a_enable = 1'b1;
     wait_bx(bx_now() + 200);
     drain();
@@ -822,10 +871,16 @@ module daq_top_tb;
   endtask
 
   // ro_ready stays high across the reset, so the port is offered a transfer
-  // in the first cycle after the reset input rises.
-  task automatic core_reset();
+  // in the first cycle after the reset input rises. The input rises at a
+  // random instant of the given core phase, which decides the BX in which
+  // the domain leaves reset.
+  task automatic core_reset(int release_phase, int latency);
     longint reset_bx;
     longint release_bx;
+    longint leave_bx;
+    longint last_invalid;
+    bit     half;
+    int     period;
     ready_percent = 100;
     #2.9;
     rst_core_n = 1'b0;
@@ -836,19 +891,40 @@ module daq_top_tb;
     lost_flag_free    = 1'b1;
     busy_check_enable = 1'b0;
     wait_bx(bx_now() + 3);
-    @(posedge clk_120);
-    #0.5;
+    wait_boundary();
+    half   = rate_at(bx_now());
+    period = half ? 12475 : 8317;
+    #((release_phase * period + random_range(300, period - 300)) * 1ps);
     rst_core_n = 1'b1;
     core_release_ps.push_back(now_ps());
     release_bx = bx_now();
+
+    // out of reset at the second core edge, and the entry of BX leave_bx + 2
+    // (leave_bx + 1 at half rate) is the first one valid again
+    repeat (2)
+      if (half)
+        @(posedge clk_80);
+      else
+        @(posedge clk_120);
+    leave_bx     = bx_now();
+    last_invalid = leave_bx + (half ? 0 : 1);
     invalidate(reset_bx, release_bx + 1);
-    for (int link = 0; link < 8; link++) begin
-      forbid_valid(link, reset_bx + 1, release_bx - 4);
-      allow_invalid(link, reset_bx - 4, release_bx + 4);
-    end
-    wait_bx(bx_now() + 3);
+    core_restarts.push_back(make_span(reset_bx, last_invalid));
+    for (int link = 0; link < 8; link++)
+      allow_invalid(link, reset_bx - 4, last_invalid);
+
+    // L1As on the last entry left invalid and the first valid one. No other
+    // L1A comes in the 12 BX before them, which keeps the pair within the
+    // accepted rule.
+    wait_bx(release_bx + 3);
     drop_window   = 1'b0;
     ready_percent = 80;
+    wait_bx(last_invalid + latency - 12);
+    quiet_words = 1'b1;
+    forced_word[last_invalid + latency]     = {3'b100, 29'(random32())};
+    forced_word[last_invalid + latency + 1] = {3'b100, 29'(random32())};
+    wait_bx(last_invalid + latency + 2);
+    quiet_words = 1'b0;
   endtask
 
   // The latencies must come back after each reset whatever the number of
@@ -870,13 +946,15 @@ module daq_top_tb;
     start_traffic(12, 80);
     wait_bx(bx_now() + 400);
 
-    core_reset();
+    // released in core phase 1 and then in phase 0, the two ends of the
+    // range of the first valid entry
+    core_reset(1, latencies[0]);
     wait_bx(bx_now() + 300);
     for (int pair = 0; pair < 4; pair++)
       ring_write(pair + 1, PAIR_LATENCY + 1, latencies[2 * pair + 1]);
     ring_sync();
     wait_bx(bx_now() + 60);
-    core_reset();
+    core_reset(0, latencies[0]);
 
     wait_bx(bx_now() + 400);
     drain();
@@ -1298,12 +1376,12 @@ module daq_top_tb;
   endtask
 
   // The stream runs dry, and one L1A comes so late that its event is built
-  // during the pause
-  task automatic late_event();
+  // during the pause. rate_half changes lead BX after the L1A.
+  task automatic late_event(int lead);
     l1a_enable = 1'b0;
     wait_bx(bx_now() + 60);
     forced_word[bx_now() + 2] = {3'b100, 29'(random32())};
-    wait_bx(bx_now() + 9);
+    wait_bx(bx_now() + 2 + lead);
   endtask
 
   task automatic run_rate_switch();
@@ -1317,10 +1395,13 @@ module daq_top_tb;
     hold_readout();
     switch_rate(1'b1, 1'b1);
     wait_bx(bx_now() + 100);
-    late_event();
+    late_event(7);
     switch_rate(1'b0, 1'b0);
     wait_bx(bx_now() + 100);
-    late_event();
+
+    // the stream is still idle when the core sees the change, and the
+    // event is finished well inside the pause
+    late_event(10);
     switch_rate(1'b1, 1'b0);
     wait_bx(bx_now() + 100);
     hold_readout();

@@ -160,14 +160,16 @@ module link_source #(
 
     // faults
     fault = fault_plan[LINK].size() > 0 ? fault_plan[LINK].pop_front() : fault_default[LINK];
-    record.restart = 1'b0;
+    record.restart   = 1'b0;
+    record.round_end = 1'b0;
     while (fault_at.size() > 0 && fault_at[0] < produced)
       void'(fault_at.pop_front());
     while (restart_at.size() > 0 && restart_at[0] < produced)
       void'(restart_at.pop_front());
     if (fault_at.size() > 0 && fault_at[0] == produced) begin
       void'(fault_at.pop_front());
-      fault = FAULT_HEADER;
+      fault            = FAULT_HEADER;
+      record.round_end = 1'b1;
     end
     if (restart_at.size() > 0 && restart_at[0] == produced) begin
       void'(restart_at.pop_front());
@@ -315,10 +317,15 @@ module link_source #(
     end
 
     // The first header after the last slip has taken effect opens the
-    // confirm frames. The third one gets a header error when asked.
+    // confirm frames. The third one gets a header error when asked, and a
+    // round may follow the restart that it causes.
     if (edges == confirm_edge && confirm_miss_request[LINK]) begin
       confirm_miss_request[LINK] = 1'b0;
       restart_at.push_back(next_header(consumed) + 2 * frame_bits());
+      if (restart_round_request[LINK]) begin
+        restart_round_request[LINK] = 1'b0;
+        fault_at.push_back(restart_at[$] + LOCK_HEADERS * frame_bits());
+      end
     end
 
     if (edges == release_edge && offset_target[LINK] >= 0 && block_phase_known) begin
@@ -375,6 +382,14 @@ module link_source #(
           forbid_valid(LINK, bx, bx + LOCK_HEADERS);
           allow_invalid(LINK, bx - 1, bx + RELOCK_BX);
           last_restart_bx[LINK] = bx;
+        end
+
+        // the search needs 16 good headers after a round's bad one, and the
+        // four confirm frames follow
+        if (record.round_end) begin
+          forbid_valid(LINK, bx, bx + LOCK_HEADERS + CONFIRM_HEADERS);
+          allow_invalid(LINK, bx, bx + RELOCK_BX);
+          round_end_bx[LINK] = bx;
         end
       end
       void'(queued.pop_front());
