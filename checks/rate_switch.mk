@@ -26,7 +26,8 @@ RATE_SWITCH_THREADS ?= 4
 RATE_SWITCH_TIMEOUT ?= 3600
 FIRST_STAGES        ?= checks/first_stages.txt
 
-.PHONY: check-rate-switch check-rate-switch-bad check-rate-switch-bad-timing check-rate-switch-bad-scan first-stages
+.PHONY: check-rate-switch check-rate-switch-bad check-rate-switch-bad-timing check-rate-switch-bad-scan \
+    check-rate-switch-bad-pins first-stages
 
 rate_switch_dir     := $(BUILD)/rate_switch
 rate_switch_corners := slow typ fast
@@ -160,6 +161,7 @@ rate_switch_hold_list  := $(rate_switch_hold_dir)/first_stages.txt
 rate_switch_hold_flop  := u_fast_command.bx_number[0]$$_DFFE_PP1P_
 rate_switch_hold_judge  = python3 checks/timing_checks.py $(rate_switch_hold_dir)/run/violations.txt $(1) \
     --scan-entries $(rate_switch_entries) --design daq_top_tb.dut --netlists daq_top $(BUILD)/daq_top/final.v link_pair $(BUILD)/link_pair/final.v \
+    --pin-changes $(rate_switch_hold_dir)/run/probed_pins.txt $(rate_switch_hold_dir)/run/pin_changes.txt \
     daq_top_tb.dut=$(rate_switch_hold_sdf) \
     $(foreach partition,u_pair0 u_pair1 u_pair2 u_pair3,daq_top_tb.dut.$(partition)=$(rate_switch_dir)/link_pair_slow.sdf)
 
@@ -186,7 +188,7 @@ check-rate-switch-bad-timing: $(call rate_switch_inputs,slow) $(FIRST_STAGES) $(
 # entries lie 0.1 ps apart.
 rate_switch_scan_corners := slow fast
 rate_switch_scan_targets := $(foreach corner,$(rate_switch_scan_corners),check-rate-switch-bad-scan-$(corner))
-rate_switch_scan_entry   := u_fast_command.queue_bx[1][0]$$_DFFE_PN0P_
+rate_switch_scan_entry   := u_fast_command.queue_bx[2][2]$$_DFFE_PN0P_
 rate_switch_scan_inner   := u_fast_command.bx_number[5]$$_DFFE_PP1P_
 
 .PHONY: $(rate_switch_scan_targets)
@@ -212,3 +214,34 @@ $(rate_switch_scan_targets): check-rate-switch-bad-scan-%: $(rate_switch_dir)/da
 	    || { echo '$@: expected the holds at $(rate_switch_scan_entry)/D and $(rate_switch_scan_inner)/SCD alone to fail'; exit 1; }
 
 check-rate-switch-bad-scan: $(rate_switch_scan_targets)
+
+# The violations of the typical run of check-rate-switch, with one setup
+# added at a scan entry whose D and SCD share its limit. It is timed at a
+# change of D, and SCD does not change within the limit before its clock
+# edge, so the recorded changes give D, and that setup must fail alone.
+rate_switch_pins_run  := $(rate_switch_dir)/typ
+rate_switch_pins_dir  := $(rate_switch_dir)/bad_pins
+rate_switch_pins_list := $(rate_switch_pins_dir)/violations.txt
+
+check-rate-switch-bad-pins: $(rate_switch_dir)/link_pair_typ.sdf $(rate_switch_dir)/daq_top_typ.sdf $(FIRST_STAGES) $(rate_switch_entries)
+	@for file in violations.txt probed_pins.txt pin_changes.txt; do \
+	    test -s $(rate_switch_pins_run)/$$file \
+	        || { echo "$@: no $(rate_switch_pins_run)/$$file, run make check-rate-switch first"; exit 1; }; \
+	done
+	@mkdir -p $(rate_switch_pins_dir)
+	@entry=$$(PYTHONPATH=checks python3 tests/cases/bad_pin_changes.py $(rate_switch_pins_run)/violations.txt \
+	    $(rate_switch_pins_run)/probed_pins.txt $(rate_switch_pins_run)/pin_changes.txt $(FIRST_STAGES) \
+	    $(rate_switch_entries) daq_top_tb.dut u_pair1. $(rate_switch_dir)/link_pair_typ.sdf $(rate_switch_pins_list)) \
+	    || exit 1; \
+	report=$(rate_switch_pins_dir)/timing_checks.rpt; \
+	python3 checks/timing_checks.py $(rate_switch_pins_list) $(FIRST_STAGES) --scan-entries $(rate_switch_entries) \
+	    --design daq_top_tb.dut --netlists daq_top $(BUILD)/daq_top/final.v link_pair $(BUILD)/link_pair/final.v \
+	    --pin-changes $(rate_switch_pins_run)/probed_pins.txt $(rate_switch_pins_run)/pin_changes.txt \
+	    daq_top_tb.dut=$(rate_switch_dir)/daq_top_typ.sdf \
+	    $(foreach partition,u_pair0 u_pair1 u_pair2 u_pair3,daq_top_tb.dut.$(partition)=$(rate_switch_dir)/link_pair_typ.sdf) \
+	    > $$report; \
+	checks/expect_failures.sh $$? $$report "timing checks" "$$entry 1 setup at D (of D/SCD" \
+	    && grep -v '^timing checks' $(rate_switch_pins_run)/timing_checks.rpt > $(rate_switch_pins_dir)/run.rpt \
+	    && grep -v '^timing checks' $$report | grep -v -F "$$entry 1 setup at D (of" > $(rate_switch_pins_dir)/copy.rpt \
+	    && cmp -s $(rate_switch_pins_dir)/run.rpt $(rate_switch_pins_dir)/copy.rpt \
+	    || { echo "$@: expected the setup at D of $$entry alone to fail"; exit 1; }

@@ -39,13 +39,22 @@ for file in "$top_sdf" "$partition_sdf" "$latency" "$top_netlist" "$partition_ne
     [ -s "$file" ] || stop "$file is missing"
 done
 
+first_stages=${FIRST_STAGES:-checks/first_stages.txt}
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
 
+# The data pins of every listed flop are probed, so that the timing checks
+# can tell which pin changed where limits of several pins are equal
+python3 checks/pin_probes.py "$first_stages" --scan-entries "$SCAN_ENTRIES" --design daq_top_tb.dut \
+    --netlists daq_top "$top_netlist" link_pair "$partition_netlist" \
+    "$work/rate_switch_pins.sv" "$work/probed_pins.txt" > "$work/pin_probes.log" 2>&1 \
+    || stop "$(tail -1 "$work/pin_probes.log")"
+
 # shellcheck disable=SC2086
 printf '%s\n' $RATE_SWITCH_MODELS "$partition_netlist" "$top_netlist" $BENCH_FILES \
-    checks/rate_switch_monitor.sv > "$work/files.f"
+    checks/rate_switch_monitor.sv "$work/rate_switch_pins.sv" > "$work/files.f"
 
 # The clock ports lead the testbench by the block's mean clock latency
 lead_ps=$(awk '{ printf "%d", $1 * 1000 + 0.5 }' "$latency")
@@ -61,8 +70,9 @@ sdfs="$sdfs sdf=daq_top_tb.dut=$top_sdf"
 start=$(date +%s)
 # shellcheck disable=SC2086
 timeout "${SIM_TIMEOUT:-3600}" $RATE_SWITCH_SIM "$work/files.f" "$work" \
-    top=daq_top_tb top=rate_switch_monitor $sdfs \
-    +test=rate_switch +label="$corner" +report="$work/monitor.rpt" +lead_ps="$lead_ps"
+    top=daq_top_tb top=rate_switch_monitor top=rate_switch_pins $sdfs \
+    +test=rate_switch +label="$corner" +report="$work/monitor.rpt" +lead_ps="$lead_ps" \
+    +pin_changes="$work/pin_changes.txt"
 status=$?
 seconds=$(( $(date +%s) - start ))
 
@@ -135,15 +145,16 @@ fi
 # asynchronous input. A scan flop whose scan predecessor runs on a clock
 # asynchronous to its own may fail setup and hold at SCD, because the kit's
 # model checks SCD although scan_en is held low. A violation anywhere else
-# fails.
-first_stages=${FIRST_STAGES:-checks/first_stages.txt}
+# fails. Where the limit of a violation fits several pins of a listed flop,
+# it goes to the one pin that changed within the check, and stays open,
+# which fails, when none or more than one did.
 scopes="daq_top_tb.dut=$top_sdf"
 for partition in $partitions; do
     scopes="$scopes daq_top_tb.dut.$partition=$partition_sdf"
 done
 # shellcheck disable=SC2086
 python3 checks/timing_checks.py "$work/violations.txt" "$first_stages" --scan-entries "$SCAN_ENTRIES" \
-    --design daq_top_tb.dut \
+    --design daq_top_tb.dut --pin-changes "$work/probed_pins.txt" "$work/pin_changes.txt" \
     --netlists daq_top "$top_netlist" link_pair "$partition_netlist" $scopes \
     > "$work/timing_checks.rpt" 2> "$work/timing_checks.err"
 if [ $? -le 1 ] && [ -s "$work/timing_checks.rpt" ]; then

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import bisect
 import fnmatch
 import re
 import sys
@@ -32,8 +33,19 @@ ENTRY_CHECKS = {"setup", "hold"}
 # differ by 0.1 ps at the fast corner.
 LIMIT_MATCH_PS = 0.05
 
+# Pins whose changes the simulation records at every listed flop. Where the
+# limit of a violation fits more than one pin, the pin that changed within
+# the check's window before or after the clock edge takes it. The times are
+# counted in steps of 0.1 ps, the resolution of the simulation.
+DATA_PINS = ("D", "SCD", "SCE", "RESET_B")
+BEFORE_CLOCK = {"setup", "recovery"}
+AFTER_CLOCK = {"hold", "removal"}
+STEPS_PER_PS = 10
+STEPS_PER_NS = 10000
+
 CHECK = re.compile(r"\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH|PERIOD) (?:\((?:posedge|negedge) )?(\w+)")
 INSTANCE = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+PIN = re.compile(r"\.(\w+)\s*\(")
 
 
 class InputError(Exception):
@@ -65,9 +77,10 @@ def sdf_limits(path):
 
 
 def netlist_instances(path):
-    """Cell type and name of every instance, by module."""
+    """Cell type, name and pins of every instance, by module."""
     modules = defaultdict(list)
     module = None
+    pins = None
     for line in open(path):
         words = line.split()
         if words[:1] == ["module"]:
@@ -78,7 +91,13 @@ def netlist_instances(path):
             continue
         match = INSTANCE.match(line)
         if module and match:
-            modules[module].append((match.group(1), match.group(2).lstrip("\\")))
+            pins = []
+            modules[module].append((match.group(1), match.group(2).lstrip("\\"), pins))
+            line = line[match.end() - 1:]
+        if pins is not None:
+            pins += PIN.findall(line)
+            if line.rstrip().endswith(";"):
+                pins = None
     return modules
 
 
@@ -123,6 +142,35 @@ def read_violations(path):
     return violations
 
 
+def read_pin_changes(pin_list, record):
+    """Times of every change of each probed pin in steps, by instance and pin."""
+    pins = {}
+    for number, line in enumerate(open(pin_list), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3 or not words[0].isdigit():
+            raise InputError(f"line {number} of {pin_list} not understood")
+        pins[words[0]] = (words[1], words[2])
+    try:
+        lines = open(record).read().splitlines()
+    except FileNotFoundError:
+        raise InputError(f"no pin changes {record} from the simulation") from None
+    if not lines or lines[-1].split()[:1] != ["end"]:
+        raise InputError(f"{record} is cut short")
+
+    changes = {pin: [] for pin in pins.values()}
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split()
+        try:
+            changes[pins[words[0]]].append(round(float(words[1]) * STEPS_PER_NS))
+        except (IndexError, KeyError, ValueError):
+            raise InputError(f"line {number} of {record} not understood") from None
+    for times in changes.values():
+        times.sort()
+    return changes
+
+
 def register(name):
     """Register of a flop as the RTL names it, without the cell's suffix."""
     return name.split("$")[0]
@@ -132,26 +180,73 @@ def register(name):
 # Checks
 # ---------------------------------------------------------------------------
 
-def design_instances(top_netlist, top, partition_netlist, partition):
-    """Hierarchical name of every cell of the top and of each partition instance."""
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+def design_cells(top_netlist, top, partition_netlist, partition):
+    """Pins and simulation path of every cell of the top and of each partition instance."""
     top_instances = netlist_instances(top_netlist)[top]
     partition_instances = netlist_instances(partition_netlist)[partition]
     if not top_instances or not partition_instances:
         raise InputError(f"no module {top} in {top_netlist} or {partition} in {partition_netlist}")
-    names = [name for cell_type, name in top_instances if cell_type != partition]
-    for cell_type, name in top_instances:
-        if cell_type == partition:
-            names += [f"{name}.{inner}" for _, inner in partition_instances]
-    return names
+    cells = {}
+    for cell_type, name, pins in top_instances:
+        if cell_type != partition:
+            cells[name] = (pins, escaped(name))
+            continue
+        for _, inner, inner_pins in partition_instances:
+            cells[f"{name}.{inner}"] = (inner_pins, f"{escaped(name)}.{escaped(inner)}")
+    return cells
 
 
-def judge(violations, stages, entries, design, scopes):
+def probed_pins(cells, stages, entries):
+    """Data pins of the listed first stages and scan entries, as (instance, pin, path)."""
+    listed = sorted(name for name in cells if name in entries or register(name) in stages)
+    return [(name, pin, f"{cells[name][1]}.{pin}") for name in listed for pin in DATA_PINS if pin in cells[name][0]]
+
+
+def window(check, limit, short, time):
+    """First and last step at which a pin change falls inside the check."""
+    limit = round(limit * STEPS_PER_PS)
+    margin = limit - round(short * STEPS_PER_PS)
+    step = round(time * STEPS_PER_NS)
+
+    # A violation is timed at the second event of the model's check, which
+    # is the data pin in $setuphold and the clock in $recrem
+    if check == "setup":
+        clock = step + margin
+    elif check == "hold":
+        clock = step - margin
+    else:
+        clock = step
+    if check in BEFORE_CLOCK:
+        return clock - limit, clock
+    return clock, clock + limit
+
+
+def changed_pins(pins, changes, local, check, limit, short, time):
+    """Pins of the set that changed inside the check, or None without a record of each."""
+    if check not in BEFORE_CLOCK | AFTER_CLOCK or any((local, pin) not in changes for pin in pins):
+        return None
+    first, last = window(check, limit, short, time)
+    changed = set()
+    for pin in pins:
+        times = changes[(local, pin)]
+        if bisect.bisect_right(times, last) > bisect.bisect_left(times, first):
+            changed.add(pin)
+    return changed
+
+
+def judge(violations, stages, entries, design, scopes, changes):
     """Report lines of item, figure and verdict."""
     expected = defaultdict(list)
     crossing = defaultdict(list)
     unexpected = defaultdict(list)
     scan = 0
-    for instance, check, limit, short, _ in violations:
+    ambiguous = 0
+    decided = 0
+    for instance, check, limit, short, time in violations:
         if not instance.startswith(design + "."):
             unexpected[(instance, check, "unknown pin")].append(short)
             continue
@@ -165,6 +260,17 @@ def judge(violations, stages, entries, design, scopes):
                         if abs(value - limit) < LIMIT_MATCH_PS}
                 break
         pin_name = "/".join(sorted(pins)) or "unknown pin"
+
+        # Ambiguous limits
+        if len(pins) > 1:
+            ambiguous += 1
+            changed = changed_pins(pins, changes, local, check, limit, short, time)
+            if changed is not None and len(changed) == 1:
+                decided += 1
+                pin_name = f"{''.join(changed)} (of {pin_name}, by change)"
+                pins = changed
+            elif changed is not None:
+                pin_name += f" ({' and '.join(sorted(changed)) or 'none'} changed)"
 
         stage_pin = stages.get(register(local))
         if stage_pin and pins == {stage_pin} and check in EXPECTED_CHECKS[stage_pin]:
@@ -185,7 +291,7 @@ def judge(violations, stages, entries, design, scopes):
     others = len(violations) - count - entry_count
     summary = (f"{len(violations)} violations, {count} expected at {len({key[0] for key in expected})} first stages, "
                f"{entry_count} at {len({key[0] for key in crossing})} asynchronous scan entries, "
-               f"{others} other ({scan} at scan data)")
+               f"{others} other ({scan} at scan data), {decided} of {ambiguous} at ambiguous pins decided by change")
     lines = [("timing checks", summary, "FAIL" if others else "PASS")]
     lines += [("expected violations", figure(key, expected[key]), "PASS") for key in sorted(expected)]
     lines += [("asynchronous scan entries", figure(key, crossing[key]), "PASS") for key in sorted(crossing)]
@@ -200,6 +306,8 @@ def main():
     parser.add_argument("--scan-entries", required=True, help="scan flops fed from an asynchronous tree")
     parser.add_argument("--design", required=True, help="scope of the design in the simulation")
     parser.add_argument("--netlists", nargs=4, required=True, metavar=("TOP", "TOP_NETLIST", "PARTITION", "NETLIST"))
+    parser.add_argument("--pin-changes", nargs=2, required=True, metavar=("PINS", "RECORD"),
+                        help="probed pins, and the times at which each changed in the simulation")
     parser.add_argument("scopes", nargs="+", metavar="SCOPE=SDF")
     args = parser.parse_args()
 
@@ -208,7 +316,8 @@ def main():
         entries = read_scan_entries(args.scan_entries)
         violations = read_violations(args.violations)
         top, top_netlist, partition, partition_netlist = args.netlists
-        instances = design_instances(top_netlist, top, partition_netlist, partition)
+        instances = design_cells(top_netlist, top, partition_netlist, partition)
+        changes = read_pin_changes(*args.pin_changes)
     except (InputError, OSError) as error:
         print(f"timing_checks.py: {error}", file=sys.stderr)
         return 2
@@ -231,6 +340,15 @@ def main():
         figure += f", first missing {absent[0]}"
     lines.append(("scan entries", figure, "FAIL" if absent else "PASS"))
 
+    # Every data pin of the listed flops must be in the record
+    wanted = {(name, pin) for name, pin, _ in probed_pins(instances, stages, entries)}
+    unrecorded = sorted(wanted - set(changes))
+    figure = (f"{len(changes)} pins of {len({name for name, _ in changes})} flops, "
+              f"{sum(len(times) for times in changes.values())} changes")
+    if unrecorded:
+        figure += f", {len(unrecorded)} listed pins not recorded, first {'/'.join(unrecorded[0])}"
+    lines.append(("pin changes", figure, "FAIL" if unrecorded else "PASS"))
+
     files = {}
     scopes = []
     for pair in args.scopes:
@@ -239,7 +357,7 @@ def main():
             files[path] = sdf_limits(path)
         scopes.append((scope + ".", files[path]))
     scopes.sort(key=lambda entry: -len(entry[0]))
-    lines += judge(violations, stages, entries, args.design, scopes)
+    lines += judge(violations, stages, entries, args.design, scopes, changes)
 
     for line in lines:
         print("\t".join(line))
