@@ -6,7 +6,7 @@ include tools/equiv.mk
 
 BUILD ?= build
 
-.PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations report-transfer-endpoints delivered-clocks check-delivered-clocks check-delivered-clocks-bad \
+.PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations report-transfer-endpoints delivered-clocks clock-budgets check-delivered-clocks check-delivered-clocks-bad \
     check-floorplan-link_pair check-floorplan-daq_top \
     report-clock-relations-link_pair report-clock-relations-daq_top \
     own-checks check-flat-timing check-clocks check-utilization check-reset-x \
@@ -333,10 +333,12 @@ report-transfer-endpoints: $(flat_inputs)
 # Early and late arrivals at every partition clock pin of the routed top,
 # one session for each mode and corner, and the spreads of the partition's
 # transfers. 'make delivered-clocks RUN="..."' writes the partition's
-# constraint file from them. The check fails where the routed top delivers
-# more spread than that file allows.
+# sign-off figures from them, and 'make clock-budgets RUN="..."' the
+# layout's budgets. The check fails where the routed top delivers more
+# spread than the sign-off figures allow.
 delivered_dir      := $(BUILD)/daq_top/delivered
-delivered_arrivals := $(foreach mode,full half,$(foreach corner,slow fast,$(delivered_dir)/$(mode)_$(corner).txt))
+delivered_arrivals := $(foreach mode,full half,$(foreach corner,slow fast,$(delivered_dir)/$(mode)_$(corner).txt)) \
+    $(delivered_dir)/shift_fast.txt
 delivered_file     := constraints/link_pair/delivered_clocks.tcl
 
 $(delivered_dir)/%.txt: $(BUILD)/daq_top/final_timing.rpt flow/delivered_clocks.tcl $(FLOW_LIB)
@@ -349,6 +351,11 @@ $(delivered_dir)/%.txt: $(BUILD)/daq_top/final_timing.rpt flow/delivered_clocks.
 delivered-clocks: $(delivered_arrivals)
 	@test -n "$(RUN)" || { echo "RUN names the layout, for example RUN=\"run R18\""; exit 1; }
 	@python3 flow/delivered_clocks.py write $(delivered_file) "$(RUN)" $(delivered_arrivals)
+
+# The layout's budgets, with allowances over what this top delivers
+clock-budgets: $(delivered_arrivals)
+	@test -n "$(RUN)" || { echo "RUN names the layout, for example RUN=\"run R18\""; exit 1; }
+	@python3 flow/delivered_clocks.py budget constraints/link_pair/clock_budgets.tcl "$(RUN)" $(delivered_arrivals)
 
 check-delivered-clocks: $(delivered_arrivals)
 	@python3 flow/delivered_clocks.py check $(delivered_file) $(delivered_arrivals)

@@ -698,7 +698,11 @@ skew at the transfer and crossing register pairs    0.3 ns
 Balance is checked flat across both levels in both rate modes.
 
 Each PLL clock reaches its mux inputs through one root buffer and a trunk
-of three ``buf_4`` stages, which also clock the mux control registers.
+of three pairs of ``inv_8``, which also clock the mux control registers.
+A pair passes a rising and a falling edge through the same two delays, so
+the pulses keep their width. Three ``buf_4`` in their place narrowed the
+word mux's high pulses to 3.039 ns, and three ``buf_8`` its low pulses to
+3.099 ns, at the slow corner (run R18).
 clk_80 has one root buffer and one trunk for the word mux, the core mux
 and the transmit gate, and ``ring_clk`` a trunk of the same depth ahead of
 its test mux. The rest of each tree's root delay stands after the muxes.
@@ -729,19 +733,20 @@ it only the time from that tree's fall to the next tree's rise (2.079 ns
 from a transmit fall to a core rise at full rate).
 
 The top aligns the rising edges of a partition's word, core and transmit
-pins, but their falling edges arrive from 0.25 ns ahead of another of these
-clocks' rising edge at the fast corner to 0.20 ns after it at the slow one
-(run R14, derates included). The partition's repair gives the falling edges
-of its three functional clock ports that spread, so that the paths out of
-its lockup latches hold and meet setup flat as they do in the partition.
+pins, but their falling edges arrive ahead of another of these clocks'
+rising edge at the fast corner and after it at the slow one, derates
+included. The partition's repair gives the falling edges of its three
+functional clock ports the spread that the routed top delivers (section
+12.8), so that the paths out of its lockup latches hold and meet setup flat
+as they do in the partition.
 
 In scan shift one test clock reaches a partition's four clock pins through
 four trees of the top. The word, core and transmit pins are aligned, but
-the ring pin is not. Flat, its late arrival runs up to 0.17 ns behind the
-early arrival at another pin at the fast corner (run R13, derates
-included). The partition's repair therefore lets ``clk_ring`` lag the other
-clock ports by 0.20 ns for the test clock, in the flow's constraints and in
-the repair pass of scan shift. The same lag on all four ports padded the
+the ring pin is not, and its late arrival runs behind the early arrival at
+another pin. The partition's repair therefore lets ``clk_ring`` lag the
+other clock ports for the test clock by as much as the routed top delivers
+at the fast corner (section 12.8), in the flow's constraints and in the
+repair pass of scan shift. The same lag on all four ports padded the
 word-to-core transfers for hold and cost them 0.9 ns of setup at full rate.
 Sign-off of the partition keeps the plain constraints of mode shift.
 
@@ -1202,6 +1207,92 @@ extraction with the slow corner's capacitance. Slew follows load and wire
 RC, so its margin covers both ratios (1.098 x 1.007). The flow's timer
 reads slack up to 0.20 ns lower than sign-off's on the same parasitics at
 the top. That difference is not taken as margin.
+
+12.8 Clock spread at the partition pins
+---------------------------------------
+
+A partition is timed alone with its clock ports arriving together, while
+at the top its word, core, transmit and ring pins are reached through
+trees of their own. For each of the modes full and half at both corners,
+and for scan shift at the fast corner, ``make delivered-clocks`` reads the
+routed top and takes the early and late arrival of both edges at every
+partition clock pin. A transfer from clock A to clock B meets, for hold,
+the late rising arrival at B's pin less the early one at A's, and for setup
+the late arrival at A's pin less the early one at B's, each less the
+derates of the stages that the two paths share (section 10.2). Hold takes
+the fast corner and setup the slow one, and each figure is the worst of the
+four instances. A lockup latch opens on its clock's falling edge, whose
+latency is taken against another pin's rising edge, the latest in mode full
+at the slow corner and the earliest in either mode at the fast one. In scan
+shift the ring pin's late arrival is taken against the earliest of the
+other pins.
+
+Two sets of figures come from this. The partition's sign-off constraints of
+modes full and half add the measured figures of the final routed top
+(``delivered_clocks.tcl``) to the clocks' own uncertainty, as inter-clock
+uncertainty between rising edges, so that the partition's own timing sees
+what flat timing sees. The paths out of the lockup latches start on falling
+edges and keep the clocks' own uncertainty. The layout takes budgets
+(``clock_budgets.tcl``), made the same way from the earlier routed tops of
+run R18 with allowances of 0.02 ns on hold and 0.11 ns on setup, the
+largest rises seen between its first two routed tops, and never lowered,
+since the top's placement and pin alignment follow the partition's views
+and the figures move from one routed top to the next. The budgets feed the falling-edge
+spread and the ring lag of the repair's constraints (section 10.2) and the
+transfer stage below. Only the word-to-core transfers are tight: at full
+rate they have 2.079 ns from a word edge to the next core edge, and every
+other pair has more than 5 ns. The figures of the release are given below,
+in ns.
+
+====== ========= ========= ========= ========= ========= =========
+Mode   Launch    Capture   Hold,     Hold,     Setup,    Setup,
+                           delivered budget    delivered budget
+====== ========= ========= ========= ========= ========= =========
+full   clk_word  clk_core  0.198     0.210     0.317     0.476
+full   clk_core  clk_word  0.165     0.215     0.406     0.486
+full   clk_tx    clk_word  0.219     0.221     0.322     0.483
+full   clk_tx    clk_core  0.260     0.231     0.252     0.440
+half   clk_word  clk_core  0.165     0.157     0.229     0.691
+half   clk_core  clk_word  0.119     0.306     0.327     0.406
+half   clk_tx    clk_word  0.162     0.296     0.248     0.323
+half   clk_tx    clk_core  0.210     0.227     0.174     0.333
+====== ========= ========= ========= ========= ========= =========
+
+The falling edges and the ring lag are given below, in ns, in the same way.
+
+=============================================== ========= =========
+Item                                            Delivered Budget
+=============================================== ========= =========
+latest fall after another pin's rise (full)     0.282     0.453
+earliest fall before another pin's rise         -0.324    -0.314
+test clock's lag at the ring pin (shift, fast)  0.267     0.435
+=============================================== ========= =========
+
+The final top delivers more than the budget in three places: hold from
+transmit to core in mode full (0.029 ns over) and from word to core in
+mode half (0.008 ns over), and the earliest fall (0.010 ns earlier). The
+budgets shape the layout only. What the top delivers is judged by the
+partition's sign-off with the delivered figures and by flat timing.
+
+The layout's repair leaves the transfer figures out. With them, it padded
+the word-to-core transfers with delay cells up to its margin, 0.67 ns at
+the slow corner, and flat setup at full rate fell to -0.099 ns (run R18).
+After the routed repair a stage of its own pads each word-to-core endpoint
+whose hold slack at the fast corner, with the larger hold budget of the two
+modes, is under the hold margin of section 12.7 (0.10 ns). It puts
+``sg13g2_buf_1`` cells at the endpoint's D pin, one at a time, and stops
+before the setup slack at the slow corner, with the setup budget, falls
+under the setup margin (0.05 ns). A buffer gives 1.9 times its fast-corner
+delay at the slow corner, where a delay cell gives 2.1 times.
+``check-delivered-clocks`` measures the routed top again and fails where it
+delivers more than the partition's sign-off figures allow.
+
+Pin alignment stays in mode full at the slow corner, where it leaves
+0.090 ns at most between an instance's pins (run R18). In mode half at the
+fast corner the core pins of ``u_pair0`` and ``u_pair1`` arrive up to
+0.043 ns after their word pins, which adds to the hold spread of their
+word-to-core transfers. Alignment in mode half as well was not tried. The
+delivered figures and the budgets include it.
 
 13 Test
 =======

@@ -93,16 +93,20 @@ proc common_credit {first second} {
 # each pair of pins the spread that a transfer from the first to the second
 # meets: hold takes the capture pin's late arrival less the launch pin's
 # early one, setup the reverse, both less the shared path's credit
+# The ring pin, which the top does not align, counts in scan shift
+set clock_pins [expr {$mode eq "shift" ? [concat $aligned_clock_pins clk_ring] : $aligned_clock_pins}]
+
 set out [open $::env(ARRIVALS) w]
 foreach inst [instances_of $partition] {
     set name [$inst getName]
-    foreach pin $aligned_clock_pins {
+    foreach pin $clock_pins {
         set full [get_pins $name/$pin]
-        puts $out [format "arrival %-5s %-4s %-8s %-9s %-9s %8.4f %8.4f" $mode $corner $name $pin [pin_clock $name/$pin] \
-                       [get_property $full arrival_min_rise] [get_property $full arrival_max_rise]]
+        puts $out [format "arrival %-5s %-4s %-8s %-9s %-9s %8.4f %8.4f %8.4f %8.4f" $mode $corner $name $pin \
+                       [pin_clock $name/$pin] [get_property $full arrival_min_rise] [get_property $full arrival_max_rise] \
+                       [get_property $full arrival_min_fall] [get_property $full arrival_max_fall]]
     }
-    foreach launch $aligned_clock_pins {
-        foreach capture $aligned_clock_pins {
+    foreach launch $clock_pins {
+        foreach capture $clock_pins {
             if {$launch eq $capture} {
                 continue
             }
@@ -113,6 +117,15 @@ foreach inst [instances_of $partition] {
             set setup [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_min_rise] - $credit}]
             puts $out [format "spread  %-5s %-4s %-8s %-9s %-9s %8.4f %8.4f %8.4f %s" $mode $corner $name $launch $capture \
                            $hold $setup $credit $common]
+
+            # A lockup latch opens on the launch clock's falling edge: its
+            # latency, late and early, against the capture pin's rise
+            set half_period [expr {[get_property [get_clocks [pin_clock $name/$launch]] period] / 2.0}]
+            set late  [expr {[get_property $launch_pin arrival_max_fall] - $half_period \
+                                 - [get_property $capture_pin arrival_min_rise] - $credit}]
+            set early [expr {[get_property $launch_pin arrival_min_fall] - $half_period \
+                                 - [get_property $capture_pin arrival_max_rise] + $credit}]
+            puts $out [format "fall    %-5s %-4s %-8s %-9s %-9s %8.4f %8.4f" $mode $corner $name $launch $capture $late $early]
         }
     }
 }

@@ -36,13 +36,17 @@ if {$mode eq "shift"} {
     set clock_periods [list clk_word $word_period clk_core $core_period clk_tx $tx_period clk_ring $ring_period]
 }
 
+# Spreads of the clocks that the routed top delivers to the pins, and the
+# layout's budgets for them
+source [file join $here delivered_clocks.tcl]
+source [file join $here clock_budgets.tcl]
+
 # At the top the test clock reaches the ring pin of a partition through a
-# tree of its own, and at the fast corner its late arrival runs up to
-# 0.17 ns behind the early arrival at the word, core and transmit pins
-# (run R13, derates included), which the top aligns. The flow's repair lets
-# the ring port lag the others by that much and a margin, so that scan
-# shift holds into the ring tree here as it does flat.
-set test_clock_lag 0.20
+# tree of its own, and at the fast corner its late arrival runs behind the
+# early arrival at the word, core and transmit pins, which the top aligns.
+# The flow's repair lets the ring port lag the others by its budget, so
+# that scan shift holds into the ring tree here as it does flat.
+set test_clock_lag $budget_ring_lag
 
 # The flow reads these constraints again once the tree is built, and the
 # clocks are then propagated
@@ -70,7 +74,6 @@ foreach {clock period} $clock_periods {
 # the lockup latches' paths from falling edges keep the clocks' own. The
 # layout's constraints leave them out, and a routed stage of its own pads
 # the transfers' hold against them.
-source [file join $here delivered_clocks.tcl]
 if {![info exists spread_sides]} {
     set spread_sides {hold setup}
 }

@@ -22,14 +22,15 @@ set_clock_uncertainty -hold  0.05                         [get_clocks test_clk]
 set_clock_latency -source -late $test_clock_lag -clock [get_clocks test_clk] [get_ports clk_ring]
 
 # At the top the falling edge of the word, core and transmit clocks reaches
-# the partition's pins from 0.25 ns ahead of another of these clocks' rising
-# edge at the fast corner to 0.20 ns after it at the slow one (run R14,
-# derates included), where the ports here are ideal. The lockup latches open
-# on falling edges, so the repair times their paths with that spread.
+# the partition's pins ahead of another of these clocks' rising edge at the
+# fast corner and after it at the slow one, derates included, where the
+# ports here are ideal. The lockup latches open on falling edges, so the
+# repair times their paths with the budget of that spread.
 set functional_ports [get_ports {clk_word clk_core clk_tx}]
 set functional_clocks [get_clocks {clk_word clk_core clk_tx}]
-set_clock_latency -source -early -fall -0.25 -clock $functional_clocks $functional_ports
-set_clock_latency -source -late  -fall  0.20 -clock $functional_clocks $functional_ports
+lassign $budget_fall fall_late fall_early
+set_clock_latency -source -early -fall $fall_early -clock $functional_clocks $functional_ports
+set_clock_latency -source -late  -fall $fall_late  -clock $functional_clocks $functional_ports
 
 # A port never carries the test clock and a functional clock together
 set_clock_groups -physically_exclusive -group test_clk -group {clk_word clk_core clk_tx clk_ring}

@@ -85,19 +85,64 @@ insert_clock_buffer [[root_net test_clk] getName] -buffer_cell $root_buffer -loa
 # Trunks
 # ---------------------------------------------------------------------------
 
-# Stages after each root buffer, which carry the mux gates and their
-# control registers alike, and after the ring clock port
+# Pairs of inverters after each root buffer, which carry the mux gates and
+# their control registers alike, and after the ring clock port. Each pair
+# passes a rising and a falling edge through the same two delays, so the
+# pulses keep their width. A buffer does not: three buf_4 narrowed the high
+# pulses by 70 ps and three buf_8 widened them by 23 ps, at the slow corner,
+# where the word mux's pulses have 19 ps to spare.
+proc insert_inverter_pair {net_name cell name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set net    [$block findNet $net_name]
+    set driver [net_driver $net]
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[string match *dbBTerm* $driver]} {
+        set box [$driver getBBox]
+        set location [list [$box xMin] [$box yMin]]
+    } else {
+        set location [[$driver getInst] getLocation]
+    }
+    set first  [odb::dbInst_create $block $master ${name}_a]
+    set second [odb::dbInst_create $block $master ${name}_b]
+    set middle [odb::dbNet_create $block ${name}_middle]
+    set output [odb::dbNet_create $block ${name}_out]
+    foreach load $loads {
+        set inst [$load getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $load disconnect
+        $load connect $output
+        $inst setDoNotTouch $kept
+    }
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $output
+    foreach inst [list $first $second] {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+    }
+    return [$output getName]
+}
+
 foreach output $root_nets {
     set root_cell [[$output getInst] getName]
-    for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-        set net_name [[root_net $root_cell/X] getName]
-        insert_clock_buffer $net_name -buffer_cell $trunk_cell -net $net_name -buffer_name ${root_cell}_trunk
+    set net_name  [[root_net $root_cell/X] getName]
+    for {set pair 1} {$pair <= $trunk_pairs} {incr pair} {
+        set net_name [insert_inverter_pair $net_name $trunk_cell ${root_cell}_trunk$pair]
     }
 }
 foreach port $trunk_ports {
-    for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-        set net_name [[root_net $port] getName]
-        insert_clock_buffer $net_name -buffer_cell $trunk_cell -net $net_name -buffer_name ${port}_trunk
+    set net_name [[root_net $port] getName]
+    for {set pair 1} {$pair <= $trunk_pairs} {incr pair} {
+        set net_name [insert_inverter_pair $net_name $trunk_cell ${port}_trunk$pair]
     }
 }
 

@@ -124,8 +124,8 @@ set root_groups {
     clk_120  {u_core_mux.*}
     clk_80   {u_word_mux.* u_core_mux.* u_tx_gate.*}
 }
-set trunk_stages      3
-set trunk_cell        sg13g2_buf_4
+set trunk_pairs       3
+set trunk_cell        sg13g2_inv_8
 set trunk_ports       {ring_clk}
 
 set mux_gates         {u_word_mux.gate_* u_core_mux.gate_* u_tx_gate.gate_*}

@@ -267,6 +267,16 @@ proc align_block_clock_pins {blocks pins cell stage_delay} {
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
         foreach pin $pins {
             set stages [expr {min(1, int(($latest - [dict get $arrivals $pin]) / $stage_delay + 0.4))}]
+            # A stage that would leave the pins further apart than they are
+            # is not added. Each pass had otherwise moved the latest pin on,
+            # and three passes left 0.139 ns where one had left 0.092.
+            set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+            set after [dict replace $arrivals $pin [expr {[dict get $arrivals $pin] + $stages * $stage_delay}]]
+            if {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]] >= $spread} {
+                set stages 0
+            } else {
+                set arrivals $after
+            }
             puts [format "clock pin %s/%s: %.3f ns, %d stages to %.3f ns" $name $pin \
                       [dict get $arrivals $pin] $stages $latest]
             for {set stage 0} {$stage < $stages} {incr stage} {

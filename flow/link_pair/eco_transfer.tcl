@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # The top delivers the clocks of a transfer with a spread that the repair
-# leaves out for hold. With it, the repair padded the word-to-core transfers
+# leaves out for hold, and the layout takes a budget of it. With it, the repair padded the word-to-core transfers
 # with delay cells up to its margin, 0.67 ns at the slow corner where 0.3
 # would have served, and they lost their setup at full rate. Here each
 # endpoint under the hold target gets buffers at its D pin, one at a time,
@@ -17,9 +17,9 @@
 
 # Hold takes the worse of the two rate modes, setup the mode full of these
 # constraints
-source constraints/link_pair/delivered_clocks.tcl
+source constraints/link_pair/clock_budgets.tcl
 set hold_spreads {}
-foreach {mode launch capture hold setup} $delivered_spread {
+foreach {mode launch capture hold setup} $budget_spread {
     set key [list $launch $capture]
     if {![dict exists $hold_spreads $key] || [dict get $hold_spreads $key] < $hold} {
         dict set hold_spreads $key $hold
