@@ -704,11 +704,14 @@ the pulses keep their width. Three ``buf_4`` in their place narrowed the
 word mux's high pulses to 3.039 ns, and three ``buf_8`` its low pulses to
 3.099 ns, at the slow corner (run R18).
 clk_80 has one root buffer and one trunk for the word mux, the core mux
-and the transmit gate, and ``ring_clk`` a trunk of the same depth ahead of
-its test mux. The rest of each tree's root delay stands after the muxes.
+and the transmit gate. Its last pair would drive 13 pins against the
+library's fanout limit of 8, so the mux gates and clock inverters keep its
+second inverter and the control registers take a third on the pair's
+middle net. ``ring_clk`` has a trunk of the same depth ahead of its test
+mux. The rest of each tree's root delay stands after the muxes.
 In mode half the word and core trees both carry clk_80, so a transfer
 between them shares the root buffer and the trunk, and reconvergence
-pessimism removal gives back their derates (0.035 ns at the fast corner,
+pessimism removal gives back their derates (0.037 ns at the fast corner,
 run R18). In mode full the two trees carry different clocks and nothing is
 shared. The test clock enters at the test muxes, after the trunks, so every
 tree loses the same three stages in scan shift.
@@ -1248,14 +1251,14 @@ in ns.
 Mode   Launch    Capture   Hold,     Hold,     Setup,    Setup,
                            delivered budget    delivered budget
 ====== ========= ========= ========= ========= ========= =========
-full   clk_word  clk_core  0.198     0.210     0.317     0.476
-full   clk_core  clk_word  0.165     0.215     0.406     0.486
-full   clk_tx    clk_word  0.219     0.221     0.322     0.483
-full   clk_tx    clk_core  0.260     0.231     0.252     0.440
-half   clk_word  clk_core  0.165     0.157     0.229     0.691
-half   clk_core  clk_word  0.119     0.306     0.327     0.406
-half   clk_tx    clk_word  0.162     0.296     0.248     0.323
-half   clk_tx    clk_core  0.210     0.227     0.174     0.333
+full   clk_word  clk_core  0.157     0.210     0.385     0.476
+full   clk_core  clk_word  0.160     0.215     0.305     0.486
+full   clk_tx    clk_word  0.202     0.221     0.372     0.483
+full   clk_tx    clk_core  0.201     0.231     0.397     0.440
+half   clk_word  clk_core  0.088     0.157     0.342     0.691
+half   clk_core  clk_word  0.150     0.306     0.178     0.406
+half   clk_tx    clk_word  0.181     0.296     0.245     0.323
+half   clk_tx    clk_core  0.149     0.227     0.310     0.333
 ====== ========= ========= ========= ========= ========= =========
 
 The falling edges and the ring lag are given below, in ns, in the same way.
@@ -1263,14 +1266,13 @@ The falling edges and the ring lag are given below, in ns, in the same way.
 =============================================== ========= =========
 Item                                            Delivered Budget
 =============================================== ========= =========
-latest fall after another pin's rise (full)     0.282     0.453
-earliest fall before another pin's rise         -0.324    -0.314
-test clock's lag at the ring pin (shift, fast)  0.267     0.435
+latest fall after another pin's rise (full)     0.224     0.453
+earliest fall before another pin's rise         -0.271    -0.314
+test clock's lag at the ring pin (shift, fast)  0.221     0.435
 =============================================== ========= =========
 
-The final top delivers more than the budget in three places: hold from
-transmit to core in mode full (0.029 ns over) and from word to core in
-mode half (0.008 ns over), and the earliest fall (0.010 ns earlier). The
+The final top (run R19) delivers every figure within its budget. The top
+of run R18 had delivered more in three places, by 0.029 ns at most. The
 budgets shape the layout only. What the top delivers is judged by the
 partition's sign-off with the delivered figures and by flat timing.
 
@@ -1287,12 +1289,15 @@ delay at the slow corner, where a delay cell gives 2.1 times.
 ``check-delivered-clocks`` measures the routed top again and fails where it
 delivers more than the partition's sign-off figures allow.
 
-Pin alignment stays in mode full at the slow corner, where it leaves
-0.090 ns at most between an instance's pins (run R18). In mode half at the
-fast corner the core pins of ``u_pair0`` and ``u_pair1`` arrive up to
-0.043 ns after their word pins, which adds to the hold spread of their
-word-to-core transfers. Alignment in mode half as well was not tried. The
-delivered figures and the budgets include it.
+Pin alignment stays in mode full at the slow corner. The stages for the
+early pins of an instance are judged together first and kept if together
+they narrow the spread, and otherwise each is judged alone, since a word
+and a transmit pin that both run ahead of the core pin each widen the
+spread alone. It leaves 0.061 ns at most between an instance's pins (run
+R19). In mode half at the fast corner the word pins then arrive 0.029 to
+0.033 ns after the core pins, which adds to the hold of the word-to-core
+transfers. Alignment in other modes and corners was not tried. The
+delivered figures include it.
 
 13 Test
 =======

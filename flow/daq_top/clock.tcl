@@ -132,18 +132,74 @@ proc insert_inverter_pair {net_name cell name} {
     return [$output getName]
 }
 
+# The last pair of a trunk may carry more pins than the library's fanout
+# limit (13 on the clk_80 trunk). The mux gates and clock inverters stay on
+# its second inverter, so that the word and core paths still share every
+# stage, and the control registers move to further inverters that hang on
+# the pair's middle net.
+proc split_trunk_end {net_name cell name limit clock_pins} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set net    [$block findNet $net_name]
+    set driver [net_driver $net]
+    set paths  {}
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} {
+            continue
+        }
+        if {[skipped [[$iterm getInst] getName] $clock_pins]} {
+            lappend paths $iterm
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {[llength $paths] + [llength $others] <= $limit} {
+        return
+    }
+    set middle   [$block findNet ${name}_middle]
+    set location [[$driver getInst] getLocation]
+    set groups   {}
+    for {set first 0} {$first < [llength $others]} {incr first $limit} {
+        lappend groups [lrange $others $first [expr {$first + $limit - 1}]]
+    }
+    set index 0
+    foreach group $groups {
+        set suffix [lindex {c d e f} $index]
+        incr index
+        set inverter [odb::dbInst_create $block $master ${name}_$suffix]
+        set output   [odb::dbNet_create $block ${name}_out_$suffix]
+        [$inverter findITerm A] connect $middle
+        [$inverter findITerm Y] connect $output
+        $inverter setLocation {*}$location
+        $inverter setPlacementStatus PLACED
+        $inverter setDoNotTouch 1
+        foreach load $group {
+            set inst [$load getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $load disconnect
+            $load connect $output
+            $inst setDoNotTouch $kept
+        }
+    }
+}
+
+set trunk_clock_pins [concat $mux_gates {*.clk_*_inverter}]
 foreach output $root_nets {
     set root_cell [[$output getInst] getName]
     set net_name  [[root_net $root_cell/X] getName]
     for {set pair 1} {$pair <= $trunk_pairs} {incr pair} {
         set net_name [insert_inverter_pair $net_name $trunk_cell ${root_cell}_trunk$pair]
     }
+    split_trunk_end $net_name $trunk_cell ${root_cell}_trunk$trunk_pairs $trunk_fanout $trunk_clock_pins
 }
 foreach port $trunk_ports {
     set net_name [[root_net $port] getName]
     for {set pair 1} {$pair <= $trunk_pairs} {incr pair} {
         set net_name [insert_inverter_pair $net_name $trunk_cell ${port}_trunk$pair]
     }
+    split_trunk_end $net_name $trunk_cell ${port}_trunk$trunk_pairs $trunk_fanout $trunk_clock_pins
 }
 
 # ---------------------------------------------------------------------------

@@ -126,6 +126,7 @@ set root_groups {
 }
 set trunk_pairs       3
 set trunk_cell        sg13g2_inv_8
+set trunk_fanout      8
 set trunk_ports       {ring_clk}
 
 set mux_gates         {u_word_mux.gate_* u_core_mux.gate_* u_tx_gate.gate_*}

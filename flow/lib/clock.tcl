@@ -265,21 +265,39 @@ proc align_block_clock_pins {blocks pins cell stage_delay} {
             dict set arrivals $pin [pin_late_arrival $name/$pin]
         }
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+        set stages {}
+        set joint  $arrivals
         foreach pin $pins {
-            set stages [expr {min(1, int(($latest - [dict get $arrivals $pin]) / $stage_delay + 0.4))}]
-            # A stage that would leave the pins further apart than they are
-            # is not added. Each pass had otherwise moved the latest pin on,
-            # and three passes left 0.139 ns where one had left 0.092.
-            set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-            set after [dict replace $arrivals $pin [expr {[dict get $arrivals $pin] + $stages * $stage_delay}]]
-            if {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]] >= $spread} {
-                set stages 0
-            } else {
-                set arrivals $after
+            set count [expr {min(1, int(($latest - [dict get $arrivals $pin]) / $stage_delay + 0.4))}]
+            dict set stages $pin $count
+            dict set joint $pin [expr {[dict get $arrivals $pin] + $count * $stage_delay}]
+        }
+
+        # A stage that would leave the pins further apart than they are is
+        # not added. Each pass had otherwise moved the latest pin on, and
+        # three passes left 0.139 ns where one had left 0.092. The stages
+        # are judged together first, since two early pins may each widen
+        # the spread alone and narrow it together (word and transmit pins
+        # 0.10 ns ahead of the core pin). Otherwise each is judged alone.
+        if {[tcl::mathfunc::max {*}[dict values $joint]] - [tcl::mathfunc::min {*}[dict values $joint]] >= $spread} {
+            foreach pin $pins {
+                set after [dict replace $arrivals $pin [dict get $joint $pin]]
+                set now [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+                if {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]] >= $now} {
+                    dict set stages $pin 0
+                } else {
+                    set arrivals $after
+                }
             }
+        } else {
+            set arrivals $joint
+        }
+        foreach pin $pins {
+            set count [dict get $stages $pin]
             puts [format "clock pin %s/%s: %.3f ns, %d stages to %.3f ns" $name $pin \
-                      [dict get $arrivals $pin] $stages $latest]
-            for {set stage 0} {$stage < $stages} {incr stage} {
+                      [dict get $arrivals $pin] $count $latest]
+            for {set stage 0} {$stage < $count} {incr stage} {
                 set net [[[$inst findITerm $pin] getNet] getName]
                 insert_clock_buffer $net -buffer_cell $cell -load_pins [list $name/$pin] \
                     -buffer_name ${name}_${pin}_align
