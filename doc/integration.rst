@@ -18,15 +18,21 @@ along the south edge with the two derandomizer SRAMs at its centre
 supply pair, ``VDD`` and ``VSS``, at 1.2 V, and routes up to TopMetal1.
 TopMetal2 belongs to the chip.
 
-The layout described here is that of run R14. Both levels of it are signed
-off whole in modes full, half and shift in run R16, from a clean checkout,
-and both pass. Every figure below names its run. A figure of run R14 comes
-from the flow's reports of that layout, or from that layout timed flat
-across both levels where the text says so, and a figure of run R16 comes
-from sign-off. Flat timing passes in every mode and corner except hold in
-mode half at the fast corner, which misses by 0.005 ns (section 10). Ports,
-budgets, formats and registers are specified in Charlock-DAQ link receiver:
-interface.
+The layout described here is that of run R19, the layout of release 1.1.
+In it the top has one clk_80 root buffer and a common trunk of inverter
+pairs ahead of the word and core muxes and the transmit gate, and the mux
+control registers hang on a trunk inverter of their own. The top aligns
+the clock pins of each partition with the stages of all early pins judged
+together, and the partition pads its word-to-core transfers in a routed
+stage of their own (section 4.3). Every figure below names its run. A
+figure of run R19 comes from the flow's reports of that layout, from its
+own checks, or from that layout timed flat across both levels where the
+text says so. A figure of run R20 comes from sign-off of the same layout,
+built from a clean checkout of the release commit and signed off whole in
+modes full, half and shift.
+Flat timing of the layout of run R19 passes in every mode at both corners
+(section 10). Ports, budgets, formats and registers are specified in
+Charlock-DAQ link receiver: interface.
 
 2 Outline and pins
 ==================
@@ -34,7 +40,7 @@ interface.
 2.1 Outline
 -----------
 
-The outline and the main objects inside it are given below (run R14).
+The outline and the main objects inside it are given below (run R19).
 Coordinates are in um from the lower left corner of the outline.
 
 .. list-table::
@@ -74,7 +80,7 @@ receiver: specification, section 11.6).
 ---------------
 
 The signal pins are listed below by edge and group, in order from west to
-east or from south to north (run R14). Positions are pin centres. North and
+east or from south to north (run R19). Positions are pin centres. North and
 south pins are on Metal4, 0.20 um wide and 0.72 um deep, and west and east
 pins are the same shape turned, on Metal3.
 
@@ -116,10 +122,10 @@ pins are the same shape turned, on Metal3.
      - ``ring_out_data[0]`` to ``[7]``, ``ring_out_valid``
      - y = 262.08 to 297.78
 
-The 85 pins of the second south group lie about 1.3 um apart in the gap
+The 78 pins of the second south group lie 0.96 or 1.44 um apart in the gap
 between the derandomizer SRAMs, so the chip reaches them on Metal4 from
 below. Each link's 65 PHY pins lie 3.84 or 4.32 um apart, each right above
-the partition pin that it feeds, at the positions below (run R14).
+the partition pin that it feeds, at the positions below (run R19).
 
 ====== ========= =================== ===================
 Link   Partition First pin, x (um)   Last pin, x (um)
@@ -169,7 +175,7 @@ The keep-outs that the block sets for the chip are listed below.
 
 Both levels feed their cells from vertical TopMetal1 straps 2.20 um wide,
 on a pitch of 76.80 um for each net, with each VDD strap 38.40 um east of a
-VSS strap. The strap columns are given below (run R14).
+VSS strap. The strap columns are given below (run R19).
 
 ====== ======== ============================ ============================
 Net    Columns  Centre of the first, x (um)  Centre of the last, x (um)
@@ -207,22 +213,22 @@ and both draw the power of the workload run at the typical corner
 =========== ====== ======== ======== ===== ==========================================
 Level       Limit  VDD      VSS      Run   Supplies taken as ideal at
 =========== ====== ======== ======== ===== ==========================================
-link_pair   1.5%   0.186%   0.132%   R16   its straps, along their whole length
-daq_top     1.5%   0.244%   0.170%   R16   its strap ends on both edges
+link_pair   1.5%   0.217%   0.127%   R20   its straps, along their whole length
+daq_top     1.5%   0.259%   0.189%   R20   its strap ends on both edges
 =========== ====== ======== ======== ===== ==========================================
 
 The specification's budget is 3% per rail, and each level is held to 1.5%
 of it, because the drops of the two levels add. The two limits alone would
 take the whole 3%, so the chip's share rests on the measured drops. At
-these, 2.57% is left on VDD and 2.70% on VSS for the chip's grid down to
+these, 2.52% is left on VDD and 2.68% on VSS for the chip's grid down to
 the block's TopMetal1 straps, and the chip's own analysis must hold its
 drop within that.
 
 The partition's analysis takes its straps as ideal along their whole
 length, so the drop along them over the partition row is estimated here. A
-partition draws 44.3 mA (53.18 mW in run R16 at 1.2 V), which is 2.61 mA
+partition draws 45.0 mA (53.94 mW in run R20 at 1.2 V), which is 2.64 mA
 on each of its 17 VDD straps. Fed only from the block's edges, that current
-drops about 5.0 mV (0.42%) at the middle of the partition row. Fed from
+drops about 5.1 mV (0.42%) at the middle of the partition row. Fed from
 TopMetal2 straps 200 um apart, it drops about 0.13 mV (0.01%). Both figures
 are estimates, with the current spread evenly along the straps and
 TopMetal1 at 0.021 ohm per square.
@@ -255,12 +261,21 @@ driven by an ``sg13g2_buf_8`` (Charlock-DAQ link receiver: interface,
 section 1).
 
 At full rate the word mux passes every high phase of clk_160, and no pulse
-at its output may be shorter than 3.1 ns. At the slow corner the shortest
-pulses there were 3.1169 ns high and 3.1191 ns low, from a high phase of
-3.1188 ns at the port (run R16, rate-switch netlist simulation). The chip
-must therefore deliver clk_160 with its high phase no more than 16 ps short
-of half the period, duty-cycle error and jitter together. The low phase has
-19 ps in hand.
+at its output may be shorter than 3.1 ns. The shortest pulses there, from a
+high phase of 3.1188 ns at the port, are given below (run R19, rate-switch
+netlist simulation).
+
+====== ============ ===========
+Corner High (ns)    Low (ns)
+====== ============ ===========
+slow   3.1091       3.1269
+typ    3.1140       3.1220
+fast   3.1174       3.1186
+====== ============ ===========
+
+The chip must therefore deliver clk_160 with its high phase no more than
+9 ps short of half the period, duty-cycle error and jitter together, as the
+slow corner sets. The low phase has 18 ps in hand, at the fast corner.
 
 4.2 Skew between the PLL clock ports
 ------------------------------------
@@ -268,7 +283,7 @@ of half the period, duty-cycle error and jitter together. The low phase has
 Sign-off takes the three PLL clocks as ideal and aligned at the ports, so
 any skew between the ports comes out of the slack of the paths that cross
 between their domains. The worst functional crossing paths in mode full are
-given below (layout of run R14 timed flat, scan data pins and asynchronous
+given below (layout of run R19 timed flat, scan data pins and asynchronous
 inputs aside, estimate). There is no functional path from clk_120 to
 clk_160 or from clk_160 to clk_80. In mode half every domain runs on
 clk_80, and skew between the ports does not matter.
@@ -276,13 +291,13 @@ clk_80, and skew between the ports does not matter.
 =========== =========== ================= ================= ================================
 Launch      Capture     Setup, slow (ns)  Hold, fast (ns)   Path
 =========== =========== ================= ================= ================================
-clk_160     clk_120     0.317             0.023             word-to-core transfer in the
+clk_160     clk_120     0.074             0.044             word-to-core transfer in the
                                                             partitions
-clk_120     clk_80      0.057             0.451             builder to the fast-command
+clk_120     clk_80      0.337             0.424             builder to the fast-command
                                                             queue
-clk_80      clk_120     0.952             0.222             fast-command queue to the
+clk_80      clk_120     0.213             0.554             fast-command queue to the
                                                             builder
-clk_80      clk_160     3.847             0.395             BX count to the word phase
+clk_80      clk_160     2.921             0.666             BX count to the word phase
                                                             tracker
 =========== =========== ================= ================= ================================
 
@@ -294,20 +309,21 @@ in setup and 50 ps in hold.
 ========== ========== ===================== =======================
 Port       Against    Later by at most (ns) Earlier by at most (ns)
 ========== ========== ===================== =======================
-clk_120    clk_160    0.023                 0.317
-clk_80     clk_120    0.451                 0.057
-clk_80     clk_160    3.847                 0.395
+clk_120    clk_160    0.044                 0.074
+clk_80     clk_120    0.213                 0.337
+clk_80     clk_160    2.921                 0.666
 ========== ========== ===================== =======================
 
-clk_120 may lag clk_160 by only 23 ps, and clk_80 may lead clk_120 by only
-57 ps, so the chip should feed all three ports from one balanced point of
-its clock tree.
+clk_120 may lag clk_160 by only 44 ps and lead it by only 74 ps, so the
+chip should feed all three ports from one balanced point of its clock tree.
+clk_80 may lag clk_120 by 0.213 ns and lead it by 0.337 ns, and lead
+clk_160 by 0.666 ns.
 
 4.3 Insertion delay
 -------------------
 
 The insertion delay from each clock port to the register clock pins is
-given below for each mode and corner, in ns (run R14, flow reports). For
+given below for each mode and corner, in ns (run R19, flow reports). For
 the partitions it adds the arrival at their clock pins to the range of the
 partition's own tree. In mode half clk_80 feeds the word, core and transmit
 domains.
@@ -315,64 +331,81 @@ domains.
 ====== ====== ========== ================ =====================
 Mode   Corner Port       Top's registers  Partitions' registers
 ====== ====== ========== ================ =====================
-full   slow   clk_160    3.586 to 3.590   3.459 to 3.541
-full   slow   clk_120    3.447 to 3.837   3.345 to 3.553
-full   slow   clk_80     3.547 to 3.607   3.398 to 3.536
-full   slow   ring_clk   3.555 to 3.573   3.459 to 3.571
-full   fast   clk_160    1.540 to 1.542   1.474 to 1.527
-full   fast   clk_120    1.441 to 1.593   1.432 to 1.536
-full   fast   clk_80     1.590 to 1.626   1.502 to 1.589
-full   fast   ring_clk   1.533 to 1.548   1.508 to 1.533
-half   slow   clk_80     3.542 to 3.932   3.398 to 3.648
-half   slow   ring_clk   3.555 to 3.573   3.459 to 3.571
-half   fast   clk_80     1.500 to 1.652   1.492 to 1.596
-half   fast   ring_clk   1.533 to 1.548   1.508 to 1.533
+full   slow   clk_160    3.685 to 3.686   3.694 to 3.763
+full   slow   clk_120    3.604 to 3.736   3.543 to 3.673
+full   slow   clk_80     3.659 to 3.716   3.692 to 3.774
+full   slow   ring_clk   3.615 to 3.628   3.522 to 3.609
+full   fast   clk_160    1.621 to 1.622   1.606 to 1.653
+full   fast   clk_120    1.590 to 1.679   1.566 to 1.637
+full   fast   clk_80     1.564 to 1.685   1.578 to 1.644
+full   fast   ring_clk   1.562 to 1.572   1.503 to 1.566
+half   slow   clk_80     3.603 to 3.735   3.542 to 3.804
+half   slow   ring_clk   3.615 to 3.628   3.522 to 3.609
+half   fast   clk_80     1.564 to 1.685   1.555 to 1.671
+half   fast   ring_clk   1.562 to 1.572   1.503 to 1.566
 ====== ====== ========== ================ =====================
 
-Timed flat at the slow corner, the largest insertion delay, at a register
-of the builder, is 4.065 ns in mode full and 4.164 ns in mode half, against
-a ceiling of 5.1 ns. The core tree spans 3.304 to 3.837 ns over its 8,956
-registers in mode full, a skew of 0.533 ns against 0.8 ns (layout of run
-R14, flat clock check). In mode shift test_clk reaches the top's registers
-at a mean of 3.534 ns at the slow corner and 1.499 ns at the fast corner
-(run R16, sign-off). The flow does not report the typical corner.
+Timed flat at the slow corner, the largest insertion delay, at a lockup
+latch of the top's core tree, is 4.116 ns in modes full and half alike,
+against a ceiling of 5.1 ns. The core tree spans 3.511 to 3.736 ns over its
+8,956 registers in mode full, a skew of 0.225 ns against 0.8 ns (layout of
+run R19, flat clock check). In mode shift test_clk reaches the top's
+registers at a mean of 3.266 ns at the slow corner and 1.435 ns at the
+fast corner (run R20, sign-off). The flow does not report the typical
+corner.
 
 After routing, the top delays the earlier of each partition's word, core
 and transmit pins towards the latest, in mode full at the slow corner. The
-spread left between the three pins of each partition is given below, in ns
-(run R14, flow reports).
+stages for all early pins of a partition are judged together first, and
+each alone only where together they would not narrow the spread, so that
+no stage leaves the pins further apart than they are. The spread left
+between the three pins of each partition is given below, in ns (run R19,
+flow reports).
 
 ========== ========== ========== ========== ==========
 Partition  full, slow full, fast half, slow half, fast
 ========== ========== ========== ========== ==========
-u_pair0    0.042      0.070      0.108      0.011
-u_pair1    0.053      0.078      0.058      0.045
-u_pair2    0.048      0.031      0.143      0.091
-u_pair3    0.033      0.046      0.126      0.026
+u_pair0    0.061      0.012      0.067      0.030
+u_pair1    0.054      0.050      0.097      0.068
+u_pair2    0.054      0.024      0.097      0.035
+u_pair3    0.036      0.024      0.078      0.035
 ========== ========== ========== ========== ==========
 
-With the early and late derates, one pin's early rise at ``u_pair1`` still
-runs up to 0.17 ns ahead of another's late rise in mode half at the fast
-corner (run R14). This is the cause of the one flat-timing miss
-(section 10).
+Each PLL clock reaches the muxes through one root buffer and a trunk of
+three pairs of ``inv_8``, and clk_80 feeds the word mux, the core mux and
+the transmit gate from one root buffer and one trunk. The eight mux control
+registers hang on a third inverter on the middle net of the clk_80 trunk's
+last pair, because that pair would otherwise drive 13 pins against the
+library's fanout limit of 8 (Charlock-DAQ link receiver: specification,
+section 10.2). In mode half the word and core pins of a partition
+therefore share that root and every trunk stage, and reconvergence
+pessimism removal gives back the derates on them. In mode full the word
+and core clocks come from different ports and share nothing. The partition
+pads its word-to-core transfers in a routed stage of its own, which put 604
+``sg13g2_buf_1`` on 261 endpoints. Timed flat at the fast corner, the least
+hold slack of these transfers is 0.113 ns in mode half and 0.044 ns in mode
+full, both at ``u_link_a.crossing_frame[113]`` of ``u_pair0`` (layout of
+run R19 timed flat). In mode half at the fast corner the word pins arrive
+0.029 to 0.033 ns after the core pins, which adds to that hold slack (run
+R19, flow reports).
 
 4.4 Clock delay of the neighbours
 ---------------------------------
 
 Port budgets count from the mean clock arrival at the block's registers,
-which lies between 3.5 and 3.7 ns after the clock port at the slow corner
-and between 1.5 and 1.6 ns at the fast corner (section 4.3). The PHYs, the
-serializer and the trigger source are taken to clock their own registers at
-that same delay after the point that feeds the block's clock ports, the
-PHYs through their own 3.5 ns tree. The block's PHY-facing registers sit at
-3.424 to 3.620 ns at the slow corner (layout of run R14, flat clock check,
-limit 3.5 +/- 0.4 ns).
+which lies between 3.60 and 3.73 ns after the clock port at the slow corner
+and between 1.55 and 1.64 ns at the fast corner (layout of run R19 timed
+flat). The PHYs, the serializer and the trigger source are taken to clock
+their own registers at that same delay after the point that feeds the
+block's clock ports, the PHYs through their own 3.5 ns tree. The block's
+PHY-facing registers sit at 3.700 to 3.799 ns at the slow corner (layout of
+run R19, flat clock check, limit 3.5 +/- 0.4 ns).
 
 A neighbour whose clock arrives later than this takes the difference from
 the block's input setup and output hold, and one whose clock arrives
 earlier takes it from input hold and output setup. The margins of each port
 group are listed below, each the worst of modes full and half at both
-corners (layout of run R14 timed flat, estimate).
+corners (layout of run R19 timed flat, estimate).
 
 .. list-table::
    :header-rows: 1
@@ -384,43 +417,45 @@ corners (layout of run R14 timed flat, estimate).
      - Neighbour earlier, ns
    * - ``phy_rx_data``
      - PHY
-     - 1.420, setup (full, slow)
-     - 0.861, hold (full, fast)
+     - 1.458, setup (full, slow)
+     - 0.772, hold (half, fast)
    * - ``phy_bitslip``
      - PHY
-     - 0.342, hold (half, fast)
-     - 0.527, setup (full, slow)
+     - 0.243, hold (half, fast)
+     - 0.509, setup (full, slow)
    * - ``phy_tx_data``
      - PHY
-     - 0.226, hold (half, fast)
-     - 1.604, setup (half, slow)
+     - 0.222, hold (half, fast)
+     - 1.512, setup (half, slow)
    * - ``ro_ready``
      - serializer
-     - 0.401, setup (full, slow)
-     - 0.176, hold (half, fast)
+     - 0.186, setup (full, slow)
+     - 0.356, hold (full, fast)
    * - ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_rate_half``
      - serializer
-     - 0.094, hold (half, fast)
-     - 1.824, setup (full, slow)
+     - 0.184, hold (half, fast)
+     - 2.320, setup (full, slow)
    * - ``fc_data``, ``fc_strobe``
      - trigger
-     - 2.747, setup (half, slow)
-     - 0.290, hold (full, fast)
+     - 3.388, setup (full, slow)
+     - 0.193, hold (half, fast)
    * - ``fc_busy``
      - trigger
-     - 0.281, hold (half, fast)
-     - 3.263, setup (half, slow)
+     - 0.295, hold (half, fast)
+     - 3.321, setup (half, slow)
 
-A PHY whose tree is longer than the block's arrival by more than 0.226 ns
+A PHY whose tree is longer than the block's arrival by more than 0.222 ns
 breaks the hold of ``phy_tx_data``. One whose tree is shorter by more than
-0.527 ns breaks the setup of ``phy_bitslip``, and by more than 0.861 ns the
-hold of ``phy_rx_data``. The serializer's clock may be no more than 94 ps
-later than the block's before the readout outputs miss hold, and no more
-than 0.176 ns earlier before ``ro_ready`` does. The neighbours' trees must
-follow the block's at the fast corner too. Where every neighbour's tree
-differs from the block's arrival by the same amount, a delay before the
-block's clock ports moves every budget together, because the block's own
-paths do not depend on the latency.
+0.509 ns breaks the setup of ``phy_bitslip``, and by more than 0.772 ns the
+hold of ``phy_rx_data``. The serializer's clock may be no more than
+0.184 ns later than the block's before the readout outputs miss hold, and
+0.186 ns before ``ro_ready`` misses setup. It may be no more than 0.356 ns
+earlier before ``ro_ready`` misses hold. The trigger's clock may be no more
+than 0.193 ns earlier than the block's before ``fc_data`` misses hold. The
+neighbours' trees must follow the block's at the fast corner too. Where
+every neighbour's tree differs from the block's arrival by the same amount,
+a delay before the block's clock ports moves every budget together, because
+the block's own paths do not depend on the latency.
 
 5 Rate change
 =============
@@ -463,8 +498,8 @@ core period. The serializer switches its own clock mux from
      - core edge 1 of BX c+9, at least 8 BX after step 3
    * - 6
      - Every link is relocked with clean frames.
-     - within 64 BX, 45.0 BX at most in run R16 (rate-switch netlist
-       simulation, worst link over four changes)
+     - within 64 BX, 43.3 BX at most at every corner in run R19
+       (rate-switch netlist simulation, worst link over four changes)
 
 L1As keep arriving through a change and wait in the L1A queue, so none of
 an accepted sequence is lost. Within 64 BX of a change the trigger must
@@ -552,7 +587,7 @@ out of timing repair (Charlock-DAQ link receiver: specification, section
 10.4). The top's three synchronizers named ``_chip`` are held in reset
 only while all four reset ports are low, and they reset the rate
 sequencing, the BX phase trackers and the L1A queue. The trees are given
-below (run R14, flow reports).
+below (run R19, flow reports).
 
 ========= ===================== ======= ====== =========
 Level     Synchronizer          Loads   Depth  Buffers
@@ -570,18 +605,18 @@ daq_top   ``u_reset_word_chip`` 10      2      3
 ========= ===================== ======= ====== =========
 
 Recovery and removal at the reset pins are met in every mode at both
-corners. The worst slack of each level is given below, recovery at the
-slow corner and removal at the fast one (run R14, flow reports). In mode
-shift ``test_mode`` bypasses the synchronizers, and the reset ports reach
-the pins directly.
+corners. The worst slack of each level is given below, recovery at the slow
+corner and removal at the fast one (run R19, flow reports). In mode shift
+``test_mode`` bypasses the synchronizers, and the reset ports reach the pins
+directly.
 
 ========= =========== ====== ============== =============
 Level     Mode        Pins   Recovery (ns)  Removal (ns)
 ========= =========== ====== ============== =============
-link_pair full, half  3,074  1.274          0.430
-link_pair shift       3,074  16.250         0.163
-daq_top   full, half  3,839  2.212          0.205
-daq_top   shift       3,839  14.133         0.352
+link_pair full, half  3,074  1.234          0.418
+link_pair shift       3,074  16.103         0.131
+daq_top   full, half  3,839  2.185          0.205
+daq_top   shift       3,839  14.883         0.235
 ========= =========== ====== ============== =============
 
 6.4 Asynchronous inputs
@@ -596,16 +631,16 @@ bound ignores clock latency, which the Liberty views can't express, so they
 time these ports as plain setup arcs. The chip must therefore constrain
 them as asynchronous inputs of its own. The worst arrival of each input, at
 a synchronizer of ``u_pair0`` in every case, is given below (layout of run
-R14 timed flat, slow corner, the same in modes full and half).
+R19 timed flat, slow corner, the same in modes full and half).
 
 ============ ============= ============
 Port         Arrival (ns)  Slack (ns)
 ============ ============= ============
-rate_half    3.000         2.909
-rst_word_n   2.954         3.077
-rst_core_n   3.374         2.604
-rst_tx_n     4.270         1.761
-rst_ring_n   3.824         2.192
+rate_half    3.052         2.663
+rst_word_n   3.200         2.826
+rst_core_n   3.076         2.921
+rst_tx_n     3.108         2.916
+rst_ring_n   3.472         2.553
 ============ ============= ============
 
 7 Scan
@@ -616,7 +651,7 @@ in eight chains. Chain j runs from ``scan_in[j]`` through the top's own
 segment j and then chain j of ``u_pair0`` to ``u_pair3`` to
 ``scan_out[j]``. A lockup latch sits wherever a chain passes from one
 clock tree to another, and adds no shift cycle. The chains are given below
-(run R14).
+(run R19).
 
 ====== =================== ============ ================ ===============
 Chain  Flops, shift cycles Top segment  Each partition   Lockup latches
@@ -653,8 +688,8 @@ and ``scan_out`` then follows the last register of its chain.
 8 Views
 =======
 
-The views of the block are built from the routed layout of run R14 into
-the hand-off folder, whose ``MANIFEST.txt`` lists every file with its
+The views of the block are built from the layout of run R19 into the
+hand-off folder, whose ``MANIFEST.txt`` lists every file with its
 content. The abstracts and timing models are also kept in the repository
 under ``views/``. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C)
 and fast (1.32 V, -40 C), with the SRAMs' fast view at -55 C. The views are
@@ -697,7 +732,7 @@ listed below.
      - no
      - slow, typ, fast
      - all
-     - the top's own wires, 22,843 nets, without the partitions' wires
+     - the top's own wires, 23,027 nets, without the partitions' wires
    * - ``daq_top_full.sdc``, ``daq_top_half.sdc``, ``daq_top_shift.sdc``
      - no
      - all
@@ -730,7 +765,7 @@ listed below.
      - no
      - slow, typ, fast
      - all
-     - the partition's own wires, 21,741 nets, read for each of
+     - the partition's own wires, 22,302 nets, read for each of
        ``u_pair0`` to ``u_pair3``
    * - ``link_pair_<mode>.sdc``
      - no
@@ -772,15 +807,14 @@ estimates.
 
    * - Figure
      - Rests on
-   * - top's sign-off slack, +0.183 ns setup and +0.100 ns hold (run R16)
-     - the partitions timed through their Liberty views. Flat timing of the
-       same layout misses hold by 0.005 ns in one mode (section 10).
+   * - top's sign-off slack, +0.227 ns setup and +0.043 ns hold (run R20)
+     - the partitions timed through their Liberty views
    * - timing from the Liberty views of ``daq_top``
      - an abstract of the routed layout, which leaves out path exceptions
        given with ``-through`` or ``-to`` and may be tight on those paths
-   * - power, 247.9 mW (run R16)
+   * - power, 250.8 mW (run R20)
      - the typical corner only, the workload run without cell delays, and
-       each partition at the 53.18 mW of its own sign-off in the same run
+       each partition at the 53.94 mW of its own sign-off in the same run
    * - static IR drops (section 3.2)
      - that typical power
    * - drop along the partitions' straps (section 3.2)
@@ -796,28 +830,32 @@ estimates.
    * - every slack and delay
      - the kit's nominal RC rules, whose maximum and minimum are taken as
        1.12 and 0.88 times the capacitance
-   * - mux pulses, distortion and relock (run R16)
-     - the slow and typical corners only
+   * - mux pulses, distortion and relock (run R19)
+     - delays that the flow's timer writes from the flow's extraction, at
+       the slow, typical and fast corners
 
 10 Margins and open items
 =========================
 
-One item is open. Flat timing across both levels misses hold on ten
-word-to-core transfer registers of ``u_pair1`` in mode half at the fast
-corner, where the partition is signed off with its word and core pins
-together and the top delivers them up to 0.17 ns apart (section 4.3).
+No item is open. Flat timing across both levels passes in every mode at
+both corners. The worst slack of each mode and corner is given below, in ns
+(layout of run R19 timed flat). Setup in mode full at the slow corner is
+set by the SRAM read into ``u_link_a.u_buffer.read_data[35]`` of the
+partitions. Hold at the fast corner is set in mode full by the word-to-core
+transfers (section 4.3), in mode half by the write data into
+``u_link_b.u_buffer.u_sram0`` of the partitions, and in mode shift by
+``phy_rx_data`` into the aligners' capture registers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 30 20
-
-   * - Item
-     - Figure
-     - Run
-   * - flat timing, hold of word-to-core transfers in ``u_pair1`` (half,
-       fast)
-     - -0.005 ns, TNS -0.044 ns
-     - R14
+====== ====== ========= =========
+Mode   Corner Setup     Hold
+====== ====== ========= =========
+full   slow   +0.013    +0.294
+full   fast   +1.098    +0.044
+half   slow   +1.512    +0.294
+half   fast   +2.627    +0.069
+shift  slow   +1.027    +0.223
+shift  fast   +1.514    +0.015
+====== ====== ========= =========
 
 The known margins are listed below.
 
@@ -830,63 +868,79 @@ The known margins are listed below.
      - Limit
      - Run
    * - shortest pulse of the word mux, slow corner
-     - 3.1169 ns, 16.9 ps clear
+     - 3.1091 ns, 9.1 ps clear
      - 3.1 ns
-     - R16
+     - R19
    * - shortest pulse of the word mux, typical corner
-     - 3.1177 ns
+     - 3.1140 ns
      - 3.1 ns
-     - R16
+     - R19
+   * - shortest pulse of the word mux, fast corner
+     - 3.1174 ns
+     - 3.1 ns
+     - R19
    * - duty-cycle distortion of a mux
-     - 5.5 ps
+     - 7.0 ps
      - 10 ps
-     - R16
+     - R19
    * - relock after a rate change
-     - 45.0 BX
+     - 43.3 BX
      - 64 BX
-     - R16
+     - R19
    * - clk_120 later than clk_160 at the ports (flat, hold, fast)
-     - 0.023 ns
+     - 0.044 ns
      - 0
-     - R14
+     - R19
+   * - clk_120 earlier than clk_160 at the ports (flat, setup, slow)
+     - 0.074 ns
+     - 0
+     - R19
+   * - clk_80 later than clk_120 at the ports (flat, setup, slow)
+     - 0.213 ns
+     - 0
+     - R19
    * - clk_80 earlier than clk_120 at the ports (flat, setup, slow)
-     - 0.057 ns
+     - 0.337 ns
      - 0
-     - R14
+     - R19
    * - serializer's clock later than the block's (flat, readout outputs'
        hold, half, fast)
-     - 0.094 ns
+     - 0.184 ns
      - 0
-     - R14
+     - R19
    * - flat timing, worst setup (full, slow)
-     - +0.017 ns
+     - +0.013 ns
      - 0
-     - R14
+     - R19
+   * - flat timing, worst hold (shift, fast)
+     - +0.015 ns
+     - 0
+     - R19
    * - setup and hold slack, top at sign-off
-     - +0.183 and +0.100 ns
+     - +0.227 and +0.043 ns
      - 0
-     - R16
+     - R20
    * - setup and hold slack, partition at sign-off
-     - +0.076 and +0.059 ns
+     - +0.073 and +0.057 ns
      - 0
-     - R16
-   * - insertion delay (flat, half, slow)
-     - 4.164 ns
+     - R20
+   * - insertion delay (flat, full, slow)
+     - 4.116 ns
      - 5.1 ns
-     - R14
+     - R19
    * - latency of the PHY-facing registers (flat, slow)
-     - 3.424 to 3.620 ns
+     - 3.700 to 3.799 ns
      - 3.5 +/- 0.4 ns
-     - R14
+     - R19
    * - skew of the core tree across the block (flat, slow)
-     - 0.533 ns
+     - 0.225 ns
      - 0.8 ns
-     - R14
+     - R19
    * - asynchronous inputs, port to synchronizer (flat, slow)
-     - 4.270 ns
+     - 3.472 ns
      - 6.238 ns
-     - R14
+     - R19
    * - static IR drop on VDD
-     - 0.244% (top), 0.186% (partition)
+     - 0.259% (top), 0.217% (partition)
      - 1.5%
-     - R16
+     - R20

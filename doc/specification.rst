@@ -1175,7 +1175,7 @@ timing view cannot carry a bound that ignores clock latency, so flat timing
 checks the sum.
 
 12.7 Extraction and repair margins
----------------------------------
+----------------------------------
 
 Sign-off extracts the routed layout once with the kit's OpenRCX rules and
 the via resistances of the technology LEF, and scales capacitance by 1.12

@@ -2,9 +2,9 @@
 .. r10_signoff_daq_top.rst : second whole sign-off of daq_top
 .. ===========================================================================
 
-===================================
+====================================
 R10 Second whole sign-off of daq_top
-===================================
+====================================
 
 1 Verdict
 =========

@@ -2,9 +2,9 @@
 .. r14_closure.rst : flat timing by class, reset trees and extraction
 .. ===========================================================================
 
-==============================================================
+===============================================================
 R14 Flat timing by class, reset trees and sign-off's extraction
-==============================================================
+===============================================================
 
 1 Result
 ========

@@ -2,9 +2,9 @@
 .. r18_flat_hold.rst : flat hold at the partitions' clock transfers
 .. ===========================================================================
 
-==============================================
+================================================
 R18 Flat hold at the partitions' clock transfers
-==============================================
+================================================
 
 1 Result
 ========
@@ -14,8 +14,10 @@ Release 1.0 left one flat-timing miss: word-to-core transfers held by
 at its cause were built in turn on both levels, and together they close
 it. Flat timing now passes in every mode at both corners, and sign-off's
 slack of both levels is positive. Each pass rebuilt the partition where
-its inputs changed and then the top. The layout of the last pass is the
-one that run R19 rebuilds from a clean checkout and signs off.
+its inputs changed and then the top. Run R19 rebuilt the last pass from a
+clean checkout and found that the top's clk_80 trunk broke sign-off's
+fanout limit. Release 1.1 carries R19's two changes to the top on this
+partition.
 
 The flat-timing figures of the deciding passes are given below (``make
 check-flat-timing``, worst slack in ns). The last column gives the flow's
@@ -45,8 +47,15 @@ Pass 10 was built again from an empty build folder (pass 14) and gave the
 same figures to the picosecond and the same 604 transfer buffers. Sign-off's slack of it
 is +0.073 ns setup and +0.016 ns hold for ``link_pair``, and +0.448 ns and
 +0.117 ns for ``daq_top`` (``signoff run --only slack``, before R19).
+Run R19 built these files from a clean checkout of commit ``fd24fc0``,
+and its routed DEF files of both levels are the same, byte for byte, as
+those of the final pass.
 
 .. image:: r18_daq_top_routed.png
+
+The routed partition of the final pass is shown below.
+
+.. image:: r18_link_pair_routed.png
 
 2 Endpoints before any change
 =============================
@@ -91,7 +100,8 @@ the core mux and the transmit gate, clk_160 and clk_120 trunks of the same
 depth, and ``ring_clk`` one ahead of its test mux (specification, section
 10.2). Reconvergence pessimism removal gives back 0.034 ns at the fast
 corner on the shared stages of pass 1, whose mode half then held by
-+0.038 ns with the partition of release 1.0.
++0.038 ns with the partition of release 1.0. On the final layout it gives
+back 0.037 ns on the word-to-core transfers of ``u_pair0`` and ``u_pair1``.
 
 The trunk's cell was chosen twice over by the rate-switch simulation's
 pulse check. Three ``buf_4``, which rise 35 ps slower than they fall at
@@ -161,7 +171,7 @@ apart than they are is no longer added. On the final layout no pin lags by
 60% of a stage, and the pins are 0.090 ns apart at most in mode full at
 the slow corner. Alignment in mode half at the fast corner was not tried,
 although the core pins of ``u_pair0`` and ``u_pair1`` arrive there up to
-0.043 ns after their word pins.
+0.049 ns after their word pins.
 
 4 Port-buffer strip
 ===================
