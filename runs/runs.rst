@@ -38,9 +38,17 @@ R16    bd95d9d    link_pair sign-off       +0.076   0      +0.059   0        0  
 R16    bd95d9d    daq_top   sign-off       +0.183   0      +0.100   0        0     7.482
 R17    bd95d9d    link_pair release        +0.076   0      +0.059   0        0     1.324
 R17    bd95d9d    daq_top   release        +0.183   0      +0.100   0        0     7.482
+R18    dcef68e    link_pair GDS            +0.013   0      +0.298   0        0     1.324
+R18    dcef68e    daq_top   GDS            +0.339   0      +0.288   0        0     7.482
+R19    fd24fc0    link_pair sign-off       +0.073   0      +0.016   0        0     1.324
+R19    fd24fc0    daq_top   sign-off       +0.448   0      +0.117   0        0     7.482
+R20    18a2db8    link_pair sign-off       +0.073   0      +0.057   0        0     1.324
+R20    18a2db8    daq_top   sign-off       +0.227   0      +0.043   0        0     7.482
+R21    18a2db8    link_pair release        +0.073   0      +0.057   0        0     1.324
+R21    18a2db8    daq_top   release        +0.227   0      +0.043   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
-The R03 rows after the fixes and R05 to R13, R16 and R17 give sign-off's
+The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R21 give sign-off's
 own slack over every mode and corner. R06's DRC had not finished when it was recorded.
 From R10 on, the top's DRC runs the kit's main rules, as at a release. The
 other timing figures are the flow's. Run R04 changed the RTL only (rate
@@ -50,4 +58,8 @@ and R13 from ``138cb1b``, whose partition is the same file as R11's. R14's
 figures are the flow's own on extracted wires, after its rebuilds; R15
 changed the bench and the own checks and built no layout. R16 built both
 levels from a clean checkout and signed them off whole, and R17 ran the
-release sign-off on the same build.
+release sign-off on the same build. R18's figures are the flow's own of
+its final pass (commit ``dcef68e``; commit ``fd24fc0`` adds only the
+views that this layout gives). R19 built ``fd24fc0`` from a clean checkout,
+where the top failed sign-off's fanout check, and changed the top. R20 and
+R21 did for release 1.1 what R16 and R17 did for release 1.0.

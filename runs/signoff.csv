@@ -1,29 +1,29 @@
 name,figure,value
 daq_top,bench_event_cycles,18
-daq_top,cell_area_um2,479873
+daq_top,cell_area_um2,484779
 daq_top,core_area_um2,7.43588e+06
 daq_top,die_area_um2,7.48177e+06
-daq_top,excepted_endpoints,816
+daq_top,excepted_endpoints,812
 daq_top,exceptions,27
-daq_top,hold_slack_ns,0.100313
+daq_top,hold_slack_ns,0.043479
 daq_top,max_delays_ns,67.0293
 daq_top,period_ns,6.23752
-daq_top,power_mw,247.897
-daq_top,setup_slack_ns,0.182554
+daq_top,power_mw,250.834
+daq_top,setup_slack_ns,0.22693
 daq_top,synth_cells,12745
-daq_top,timed_endpoints,37202
-daq_top,wire_length_um,2.63199e+06
+daq_top,timed_endpoints,37200
+daq_top,wire_length_um,2.57913e+06
 link_pair,bench_event_cycles,18
-link_pair,cell_area_um2,375205
+link_pair,cell_area_um2,379912
 link_pair,core_area_um2,1.31077e+06
 link_pair,die_area_um2,1.32379e+06
 link_pair,excepted_endpoints,880
 link_pair,exceptions,15
-link_pair,hold_slack_ns,0.058643
+link_pair,hold_slack_ns,0.057242
 link_pair,max_delays_ns,29.5243
 link_pair,period_ns,6.23752
-link_pair,power_mw,53.1835
-link_pair,setup_slack_ns,0.076457
+link_pair,power_mw,53.9389
+link_pair,setup_slack_ns,0.072781
 link_pair,synth_cells,16589
 link_pair,timed_endpoints,29417
-link_pair,wire_length_um,1.74797e+06
+link_pair,wire_length_um,1.7965e+06
