@@ -490,3 +490,4 @@ include checks/rc.mk
 
 include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
+include flow/eco1.mk
