@@ -9,7 +9,7 @@ BUILD  ?= build
 LEVELS := link_pair daq_top
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-flow count views signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) gds-$(level))
+.PHONY: FORCE ci ci-flow count views signoff signoff-release11 $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) gds-$(level))
 
 # ---------------------------------------------------------------------------
 # Kit
@@ -420,16 +420,18 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci-bench ci-bench-daq_top ci-bench-link_pair ci-early ci-layout
 
-# The testbench on the RTL at both levels, with coverage and mutants drawn
-# over the whole RTL at the top. The partition's bench is the top's.
+# The testbench of release 1.2 on its patched RTL at both levels, with
+# coverage and mutants drawn over the whole RTL at the top. The partition's
+# bench is the top's. Release 1.1's configurations, whose bench differs
+# only by the patches, are left out to keep CI within its time.
 ci-bench: ci-bench-daq_top ci-bench-link_pair
 
-ci-bench-daq_top:
-	signoff run signoff/daq_top.toml --only lock,design,bench,coverage,mutants \
+ci-bench-daq_top: eco1-sources
+	signoff run signoff/daq_top_eco1.toml --only lock,design,bench,coverage,mutants \
 	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_daq_top
 
-ci-bench-link_pair:
-	signoff run signoff/link_pair.toml --only lock,design,bench \
+ci-bench-link_pair: eco1-sources
+	signoff run signoff/link_pair_eco1.toml --only lock,design,bench \
 	    -j 1 --out $(SIGNOFF_OUT)/ci_link_pair
 
 # Constraints and taps of each level: the placed partition, and the top's
@@ -460,12 +462,28 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 	    done; \
 	done
 
-# Every level to GDS and the hand-off views, then each sign-off whole, one
-# after the other, then the project's own checks. Every step runs, whatever
-# the ones before gave. SIGNOFF_FLAGS passes --record or --release on.
+# Release 1.2: release 1.1's levels to GDS, the change on the routed
+# partition, its views and the top's GDS around it, then each sign-off of
+# release 1.2 whole, one after the other, and the project's own checks on
+# the changed layout. Every step runs, whatever the ones before it gave.
+# SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
 
-signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level)) views
+signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
+	@$(MAKE) --no-print-directory eco1-layout
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$${level}_eco1.toml $(SIGNOFF_FLAGS) || failed="$$failed $${level}_eco1"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(call eco1_make,$$check) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Release 1.1 as it was signed off: its levels, the hand-off views and its
+# own sign-off configurations, then the own checks on its layout
+signoff-release11: $(foreach level,$(LEVELS),route-$(level) gds-$(level)) views
 	@failed=""; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \

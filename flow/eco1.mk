@@ -148,7 +148,7 @@ ECO1_MADE := $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_FILES) scan_chains.txt synth.v)
 eco1_make = $(MAKE) --no-print-directory BUILD=$(ECO1) $(addprefix -o ,$(ECO1_MADE)) \
 	RTL_daq_top="$(RTL_ECO1_daq_top)" THREADS=$(THREADS) $(1)
 
-.PHONY: eco1 eco1-layout eco1-signoff eco1-checks
+.PHONY: eco1 eco1-layout eco1-pictures
 
 # The patched partition to GDS and views, the top's GDS and timing around
 # it, and the hand-off views of both
@@ -156,3 +156,12 @@ eco1-layout: $(ECO1_MADE)
 	@$(call eco1_make,route-link_pair gds-link_pair $(ECO1_PAIR)/link_pair.lef route-daq_top gds-daq_top views)
 
 eco1: eco1-layout
+
+# Pictures of the new cells and rerouted nets in the partition
+$(ECO1_PAIR)/eco1_cells.png: $(ECO1_PAIR)/final.def $(ECO1_PAIR)/eco.odb flow/eco1_picture.tcl
+	@echo "pictures of the change"
+	@env BUILD_DIR=$(ECO1_PAIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_link_pair)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit -log $(ECO1_PAIR)/eco1_picture.log \
+	    flow/eco1_picture.tcl > /dev/null || { tail -20 $(ECO1_PAIR)/eco1_picture.log; exit 1; }
+
+eco1-pictures: $(ECO1_PAIR)/eco1_cells.png

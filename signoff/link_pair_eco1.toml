@@ -21,8 +21,10 @@ gds   = "build/eco1/link_pair/final.gds"
 [frozen]
 start  = "build/link_pair/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "draft"
+except = ["u_link_a.u_descrambler.history_state[0]$_DFFE_PN0P_", "u_link_a.u_descrambler.history_state[1]$_DFFE_PN0P_",
+          "u_link_b.u_descrambler.history_state[0]$_DFFE_PN0P_", "u_link_b.u_descrambler.history_state[1]$_DFFE_PN0P_",
+          "u_link_a._4603_", "u_link_b._4603_"]
+reason = "the new history registers of both links are the clock tree's new sinks, and the gate that drove each link's correct_valid input in release 1.1 is replaced by the patched cone"
 
 [[goal]]
 figure = "cells_added"

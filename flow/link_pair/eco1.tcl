@@ -44,10 +44,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Registers by the name that synthesis gave them, without its suffix
+# Registers by the name that synthesis gave them, without its suffix. The
+# database escapes the brackets of a name that is not a bus.
+proc database_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 set registers [dict create]
 foreach inst [$block getInsts] {
-    dict set registers [lindex [split [$inst getName] \$] 0] $inst
+    dict set registers [string map {\\ {}} [lindex [split [$inst getName] \$] 0]] $inst
 }
 
 proc register_inst {name} {
@@ -71,7 +76,7 @@ proc cone_net {reference} {
         leaf {
             lassign $reference - - name pin
             set inst [register_inst $name]
-            set net [output_net [$inst findITerm $pin] ${name}_$pin]
+            set net [output_net [$inst findITerm $pin] [database_name ${name}_$pin]]
             dict set ::leaf_nets [$net getName] $net
         }
         net {
@@ -99,7 +104,7 @@ foreach register $eco_registers {
     if {$twin eq ""} {
         error "eco1: $master has no scan twin"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $twin] $instance_name]
+    set inst [odb::dbInst_create $block [$db findMaster $twin] [database_name $instance_name]]
     dict set registers $name $inst
     lappend new_cells $inst
 }
@@ -484,7 +489,7 @@ foreach register $eco_registers {
     set previous [$block findInst $previous_name]
     set successor [chain_successor $chains $index $position]
     set previous_net [[$previous findITerm Q] getNet]
-    set own_net [output_net [$inst findITerm Q] ${name}_Q]
+    set own_net [output_net [$inst findITerm Q] [database_name ${name}_Q]]
     reconnect $successor $own_net
     [$inst findITerm SCD] connect $previous_net
     set enable_net [[$previous findITerm SCE] getNet]
@@ -492,7 +497,7 @@ foreach register $eco_registers {
     foreach net [list $previous_net $own_net $enable_net] {
         touch $net
     }
-    dict set chains $index [linsert [dict get $chains $index] [expr {$position + 1}] [list flop $tree $instance_name]]
+    dict set chains $index [linsert [dict get $chains $index] [expr {$position + 1}] [list flop $tree [$inst getName]]]
     puts $report [format "chain     %-40s chain %d after %s" $instance_name $index $previous_name]
 }
 write_scan_chains $build/scan_chains.txt [lmap index [lsort -integer [dict keys $chains]] {dict get $chains $index}]
@@ -561,6 +566,9 @@ puts $report "fill dropped     [llength $dropped_fill]: [join $dropped_fill { }]
 
 puts $report [format "cells added      %d" [llength $new_cells]]
 puts $report [format "cells removed    %d" [llength $removed_cells]]
+foreach name [lsort [dict keys $touched_nets]] {
+    puts $report [format "rerouted  %s" $name]
+}
 puts $report [format "nets rerouted    %d" [dict size $touched_nets]]
 puts $report [format "antenna before repair %d" $antennas]
 close $report
