@@ -471,6 +471,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
 	@$(MAKE) --no-print-directory eco1-layout
+	@$(MAKE) --no-print-directory eco1-pictures
 	@failed=""; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$${level}_eco1.toml $(SIGNOFF_FLAGS) || failed="$$failed $${level}_eco1"; \

@@ -156,12 +156,13 @@ eco1-layout: $(ECO1_MADE)
 	@$(call eco1_make,route-link_pair gds-link_pair $(ECO1_PAIR)/link_pair.lef route-daq_top gds-daq_top views)
 
 eco1: eco1-layout
+	@$(MAKE) --no-print-directory eco1-pictures
 
-# Pictures of the new cells and rerouted nets in the partition
-$(ECO1_PAIR)/eco1_cells.png: $(ECO1_PAIR)/final.def $(ECO1_PAIR)/eco.odb flow/eco1_picture.tcl
+# Pictures of the new cells in the partition
+$(ECO1_PAIR)/eco1_cells.png: $(ECO1_PAIR)/final.gds $(ECO1_PAIR)/final.def $(ECO1_PAIR)/eco.odb flow/eco1_picture.py
 	@echo "pictures of the change"
-	@env BUILD_DIR=$(ECO1_PAIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_link_pair)" \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit -log $(ECO1_PAIR)/eco1_picture.log \
-	    flow/eco1_picture.tcl > /dev/null || { tail -20 $(ECO1_PAIR)/eco1_picture.log; exit 1; }
+	@klayout -zz -r flow/eco1_picture.py -rd gds=$(ECO1_PAIR)/final.gds -rd def=$(ECO1_PAIR)/final.def \
+	    -rd report=$(ECO1_PAIR)/eco1.rpt -rd out=$(ECO1_PAIR)/eco1_cells > $(ECO1_PAIR)/eco1_picture.log 2>&1 \
+	    || { tail -20 $(ECO1_PAIR)/eco1_picture.log; exit 1; }
 
 eco1-pictures: $(ECO1_PAIR)/eco1_cells.png

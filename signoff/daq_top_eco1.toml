@@ -24,6 +24,27 @@ start  = "build/daq_top/final.def"
 keep   = ["netlist", "placement", "base_layers", "pins", "outline"]
 reason = "the change lies inside link_pair, so the top's own netlist, placement, base layers, pins and outline stay those of release 1.1"
 
+# The top's own layout takes no change at all
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
 # The kit's main rules over the merged GDS, as at a release of over 10,000
 # cells. With the extra rules as well, their decks ran over 80 minutes each
 # on the merged top and had not finished after 90.

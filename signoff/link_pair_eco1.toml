@@ -26,13 +26,29 @@ except = ["u_link_a.u_descrambler.history_state[0]$_DFFE_PN0P_", "u_link_a.u_des
           "u_link_a._4603_", "u_link_b._4603_"]
 reason = "the new history registers of both links are the clock tree's new sinks, and the gate that drove each link's correct_valid input in release 1.1 is replaced by the patched cone"
 
+# Bounds of the change, derived in run record R22: the patch's 26 cells, a
+# buffer for each of the 8 nets of the start that its cones read and a
+# reset leaf for each of its 4 registers; the 2 gates that it replaces; and
+# its 65 touched nets with one neighbour each that the router may move
 [[goal]]
 figure = "cells_added"
-max    = 100
+max    = 38
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 130
 
 # ---------------------------------------------------------------------------
 # Modes
