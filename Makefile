@@ -451,7 +451,7 @@ CI_BENCH_JOBS ?= 6
 ci:
 	@$(MAKE) --no-print-directory -k -j3 --output-sync=recurse ci-bench-daq_top ci-bench-link_pair ci-layout
 
-ci-layout:
+ci-layout: eco1-sources
 	@$(MAKE) --no-print-directory ci-checks
 	@$(MAKE) --no-print-directory ci-early
 
@@ -480,6 +480,8 @@ signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
 	    echo "=== $$check"; \
 	    $(call eco1_make,$$check) || failed="$$failed $$check"; \
 	done; \
+	echo "=== check-eco1-bench"; \
+	$(MAKE) --no-print-directory check-eco1-bench || failed="$$failed check-eco1-bench"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Release 1.1 as it was signed off: its levels, the hand-off views and its
@@ -510,3 +512,4 @@ include checks/rc.mk
 include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
 include flow/eco1.mk
+include checks/eco1.mk
