@@ -196,7 +196,91 @@ reason for none) and the checks that cover it.
      - test=reset_word, test=reset_core, test=reset_tx, test=reset_ring
        and test=ring.
 
-2 Checks
+2 Release 1.2
+=============
+
+The sections of Charlock-DAQ link receiver: specification that release 1.2
+changes were reviewed with only the requirements beside them. Four named
+cases were worked through them: a rate change during the hold-off, a break
+in ``bx_count``, an aligner unlock inside the hold-off, and a word reset
+together with a core reset. The break in ``bx_count`` and the word reset
+with a core reset showed no fault. The findings are listed below with the
+severities of section 1, where r is the BX in which the core domain leaves
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - At half rate a lone core reset clears the descrambler's 58-bit
+       history (``descrambler58.previous``), and release 1.1 writes the
+       entry of BX r+1 valid after the descrambler has taken only one
+       46-bit frame since the reset. E[113] is set, and payload bits 45 to
+       34 can be wrong.
+     - A 2-bit history state in the descrambler, and a frame written valid
+       only once its history is complete (sections 3.4 and 3.7).
+     - test=reset_core, every valid entry after lone core resets at three
+       full-rate and two half-rate reset phases and one ending while a
+       rate change settles, read by L1As on all eight links. It fails on
+       release 1.1's RTL (run R22). The first wrong entry is that of link
+       0 for BX 1579 of the bench (entry address 75) at half rate, the
+       entry of BX r+1 with the reset input rising in core phase 0 of BX
+       1577. Payload bits 42, 38 and 36 to 35 differ, 46'h3c5b1607d378
+       read against 46'h38031607d378 expected.
+   * - E2
+     - high (raised)
+     - The history state is cleared only by a core reset, so after an
+       aligner unlock and relock, a word reset alone or a rate change it
+       stays at 3, and the first valid frame could be descrambled from
+       stale history.
+     - None needed, and no RTL change. A relocking aligner passes its four
+       confirm frames (header found, not valid) at the new alignment
+       through the correct stage before its first valid frame (section
+       3.5), and they refill more than 58 bits. Section 3.4 now says so.
+     - test=reset_word (first valid entries after relock), a directed
+       check being written.
+   * - E3
+     - medium
+     - The sentence of section 3.7 on a rate change ("a frame written in
+       the first of those writes also needs the descrambler history")
+       referred to writes that the same paragraph makes invalid.
+     - Reworded. After a rate change every link relocks, so its confirm
+       frames give the history (E2).
+     - test=rate_switch, and the case of test=reset_core that ends while a
+       rate change settles.
+   * - E4
+     - low
+     - "One frame at full rate, two at half rate" depends on the rate of
+       the frames taken and not on that of the entry, since a half-rate
+       frame after a full-rate one needs one frame. "Taken" must not mean
+       "arrives".
+     - Reworded in section 3.4.
+     - No test.
+   * - E5
+     - low
+     - The errors of an RS-uncorrectable frame carry through the
+       self-synchronizing descrambler into the first 58 payload bits of
+       the next frame, whose entry is written valid with zero RS counts.
+     - No RTL change, since both releases behave so. Section 3.7 now says
+       that the readout should treat the entry after one with
+       uncorrectable codewords as suspect.
+     - No directed run. The model descrambles the same corrected bits, so
+       the bench expects the same payload.
+
+Over 24 seeds of test=reset_core the half-rate entry of BX r+1 was valid
+in 96 of 96 cases with the input rising in core phase 0 at lock phase 1,
+in 51 of 96 at phase 0 and lock phase 0, in 51 of 96 at phase 1 and lock
+phase 0, and in 45 of 96 at phase 1 and lock phase 1. No first valid entry
+contradicted the rule of section 3.7 at either rate.
+
+3 Checks
 ========
 
 The checks named above, and whether each exists and runs, are listed
@@ -208,6 +292,8 @@ Check                                                   Kind         Status
 locked limits                                           sign-off     runs in CI
 RTL assertions write_in_phase_one, valid_write_age      RTL          runs in CI
 testbench runs test=full to test=rate_switch (twelve)   testbench    runs in CI
+test=reset_core, payload of valid entries after reset   testbench    runs in CI
+test=reset_word (first valid entries after relock)      testbench    being written
 timing reports of the crossing relations, both modes    timing       runs in CI
 sign-off constraint checks (sdc, constrained)           sign-off     runs in CI
 band track count before the first top placement         floorplan    runs in the flow

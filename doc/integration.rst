@@ -18,21 +18,50 @@ along the south edge with the two derandomizer SRAMs at its centre
 supply pair, ``VDD`` and ``VSS``, at 1.2 V, and routes up to TopMetal1.
 TopMetal2 belongs to the chip.
 
-The layout described here is that of run R19, the layout of release 1.1.
-In it the top has one clk_80 root buffer and a common trunk of inverter
-pairs ahead of the word and core muxes and the transmit gate, and the mux
-control registers hang on a trunk inverter of their own. The top aligns
-the clock pins of each partition with the stages of all early pins judged
-together, and the partition pads its word-to-core transfers in a routed
-stage of their own (section 4.3). Every figure below names its run. A
-figure of run R19 comes from the flow's reports of that layout, from its
-own checks, or from that layout timed flat across both levels where the
-text says so. A figure of run R20 comes from sign-off of the same layout,
-built from a clean checkout of the release commit and signed off whole in
-modes full, half and shift.
-Flat timing of the layout of run R19 passes in every mode at both corners
-(section 10). Ports, budgets, formats and registers are specified in
-Charlock-DAQ link receiver: interface.
+The layout described here is that of release 1.2, which is the layout of
+release 1.1 (run R19) with the change of run R22. In it the top has one
+clk_80 root buffer and a common trunk of inverter pairs ahead of the word
+and core muxes and the transmit gate, and the mux control registers hang on
+a trunk inverter of their own. The top aligns the clock pins of each
+partition with the stages of all early pins judged together, and the
+partition pads its word-to-core transfers in a routed stage of their own
+(section 4.3). Every figure below names its run. A figure of run R19 comes
+from the flow's reports of release 1.1's layout, from its own checks, or
+from that layout timed flat across both levels where the text says so. A
+figure of run R20 comes from sign-off of the same layout, built from a
+clean checkout of the release commit and signed off whole in modes full,
+half and shift. A figure of run R22 is of release 1.2. Ports, budgets,
+formats and registers are specified in Charlock-DAQ link receiver:
+interface.
+
+Release 1.2 changes the RTL of the partition's descrambler and correct
+stage (Charlock-DAQ link receiver: specification, sections 3.4 and 14) as
+an ECO on the routed release 1.1 partition. The top's own layout is release
+1.1's unchanged. Release 1.1 has no spare cells, so a change of the metal
+layers alone was not possible. The 37 cells that the change adds to each
+``link_pair`` and the 2 that it removes are given below (run R22).
+
+===================== ====== ============================================
+Cell                  Count  Use
+===================== ====== ============================================
+``sg13g2_sdfrbpq_1``  +4     history state, two flops per link
+gates                 +22    history state and ``correct_valid`` cones
+``sg13g2_buf_1``      +7     taps on nets of release 1.1, each by its
+                             driver
+``sg13g2_buf_4``      +4     core reset leaves, since every branch nearby
+                             had its 8 loads
+``sg13g2_a21o_1``     -2     the gate that drove each link's
+                             ``correct_valid`` input
+===================== ====== ============================================
+
+No cell of release 1.1 moved. Sign-off counts 118 nets routed again, 65 of
+them touched by the patch. The link channels are full, so the nearest free
+sites lie up to several hundred um from the logic. Link a's history flops
+and their gates stand at the west end of its channel (x of about 236 to
+272 um), and the ``correct_valid`` cones near ``correct_valid`` (x of about
+1,073 to 1,116 um). The taps keep the critical nets of release 1.1
+(``correct_half`` into the SRAM write path) at their release 1.1 load. The
+partition's timing at sign-off equals release 1.1's (section 10).
 
 2 Outline and pins
 ==================
@@ -563,7 +592,11 @@ domain.
      - ``ro_valid`` is low and ``ro_ready`` is ignored. The capture queue,
        builder, derandomizer and stream are emptied, and the events in them
        are lost. L1As taken and not yet captured build no event.
-     - Entries read as invalid until rewritten. ``LATENCY_x`` and
+     - Entries read as invalid until rewritten. With ``rst_core_n``
+       rising in BX t, the first valid entry is that of BX t+2 at full
+       rate (t+3 if it rises in core phase 1 or 2) and of BX t+2 or t+3 at
+       half rate. Release 1.1 writes BX t+2 valid at half rate, with
+       payload bits 45 to 34 possibly wrong. ``LATENCY_x`` and
        ``BUSY_LEVEL`` are loaded again, and ``RS_CORR_x``,
        ``RS_UNCORR_x``, ``EVENTS`` and ``L1A_LOST`` restart at 0.
    * - transmit
@@ -603,6 +636,9 @@ daq_top   ``u_reset_tx``        118     3      18
 daq_top   ``u_reset_core_chip`` 38      2      6
 daq_top   ``u_reset_word_chip`` 10      2      3
 ========= ===================== ======= ====== =========
+
+Release 1.2 adds the 4 history flops to the partition's core tree, on 4 new
+``sg13g2_buf_4`` leaves fed from the level above (run R22).
 
 Recovery and removal at the reset pins are met in every mode at both
 corners. The worst slack of each level is given below, recovery at the slow
@@ -650,16 +686,20 @@ Scan shift runs every register of both levels from ``test_clk`` at 25 MHz
 in eight chains. Chain j runs from ``scan_in[j]`` through the top's own
 segment j and then chain j of ``u_pair0`` to ``u_pair3`` to
 ``scan_out[j]``. A lockup latch sits wherever a chain passes from one
-clock tree to another, and adds no shift cycle. The chains are given below
-(run R19).
+clock tree to another, and adds no shift cycle. In release 1.2 the 4 new
+flops of each partition join partition chain 3 (link a) and chain 1 (link
+b), each after the nearest flop of the core tree, with no new lockup latch.
+The chains are given below (run R22), with release 1.1's lengths (run R19)
+where they differ. The scan shift simulation passes every chain at both
+levels (run R22).
 
 ====== =================== ============ ================ ===============
 Chain  Flops, shift cycles Top segment  Each partition   Lockup latches
 ====== =================== ============ ================ ===============
 0      1,993               473          380              15
-1      2,003               475          382              15
+1      2,011 (1.1: 2,003)  475          384 (1.1: 382)   15
 2      1,993               473          380              15
-3      2,003               475          382              15
+3      2,011 (1.1: 2,003)  475          384 (1.1: 382)   15
 4      1,998               474          381              19
 5      1,998               474          381              15
 6      1,998               474          381              15
@@ -680,19 +720,21 @@ capture      1           0         one ``test_clk`` pulse, not signed off
 ``test_mode`` is static for the whole test. It selects ``test_clk`` at each
 of the four clock roots, bypasses the reset synchronizers so that the
 reset ports act directly, and holds the rate muxes' enables off. The mux
-control registers stay out of the chains. A whole load takes 2,003 cycles,
-80.1 us. In modes full and half the scan ports are timed on clk_80 at 50%
-each way, because every chain starts and ends on a transmit-tree register,
-and ``scan_out`` then follows the last register of its chain.
+control registers stay out of the chains. A whole load takes 2,011 cycles,
+80.4 us (release 1.1: 2,003 cycles, 80.1 us). In modes full and half the
+scan ports are timed on clk_80 at 50% each way, because every chain starts
+and ends on a transmit-tree register, and ``scan_out`` then follows the
+last register of its chain.
 
 8 Views
 =======
 
-The views of the block are built from the layout of run R19 into the
-hand-off folder, whose ``MANIFEST.txt`` lists every file with its
-content. The abstracts and timing models are also kept in the repository
-under ``views/``. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C)
-and fast (1.32 V, -40 C), with the SRAMs' fast view at -55 C. The views are
+The views of release 1.2 are built from the layout of run R22 into the
+hand-off folder, whose ``MANIFEST.txt`` lists every file with its content.
+Their abstracts and timing models are also kept in the repository under
+``views/release12/``, and those of release 1.1 (run R19) stay under
+``views/``. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and
+fast (1.32 V, -40 C), with the SRAMs' fast view at -55 C. The views are
 listed below.
 
 .. list-table::
@@ -700,7 +742,7 @@ listed below.
    :widths: 24 10 10 12 44
 
    * - File
-     - In ``views/``
+     - In the repository
      - Corner
      - Mode
      - Content
@@ -765,8 +807,8 @@ listed below.
      - no
      - slow, typ, fast
      - all
-     - the partition's own wires, 22,302 nets, read for each of
-       ``u_pair0`` to ``u_pair3``
+     - the partition's own wires, 22,302 nets in release 1.1, read for
+       each of ``u_pair0`` to ``u_pair3``
    * - ``link_pair_<mode>.sdc``
      - no
      - all
@@ -837,14 +879,15 @@ estimates.
 10 Margins and open items
 =========================
 
-No item is open. Flat timing across both levels passes in every mode at
-both corners. The worst slack of each mode and corner is given below, in ns
-(layout of run R19 timed flat). Setup in mode full at the slow corner is
-set by the SRAM read into ``u_link_a.u_buffer.read_data[35]`` of the
-partitions. Hold at the fast corner is set in mode full by the word-to-core
-transfers (section 4.3), in mode half by the write data into
-``u_link_b.u_buffer.u_sram0`` of the partitions, and in mode shift by
-``phy_rx_data`` into the aligners' capture registers.
+No item is open. Flat timing of release 1.1's layout across both levels
+passes in every mode at both corners. The worst slack of each mode and
+corner is given below, in ns (layout of run R19 timed flat). Setup in mode
+full at the slow corner is set by the SRAM read into
+``u_link_a.u_buffer.read_data[35]`` of the partitions. Hold at the fast
+corner is set in mode full by the word-to-core transfers (section 4.3), in
+mode half by the write data into ``u_link_b.u_buffer.u_sram0`` of the
+partitions, and in mode shift by ``phy_rx_data`` into the aligners'
+capture registers.
 
 ====== ====== ========= =========
 Mode   Corner Setup     Hold
@@ -856,6 +899,22 @@ half   fast   +2.627    +0.069
 shift  slow   +1.027    +0.223
 shift  fast   +1.514    +0.015
 ====== ====== ========= =========
+
+The worst slacks of release 1.2's layout timed flat (run R22) are given
+below, in ns, beside those of release 1.1 (run R19).
+
+====== ====== ======= ============== ==============
+Check  Mode   Corner  Release 1.2    Release 1.1
+====== ====== ======= ============== ==============
+setup  full   slow    +0.013         +0.013
+hold   full   fast    +0.044         +0.044
+hold   half   fast    +0.068         +0.069
+hold   shift  fast    +0.018         +0.015
+====== ====== ======= ============== ==============
+
+At sign-off the partition of release 1.2 has the slacks of release 1.1,
++0.073 ns setup and +0.057 ns hold, and the flow reads +0.013 ns setup in
+mode full at the slow corner on ``clk_core`` (run R22).
 
 The known margins are listed below.
 
@@ -911,19 +970,19 @@ The known margins are listed below.
    * - flat timing, worst setup (full, slow)
      - +0.013 ns
      - 0
-     - R19
+     - R22
    * - flat timing, worst hold (shift, fast)
-     - +0.015 ns
+     - +0.018 ns (release 1.1: +0.015 ns, R19)
      - 0
-     - R19
+     - R22
    * - setup and hold slack, top at sign-off
      - +0.227 and +0.043 ns
      - 0
      - R20
    * - setup and hold slack, partition at sign-off
-     - +0.073 and +0.057 ns
+     - +0.073 and +0.057 ns, as release 1.1 in R20
      - 0
-     - R20
+     - R22
    * - insertion delay (flat, full, slow)
      - 4.116 ns
      - 5.1 ns

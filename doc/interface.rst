@@ -425,9 +425,14 @@ The outcome of each reset alone is given below.
        are lost. An L1A taken before the core leaves reset and not yet
        captured builds no event, is not counted as lost and uses up its
        event number.
-     - Entries read as invalid until rewritten. ``LATENCY_x`` and
-       ``BUSY_LEVEL`` are reloaded into the core domain. ``RS_CORR_x``,
-       ``RS_UNCORR_x``, ``EVENTS`` and ``L1A_LOST`` restart at 0.
+     - Entries read as invalid until rewritten. With ``rst_core_n``
+       rising in BX t, the first valid entry is that of BX t+2 at full
+       rate (t+3 if it rises in core phase 1 or 2) and of BX t+2 or t+3 at
+       half rate. Release 1.1 writes BX t+2 valid at half rate, and its
+       payload bits 45 to 34 can be wrong (Charlock-DAQ link receiver:
+       specification, section 3.7). ``LATENCY_x`` and ``BUSY_LEVEL`` are
+       reloaded into the core domain. ``RS_CORR_x``, ``RS_UNCORR_x``,
+       ``EVENTS`` and ``L1A_LOST`` restart at 0.
    * - transmit
      - ``fc_data`` and ``fc_strobe`` are ignored, ``fc_busy`` is high and
        ``phy_tx_data`` is 0.

@@ -24,6 +24,9 @@ the partition ``link_pair``. Partition ``u_pairK`` serves link 2K (link a,
 west half) and link 2K+1 (link b, east half). The ports and registers are
 specified in Charlock-DAQ link receiver: interface.
 
+This specification describes release 1.2. Where release 1.1 behaves
+differently, its behaviour is given beside that of release 1.2.
+
 The sizing parameter ``HEADER_OFFSETS`` (header-search offsets checked per
 frame) lives in the package ``daq_pkg``. Its accepted range is 32 to 128.
 It is chosen once, after the first synthesis, as the value that brings the
@@ -196,6 +199,40 @@ frame after frame, as one stream p_t. The line carries q_t = p_t ^ q_(t-39)
 stream is continuous across frames and across rates, so the first 58 bits
 after a break are not recovered.
 
+The descrambler keeps the last 58 line bits (``previous``) at the correct
+stage. It takes the frame held there when the next frame arrives, not when
+the frame itself arrives. A core reset clears that history, so the
+descrambler also keeps a 2-bit history state, which the core reset clears
+and every frame taken advances. The states are given below.
+
+===== ===========================================================
+State Meaning
+===== ===========================================================
+0     no frame at the correct stage since the core reset
+1     a frame held, no history
+2     one half-rate frame of history (46 bits)
+3     at least 58 bits of history
+===== ===========================================================
+
+A full-rate frame taken in state 1 moves the state to 3, and any other
+frame taken moves it up by one, to 3 at most. The history of an arriving
+frame is complete when the state after its arrival is 3, that is when the
+58 line bits before it were all taken since the core reset. The number of
+frames needed is set by the rate of the frames taken, not by that of the
+frame written. One full-rate frame or two half-rate frames are enough, so a
+half-rate frame that follows a full-rate one needs only that one frame. A
+frame whose history is not complete is written invalid (section 3.7).
+
+Only a core reset clears the state. After an aligner unlock and relock, a
+word reset alone or a rate change the state stays at 3, and no clearing is
+needed, because a relocking aligner passes its four confirm frames (header
+found, not valid) at the new alignment through the correct stage before its
+first valid frame (section 3.5). Those frames are taken and refill the
+history with more than 58 bits.
+
+Release 1.1 has no history state and writes a frame valid whatever history
+the descrambler holds.
+
 3.5 Frame alignment
 -------------------
 
@@ -296,7 +333,8 @@ below.
 ========== ===========================================================
 Bits       Content
 ========== ===========================================================
-E[113]     valid, the aligner was locked for this frame
+E[113]     valid, the aligner was locked for this frame and its history
+           was complete (section 3.4)
 E[112]     half, the frame was received at half rate
 E[111]     header error
 E[110:108] RS corrected, codeword 2 to 0
@@ -311,12 +349,43 @@ been rewritten. For a rate change this holds from the moment the core
 domain's synchronizer of ``rate_half`` changes. Until the core clock has
 then run three BX in a row at the requested rate, every write is invalid,
 because a frame may have been held up by the stopped clock and its BX is no
-longer known. After a core reset alone, with the core domain leaving reset
-in BX r (section 8), writes are invalid until the core clock has run the
-three BX that follow r at its rate, so the first valid write is made in the
-write slot of BX r+4 and holds the entry of BX r+2 at full rate or of BX r+1
-at half rate. With the reset input rising in BX t, that is the entry of BX
-t+2, or of BX t+3 at full rate when the input rises in core phase 1 or 2.
+longer known. Every link relocks after a rate change, and its confirm
+frames give the descrambler its history before the first valid frame
+(section 3.4).
+
+After a core reset alone, with the core domain leaving reset in BX r
+(section 8), writes are invalid until the core clock has run the three BX
+that follow r at its rate. The first write that may be valid is therefore
+made in the write slot of BX r+4 and holds the entry of BX r+2 at full rate
+or of BX r+1 at half rate. A frame is written valid there only if its
+history is complete (section 3.4). At full rate that is always so. At half
+rate the entry of BX r+1 needs the frames of BX r-1 and BX r both taken
+after the reset, and otherwise the first valid entry is that of BX r+2. The
+frame of BX r-1 crosses into the core domain about when the core leaves
+reset. The crossing registers reset to 0, so that frame reaches the correct
+stage only if the transfer toggle reads 1 at the first core edge out of
+reset. The first valid entry is given below for the reset input rising in
+BX t, with k the lock phase of section 3.6.
+
+====== ================= ========== ===================== ================
+Rate   Input rises in    k          First valid entry     Release 1.1
+====== ================= ========== ===================== ================
+full   core phase 0      any        BX t+2 (r = t)        BX t+2
+full   core phase 1, 2   any        BX t+3 (r = t+1)      BX t+3
+half   core phase 0      1          BX t+2 (r = t+1)      BX t+2
+half   core phase 0      0          BX t+2 or t+3         BX t+2
+half   core phase 1      0 or 1     BX t+2 or t+3         BX t+2
+====== ================= ========== ===================== ================
+
+Release 1.1 writes the entry of BX t+2 valid in every half-rate case,
+although the descrambler has then taken only one 46-bit frame since the
+reset, so payload bits 45 to 34 of that entry can be wrong.
+
+An uncorrectable codeword is passed on uncorrected, and the descrambler
+carries its errors into the 58 payload bits that follow it on the line. The
+next entry is then written valid with zero RS counts. The readout should
+treat the entry after one with uncorrectable codewords as suspect. Both
+releases behave so.
 
 3.8 SEC-DED (64,57)
 -------------------
@@ -590,8 +659,12 @@ word       Aligners restart the search, ``phy_bitslip`` is low. Entries are
 core       Capture queue, builder, derandomizer and stream are emptied
            (``ro_valid`` low), and events in flight are lost, as are the
            L1As that wait in the L1A queue when the core leaves reset.
-           Latency-buffer entries read as invalid until rewritten. Core
-           configuration is reloaded from the ring registers.
+           Latency-buffer entries read as invalid until rewritten. With
+           the core leaving reset in BX r, the first valid entry is that
+           of BX r+2 at full rate and of BX r+1 or r+2 at half rate
+           (section 3.7). Release 1.1 writes BX r+1 valid at half rate,
+           with payload bits 45 to 34 possibly wrong. Core configuration
+           is reloaded from the ring registers.
 transmit   Fast commands are not taken and ``fc_busy`` is high. The BX
            number, event number and ``bx_count`` restart at 0. Downlink
            frames stop (``phy_tx_data`` 0).
@@ -1319,3 +1392,14 @@ The RTL of both levels is frozen at commit ``79a8f68``, the RTL that the
 layouts of the first full pass are built from. From then on an RTL change
 needs a reason from a report, a review or a failing test, and the change
 and its reason are recorded with the run that follows it.
+
+Release 1.1 (commit ``18a2db8``) is built from the frozen RTL. Release 1.2
+leaves the frozen sources as they are and changes the RTL by the patch
+``eco/history_holdoff.patch``, which the build applies to a copy of the
+sources. The patch adds the history state of section 3.4 to
+``descrambler58`` and gates ``correct_valid`` of ``link_rx`` with it. Its
+reason is a failing test. test=reset_core, which reads every valid entry
+after lone core resets, fails on release 1.1's RTL (run R22). The first
+wrong entry is that of link 0 for BX 1579 of the bench at half rate, the
+entry of BX r+1 of section 3.7 with the reset input rising in core phase 0
+of BX 1577, where payload bits 42, 38, 36 and 35 differ from the model.
