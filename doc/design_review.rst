@@ -244,8 +244,11 @@ reset.
        confirm frames (header found, not valid) at the new alignment
        through the correct stage before its first valid frame (section
        3.5), and they refill more than 58 bits. Section 3.4 now says so.
-     - test=reset_word (first valid entries after relock), a directed
-       check being written.
+     - test=reset_word reads entries P-1 to P+2 of every link after a word
+       reset in mid-traffic, P being the first frame after the four confirm
+       frames, and checks the payload of each valid one. It passes on both
+       releases and fails on every link with a copy of the RTL whose
+       descrambler takes only valid frames (run R22).
    * - E3
      - medium
      - The sentence of section 3.7 on a rate change ("a frame written in
@@ -293,7 +296,8 @@ locked limits                                           sign-off     runs in CI
 RTL assertions write_in_phase_one, valid_write_age      RTL          runs in CI
 testbench runs test=full to test=rate_switch (twelve)   testbench    runs in CI
 test=reset_core, payload of valid entries after reset   testbench    runs in CI
-test=reset_word (first valid entries after relock)      testbench    being written
+test=reset_word (first valid entries after relock)      testbench    runs in CI
+test=reset_ring (ring write in the first cycle)         testbench    runs in CI
 timing reports of the crossing relations, both modes    timing       runs in CI
 sign-off constraint checks (sdc, constrained)           sign-off     runs in CI
 band track count before the first top placement         floorplan    runs in the flow

@@ -3,3 +3,4 @@
 rtl    history_holdoff.patch
 bench  core_reset_payload.patch
 bench  ring_first_cycle.patch
+bench  relock_payload.patch
