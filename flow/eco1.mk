@@ -155,7 +155,7 @@ ECO1_MADE := $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_FILES) final.def scan_chains.tx
 eco1_make = $(MAKE) --no-print-directory BUILD=$(ECO1) $(addprefix -o ,$(ECO1_MADE)) \
 	RTL_daq_top="$(RTL_ECO1_daq_top)" THREADS=$(THREADS) $(1)
 
-.PHONY: eco1 eco1-layout eco1-pictures
+.PHONY: eco1 eco1-layout eco1-pictures eco1-views-commit
 
 # The patched partition to GDS and views, the top's GDS and timing around
 # it, and the hand-off views of both
@@ -173,3 +173,10 @@ $(ECO1_PAIR)/eco1_cells.png: $(ECO1_PAIR)/final.gds $(ECO1_PAIR)/final.def $(ECO
 	    || { tail -20 $(ECO1_PAIR)/eco1_picture.log; exit 1; }
 
 eco1-pictures: $(ECO1_PAIR)/eco1_cells.png
+
+# The abstracts and models of release 1.2 that are committed, so that its
+# sign-off proves them equal to the views built from the layout it judges
+eco1-views-commit: eco1-layout
+	@mkdir -p views/release12
+	@cp $(addprefix $(ECO1)/handoff/,$(COMMITTED_VIEWS)) views/release12/
+	@echo "copied to views/release12/: $(COMMITTED_VIEWS)"
