@@ -443,10 +443,12 @@ ci-early: $(BUILD)/link_pair/placed.def $(BUILD)/daq_top/synth.v $(PARTITION_VIE
 	    --out $(SIGNOFF_OUT)/early_daq_top
 
 # The benches of both levels run beside the layout steps, which share no
-# file with them. The benches' jobs and the layout's threads together fill
-# the machine's cores. The top's mutant check is most of CI's time: its
-# survivors are tried for equivalence for up to 15 minutes.
-CI_BENCH_JOBS ?= 6
+# file with them. The top's mutant check is most of CI's time: its
+# survivors are tried for equivalence for up to 15 minutes, after its
+# mutants have run. Those runs take the cores that the layout leaves, and
+# more jobs than the layout leaves them gain on the whole, since the layout
+# steps end before the equivalence attempt does.
+CI_BENCH_JOBS ?= 10
 
 ci:
 	@$(MAKE) --no-print-directory -k -j3 --output-sync=recurse ci-bench-daq_top ci-bench-link_pair ci-layout
