@@ -37,6 +37,7 @@ layout.read(gds_path)
 top = layout.top_cell()
 dbu = layout.dbu
 marker = layout.layer(1000, 0)
+outline = layout.layer(1001, 0)
 points = []
 for name, (master, x, y) in placements.items():
     cell = layout.cell(master)
@@ -46,6 +47,7 @@ for name, (master, x, y) in placements.items():
     left = int(x * 0.001 / dbu)
     bottom = int(y * 0.001 / dbu)
     top.shapes(marker).insert(pya.Box(left, bottom, left + width, bottom + height))
+    top.shapes(outline).insert(pya.Box(left, bottom, left + width, bottom + height))
     points.append((left + width // 2, bottom + height // 2))
 
 if not points:
@@ -55,6 +57,18 @@ if not points:
 grown = pya.Region(top.shapes(marker)).sized(int(4.0 / dbu))
 top.shapes(marker).clear()
 top.shapes(marker).insert(grown)
+
+def set_marker_layers(view, grown):
+    properties = view.begin_layers()
+    while not properties.at_end():
+        layer = properties.current()
+        if layer.source_layer == 1000:
+            layer.visible = grown
+        elif layer.source_layer == 1001:
+            layer.visible = not grown
+        view.set_layer_properties(properties, layer)
+        properties.next()
+
 
 view = pya.LayoutView()
 index = view.create_layout(True)
@@ -66,10 +80,10 @@ view.max_hier()
 properties = view.begin_layers()
 while not properties.at_end():
     layer = properties.current()
-    if layer.source_layer == 1000:
+    if layer.source_layer in (1000, 1001):
         layer.fill_color = 0xff2020
         layer.frame_color = 0xff2020
-        layer.dither_pattern = 0
+        layer.dither_pattern = 0 if layer.source_layer == 1000 else 1
         layer.width = 3
     else:
         layer.fill_color = 0x303030
@@ -80,18 +94,21 @@ while not properties.at_end():
     properties.next()
 
 view.zoom_fit()
+set_marker_layers(view, grown=True)
 view.save_image(out_prefix + '.png', 1200, 900)
 
-# Groups of new cells within 150 um of each other
+# Groups of new cells within 150 um of each other, drawn with their own
+# outlines
 groups = []
 reach = int(150.0 / dbu)
 for x, y in points:
-    for group in groups:
+    for index, group in enumerate(groups):
         if group.left - reach < x < group.right + reach and group.bottom - reach < y < group.top + reach:
-            group += pya.Point(x, y)
+            groups[index] = group + pya.Box(x, y, x, y)
             break
     else:
         groups.append(pya.Box(x, y, x, y))
+set_marker_layers(view, grown=False)
 for index, group in enumerate(groups):
     box = group.enlarged(int(25.0 / dbu), int(25.0 / dbu))
     view.zoom_box(pya.DBox(box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
