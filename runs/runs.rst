@@ -46,9 +46,15 @@ R20    18a2db8    link_pair sign-off       +0.073   0      +0.057   0        0  
 R20    18a2db8    daq_top   sign-off       +0.227   0      +0.043   0        0     7.482
 R21    18a2db8    link_pair release        +0.073   0      +0.057   0        0     1.324
 R21    18a2db8    daq_top   release        +0.227   0      +0.043   0        0     7.482
+R22    07adff5    link_pair ECO sign-off   +0.073   0      +0.057   0        0     1.324
+R22    07adff5    daq_top   ECO sign-off   +0.227   0      +0.044   0        0     7.482
+R23    03e0a05    link_pair ECO sign-off   +0.073   0      +0.057   0        0     1.324
+R23    03e0a05    daq_top   ECO sign-off   +0.227   0      +0.044   0        0     7.482
+R24    03e0a05    link_pair ECO release    +0.073   0      +0.057   0        0     1.324
+R24    03e0a05    daq_top   ECO release    +0.227   0      +0.044   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
-The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R21 give sign-off's
+The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R24 give sign-off's
 own slack over every mode and corner. R06's DRC had not finished when it was recorded.
 From R10 on, the top's DRC runs the kit's main rules, as at a release. The
 other timing figures are the flow's. Run R04 changed the RTL only (rate
@@ -62,4 +68,10 @@ release sign-off on the same build. R18's figures are the flow's own of
 its final pass (commit ``dcef68e``; commit ``fd24fc0`` adds only the
 views that this layout gives). R19 built ``fd24fc0`` from a clean checkout,
 where the top failed sign-off's fanout check, and changed the top. R20 and
-R21 did for release 1.1 what R16 and R17 did for release 1.0.
+R21 did for release 1.1 what R16 and R17 did for release 1.0. R22 made the
+release 1.2 change on the routed release 1.1 partition, on the working
+builds of commits ``4ed3005`` to ``07adff5``, and signed off
+``link_pair_eco1`` and ``daq_top_eco1`` on them. R23 built the release 1.2
+commit from a clean checkout and signed both off whole, and R24 ran the
+release sign-off on the same build; their rows give release 1.2's
+configurations.
