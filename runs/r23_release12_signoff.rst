@@ -28,7 +28,9 @@ list and the top's were the same, byte for byte, as those of R22. Release
 release 1.1's layout as it was signed off.
 
 The new cells of the change are marked in red over the partition's GDS
-below (``flow/eco1_picture.py``, from this run's build). Link a's cells
+below. ``flow/eco1_picture.py`` of commit ``3fc0023``, which finds the
+groups of cells correctly where that of ``03e0a05`` did not, drew them from
+the layout of R22, which is this run's byte for byte. Link a's cells
 stand at the west end of its channel and by ``correct_valid`` at the east
 end, link b's by its correct stage.
 
