@@ -132,6 +132,12 @@ read a first valid entry.
    made by release 1.1's rules in a build folder of release 1.2
    (``build/eco1``), around the top's release 1.1 layout.
 
+The top's own layout does not change, so its DEF of release 1.2 is release
+1.1's under one first comment line that names it. Sign-off refuses a frozen
+start that is byte for byte the final layout ("frozen.start is the final
+layout itself"). With the line it reads both and compares them in full, and
+finds the netlist, placement, base layers, pins and outline unchanged.
+
 4.2 Size
 --------
 
