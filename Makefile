@@ -9,7 +9,7 @@ BUILD  ?= build
 LEVELS := link_pair daq_top
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-flow count views signoff signoff-release11 $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) gds-$(level))
+.PHONY: FORCE bench-sources ci ci-flow count views signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) gds-$(level))
 
 # ---------------------------------------------------------------------------
 # Kit
@@ -328,6 +328,29 @@ GDS_PARTS_daq_top   := $(BUILD)/link_pair/final.gds
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ---------------------------------------------------------------------------
+# Bench sources
+# ---------------------------------------------------------------------------
+
+# The sign-off configurations run tb/ and model/ with the bench patches of
+# eco/series applied in order, on copies under build/bench
+BENCH_DIR     := $(BUILD)/bench
+BENCH_PATCHES := $(addprefix eco/,$(shell awk '!/^\#/ && $$1 == "bench" {print $$2}' eco/series))
+
+$(BENCH_DIR)/bench.stamp: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@flow/stamp.sh $@ "$(BENCH_PATCHES)" eco/series $(BENCH_PATCHES) $(wildcard model/*.sv tb/*.sv)
+
+$(BENCH_DIR)/applied.txt: $(BENCH_DIR)/bench.stamp
+	@rm -rf $(BENCH_DIR)/model $(BENCH_DIR)/tb
+	@cp -r model tb $(BENCH_DIR)/
+	@for patch in $(BENCH_PATCHES); do \
+	    patch -p1 -s -d $(BENCH_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@printf '%s\n' $(BENCH_PATCHES) > $@
+
+bench-sources: $(BENCH_DIR)/applied.txt
+
+# ---------------------------------------------------------------------------
 # Partition views for the top
 # ---------------------------------------------------------------------------
 
@@ -353,7 +376,7 @@ HANDOFF       := $(BUILD)/handoff
 HANDOFF_MODES := full half shift
 HANDOFF_GDS   := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
-# Files of views/, copied from the hand-off by make views-commit
+# Files of views/release13/, copied from the hand-off by make views-commit
 COMMITTED_VIEWS := daq_top.lef link_pair.lef \
     $(foreach corner,$(CORNERS),$(foreach mode,$(HANDOFF_MODES),daq_top_$(corner)_$(mode).lib)) \
     $(foreach corner,$(CORNERS),link_pair_$(corner).lib)
@@ -399,9 +422,9 @@ views: $(HANDOFF)/MANIFEST.txt
 # The abstracts and models that are committed, so that every whole sign-off
 # proves them equal to the views built from the layout it judges
 views-commit: $(HANDOFF)/MANIFEST.txt
-	@mkdir -p views
-	@cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
-	@echo "copied to views/: $(COMMITTED_VIEWS)"
+	@mkdir -p views/release13
+	@cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/release13/
+	@echo "copied to views/release13/: $(COMMITTED_VIEWS)"
 
 include checks/views.mk
 
@@ -420,18 +443,16 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci-bench ci-bench-daq_top ci-bench-link_pair ci-early ci-layout
 
-# The testbench of release 1.2 on its patched RTL at both levels, with
-# coverage and mutants drawn over the whole RTL at the top. The partition's
-# bench is the top's. Release 1.1's configurations, whose bench differs
-# only by the patches, are left out to keep CI within its time.
+# The bench at both levels, with coverage and mutants drawn over the whole
+# RTL at the top. The partition's bench is the top's.
 ci-bench: ci-bench-daq_top ci-bench-link_pair
 
-ci-bench-daq_top: eco1-sources
-	signoff run signoff/daq_top_eco1.toml --only lock,design,bench,coverage,mutants \
+ci-bench-daq_top: bench-sources
+	signoff run signoff/daq_top.toml --only lock,design,bench,coverage,mutants \
 	    -j $(CI_BENCH_JOBS) --out $(SIGNOFF_OUT)/ci_daq_top
 
-ci-bench-link_pair: eco1-sources
-	signoff run signoff/link_pair_eco1.toml --only lock,design,bench \
+ci-bench-link_pair: bench-sources
+	signoff run signoff/link_pair.toml --only lock,design,bench \
 	    -j 1 --out $(SIGNOFF_OUT)/ci_link_pair
 
 # Constraints and taps of each level: the placed partition, and the top's
@@ -453,7 +474,7 @@ CI_BENCH_JOBS ?= 10
 ci:
 	@$(MAKE) --no-print-directory -k -j3 --output-sync=recurse ci-bench-daq_top ci-bench-link_pair ci-layout
 
-ci-layout: eco1-sources
+ci-layout: bench-sources
 	@$(MAKE) --no-print-directory ci-checks
 	@$(MAKE) --no-print-directory ci-early
 
@@ -464,31 +485,13 @@ count: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth_count.rpt $(BUILD)/$(le
 	    done; \
 	done
 
-# Release 1.2: release 1.1's levels to GDS, the change on the routed
-# partition, its views and the top's GDS around it, then each sign-off of
-# release 1.2 whole, one after the other, and the project's own checks on
-# the changed layout. Every step runs, whatever the ones before it gave.
-# SIGNOFF_FLAGS passes --record or --release on.
+# Both levels to GDS, the hand-off views, each sign-off whole, one after
+# the other, and the project's own checks on the layout. Every step runs,
+# whatever the ones before it gave. SIGNOFF_FLAGS passes --record or
+# --release on.
 SIGNOFF_FLAGS ?=
 
-signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level))
-	@$(MAKE) --no-print-directory eco1-layout
-	@$(MAKE) --no-print-directory eco1-pictures
-	@failed=""; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$${level}_eco1.toml $(SIGNOFF_FLAGS) || failed="$$failed $${level}_eco1"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	    echo "=== $$check"; \
-	    $(call eco1_make,$$check) || failed="$$failed $$check"; \
-	done; \
-	echo "=== check-eco1-bench"; \
-	$(MAKE) --no-print-directory check-eco1-bench || failed="$$failed check-eco1-bench"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-# Release 1.1 as it was signed off: its levels, the hand-off views and its
-# own sign-off configurations, then the own checks on its layout
-signoff-release11: $(foreach level,$(LEVELS),route-$(level) gds-$(level)) views
+signoff: $(foreach level,$(LEVELS),route-$(level) gds-$(level)) views bench-sources
 	@failed=""; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
@@ -513,5 +516,3 @@ include checks/rc.mk
 
 include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
-include flow/eco1.mk
-include checks/eco1.mk

@@ -293,7 +293,7 @@ own-checks:
 # Detailed placement of the partition is a step of its own, so that its
 # time is not charged to the first check that reads it.
 ci_check_steps := $(BUILD)/link_pair/placed.def equiv-link_pair check-floorplan-link_pair \
-    report-clock-relations-link_pair equiv-bad check-floorplan-bad check-counters check-counters-bad check-eco1-bench
+    report-clock-relations-link_pair equiv-bad check-floorplan-bad check-counters check-counters-bad
 ci_makefiles := -f Makefile $(if $(shell grep -l '^include checks/checks.mk' Makefile),,-f checks/checks.mk)
 
 ci-checks:

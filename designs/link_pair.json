@@ -60,15 +60,15 @@
       "rtl/top_bx_phase.sv",
       "rtl/top_rate_control.sv",
       "rtl/top_regs.sv",
-      "model/daq_model_pkg.sv",
-      "tb/bench_pkg.sv",
-      "tb/serializer_clock_mux.sv",
-      "tb/link_source.sv",
-      "tb/fast_command_source.sv",
-      "tb/downlink_monitor.sv",
-      "tb/readout_sink.sv",
-      "tb/ring_master.sv",
-      "tb/daq_top_tb.sv"
+      "build/bench/model/daq_model_pkg.sv",
+      "build/bench/tb/bench_pkg.sv",
+      "build/bench/tb/serializer_clock_mux.sv",
+      "build/bench/tb/link_source.sv",
+      "build/bench/tb/fast_command_source.sv",
+      "build/bench/tb/downlink_monitor.sv",
+      "build/bench/tb/readout_sink.sv",
+      "build/bench/tb/ring_master.sv",
+      "build/bench/tb/daq_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/daq_model_pkg.sv",
+  "model": "build/bench/model/daq_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -8,10 +8,12 @@ module descrambler58 (
   input  logic         advance,
   input  logic         half,
   input  logic [101:0] scrambled,
-  output logic [101:0] payload
+  output logic [101:0] payload,
+  output logic         history_complete
 );
 
   logic [57:0]  previous;
+  logic [1:0]   history_state;
   logic [159:0] full_stream;
   logic [103:0] half_stream;
   logic [101:0] full_payload;
@@ -40,5 +42,18 @@ module descrambler58 (
       previous <= half ? {previous[11:0], scrambled[45:0]} : scrambled[57:0];
     end
   end
+
+  // History taken since the reset: 0 no frame held yet, 1 a frame held and
+  // no history, 2 one half-rate frame (46 bits), 3 at least 58 bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_state <= 2'd0;
+    end else if (advance && history_state != 2'd3) begin
+      history_state <= (history_state == 2'd1 && !half) ? 2'd3 : history_state + 2'd1;
+    end
+  end
+
+  // The frame that the next advance brings in finds 58 bits of history
+  assign history_complete = (history_state >= 2'd2) || (history_state == 2'd1 && !half);
 
 endmodule

@@ -66,6 +66,7 @@ module link_rx (
   logic         correct_fresh;
   logic [2:0]   correct_age;
   logic [101:0] payload;
+  logic         history_complete;
 
   logic [113:0] entry;
   logic [63:0]  write_upper;
@@ -183,6 +184,9 @@ module link_rx (
 
   // The stage holds its frame until the next one. Fresh marks a frame not
   // yet written, and a load in the same cycle as the write slot keeps it.
+  // A frame loaded before the descrambler holds 58 bits of line history
+  // since the core reset is marked invalid, because part of its payload
+  // would not be recovered.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       correct_payload      <= '0;
@@ -200,7 +204,7 @@ module link_rx (
         correct_payload      <= located_payload;
         rs_corrected         <= located_corrected;
         rs_uncorrectable     <= located_uncorrectable;
-        correct_valid        <= syndrome_valid;
+        correct_valid        <= syndrome_valid && history_complete;
         correct_header_error <= syndrome_header_error;
         correct_half         <= syndrome_half;
         correct_fresh        <= 1'b1;
@@ -221,12 +225,13 @@ module link_rx (
   // -------------------------------------------------------------------------
 
   descrambler58 u_descrambler (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .advance   (syndrome_new),
-    .half      (correct_half),
-    .scrambled (correct_payload),
-    .payload   (payload)
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .advance          (syndrome_new),
+    .half             (correct_half),
+    .scrambled        (correct_payload),
+    .payload          (payload),
+    .history_complete (history_complete)
   );
 
   // A frame of the other rate is still in flight after a rate change, and

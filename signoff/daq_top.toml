@@ -44,9 +44,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "link_pair"
-lef  = "build/link_pair/link_pair.lef"
-gds  = "build/link_pair/final.gds"
-lib  = { slow = "build/link_pair/link_pair_slow.lib", typical = "build/link_pair/link_pair_typ.lib", fast = "build/link_pair/link_pair_fast.lib" }
+lef    = "build/link_pair/link_pair.lef"
+gds    = "build/link_pair/final.gds"
+lib    = { slow = "build/link_pair/link_pair_slow.lib", typical = "build/link_pair/link_pair_typ.lib", fast = "build/link_pair/link_pair_fast.lib" }
+report = "build/signoff/link_pair/report.json"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -121,9 +122,9 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # The abstract and the model of every corner and mode that the chip takes,
 # which make views-commit copies from the hand-off
 [[rebuilt]]
-committed = "views/daq_top.lef"
+committed = "views/release13/daq_top.lef"
 built     = "build/handoff/daq_top.lef"
 
 [[rebuilt]]
-committed = "views/daq_top_*.lib"
+committed = "views/release13/daq_top_*.lib"
 built     = "build/handoff/daq_top_*.lib"
