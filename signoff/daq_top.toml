@@ -20,6 +20,20 @@ gds   = "build/daq_top/final.gds"
 extra_rules = false
 
 # ---------------------------------------------------------------------------
+# Power and area of release 1.3
+# ---------------------------------------------------------------------------
+
+# A tenth less power than release 1.2 in the same workload run (251.03 mW
+# in R23), and no more cell area, spare cells included (484,778.65 um2)
+[[goal]]
+figure = "power_mw"
+max    = 225.9
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 484779
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 

@@ -14,6 +14,20 @@ def   = "build/link_pair/final.def"
 gds   = "build/link_pair/final.gds"
 
 # ---------------------------------------------------------------------------
+# Power and area of release 1.3
+# ---------------------------------------------------------------------------
+
+# A tenth less power than release 1.2 in the same workload run (53.99 mW
+# in R23), and no more cell area, spare cells included (380,434.32 um2)
+[[goal]]
+figure = "power_mw"
+max    = 48.6
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 380434
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
