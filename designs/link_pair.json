@@ -3,6 +3,7 @@
   "files": [
     "rtl/daq_pkg.sv",
     "rtl/gf16_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/config_load.sv",
     "rtl/descrambler58.sv",
     "rtl/downlink_tx.sv",
@@ -46,7 +47,6 @@
       "rtl/top_crc_pkg.sv",
       "rtl/bx_markers.sv",
       "rtl/capture_half.sv",
-      "rtl/clock_gate.sv",
       "rtl/clock_mux_glitchfree.sv",
       "rtl/clock_root_gate.sv",
       "rtl/clock_test_mux.sv",

@@ -310,7 +310,8 @@ lock phase of a rate writes in the same slot, so the BX that a latency
 selects does not depend on the lock phase. Descrambling and SEC-DED encoding
 are combinational from the correct stage into the SRAM inputs. The SRAM of a
 link sees one access per core cycle at most, the read in phase 0 and the
-write in phase 1, and is idle in phase 2 at full rate.
+write in phase 1, and is idle in phase 2 at full rate. Release 1.3 makes the
+read only while the entry can be current (section 10.5).
 
 The partition places both slots from ``bx_core``. The read is set up in the
 marker cycle and the write in the cycle after it, so the slots follow the
@@ -885,6 +886,167 @@ repair. Left to repair, that route grew into a chain of 22 buffers and
 2.7 ns. The raw resets are asynchronous inputs with a budget at each level
 (section 12.6). Recovery and removal are timed in every mode at both
 corners at each level, and flat across both.
+
+10.5 Clock gating and idle logic
+--------------------------------
+
+This section describes release 1.3's partition. Release 1.2 clocks every
+register of ``link_pair`` from its root and keeps a bank's value through a
+multiplexer ahead of D.
+
+In release 1.3 the wide banks of ``link_pair`` that share a load enable
+stand behind a clock gate, ``clock_gate`` (``sg13g2_slgcp_1``). The gate's
+latch is transparent while the clock is low, and its test pin takes the
+partition's ``scan_en``. A gated bank loads at every edge of its gated
+clock, so it has no hold multiplexer, and its asynchronous reset is
+unchanged. Every enable is a function of registers of the gate's own clock
+and never of a port or of another domain, so each gate has a clock-gating
+check. A bank of 8 flops or more is gated. The threshold can be raised once
+the enables' duties are measured, and the tables below give every bank's
+width for that.
+
+The gates of each link are listed below, with instance names inside
+``u_link_a`` and ``u_link_b``. The duty is the share of clock edges at which
+the gate opens, as the function sets it for a locked link.
+
+=================================== ===== ================================= ===== =========================== =================
+Gate                                Clock Bank                              Flops Enable                      Duty by function
+=================================== ===== ================================= ===== =========================== =================
+``u_aligner.u_transfer_gate``       word  transfer register: frame,         130   last word of an open frame, 1/4 full rate,
+                                          toggle, valid, header error, half       no rate change              1/2 half rate
+``u_aligner.u_search_gate``         word  search control (window, match     56    restart pending or no       0 while an offset
+                                          count, checked, pending, found          offset found                is found
+                                          index, found, found offset), 24,
+                                          and the oldest history word, 32
+``u_aligner.u_search.u_alive_gate`` word  candidates ``alive``              128   restart, a check, or a      0 while an offset
+                                                                                  window change while         is found
+                                                                                  searching
+``u_syndrome_gate``                 core  syndrome stage: payload 102,      153   ``crossing_new``            1/3 full rate,
+                                          syndromes and logarithms 48,                                        1/2 half rate
+                                          valid, header error, half
+``u_correct_gate``                  core  correct stage: payload 102, RS    169   ``syndrome_new``            1/3 full rate,
+                                          flags 6, valid, header error,                                       1/2 half rate
+                                          half, and the descrambler's
+                                          ``previous``, 58
+``u_buffer.u_read_gate``            core  read register ``read_data``       128   write slot                  1/3 full rate,
+                                                                                                              1/2 half rate
+=================================== ===== ================================= ===== =========================== =================
+
+The gates of the partition's counters are listed below. A counter adds
+zero in a cycle without an event, so the counters of one link and one
+domain share a gate that opens on a clear or on any of their events.
+
+============================ ===== ======================================== ===== ====================================
+Gate                         Clock Bank                                     Flops Enable
+============================ ===== ======================================== ===== ====================================
+``u_counters_word_gate_a``   word  header errors and locks of link a        32    ``clear_word``, a header error or a
+                                                                                  lock acquired
+``u_counters_word_gate_b``   word  the same of link b                       32    the same of link b
+``u_counters_core_gate_a``   core  corrected and uncorrectable codewords    32    ``clear_core``, or a decoded frame
+                                   of link a                                      with an RS flag set
+``u_counters_core_gate_b``   core  the same of link b                       32    the same of link b
+============================ ===== ======================================== ===== ====================================
+
+The 16 gates clock 1,656 flops of the partition. The banks of 8 flops or
+more that keep their root clock are listed below, with the reason (widths
+per instance).
+
+======================================= ============== ======= ==================== =======================================
+Bank                                    Clock          Flops   Load enable          Reason
+======================================= ============== ======= ==================== =======================================
+``u_aligner.capture``                   word           32      none                 PHY-facing
+``u_aligner.history``                   word           96      none                 shifts every cycle, read by the gearbox
+crossing register                       core           130     none                 loads every core edge, and an enable
+                                                                                    could only come from the word domain
+``u_buffer`` BX count and addresses     core           27      ``bx_core``          enable from a port
+``u_buffer.written_slots``              core           9       write slot, break    the break comes from ports
+``u_downlink_a/b`` history, second word transmit       68      frame start          enable from ``fc_strobe``, a port
+``u_downlink_a/b.phy_tx_data``          transmit       32      none                 PHY-facing
+``u_fc_capture.fc_word`` halves         transmit       2 x 16  frame start, inverse enable from ``fc_strobe``, a port
+``u_regs`` configuration shadows        ring           8, 9, 9 register write of    see below
+                                                               the address
+``u_regs`` configuration loads          transmit, core 8, 18   synchronized toggle  enable from a synchronizer, module
+                                                                                    shared with the top
+``u_regs`` snapshot sources             word, core     90, 64  handshake            enable from a synchronizer, module
+                                                                                    shared with the top
+``u_regs`` snapshot copies              ring           154     handshake            enable from a synchronizer, module
+                                                                                    shared with the top
+``u_ring`` data shift, address          ring           32, 8   ``ring_in_valid``    enable from a port, module shared
+                                                                                    with the top
+======================================= ============== ======= ==================== =======================================
+
+The configuration shadows of LINK_CTRL, LATENCY_A and LATENCY_B stay on the
+ring clock because the unit bench of the counters elaborates ``pair_regs``
+without the gate cell. They run at 20 MHz and load only on a register write.
+Banks below 8 flops keep their multiplexers: the lock offset (7), the slip,
+settle, confirm and miss counts, the frame flags and launch phase of the
+aligner, the ages and fresh flag of the correct stage, the descrambler's
+history state and the buffer's rate and steady count.
+
+Idle logic. The header search works only from a restart until it finds an
+offset. From the edge at which ``found`` rises until a restart is pending,
+which covers slip, settle, confirm and every locked cycle, its registers and
+the oldest history word (bits 127 to 96 of release 1.2's 128-bit history)
+are not clocked. Only the search reads that word, since the gearbox takes at
+most 94 bits of history. The gate opens with ``restart_pending``, in the
+cycle before the search sees ``found`` low, so the word is reloaded at the
+same edge as the search restarts, and the first check after a restart sees
+the same bits as in release 1.2. The candidates are clocked only at a check,
+a window change and a restart. The match logic of the search still follows
+the history that the gearbox shifts.
+
+The SRAMs of a link are selected at every write slot, and at a read slot
+only while the entry read can be current, that is once the core rate has
+settled and enough slots have been written for the programmed latency
+(section 3.7). A read that would be replaced by the zero code is not made. A
+break is left out of that decision, so that no port reaches the select, and
+the read made at a break is dropped as in release 1.2. In every cycle
+without an access ``A_MEN``, ``A_WEN`` and ``A_REN`` are low. Release 1.2
+read at every read slot and held ``A_REN`` high whenever it did not write,
+selected or not, which the macro's Liberty charges 0.35 pJ an idle edge
+against 69 pJ a read and 80 pJ a write. The wrapper ``sram_512x64`` is
+shared with the derandomizer, whose macros also see both strobes low while
+they are not selected.
+
+Rate change. The gates lie after the top's glitch-free muxes and see only
+whole pulses, never shorter than 3.1 ns (section 10.1). A mux switch only
+stretches a low phase, during which the gate's latch stays transparent. The
+enable is a function of registers of the same clock, which do not change
+while the clock stops, so a load that is pending when the old clock stops is
+taken at the first edge of the new clock, as release 1.2's multiplexer takes
+it. No gate can close on a pending load. The aligner drops the frame in
+flight at a word rate change as before, because ``transfer_load`` holds
+``!rate_change``, and the restart that a rate change causes opens the search
+gate in the next cycle.
+
+Reset. The gate's latch is not reset. While a domain is in reset its gated
+banks are held by their asynchronous reset whatever the gated clock does,
+and the enables settle to their reset values, which the latch takes in the
+first low phase of the clock. At those values every gate is closed except
+the search gate, which is open because nothing is found, and the search
+registers then take their first loads at the same edges as in release 1.2.
+Every enable comes from registers that the same domain reset clears, so a
+reset of one domain alone leaves the gates of the other domains untouched.
+Recovery and removal of the gated flops are timed to their gated clock pins.
+
+Scan shift. ``scan_en`` holds every gate open, so every gated flop takes
+every test clock edge and shifts as an ungated flop does. The chain
+stitching traces a gated flop's clock through its gate to the root, so the
+flop joins the chains of its own tree, with lockup latches where a chain
+changes tree as before (section 13). In a capture cycle the gate follows its
+functional enable, which the scanned registers set.
+
+Word-to-core transfer. The transfer register of each aligner is gated, and
+the crossing register of the core domain is not. The transfer register still
+changes only at the word edges at which release 1.2 loaded it, so the
+crossing register sees the same values at every core edge. The gate's delay
+lies in the launch clock, which the clock tree builder balances to the same
+3.5 ns target and 0.3 ns skew at the transfer and crossing pairs (section
+10.2), and the word-to-core paths are timed through the gate in every mode
+with the budgets of section 12.8. The gate's enable comes from word-domain
+registers only. The crossing register keeps the free core clock, because the
+only signal that tells when it loads a new frame is the word domain's
+toggle.
 
 11 Floorplan
 ============

@@ -4,6 +4,7 @@
 
 module descrambler58 (
   input  logic         clk,
+  input  logic         advance_clk,
   input  logic         rst_n,
   input  logic         advance,
   input  logic         half,
@@ -34,11 +35,12 @@ module descrambler58 (
 
   assign payload = half ? {56'd0, half_payload} : full_payload;
 
-  // The frame in use becomes history when the next one arrives
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The frame in use becomes history when the next one arrives. The clock
+  // is gated by advance.
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous <= '0;
-    end else if (advance) begin
+    end else begin
       previous <= half ? {previous[11:0], scrambled[45:0]} : scrambled[57:0];
     end
   end

@@ -7,6 +7,7 @@ module frame_aligner
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         rate_half,
   input  logic [31:0]  phy_rx_data,
   output logic         phy_bitslip,
@@ -32,7 +33,8 @@ module frame_aligner
   align_state_t state;
 
   logic [31:0]  capture;
-  logic [127:0] history;
+  logic [95:0]  history;
+  logic [31:0]  oldest_word;
   logic [1:0]   block_word;
   logic         primed;
   logic         half_rate;
@@ -42,6 +44,8 @@ module frame_aligner
 
   logic         search_restart;
   logic         restart_pending;
+  logic         search_running;
+  logic         search_clk;
   logic         found;
   logic [6:0]   found_offset;
   logic [128:0] stream_bits;
@@ -60,6 +64,9 @@ module frame_aligner
   logic         frame_open;
   logic         frame_valid;
   logic         frame_header_error;
+  logic         frame_begin;
+  logic         transfer_load;
+  logic         transfer_clk;
   logic [1:0]   launch_phase;
   logic [125:0] frame;
 
@@ -81,7 +88,7 @@ module frame_aligner
       word_phase         <= 2'd0;
     end else begin
       capture            <= phy_rx_data;
-      history            <= {history[95:0], capture};
+      history            <= {history[63:0], capture};
       half_rate          <= rate_half;
       half_rate_previous <= half_rate;
       word_phase         <= bx_word ? 2'd0 : word_phase + 2'd1;
@@ -103,14 +110,36 @@ module frame_aligner
   // Header search
   // -------------------------------------------------------------------------
 
-  // With capture at the start of a block, history holds the previous block
-  // and capture[31] the bit after it
+  // The search's registers and the oldest history word, which only the
+  // search reads, stop while it has found its offset. The gate opens with
+  // the restart, a cycle before the search looks at the words again.
+  assign search_running = restart_pending || !found;
+
+  clock_gate u_search_gate (
+    .clk       (clk),
+    .enable    (search_running),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_word <= '0;
+    end else begin
+      oldest_word <= history[95:64];
+    end
+  end
+
+  // With capture at the start of a block, the history words hold the
+  // previous block and capture[31] the bit after it
   assign stream_bits = half_rate ? {history[63:0], capture[31], 64'd0}
-                                 : {history, capture[31]};
+                                 : {oldest_word, history, capture[31]};
 
   header_search u_search (
     .clk          (clk),
+    .search_clk   (search_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .restart      (restart_pending),
     .rate_half    (half_rate),
     .block_ready  (primed && block_word == 2'd0),
@@ -228,35 +257,53 @@ module frame_aligner
   // Confirm frames travel too, marked invalid, to keep the descrambler fed.
   assign frame = half_rate ? {62'd0, history[31:0], capture} : {history[93:0], capture};
 
+  assign frame_begin   = !rate_change && at_first_word
+                      && (state == LOCKED || (state == CONFIRM && header_ok));
+  assign transfer_load = !rate_change && !frame_begin && at_last_word && frame_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open            <= 1'b0;
-      frame_valid           <= 1'b0;
-      frame_header_error    <= 1'b0;
+      frame_open         <= 1'b0;
+      frame_valid        <= 1'b0;
+      frame_header_error <= 1'b0;
+      launch_phase       <= 2'd0;
+    end else begin
+      if (rate_change) begin
+        frame_open <= 1'b0;
+      end else if (frame_begin) begin
+        frame_open         <= 1'b1;
+        frame_valid        <= (state == LOCKED);
+        frame_header_error <= (state == LOCKED) && !header_ok;
+      end else if (transfer_load) begin
+        frame_open <= 1'b0;
+        if (frame_valid) begin
+          launch_phase <= half_rate ? {1'b0, ~word_phase[0]} : word_phase - 2'd1;
+        end
+      end
+    end
+  end
+
+  // Transfer register, read by the core domain at every core edge
+  clock_gate u_transfer_gate (
+    .clk       (clk),
+    .enable    (transfer_load),
+    .scan_en   (scan_en),
+    .gated_clk (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       transfer_frame        <= '0;
       transfer_toggle       <= 1'b0;
       transfer_valid        <= 1'b0;
       transfer_header_error <= 1'b0;
       transfer_half         <= 1'b0;
-      launch_phase          <= 2'd0;
     end else begin
-      if (rate_change) begin
-        frame_open <= 1'b0;
-      end else if (at_first_word && (state == LOCKED || (state == CONFIRM && header_ok))) begin
-        frame_open         <= 1'b1;
-        frame_valid        <= (state == LOCKED);
-        frame_header_error <= (state == LOCKED) && !header_ok;
-      end else if (at_last_word && frame_open) begin
-        frame_open            <= 1'b0;
-        transfer_frame        <= frame;
-        transfer_toggle       <= ~transfer_toggle;
-        transfer_valid        <= frame_valid;
-        transfer_header_error <= frame_header_error;
-        transfer_half         <= half_rate;
-        if (frame_valid) begin
-          launch_phase <= half_rate ? {1'b0, ~word_phase[0]} : word_phase - 2'd1;
-        end
-      end
+      transfer_frame        <= frame;
+      transfer_toggle       <= ~transfer_toggle;
+      transfer_valid        <= frame_valid;
+      transfer_header_error <= frame_header_error;
+      transfer_half         <= half_rate;
     end
   end
 

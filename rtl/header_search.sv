@@ -6,7 +6,9 @@ module header_search
   import daq_pkg::*;
 (
   input  logic         clk,
+  input  logic         search_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         restart,
   input  logic         rate_half,
   input  logic         block_ready,
@@ -24,6 +26,8 @@ module header_search
   logic [1:0]                next_window;
   logic [6:0]                window_base;
   logic [HEADER_OFFSETS-1:0] alive;
+  logic                      alive_load;
+  logic                      alive_clk;
   logic [HEADER_OFFSETS-1:0] match;
   logic [4:0]                match_count;
   logic                      checked;
@@ -97,10 +101,11 @@ module header_search
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The search clock runs while restart is high or nothing is found, so the
+  // last branch sees found low
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       window       <= 2'd0;
-      alive        <= window_candidates(2'd0, 1'b0);
       match_count  <= 5'd0;
       checked      <= 1'b0;
       pending      <= 1'b0;
@@ -109,7 +114,6 @@ module header_search
       found_offset <= 7'd0;
     end else if (restart) begin
       window      <= 2'd0;
-      alive       <= window_candidates(2'd0, rate_half);
       match_count <= 5'd0;
       checked     <= 1'b0;
       pending     <= 1'b0;
@@ -118,22 +122,42 @@ module header_search
       pending      <= 1'b0;
       found        <= 1'b1;
       found_offset <= window_base + found_index;
-    end else if (!found) begin
+    end else begin
       if (block_ready) begin
-        alive       <= alive & match;
         match_count <= (match_count == 5'(LOCK_MATCHES)) ? match_count : match_count + 5'd1;
         checked     <= 1'b1;
       end else if (checked) begin
         checked <= 1'b0;
         if (alive == '0) begin
           window      <= next_window;
-          alive       <= window_candidates(next_window, rate_half);
           match_count <= 5'd0;
         end else if (match_count == 5'(LOCK_MATCHES)) begin
           pending     <= 1'b1;
           found_index <= lowest_candidate(alive);
         end
       end
+    end
+  end
+
+  // Candidates, loaded at a check, a window change and a restart
+  assign alive_load = restart || (!pending && !found && (block_ready || (checked && alive == '0)));
+
+  clock_gate u_alive_gate (
+    .clk       (clk),
+    .enable    (alive_load),
+    .scan_en   (scan_en),
+    .gated_clk (alive_clk)
+  );
+
+  always_ff @(posedge alive_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= window_candidates(2'd0, 1'b0);
+    end else if (restart) begin
+      alive <= window_candidates(2'd0, rate_half);
+    end else if (block_ready) begin
+      alive <= alive & match;
+    end else begin
+      alive <= window_candidates(next_window, rate_half);
     end
   end
 

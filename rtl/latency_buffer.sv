@@ -10,6 +10,7 @@ module latency_buffer
   /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic         scan_en,
   input  logic         rate_request,
   input  logic         bx_core,
   input  logic [8:0]   bx_count,
@@ -35,6 +36,8 @@ module latency_buffer
   logic [8:0]  written_slots;
   logic        entry_rewritten;
   logic        read_slot;
+  logic        read_current;
+  logic        read_clk;
   logic        sram_enable;
   logic [8:0]  sram_address;
   logic [63:0] upper_read;
@@ -104,7 +107,7 @@ module latency_buffer
   // until the first BX marker.
   assign read_slot    = bx_core && (phase != 2'd3);
   assign write_slot   = (phase == 2'd0);
-  assign sram_enable  = read_slot || write_slot;
+  assign sram_enable  = (read_slot && read_current) || write_slot;
   assign sram_address = write_slot ? write_address : read_address;
 
   assign write_address_low = write_address[2:0];
@@ -127,13 +130,17 @@ module latency_buffer
     end
   end
 
-  // Decided as the read is made, so the read register sees one flop
+  // Decided as the read is made, so the read register sees one flop. A read
+  // whose entry is not yet current is not made, since its data would be
+  // replaced by zero. The break is left out of that decision to keep the
+  // ports off the SRAM select, so a read at a break is made and dropped.
+  assign read_current = rate_settled && (written_slots >= latency + (rate_half ? 9'd1 : 9'd2));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_rewritten <= 1'b0;
     end else if (read_slot) begin
-      entry_rewritten <= !bx_break && rate_settled
-                      && (written_slots >= latency + (rate_half ? 9'd1 : 9'd2));
+      entry_rewritten <= !bx_break && read_current;
     end
   end
 
@@ -160,10 +167,17 @@ module latency_buffer
   );
 
   // Loads at the phase 1 edge, the code of E = 0 for a stale entry
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (write_slot),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (write_slot) begin
+    end else begin
       read_data <= entry_rewritten ? {lower_read, upper_read} : 128'd0;
     end
   end

@@ -13,8 +13,8 @@ module link_pair (
   input  logic         rst_ring_n,
   input  logic         rate_half,
   input  logic         test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out,
@@ -65,6 +65,10 @@ module link_pair (
   logic [15:0] corrected_b;
   logic [15:0] uncorrectable_a;
   logic [15:0] uncorrectable_b;
+  logic        counters_word_clk_a;
+  logic        counters_word_clk_b;
+  logic        counters_core_clk_a;
+  logic        counters_core_clk_b;
 
   logic        frame_start;
   logic [31:0] fc_word;
@@ -136,6 +140,7 @@ module link_pair (
     .rst_core_n       (core_rst_n),
     .rate_half_word   (rate_half_word),
     .rate_half_core   (rate_half_core),
+    .scan_en          (scan_en),
     .phy_rx_data      (phy_rx_data[31:0]),
     .phy_bitslip      (phy_bitslip[0]),
     .bx_word          (bx_word),
@@ -158,6 +163,7 @@ module link_pair (
     .rst_core_n       (core_rst_n),
     .rate_half_word   (rate_half_word),
     .rate_half_core   (rate_half_core),
+    .scan_en          (scan_en),
     .phy_rx_data      (phy_rx_data[63:32]),
     .phy_bitslip      (phy_bitslip[1]),
     .bx_word          (bx_word),
@@ -177,15 +183,45 @@ module link_pair (
   // Counters
   // -------------------------------------------------------------------------
 
+  // A counter adds zero without an event, so each link's counters of a
+  // domain share one gate, open on a clear or on any of their events
+  clock_gate u_counters_word_gate_a (
+    .clk       (clk_word),
+    .enable    (clear_word || header_error_a || lock_acquired_a),
+    .scan_en   (scan_en),
+    .gated_clk (counters_word_clk_a)
+  );
+
+  clock_gate u_counters_word_gate_b (
+    .clk       (clk_word),
+    .enable    (clear_word || header_error_b || lock_acquired_b),
+    .scan_en   (scan_en),
+    .gated_clk (counters_word_clk_b)
+  );
+
+  clock_gate u_counters_core_gate_a (
+    .clk       (clk_core),
+    .enable    (clear_core || (frame_decoded_a && (rs_corrected_a != 3'd0 || rs_uncorrectable_a != 3'd0))),
+    .scan_en   (scan_en),
+    .gated_clk (counters_core_clk_a)
+  );
+
+  clock_gate u_counters_core_gate_b (
+    .clk       (clk_core),
+    .enable    (clear_core || (frame_decoded_b && (rs_corrected_b != 3'd0 || rs_uncorrectable_b != 3'd0))),
+    .scan_en   (scan_en),
+    .gated_clk (counters_core_clk_b)
+  );
+
   link_counters u_counters_a (
-    .clk_word         (clk_word),
+    .clk_word         (counters_word_clk_a),
     .rst_word_n       (word_rst_n),
     .clear_word       (clear_word),
     .header_error     (header_error_a),
     .lock_acquired    (lock_acquired_a),
     .header_errors    (header_errors_a),
     .locks            (locks_a),
-    .clk_core         (clk_core),
+    .clk_core         (counters_core_clk_a),
     .rst_core_n       (core_rst_n),
     .clear_core       (clear_core),
     .frame_decoded    (frame_decoded_a),
@@ -196,14 +232,14 @@ module link_pair (
   );
 
   link_counters u_counters_b (
-    .clk_word         (clk_word),
+    .clk_word         (counters_word_clk_b),
     .rst_word_n       (word_rst_n),
     .clear_word       (clear_word),
     .header_error     (header_error_b),
     .lock_acquired    (lock_acquired_b),
     .header_errors    (header_errors_b),
     .locks            (locks_b),
-    .clk_core         (clk_core),
+    .clk_core         (counters_core_clk_b),
     .rst_core_n       (core_rst_n),
     .clear_core       (clear_core),
     .frame_decoded    (frame_decoded_b),

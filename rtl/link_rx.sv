@@ -12,6 +12,7 @@ module link_rx (
   /* verilator lint_on SYNCASYNCNET */
   input  logic         rate_half_word,
   input  logic         rate_half_core,
+  input  logic         scan_en,
   input  logic [31:0]  phy_rx_data,
   output logic         phy_bitslip,
   input  logic         bx_word,
@@ -45,6 +46,7 @@ module link_rx (
   logic [11:0]  crossing_log1;
   logic [11:0]  crossing_log2;
 
+  logic         syndrome_clk;
   logic         syndrome_new;
   logic [101:0] syndrome_payload;
   logic [11:0]  syndrome1;
@@ -59,6 +61,7 @@ module link_rx (
   logic [2:0]   located_corrected;
   logic [2:0]   located_uncorrectable;
 
+  logic         correct_clk;
   logic [101:0] correct_payload;
   logic         correct_valid;
   logic         correct_header_error;
@@ -83,6 +86,7 @@ module link_rx (
   frame_aligner u_aligner (
     .clk                   (clk_word),
     .rst_n                 (rst_word_n),
+    .scan_en               (scan_en),
     .rate_half             (rate_half_word),
     .phy_rx_data           (phy_rx_data),
     .phy_bitslip           (phy_bitslip),
@@ -103,6 +107,8 @@ module link_rx (
 
   // Sampled at every core edge with nothing in between. The word and core
   // clocks share the BX edges, so this is a timed path and not a synchronizer.
+  // It stays on the free core clock, because the only enable that could
+  // select its loads is the word domain's toggle.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       crossing_frame        <= '0;
@@ -138,7 +144,27 @@ module link_rx (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      syndrome_new          <= 1'b0;
+      syndrome_new <= 1'b0;
+      syndrome_age <= 3'd0;
+    end else begin
+      syndrome_new <= crossing_new;
+      if (crossing_new) begin
+        syndrome_age <= 3'd1;
+      end else if (syndrome_age != 3'd7) begin
+        syndrome_age <= syndrome_age + 3'd1;
+      end
+    end
+  end
+
+  clock_gate u_syndrome_gate (
+    .clk       (clk_core),
+    .enable    (crossing_new),
+    .scan_en   (scan_en),
+    .gated_clk (syndrome_clk)
+  );
+
+  always_ff @(posedge syndrome_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       syndrome_payload      <= '0;
       syndrome1             <= '0;
       syndrome2             <= '0;
@@ -147,22 +173,15 @@ module link_rx (
       syndrome_valid        <= 1'b0;
       syndrome_header_error <= 1'b0;
       syndrome_half         <= 1'b0;
-      syndrome_age          <= 3'd0;
     end else begin
-      syndrome_new <= crossing_new;
-      if (crossing_new) begin
-        syndrome_payload      <= crossing_half ? {56'd0, crossing_frame[61:16]} : crossing_frame[125:24];
-        syndrome1             <= crossing_syndrome1;
-        syndrome2             <= crossing_syndrome2;
-        syndrome_log1         <= crossing_log1;
-        syndrome_log2         <= crossing_log2;
-        syndrome_valid        <= crossing_valid;
-        syndrome_header_error <= crossing_header_error;
-        syndrome_half         <= crossing_half;
-        syndrome_age          <= 3'd1;
-      end else if (syndrome_age != 3'd7) begin
-        syndrome_age <= syndrome_age + 3'd1;
-      end
+      syndrome_payload      <= crossing_half ? {56'd0, crossing_frame[61:16]} : crossing_frame[125:24];
+      syndrome1             <= crossing_syndrome1;
+      syndrome2             <= crossing_syndrome2;
+      syndrome_log1         <= crossing_log1;
+      syndrome_log2         <= crossing_log2;
+      syndrome_valid        <= crossing_valid;
+      syndrome_header_error <= crossing_header_error;
+      syndrome_half         <= crossing_half;
     end
   end
 
@@ -189,26 +208,14 @@ module link_rx (
   // would not be recovered.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      correct_payload      <= '0;
-      rs_corrected         <= 3'd0;
-      rs_uncorrectable     <= 3'd0;
-      correct_valid        <= 1'b0;
-      correct_header_error <= 1'b0;
-      correct_half         <= 1'b0;
-      correct_fresh        <= 1'b0;
-      correct_age          <= 3'd0;
-      frame_decoded        <= 1'b0;
+      correct_fresh <= 1'b0;
+      correct_age   <= 3'd0;
+      frame_decoded <= 1'b0;
     end else begin
       frame_decoded <= syndrome_new && syndrome_valid;
       if (syndrome_new) begin
-        correct_payload      <= located_payload;
-        rs_corrected         <= located_corrected;
-        rs_uncorrectable     <= located_uncorrectable;
-        correct_valid        <= syndrome_valid && history_complete;
-        correct_header_error <= syndrome_header_error;
-        correct_half         <= syndrome_half;
-        correct_fresh        <= 1'b1;
-        correct_age          <= (syndrome_age == 3'd7) ? syndrome_age : syndrome_age + 3'd1;
+        correct_fresh <= 1'b1;
+        correct_age   <= (syndrome_age == 3'd7) ? syndrome_age : syndrome_age + 3'd1;
       end else begin
         if (write_slot) begin
           correct_fresh <= 1'b0;
@@ -220,12 +227,39 @@ module link_rx (
     end
   end
 
+  // Shared with the descrambler's history, which advances with the stage
+  clock_gate u_correct_gate (
+    .clk       (clk_core),
+    .enable    (syndrome_new),
+    .scan_en   (scan_en),
+    .gated_clk (correct_clk)
+  );
+
+  always_ff @(posedge correct_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      correct_payload      <= '0;
+      rs_corrected         <= 3'd0;
+      rs_uncorrectable     <= 3'd0;
+      correct_valid        <= 1'b0;
+      correct_header_error <= 1'b0;
+      correct_half         <= 1'b0;
+    end else begin
+      correct_payload      <= located_payload;
+      rs_corrected         <= located_corrected;
+      rs_uncorrectable     <= located_uncorrectable;
+      correct_valid        <= syndrome_valid && history_complete;
+      correct_header_error <= syndrome_header_error;
+      correct_half         <= syndrome_half;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Entry and latency buffer
   // -------------------------------------------------------------------------
 
   descrambler58 u_descrambler (
     .clk              (clk_core),
+    .advance_clk      (correct_clk),
     .rst_n            (rst_core_n),
     .advance          (syndrome_new),
     .half             (correct_half),
@@ -256,6 +290,7 @@ module link_rx (
   latency_buffer u_buffer (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .rate_request      (rate_half_core),
     .bx_core           (bx_core),
     .bx_count          (bx_count),

@@ -11,12 +11,20 @@ module sram_512x64 (
   output logic [63:0] read_data
 );
 
+  // The macro draws power on every clock edge at which A_WEN or A_REN is
+  // high, selected or not, so both fall with enable.
+  logic write_enable;
+  logic read_enable;
+
+  assign write_enable = enable && write;
+  assign read_enable  = enable && !write;
+
   // BIST port unused, full bit mask, A_DLY tied high as the datasheet asks
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
