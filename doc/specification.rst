@@ -890,6 +890,9 @@ corners at each level, and flat across both.
 10.5 Clock gating and idle logic
 --------------------------------
 
+10.5.1 Partition
+~~~~~~~~~~~~~~~~
+
 This section describes release 1.3's partition. Release 1.2 clocks every
 register of ``link_pair`` from its root and keeps a bank's value through a
 multiplexer ahead of D.
@@ -909,7 +912,11 @@ The gates of each link are listed below, with instance names inside
 ``u_link_a`` and ``u_link_b``. The duty is the share of clock edges at which
 the gate opens, as the function sets it for a locked link.
 
-=================================== ===== ================================= ===== =========================== =================
+=================================== ===== ================================= ===== =========================== ==========
+
+10.5.2 Top
+~~~~~~~~~~
+
 Gate                                Clock Bank                              Flops Enable                      Duty by function
 =================================== ===== ================================= ===== =========================== =================
 ``u_aligner.u_transfer_gate``       word  transfer register: frame,         130   last word of an open frame, 1/4 full rate,
@@ -1047,6 +1054,169 @@ with the budgets of section 12.8. The gate's enable comes from word-domain
 registers only. The crossing register keeps the free core clock, because the
 only signal that tells when it loads a new frame is the word domain's
 toggle.
+=======
+This section describes release 1.3 at the top. Release 1.2 gates only the
+capture entries of the top (section 12.3), and every other register with a
+load enable is a flop with a hold mux ahead of D, clocked every cycle.
+
+In release 1.3 each of the top's own banks of 8 or more registers that share
+a load enable loads from a clock gate (``sg13g2_slgcp_1``, the project's
+``clock_gate``) and has no hold branch. A narrower bank keeps its hold mux.
+The enable of each gate is a function of registers of the bank's own clock.
+Where a load condition also takes a port or a register of another clock,
+that part stays as a hold term in the bank and the gate opens on the rest.
+This applies to ``ro_data``, whose load needs ``ro_ready``, and to the L1A
+queue entries, whose load needs ``queue_full``, which is formed from core
+registers. The asynchronous resets are unchanged. Each gate is also open
+while the reset of its bank is asserted. A synchronized reset that starts
+low makes no edge in a two-state simulation, and the registers then take
+their reset value at clock edges only. In the chip this costs nothing, since
+the registers are held in reset.
+
+The gates are listed below. The load rate is the rate implied by the logic.
+The measured duties of the workload run are not given here. The widths are
+those of the synthesis netlist (the decoder keeps 57 of its 64 code bits).
+
+======================================== ======== ==================================== ======= ============================= ======================
+Gate                                     Clock    Bank                                 Width   Enable                        Loads
+======================================== ======== ==================================== ======= ============================= ======================
+u_builder.u_trigger_gate                 core     ``trigger_*`` (head copy)            46      ``trigger_load``              1 per L1A
+u_builder.g_entry[0..1].u_gate           core     ``entry_event``, ``_bx``, ``_lost``, 39 each capture into the entry        1 per L1A, alternating
+                                                  ``_half``, ``_void`` of one entry
+u_builder.u_west.u_word_gate             core     ``word`` of the west half            64      ``read``                      8 per event
+u_builder.u_east.u_word_gate             core     ``word`` of the east half            64      ``read``                      8 per event
+u_builder.u_issue_gate                   core     ``issue_base``, ``build_entry``,     12      ``event_start``               1 per event
+                                                  ``build_pointer``
+u_builder.u_decode.u_code_gate           core     ``code_held``, ``syndrome``,         64      link word in ``tag_words``    16 per event
+                                                  ``parity``
+u_builder.u_decode.u_data_gate           core     ``data``, ``corrected``,             59      ``held_valid``                16 per event
+                                                  ``uncorrectable``
+u_builder.u_fields_gate                  core     ``write_event``, ``_bx``, ``_lost``, 48      ``first_decoding``            1 per event
+                                                  ``_half``, ``write_base``
+u_builder.u_fix_gate                     core     ``fix_numbers``                      32      first word in ``tag_decoded`` 1 per event
+u_builder.u_crc.u_term_gate              core     ``data_term``                        32      ``data_valid``                16 per event
+u_builder.u_crc.u_state_gate             core     ``crc_state``                        32      ``term_valid``                16 per event
+u_builder.u_write_gate                   core     ``write_address``, ``write_word``    74      item in ``tag_decoded``       18 per event
+u_derandomizer.u_base_gate               core     ``event_base``                       10      ``event_start``               1 per event
+u_derandomizer.u_words_gate              core     ``words``                            11      ``event_start`` or a read     up to 19 per event
+u_derandomizer.u_ready_gate              core     ``ready_words``                      11      ``event_done`` or a read      up to 19 per event
+u_derandomizer.u_pointer_gate            core     ``read_pointer``, ``read_index``,    18      a read                        9 to 18 per event
+                                                  ``flight_bank``, ``flight_last``
+u_derandomizer.buffer_entry[0..3].u_gate core     ``buffer`` entry                     65 each word written into the entry   4 or 5 per event
+u_stream.u_data_gate                     core     ``ro_data``, ``ro_last``             65      ``head_valid`` and no pause   while a word waits
+u_markers.u_count_gate                   core     ``bx_count``                         9       ``core_last_next``            1 in 3 (full), 1 in 2
+                                                                                                                             (half)
+u_rate_control.u_switch_gate             core     ``switch_bx``                        9       select change                 1 per rate change
+u_regs.u_events_gate                     core     ``events``                           32      ``event_done`` or clear       1 per event
+u_regs.u_lost_gate                       core     ``lost``                             16      ``l1a_lost`` nonzero or clear 1 per lost L1A
+u_regs.u_level_gate                      ring     ``level_shadow``                     10      write of BUSY_LEVEL           1 per write
+u_fast_command.u_bx_gate                 transmit ``bx_count_next``, ``bx_number``     21      ``bx_end``                    1 in 2
+u_fast_command.u_number_gate             transmit ``event_number``                     24      L1A                           1 per L1A
+u_fast_command.u_count_gate              transmit ``event_count``                      24      L1A or EC0                    1 per L1A or EC0
+u_fast_command.g_queue[0..3].u_gate      transmit L1A queue entry                      46 each L1A at the write index        1 per 4 L1As
+======================================== ======== ==================================== ======= ============================= ======================
+
+The 34 gates hold 1,309 registers, and with the four capture gates of
+release 1.2, 3,357 of the top's 3,814 registers load from a gate. The
+decoder has one register more than in release 1.2 (``held_valid``, the
+enable of its second stage).
+
+The other candidate banks, which stay on their clock, are listed below.
+
+=========================================== ======== ===== ==========================================
+Bank                                        Clock    Width Reason
+=========================================== ======== ===== ==========================================
+u_fast_command.fc_data_sampled              transmit 16    follows ``fc_data`` every cycle and drives
+                                                           the partitions, no enable
+u_builder.count_now                         core     9     copy of ``bx_count_next`` taken every
+                                                           cycle, no enable
+u_builder.tag_words, u_decode.tag_held/out  core     8     each tag must fall to zero behind the
+                                                           last word of an event, no enable
+u_builder.link_valid, link_half             core     2     eight banks of 2, one per link, below the
+                                                           threshold
+u_regs.u_busy_level.dst_data                core     10    ``config_load``, shared with link_pair
+u_regs.u_core_status.src_hold               core     61    ``status_snapshot``, shared with link_pair
+u_regs.u_tx_status.src_hold                 transmit 25    ``status_snapshot``, shared with link_pair
+u_regs.u_core_status.dst_data               ring     61    ``status_snapshot``, shared with link_pair
+u_regs.u_tx_status.dst_data                 ring     25    ``status_snapshot``, shared with link_pair
+u_ring.data_shift                           ring     32    ``ring_node``, shared with link_pair
+u_ring.reg_address                          ring     8     ``ring_node``, shared with link_pair
+=========================================== ======== ===== ==========================================
+
+The last seven banks are in modules that the partition instantiates too, so
+they are gated, or not, with the partition. Their enables are formed from
+registers of their own clock (the outputs of the load and snapshot
+synchronizers), so the rules above would allow their gates.
+
+Some registers of the builder, the derandomizer and the stream were
+clocked every cycle in release 1.2 and changed, or held their value, without
+effect while the builder idles. They now load only in the cycles listed
+below, and their outputs are the same in every cycle in which they are
+used.
+
+* The decoder's code stage loads only with a link word (16 of the 18 items
+  of an event) and its data stage one cycle later. Before, the code stage
+  followed the half words and the empty mark of the build entry, which
+  change when an entry is captured while the builder idles.
+* ``fix_numbers`` loads in the cycle after the event fields, once per
+  event, and holds until the trailer of that event is written.
+* The write stage's address and word load only with an item, so the
+  derandomizer SRAMs' address and data inputs hold while the builder idles.
+  The SRAMs are selected (``A_MEN``) only in the cycles that write or read
+  them, as in release 1.2.
+* The derandomizer's word counts and read pointer load only with an event
+  start, an event end or a read.
+* ``ro_data`` loads only while a word waits in the derandomizer and the
+  stream is not paused, so not while the stream is paused for a rate change.
+
+A rate change switches the core clock between 120.24 and 80.16 MHz through
+``u_core_mux``. Every gate of the core domain stands after the mux and the
+test mux. The clock that stops during the switch stops low, and the gate's
+latch is open while the clock is low, so it holds the enable that the
+registers formed at the last edge of the old clock. The first edge of the
+new clock loads exactly the banks that the hold muxes of release 1.2 would
+have loaded. No load is left pending across the stop, since every enable is
+formed anew at each edge from registers of the same clock. The time from the
+last old edge to the first new edge is longer than a period of either
+clock, so the gating check of each rate covers the change. The gate cannot
+shorten a pulse of the mux, because its latch changes only while the clock
+is low. The top has no gated bank in the word domain, and the transmit and
+ring clocks never switch.
+
+The gate's latch is not reset. While a bank's reset is asserted its gate is
+open, and at power-up the core clock stays low until the muxes leave reset,
+so each latch holds a known enable before the first edge. The reset is
+released at a clock edge by its synchronizer, and the latch then takes the
+load enable, which is low in the first cycle because every register that
+forms it is at its reset value (no L1A, no item, no read, no marker). A
+reset of one domain alone leaves the gates of another domain as they were.
+The L1A queue entries open on the chip reset, as their registers reset
+only with the whole block (section 8).
+
+In scan shift ``scan_en`` holds every gate open at ``test_clk``, so every
+gated register shifts. The chains are stitched by clock tree, traced through
+the gates, so a gated register lies on the tree of its domain and needs no
+lockup latch from its ungated neighbours. ``scan_en`` reaches every unit of
+the top that holds a gate: the fast-command unit, the BX markers, the
+builder with its decoder and CRC, the derandomizer, the stream, the rate
+control and the register set. In capture the gates follow their functional
+enables. In ``test_mode`` the reset term of each enable comes from the reset
+port through the synchronizer's bypass, as the reset pins of the registers
+do.
+
+No register of the transfers between the word and core clocks is at the
+top. These transfers lie inside the partitions, whose section of this
+specification covers them. The top's gated banks that take data from
+another clock are the head copy and ``bx_count`` (from transmit registers
+that change only at BX boundaries), and the top's gated sources of a
+crossing are the L1A queue entries, ``bx_count_next`` and
+``level_shadow``. Their enables are formed in the destination's or the
+source's own domain, so no enable crosses a clock. The transmit and core
+clocks are related and their transfers keep the relations of section 12.5,
+with the gate inside the clock tree that is built to the same latency. No
+synchronizer stage and no register of the clock muxes is gated. The top
+has no PHY-facing register. Its PHY paths are the port buffers of section
+12.6.
 
 11 Floorplan
 ============

@@ -7,6 +7,7 @@ module bx_markers (
   input  logic       rst_word_n,
   input  logic       clk_core,
   input  logic       rst_core_n,
+  input  logic       scan_en,
   input  logic [8:0] bx_count_next,
   output logic       bx_word,
   output logic       bx_core,
@@ -17,6 +18,7 @@ module bx_markers (
 );
 
   logic core_last_next;
+  logic count_clk;
 
   // ---------------------------------------------------------------------------
   // Word domain
@@ -55,11 +57,20 @@ module bx_markers (
   );
 
   // The count of the coming BX loads with the marker, straight from the
-  // transmit register, which has held it since the boundary.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // transmit register, which has held it since the boundary. The gate also
+  // stays open while the reset is asserted, because a synchronized reset
+  // that starts low in simulation makes no edge.
+  clock_gate u_count_gate (
+    .clk       (clk_core),
+    .enable    (!rst_core_n || core_last_next),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bx_count <= 9'd0;
-    end else if (core_last_next) begin
+    end else begin
       bx_count <= bx_count_next;
     end
   end

@@ -15,6 +15,7 @@ module capture_half (
 );
 
   logic [1:0]   entry_clk;
+  logic         word_clk;
   logic [511:0] entry [2];
 
   // ---------------------------------------------------------------------------
@@ -47,10 +48,20 @@ module capture_half (
   // Word select
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate stays open while the reset is asserted. A synchronized reset
+  // that starts low in simulation makes no edge, and the register then takes
+  // its reset value at clock edges only.
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (!rst_n || read),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= 64'd0;
-    end else if (read) begin
+    end else begin
       word <= entry[read_entry][64 * read_word +: 64];
     end
   end

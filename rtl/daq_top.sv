@@ -227,6 +227,7 @@ module daq_top (
     .clk                 (clk_tx),
     .rst_n               (tx_rst_n),
     .queue_rst_n         (tx_chip_rst_n),
+    .scan_en             (scan_en),
     .fc_data             (fc_data),
     .fc_strobe           (fc_strobe),
     .fc_data_sampled     (pair_fc_data),
@@ -250,6 +251,7 @@ module daq_top (
     .rst_word_n    (word_chip_rst_n),
     .clk_core      (clk_core),
     .rst_core_n    (core_chip_rst_n),
+    .scan_en       (scan_en),
     .bx_count_next (bx_count_next),
     .bx_word       (bx_word),
     .bx_core       (bx_core),
@@ -417,6 +419,7 @@ module daq_top (
   derandomizer u_derandomizer (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .event_start   (event_start),
     .event_base    (event_base),
     .space_ok      (space_ok),
@@ -437,6 +440,7 @@ module daq_top (
   readout_stream u_stream (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .pause      (readout_paused),
     .head_valid (head_valid),
     .head_data  (head_data),
@@ -451,6 +455,7 @@ module daq_top (
   top_rate_control u_rate_control (
     .clk            (clk_core),
     .rst_n          (core_chip_rst_n),
+    .scan_en        (scan_en),
     .rate_half      (rate_half),
     .enable_full    (core_enable_full),
     .enable_half    (core_enable_half),
@@ -485,6 +490,7 @@ module daq_top (
   top_regs u_regs (
     .clk_ring           (clk_ring),
     .rst_ring_n         (ring_rst_n),
+    .scan_en            (scan_en),
     .reg_address        (reg_address),
     .reg_write          (reg_write),
     .reg_write_data     (reg_write_data),

@@ -7,6 +7,7 @@ module derandomizer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_start,
   output logic [9:0]  event_base,
   output logic        space_ok,
@@ -29,6 +30,12 @@ module derandomizer
   localparam logic [4:0]  LAST_INDEX   = 5'(EVENT_WORDS - 1);
   localparam logic [10:0] SPACE_LIMIT  = 11'(DERAND_WORDS - EVENT_WORDS);
 
+  logic        base_clk;
+  logic        words_clk;
+  logic        ready_clk;
+  logic        pointer_clk;
+  logic [3:0]  buffer_clk;
+  logic [3:0]  buffer_write;
   logic [10:0] ready_words;
   logic [9:0]  read_pointer;
   logic [8:0]  second_row;
@@ -62,16 +69,51 @@ module derandomizer
   // finished events that are still to be read.
   assign space_ok = (words <= SPACE_LIMIT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate here stays open while its reset is asserted. A synchronized
+  // reset that starts low in simulation makes no edge, and the registers
+  // then take their reset value at clock edges only.
+  clock_gate u_base_gate (
+    .clk       (clk),
+    .enable    (!rst_n || event_start),
+    .scan_en   (scan_en),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_base  <= 10'd0;
-      words       <= 11'd0;
+      event_base <= 10'd0;
+    end else begin
+      event_base <= event_base + EVENT_SIZE;
+    end
+  end
+
+  // The counts change only with an event or a read
+  clock_gate u_words_gate (
+    .clk       (clk),
+    .enable    (!rst_n || event_start || reads != 2'd0),
+    .scan_en   (scan_en),
+    .gated_clk (words_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words <= 11'd0;
+    end else begin
+      words <= words + (event_start ? 11'(EVENT_WORDS) : 11'd0) - 11'(reads);
+    end
+  end
+
+  clock_gate u_ready_gate (
+    .clk       (clk),
+    .enable    (!rst_n || event_done || reads != 2'd0),
+    .scan_en   (scan_en),
+    .gated_clk (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ready_words <= 11'd0;
     end else begin
-      if (event_start) begin
-        event_base <= event_base + EVENT_SIZE;
-      end
-      words       <= words + (event_start ? 11'(EVENT_WORDS) : 11'd0) - 11'(reads);
       ready_words <= ready_words + (event_done ? 11'(EVENT_WORDS) : 11'd0) - 11'(reads);
     end
   end
@@ -149,15 +191,29 @@ module derandomizer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flight_count <= 2'd0;
+    end else begin
+      flight_count <= reads;
+    end
+  end
+
+  // Bank and last marks are used only in the cycle after a read
+  clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (!rst_n || reads != 2'd0),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= 10'd0;
       read_index   <= 5'd0;
-      flight_count <= 2'd0;
       flight_bank  <= 1'b0;
       flight_last  <= 2'b00;
     end else begin
       read_pointer <= read_pointer + 10'(reads);
       read_index   <= index_next;
-      flight_count <= reads;
       flight_bank  <= read_pointer[0];
       flight_last  <= {read_index == LAST_INDEX - 5'd1, read_index == LAST_INDEX};
     end
@@ -176,19 +232,38 @@ module derandomizer
       buffer_head  <= 2'd0;
       buffer_tail  <= 2'd0;
       buffer_count <= 3'd0;
-      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-        buffer[entry] <= 65'd0;
-      end
     end else begin
-      if (flight_count != 2'd0) begin
-        buffer[buffer_tail] <= {flight_last[0], bank_data[flight_bank]};
-      end
-      if (flight_count == 2'd2) begin
-        buffer[buffer_tail + 2'd1] <= {flight_last[1], bank_data[!flight_bank]};
-      end
       buffer_tail  <= buffer_tail + flight_count;
       buffer_head  <= buffer_head + {1'b0, pop};
       buffer_count <= buffer_count + {1'b0, flight_count} - {2'b00, pop};
+    end
+  end
+
+  // Each entry takes the first word at the tail and the second one after it
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : buffer_entry
+    localparam logic [1:0] ENTRY = 2'(entry);
+
+    logic first_word;
+
+    assign first_word          = buffer_tail == ENTRY;
+    assign buffer_write[entry] = (flight_count != 2'd0 && first_word)
+                              || (flight_count == 2'd2 && buffer_tail + 2'd1 == ENTRY);
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || buffer_write[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk[entry])
+    );
+
+    always_ff @(posedge buffer_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer[entry] <= 65'd0;
+      end else if (first_word) begin
+        buffer[entry] <= {flight_last[0], bank_data[flight_bank]};
+      end else begin
+        buffer[entry] <= {flight_last[1], bank_data[!flight_bank]};
+      end
     end
   end
 

@@ -69,6 +69,15 @@ module event_builder
   // The unit starts every event from the state after the fixed header bits
   localparam logic [31:0] EVENT_INIT = crc32_step(32'hFFFF_FFFF, {EVENT_HEADER_MARK, 56'h0});
 
+  logic        trigger_clk;
+  logic [1:0]  entry_clk;
+  logic [1:0]  entry_load;
+  logic        issue_clk;
+  logic        fields_clk;
+  logic        fix_clk;
+  logic        item_valid;
+  logic        write_clk;
+
   logic [2:0]  dropped_seen;
   logic [2:0]  dropped;
   logic [8:0]  count_now;
@@ -165,10 +174,6 @@ module event_builder
       dropped_seen       <= 3'd0;
       count_now          <= 9'd0;
       trigger_valid      <= 1'b0;
-      trigger_capture    <= 9'd0;
-      trigger_event      <= 24'd0;
-      trigger_bx         <= 12'd0;
-      trigger_lost       <= 1'b0;
     end else begin
       queue_aligned      <= 1'b1;
       write_pointer_seen <= queue_write_pointer;
@@ -180,14 +185,36 @@ module event_builder
         queue_read_pointer <= queue_read_pointer + 3'd1;
       end
       if (trigger_load) begin
-        trigger_valid   <= 1'b1;
-        trigger_capture <= head_capture;
-        trigger_event   <= head_event;
-        trigger_bx      <= head_bx;
-        trigger_lost    <= head_lost;
+        trigger_valid <= 1'b1;
       end else if (head_taken) begin
         trigger_valid <= 1'b0;
       end
+    end
+  end
+
+  // Each gate here stays open while its reset is asserted. A synchronized
+  // reset that starts low in simulation makes no edge, and the registers
+  // then take their reset value at clock edges only.
+
+  // Head copy
+  clock_gate u_trigger_gate (
+    .clk       (clk),
+    .enable    (!rst_n || trigger_load),
+    .scan_en   (scan_en),
+    .gated_clk (trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_capture <= 9'd0;
+      trigger_event   <= 24'd0;
+      trigger_bx      <= 12'd0;
+      trigger_lost    <= 1'b0;
+    end else begin
+      trigger_capture <= head_capture;
+      trigger_event   <= head_event;
+      trigger_bx      <= head_bx;
+      trigger_lost    <= head_lost;
     end
   end
 
@@ -244,13 +271,6 @@ module event_builder
       entry_busy   <= 2'b00;
       lost_pending <= 1'b0;
       l1a_lost     <= 4'd0;
-      for (int entry = 0; entry < 2; entry++) begin
-        entry_event[entry] <= 24'd0;
-        entry_bx[entry]    <= 12'd0;
-        entry_lost[entry]  <= 1'b0;
-        entry_half[entry]  <= 1'b0;
-        entry_void[entry]  <= 1'b0;
-      end
     end else begin
       l1a_lost <= {1'b0, dropped} + {3'd0, capture_lost};
 
@@ -259,17 +279,41 @@ module event_builder
       end
 
       if (capture_now) begin
-        fill_pointer              <= !fill_pointer;
-        entry_busy[fill_pointer]  <= 1'b1;
-        entry_event[fill_pointer] <= trigger_event;
-        entry_bx[fill_pointer]    <= trigger_bx;
-        entry_lost[fill_pointer]  <= lost_pending || trigger_lost;
-        entry_half[fill_pointer]  <= core_half;
-        entry_void[fill_pointer]  <= capture_void;
+        fill_pointer             <= !fill_pointer;
+        entry_busy[fill_pointer] <= 1'b1;
       end
 
       // A loss marks the next event captured after it
       lost_pending <= (lost_pending && !capture_now) || capture_lost;
+    end
+  end
+
+  // Entry fields, loaded with every capture, empty ones included
+  assign entry_load[0] = capture_now && !fill_pointer;
+  assign entry_load[1] = capture_now && fill_pointer;
+
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || entry_load[index]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_event[index] <= 24'd0;
+        entry_bx[index]    <= 12'd0;
+        entry_lost[index]  <= 1'b0;
+        entry_half[index]  <= 1'b0;
+        entry_void[index]  <= 1'b0;
+      end else begin
+        entry_event[index] <= trigger_event;
+        entry_bx[index]    <= trigger_bx;
+        entry_lost[index]  <= lost_pending || trigger_lost;
+        entry_half[index]  <= core_half;
+        entry_void[index]  <= capture_void;
+      end
     end
   end
 
@@ -313,21 +357,34 @@ module event_builder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      building      <= 1'b0;
-      slot          <= 5'd0;
-      build_entry   <= 1'b0;
-      build_pointer <= 1'b0;
-      issue_base    <= 10'd0;
+      building <= 1'b0;
+      slot     <= 5'd0;
     end else if (event_start) begin
-      building      <= 1'b1;
-      slot          <= 5'd0;
-      build_entry   <= build_pointer;
-      build_pointer <= !build_pointer;
-      issue_base    <= event_base;
+      building <= 1'b1;
+      slot     <= 5'd0;
     end else if (slot_end) begin
       building <= 1'b0;
     end else begin
       slot <= slot + 5'd1;
+    end
+  end
+
+  clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (!rst_n || event_start),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_entry   <= 1'b0;
+      build_pointer <= 1'b0;
+      issue_base    <= 10'd0;
+    end else begin
+      build_entry   <= build_pointer;
+      build_pointer <= !build_pointer;
+      issue_base    <= event_base;
     end
   end
 
@@ -374,6 +431,8 @@ module event_builder
   ) u_decode (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .code_valid    (tag_words.link),
     .code          (code),
     .tag_in        (tag_words),
     .data          (decoded),
@@ -392,14 +451,21 @@ module event_builder
   // Loaded while slot 0 is in the decoder. The fields then hold until the
   // header of this event has been formed, which is before the next event
   // reaches the same point.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_fields_gate (
+    .clk       (clk),
+    .enable    (!rst_n || first_decoding),
+    .scan_en   (scan_en),
+    .gated_clk (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_event <= 24'd0;
       write_bx    <= 12'd0;
       write_lost  <= 1'b0;
       write_half  <= 1'b0;
       write_base  <= 10'd0;
-    end else if (first_decoding) begin
+    end else begin
       write_event <= entry_event[build_entry];
       write_bx    <= entry_bx[build_entry];
       write_lost  <= entry_lost[build_entry];
@@ -443,6 +509,7 @@ module event_builder
   ) u_crc (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .data_valid (tag_decoded.link),
     .data_first (tag_decoded.first),
     .data       (link_word),
@@ -459,7 +526,16 @@ module event_builder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The numbers change only at the edge that starts the first link word's
+  // cycle, so the weights load in that cycle and hold until the trailer.
+  clock_gate u_fix_gate (
+    .clk       (clk),
+    .enable    (!rst_n || tag_decoded.first),
+    .scan_en   (scan_en),
+    .gated_clk (fix_clk)
+  );
+
+  always_ff @(posedge fix_clk or negedge rst_n) begin
     if (!rst_n) begin
       fix_numbers <= 32'd0;
     end else begin
@@ -495,17 +571,33 @@ module event_builder
     end
   end
 
+  assign item_valid = tag_decoded.link || tag_decoded.trailer || tag_decoded.header;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable  <= 1'b0;
       write_trailer <= 1'b0;
       write_header  <= 1'b0;
+    end else begin
+      write_enable  <= item_valid;
+      write_trailer <= tag_decoded.trailer;
+      write_header  <= tag_decoded.header;
+    end
+  end
+
+  // Address and word are read only with write_enable
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (!rst_n || item_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address <= 10'd0;
       write_word    <= 64'd0;
     end else begin
-      write_enable  <= tag_decoded.link || tag_decoded.trailer || tag_decoded.header;
-      write_trailer <= tag_decoded.trailer;
-      write_header  <= tag_decoded.header;
       write_address <= address_next;
       write_word    <= word_next;
     end

@@ -8,6 +8,7 @@ module fast_command
   input  logic        clk,
   input  logic        rst_n,
   input  logic        queue_rst_n,
+  input  logic        scan_en,
   input  logic [15:0] fc_data,
   input  logic        fc_strobe,
   output logic [15:0] fc_data_sampled,
@@ -37,6 +38,12 @@ module fast_command
   logic [11:0] bx_number_next;
   logic [23:0] event_count;
   logic [23:0] event_base;
+  logic        number_load;
+  logic        count_load;
+  logic        bx_clk;
+  logic        number_clk;
+  logic        count_clk;
+  logic [3:0]  entry_clk;
 
   logic [1:0]  write_index;
   logic [1:0]  read_index;
@@ -98,21 +105,59 @@ module fast_command
   // domains may sample it at any of their edges within the BX. After reset
   // the BX in progress is BX 0, with bx_count_next = 1, and the word of
   // that BX gets BX number 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign number_load = bx_end && command_l1a;
+  assign count_load  = bx_end && (command_l1a || command_ec0);
+
+  // Each gate here stays open while its reset is asserted. A synchronized
+  // reset that starts low in simulation makes no edge, and the registers
+  // then take their reset value at clock edges only.
+  clock_gate u_bx_gate (
+    .clk       (clk),
+    .enable    (!rst_n || bx_end),
+    .scan_en   (scan_en),
+    .gated_clk (bx_clk)
+  );
+
+  always_ff @(posedge bx_clk or negedge rst_n) begin
     if (!rst_n) begin
       bx_count_next <= 9'd1;
       bx_number     <= 12'hFFF;
-      event_number  <= 24'd0;
-      event_count   <= 24'd0;
-    end else if (bx_end) begin
+    end else begin
       bx_count_next <= bx_count_next + 9'd1;
       bx_number     <= bx_number_next;
-      if (command_l1a) begin
-        event_number <= event_base;
-        event_count  <= event_base + 24'd1;
-      end else if (command_ec0) begin
-        event_count <= 24'd0;
-      end
+    end
+  end
+
+  clock_gate u_number_gate (
+    .clk       (clk),
+    .enable    (!rst_n || number_load),
+    .scan_en   (scan_en),
+    .gated_clk (number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_number <= 24'd0;
+    end else begin
+      event_number <= event_base;
+    end
+  end
+
+  // An EC0 without an L1A restarts the count at 0, which event_base gives
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (!rst_n || count_load),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count <= 24'd0;
+    end else if (command_l1a) begin
+      event_count <= event_base + 24'd1;
+    end else begin
+      event_count <= event_base;
     end
   end
 
@@ -134,23 +179,38 @@ module fast_command
       queue_write_pointer <= 3'd0;
       queue_dropped       <= 3'd0;
       drop_pending        <= 1'b0;
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue_capture[entry] <= 9'd0;
-        queue_event[entry]   <= 24'd0;
-        queue_bx[entry]      <= 12'd0;
-        queue_lost[entry]    <= 1'b0;
-      end
-    end else if (bx_end && command_l1a) begin
+    end else if (number_load) begin
       if (queue_full) begin
         queue_dropped <= queue_dropped + 3'd1;
         drop_pending  <= 1'b1;
       end else begin
-        queue_write_pointer        <= queue_write_pointer + 3'd1;
-        drop_pending               <= 1'b0;
-        queue_capture[write_index] <= bx_count_next + 9'(READ_DELAY_BX);
-        queue_event[write_index]   <= event_base;
-        queue_bx[write_index]      <= bx_number_next;
-        queue_lost[write_index]    <= drop_pending;
+        queue_write_pointer <= queue_write_pointer + 3'd1;
+        drop_pending        <= 1'b0;
+      end
+    end
+  end
+
+  // queue_full comes partly from core registers, so it stays in the hold
+  // term and each entry's gate opens on the transmit side's part alone
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!queue_rst_n || (number_load && write_index == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry] or negedge queue_rst_n) begin
+      if (!queue_rst_n) begin
+        queue_capture[entry] <= 9'd0;
+        queue_event[entry]   <= 24'd0;
+        queue_bx[entry]      <= 12'd0;
+        queue_lost[entry]    <= 1'b0;
+      end else if (!queue_full) begin
+        queue_capture[entry] <= bx_count_next + 9'(READ_DELAY_BX);
+        queue_event[entry]   <= event_base;
+        queue_bx[entry]      <= bx_number_next;
+        queue_lost[entry]    <= drop_pending;
       end
     end
   end

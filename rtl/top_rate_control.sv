@@ -5,6 +5,7 @@
 module top_rate_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       rate_half,
   input  logic       enable_full,
   input  logic       enable_half,
@@ -29,6 +30,8 @@ module top_rate_control (
   logic       full_on;
   logic       half_on;
   logic       switched;
+  logic       switch_now;
+  logic       switch_clk;
   logic [8:0] switch_bx;
   logic [8:0] switch_age;
 
@@ -74,13 +77,13 @@ module top_rate_control (
   // least 8 BX for its own mux. The BX count is reloaded from the transmit
   // domain at every marker, so it catches up once the new clock runs.
   assign switch_age = bx_count - switch_bx;
+  assign switch_now = (state == DRAIN) && (rate_half_sync != core_rate_half) && !ro_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= RUN;
       core_rate_half <= 1'b0;
       pause          <= 1'b0;
-      switch_bx      <= 9'd0;
     end else begin
       case (state)
         RUN: begin
@@ -96,7 +99,6 @@ module top_rate_control (
           end else if (!ro_valid) begin
             state          <= SWITCH;
             core_rate_half <= rate_half_sync;
-            switch_bx      <= bx_count;
           end
         end
         SWITCH: begin
@@ -111,6 +113,24 @@ module top_rate_control (
           end
         end
       endcase
+    end
+  end
+
+  // BX of the select change. The gate stays open while the reset is
+  // asserted, because a synchronized reset that starts low in simulation
+  // makes no edge.
+  clock_gate u_switch_gate (
+    .clk       (clk),
+    .enable    (!rst_n || switch_now),
+    .scan_en   (scan_en),
+    .gated_clk (switch_clk)
+  );
+
+  always_ff @(posedge switch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_bx <= 9'd0;
+    end else begin
+      switch_bx <= bx_count;
     end
   end
 
