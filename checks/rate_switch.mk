@@ -158,7 +158,7 @@ check-rate-switch-bad: $(call rate_switch_inputs,slow)
 rate_switch_hold_dir   := $(rate_switch_dir)/bad_hold
 rate_switch_hold_sdf   := $(rate_switch_hold_dir)/daq_top_slow.sdf
 rate_switch_hold_list  := $(rate_switch_hold_dir)/first_stages.txt
-rate_switch_hold_flop  := u_fast_command.bx_number[0]$$_DFFE_PP1P_
+rate_switch_hold_flop  := u_fast_command.bx_number[0]$$_DFF_PP1_
 rate_switch_hold_judge  = python3 checks/timing_checks.py $(rate_switch_hold_dir)/run/violations.txt $(1) \
     --scan-entries $(rate_switch_entries) --design daq_top_tb.dut --netlists daq_top $(BUILD)/daq_top/final.v link_pair $(BUILD)/link_pair/final.v \
     --pin-changes $(rate_switch_hold_dir)/run/probed_pins.txt $(rate_switch_hold_dir)/run/pin_changes.txt \
@@ -189,7 +189,7 @@ check-rate-switch-bad-timing: $(call rate_switch_inputs,slow) $(FIRST_STAGES) $(
 rate_switch_scan_corners := slow fast
 rate_switch_scan_targets := $(foreach corner,$(rate_switch_scan_corners),check-rate-switch-bad-scan-$(corner))
 rate_switch_scan_entry   := u_fast_command.queue_bx[2][2]$$_DFFE_PN0P_
-rate_switch_scan_inner   := u_fast_command.bx_number[5]$$_DFFE_PP1P_
+rate_switch_scan_inner   := u_fast_command.bx_number[5]$$_DFF_PP1_
 
 .PHONY: $(rate_switch_scan_targets)
 
