@@ -516,3 +516,5 @@ include checks/rc.mk
 
 include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
+
+include analysis/regs.mk
