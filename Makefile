@@ -123,7 +123,7 @@ $(1)_env = DESIGN=$(1) BUILD_DIR=$$($(1)_dir) THREADS=$(THREADS) \
 
 synth-$(1): $$($(1)_dir)/synth.v
 floorplan-$(1): $$($(1)_dir)/floorplan.odb
-place-$(1): $$($(1)_dir)/placed.odb $$($(1)_dir)/timing.rpt $$($(1)_dir)/placed.png
+place-$(1): $$($(1)_dir)/placed.odb $$($(1)_dir)/timing.rpt $$($(1)_dir)/placed.png $$($(1)_dir)/spares.png
 clock-$(1): $$($(1)_dir)/clock.odb
 route-$(1): $$($(1)_dir)/final.odb $$($(1)_dir)/final_timing.rpt $$($(1)_dir)/final.png
 gds-$(1): $$($(1)_dir)/final.gds
@@ -167,11 +167,12 @@ $$($(1)_dir)/placed.stamp: FORCE $$($(1)_dir)/global_place.odb
 	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/global_place.odb $$($(1)_sdc_files) \
 	    flow/detail_place.tcl $$($(1)_setup) $(FLOW_LIB)
 
-$$($(1)_dir)/placed.odb $$($(1)_dir)/placed.def $$($(1)_dir)/placed_count.rpt &: $$($(1)_dir)/placed.stamp $$($(1)_dir)/global_place.odb
+$$($(1)_dir)/placed.odb $$($(1)_dir)/placed.def $$($(1)_dir)/placed_count.rpt $$($(1)_dir)/spares.rpt &: $$($(1)_dir)/placed.stamp $$($(1)_dir)/global_place.odb
 	@echo "detailed placement of $(1)"
 	@env $$($(1)_env) $(PNR) $(PNR_LOG) $$($(1)_dir)/detail_place.log flow/detail_place.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/detail_place.log; exit 1; }
 	@cat $$($(1)_dir)/placed_count.rpt
+	@cat $$($(1)_dir)/spares.rpt
 
 # Timing in mode full
 $$($(1)_dir)/timing.stamp: FORCE $$($(1)_dir)/placed.odb
@@ -309,6 +310,15 @@ $$($(1)_dir)/placed.png: $$($(1)_dir)/picture.stamp $$($(1)_dir)/placed.def
 	@env $$($(1)_env) PICTURE=placed WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
 	    -log $$($(1)_dir)/picture.log flow/picture.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/picture.log; exit 1; }
+
+$$($(1)_dir)/spares_picture.stamp: FORCE $$($(1)_dir)/placed.def
+	@flow/stamp.sh $$@ "openroad" $$($(1)_dir)/placed.def flow/spares_picture.tcl
+
+$$($(1)_dir)/spares.png: $$($(1)_dir)/spares_picture.stamp $$($(1)_dir)/placed.def
+	@echo "picture of the spare cells of $(1)"
+	@env $$($(1)_env) WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
+	    -log $$($(1)_dir)/spares_picture.log flow/spares_picture.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/spares_picture.log; exit 1; }
 
 $$($(1)_dir)/final_picture.stamp: FORCE $$($(1)_dir)/final.def
 	@flow/stamp.sh $$@ "openroad" $$($(1)_dir)/final.def flow/picture.tcl

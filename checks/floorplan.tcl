@@ -551,10 +551,14 @@ proc source_port {net} {
 set allowed [dict get $mux_registers $design]
 set plain_flops {}
 set scan_flops  {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[is_scan_flop $master_name]} {
         lappend scan_flops $inst
+    } elseif {[string match spare_* [$inst getName]] && [is_flop $master_name]} {
+        # Spare flops join no chain until a change wires them in
+        incr spare_flops
     } elseif {[is_flop $master_name]} {
         set excused 0
         foreach pattern $allowed {
@@ -572,6 +576,9 @@ run_item "flops without scan" {
     set figure "[llength $plain_flops] plain of [expr {[llength $plain_flops] + [llength $scan_flops]}] flops"
     if {[llength $allowed] > 0} {
         append figure ", mux controls aside"
+    }
+    if {$spare_flops > 0} {
+        append figure ", $spare_flops spares aside"
     }
     if {[llength $plain_flops] > 0} {
         append figure ", first [lindex $plain_flops 0]"

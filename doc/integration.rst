@@ -1003,3 +1003,89 @@ The known margins are listed below.
      - 0.259% (top), 0.217% (partition)
      - 1.5%
      - R20
+
+11 Spare cells
+==============
+
+Release 1.3 places groups of spare cells at both levels, so that a later
+logic change can be made in the metal layers alone (Charlock-DAQ link
+receiver: specification, section 11.7). The flow adds them after global
+placement, once the scan chains are stitched, so that no spare joins a
+chain. Every input is tied and every output is left unconnected, and the
+groups are legalized with the other cells. The combinational spares and
+the tie cells are kept from repair with ``dont_touch``, while the spare
+flops are left free, because the tree builder stops on a kept flop
+(``ODB-0370``). Every instance, tie cells included, is named
+``spare_<group>_<cell>_<copy>``.
+
+The groups of the first release 1.3 layouts are given below, as the
+flow's spare report gives them at detailed placement. No run record holds
+these layouts yet. The share is taken against the level's cell area at
+that stage without the spares (348,863.8 um2 in the partition, 406,750.4
+um2 at the top). The distance is from the farthest logic cell to the
+centre of its nearest group. The limits are 1.5% and 100 um.
+
+========== ====== ===== ===== ========== ========= =============
+Level      Groups Cells Flops Area (um2) Share (%) Distance (um)
+========== ====== ===== ===== ========== ========= =============
+link_pair  48     432   24    4,790.0    1.37      88.0
+daq_top    100    466   34    5,279.9    1.30      96.8
+========== ====== ===== ===== ========== ========= =============
+
+Every spare stays through routing. In the routed layouts the spares take
+1.24% of the partition's other cells (385,763 um2) and 1.09% of the top's
+(483,378 um2).
+
+11.1 Places
+-----------
+
+In each partition the groups stand in two columns of nine in each logic
+column, at x of about 66 and 205 um in the west column and 1,147 and
+1,285 um in the east column, about 110 um apart from y of about 55 um. A
+line of six runs along each link channel, at y of about 242 um for link b
+and 739 um for link a, from x of about 337 to 1,013 um. The two kinds of
+group alternate along every line and column, so the nearest flop is never
+more than one group away.
+
+At the top the band holds three lines of groups, at y of about 60, 167
+and 274 um and about 150 um apart along each line. Over each derandomizer
+bank one line stands at y of about 266 um, and the gap between the banks
+holds a column of three. In the strip above the partitions, groups stand
+at y of about 1,334 um over the PHY ports' buffers only. Parts of the grid
+that held no logic cell at placement, such as much of the band's south
+edge east of the banks, have no group. The three kinds take turns along
+the grid. The farthest logic cell at the top is a repair buffer on bank
+1's read data, 96.8 um from a group.
+
+11.2 Metal-only changes
+-----------------------
+
+A change that uses spare cells changes wires and vias only, on Metal1 to
+Metal5 in the partition and on Metal1 to TopMetal1 at the top. No cell is
+added, moved or removed, fill included, so the base layers stay as they
+are. Sign-off's frozen check, with ``base_layers`` kept, compares this
+with the release layout. The connections change as listed below.
+
+================================= ============================================
+Connection                        After the change
+================================= ============================================
+spare input that the change uses  taken off its tie net and wired to the new
+                                  driver
+spare input that it leaves unused stays on its tie cell, such as the unused
+                                  data input of a mux used as a gate
+spare output                      wired to the loads that the change gives
+                                  it, which leave their old nets
+tie cell with every load taken    stays placed, with its output unconnected
+spare flop ``CLK``                off the tie-low net, onto a leaf net of its
+                                  domain's tree that has room for one more
+                                  load under the limit of 8
+spare flop ``RESET_B``            off the tie-high net, onto a leaf of its
+                                  domain's reset tree
+spare flop ``D``                  off the tie-low net, onto the new logic
+================================= ============================================
+
+The edit lifts ``dont_touch`` from the combinational spares that it
+rewires, because a kept cell's pins cannot be disconnected, and sets it
+again afterwards. The nets whose pins change lose their wires and are
+routed again, as in release 1.2's routed change. A spare flop has no scan
+twin, so a state bit that it takes stays out of the scan chains.

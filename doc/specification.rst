@@ -1437,6 +1437,43 @@ core period left after the SRAM's clock-to-output. Run R03 had to fence the
 read side between the banks once one bank's read data ran 900 um. The
 floorplan is kept as it is.
 
+11.7 Spare cells
+----------------
+
+Both levels carry groups of spare cells, so that a logic change can be
+made in the metal layers alone. A group stands on a grid over every free
+area of the rows that holds logic: the partition's two logic columns and
+its two link channels, and the top's band and the rows of the strip over
+the PHY ports' buffers. The SRAMs with their halos and the partitions hold
+no rows and so no group. The grid's pitch is at most 140 by 110 um in the
+partition and 150 by 125 um at the top, which leaves every point of a row
+within about 92 um of a group's centre. Spare cells may take at most 1.5%
+of the level's cell area, and no logic cell may lie more than 100 um from
+the centre of a group.
+
+A change of logic most often needs an inverting gate of two inputs and an
+inverter, a buffer to tap a loaded net, a mux where a select changes, an
+and-or-invert for a new enable term, and a flop with reset for a new state
+bit (release 1.2's change needed 4 flops and 22 gates in each partition,
+and new base layers for them). Every group of the partition holds the
+gates and the mux, and the two kinds alternate along the grid, one with a
+buffer and the other with a flop. The top's band is long and full, so its
+groups are smaller and of three kinds in turn. Every group also holds the
+tie cells of its inputs, at most 8 inputs a tie cell. The kinds are listed
+below.
+
+========== ===== ========================================================== =========
+Level      Kind  Cells                                                      Area (um2)
+========== ===== ========================================================== =========
+link_pair  1     2 ``nand2_1``, 2 ``nor2_1``, ``inv_2``, ``buf_2``,          87.1
+                 ``mux2_1``, ``a21oi_1``, 2 ``tielo``
+link_pair  2     ``dfrbpq_1``, ``nand2_1``, ``nor2_1``, ``inv_2``,           112.5
+                 ``mux2_1``, ``a21oi_1``, ``tielo``, ``tiehi``
+daq_top    1     ``nand2_1``, ``nor2_1``, ``inv_2``, ``a21oi_1``, ``tielo``  38.1
+daq_top    2     ``mux2_1``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``tielo``   49.0
+daq_top    3     ``dfrbpq_1``, ``inv_2``, ``tielo``, ``tiehi``               70.8
+========== ===== ========================================================== =========
+
 12 Sizes and margins
 ====================
 

@@ -36,6 +36,11 @@ if {[info exists kept_port_buffers]} {
     puts "port buffers kept out of repair: [keep_port_buffers $kept_port_buffers]"
 }
 
+# Spare groups go in after repair, which then never sizes or buffers them,
+# and ahead of the fences' adoption, which takes in those of the channels
+set spares [insert_spares $spare_pitch $spare_kinds $spare_tie_fanout]
+puts "spare groups: [llength $spares], cells: [llength [concat {*}$spares]]"
+
 set adopted [adopt_cells_in_fences]
 puts "cells adopted by fences: $adopted"
 
@@ -46,6 +51,8 @@ check_placement
 # Every supply shape must reach the grid, the partitions' pins at the top too
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+write_spare_report $build/spares.rpt $spare_area_limit $spare_distance_limit
 
 write_db  $build/placed.odb
 write_plain_def $build/placed.def

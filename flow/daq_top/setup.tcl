@@ -103,6 +103,25 @@ set repair_dont_use   {sg13g2_buf_1 sg13g2_buf_2}
 set port_buffers      1
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The band is long and full, so the top's groups are smaller than the
+# partition's and spread wider. Three lines of 108 um span the band, and a
+# column of 150 um leaves every point of it within 92 um of a group's centre.
+# Over the SRAMs one line of 124 um does the same. In the strip above the
+# partitions only the shares over the PHY ports' buffers take a group.
+set spare_pitch       {150.0 125.0}
+
+# One kind in three holds a flop, and the mux and the buffer take turns
+# with the and-or-invert
+set spare_kinds {
+    {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1 sg13g2_a21oi_1 1}
+    {sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1}
+    {sg13g2_dfrbpq_1 1 sg13g2_inv_2 1}
+}
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 

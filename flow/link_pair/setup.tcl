@@ -97,6 +97,27 @@ set reset_input_spacing 350.0
 set reset_input_cell  sg13g2_buf_8
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Groups on a grid of at most this pitch (x, y) over each free area of the
+# rows. In a logic column of 272 um this leaves every point within 87 um
+# of a group's centre, and in a link channel within 76 um.
+set spare_pitch       {140.0 110.0}
+
+# Kinds of group, alternating along the grid's lines and columns. Each
+# group can replace a gate of two inputs and its inverter or buffer, and
+# every other group has a flop for a state bit.
+set spare_kinds {
+    {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1}
+    {sg13g2_dfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1}
+}
+# Inputs on one tie cell, the library's fan-out limit
+set spare_tie_fanout  8
+set spare_area_limit      1.5
+set spare_distance_limit  100.0
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 
