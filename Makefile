@@ -528,3 +528,4 @@ include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
 
 include analysis/regs.mk
+include analysis/hold.mk
