@@ -24,7 +24,7 @@ global_placement -timing_driven -density $place_density
 # scan_en holds, so each chain starts and ends on a flop of the tree that the
 # scan ports are timed against, and the ring tree's flops come last in each
 # chain, after a tree whose paths into the ring clock are bounded.
-set order [scan_flop_order $clock_trees $scan_tree_order $scan_band]
+set order [scan_flop_order $clock_trees $scan_tree_order $scan_band $scan_by_gate]
 lassign [take_chain_ends $order $scan_port_tree [expr {2 * $scan_chain_count}] \
              "scan_in\[0\]" $first_stages] ends order
 set last_flops [lsearch -all -inline -index 1 $order $scan_last_tree]

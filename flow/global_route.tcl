@@ -47,7 +47,14 @@ global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
-repair_timing -setup -hold -hold_margin $hold_margin
+# The top repairs hold only on extracted wires. Its estimates at this stage
+# put the registers' clocks up to 0.6 ns later than the extracted trees at the
+# fast corner, and the repair padded paths that hold without it.
+if {$global_route_hold} {
+    repair_timing -setup -hold -hold_margin $hold_margin
+} else {
+    repair_timing -setup
+}
 if {$port_buffers} {
     puts "port buffers added after repair: [mend_port_buffers $port_buffer_cell]"
 }

@@ -61,6 +61,13 @@ set partition_clock_pins {
     ring      clk_ring
 }
 
+# The capture queue's two entries of each half sit behind clock gates of
+# their own and are placed bit by bit side by side. Taken along the bands
+# alone, the chains went from one entry's branch to the other's at almost
+# every flop, shared only the core tree's first stages there, and the
+# derates on the rest asked for a hold cell on 1,680 links (release 1.2).
+set scan_by_gate      1
+
 # Core before word: a lockup latch from the word tree into the core tree
 # would leave the chain a twelfth of a bunch crossing less half a word
 # period in the functional modes. The transmit tree then leads into the
@@ -101,6 +108,17 @@ set place_density     0.70
 set repair_dont_use   {sg13g2_buf_1 sg13g2_buf_2}
 
 set port_buffers      1
+
+# Hold is repaired after routing only. At global route the estimates read
+# the top's register clocks 0.45 to 0.6 ns later than the extraction does at
+# the fast corner, and the partitions' pins 0.27 ns later, and the repair
+# there put 660 cells on read paths that hold by 0.22 ns without them.
+set global_route_hold 0
+
+# The routed repair pads only the ends that miss the hold margin. With the
+# chains taken by clock gate and no hold repair at global route, the ends
+# that met it took another 480 cells by default.
+set hold_margin_only  1
 
 # ---------------------------------------------------------------------------
 # Spare cells

@@ -142,9 +142,29 @@ proc clock_tree_of {iterm trees} {
     error "clock_tree_of: [[$iterm getInst] getName] has no clock"
 }
 
+# The clock gate that a clock pin sits behind, or nothing
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} {
+            return ""
+        }
+        set inst [$driver getInst]
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_buf_* - sg13g2_dlygate* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+            sg13g2_*lgcp*                                 { return [$inst getName] }
+            default                                       { return "" }
+        }
+    }
+    return ""
+}
+
 # Scan flops by tree, in the order given, each tree's flops in bands of the
-# given height and in alternate directions along the bands
-proc scan_flop_order {trees tree_order band} {
+# given height and in alternate directions along the bands. With by_gate,
+# the flops behind each clock gate follow each other, so that a chain leaves
+# a gated branch of its tree once only.
+proc scan_flop_order {trees tree_order band {by_gate 0}} {
     set block [ord::get_db_block]
     set unit  [$block getDbUnitsPerMicron]
     foreach tree $tree_order {
@@ -161,11 +181,12 @@ proc scan_flop_order {trees tree_order band} {
         lassign [$inst getLocation] x y
         set row [expr {int($y / ($band * $unit))}]
         set along [expr {$row % 2 ? -$x : $x}]
-        lappend flops($tree) [list $row $along $inst]
+        set gate [expr {$by_gate ? [clock_gate_of [$inst findITerm CLK]] : ""}]
+        lappend flops($tree) [list $row $along $inst $gate]
     }
     set order {}
     foreach tree $tree_order {
-        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($tree)]] {
+        foreach entry [lsort -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $flops($tree)]]] {
             lappend order [list flop $tree [lindex $entry 2]]
         }
     }

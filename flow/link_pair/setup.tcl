@@ -38,6 +38,9 @@ set unswapped_flops   {}
 
 set scan_chain_count  8
 set scan_band         30.24
+# Chains take the flops behind each clock gate one after another, as at
+# the top, so that a chain leaves a gated branch of its tree once only
+set scan_by_gate      1
 set first_stages      {*.meta$*}
 set scan_port_tree    transmit
 set scan_last_tree    ring
@@ -168,6 +171,8 @@ set route_adjustments {
 # The SRAMs' data inputs ask about 1 ns of hold at the slow corner, which
 # moves with slew once the wires are extracted
 set hold_margin       0.10
+set global_route_hold 1
+set hold_margin_only  0
 
 # Routed repair extracts with sign-off's rules and factors. What remains
 # between the two, on the endpoints and nets that bind, sets these margins
