@@ -14,8 +14,11 @@
 # first built chains of small buffers on SRAM outputs that cost 2.5 ns.
 # That pass takes every round that gains, since one that mended loads was
 # taken back for too little gain and left 22 pins over their limits.
+# Hold repair pads ends that already meet the margin as well, unless it is
+# told to keep nothing in hand there
 set design_repair [expr {[string match *shift* $::env(ECO_SDC)] ? [list -skip_design] : [list -all_gains]}]
+set hold_repair   [expr {$hold_margin_only ? [list -hold_args [list -hold_missed_only]] : {}}]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES_slow) -exact] \
     -design_args [list -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin] \
-    -route_args [list -output_drc $build/eco_drc.rpt] {*}$design_repair
+    -route_args [list -output_drc $build/eco_drc.rpt] {*}$design_repair {*}$hold_repair
