@@ -890,6 +890,41 @@ corners at each level, and flat across both.
 10.5 Clock gating and idle logic
 --------------------------------
 
+Release 1.2 gates only the capture entries of the top, and every other
+register with a load enable is a flop with a hold multiplexer ahead of D,
+clocked at every edge. In release 1.3 the banks of 8 or more flops that
+share a load enable stand behind a clock gate at both levels, and logic that
+has no work in a state is not clocked in it. The threshold follows the
+measurement of run R25. Banks of 8 flops or more hold 2,076 of the
+partition's 2,193 flops with a load enable and 1,234 of the top's 1,308,
+and most load once per bunch crossing. The remaining 191 flops lie in 84
+banks of 1 to 7, which would each need a gate of their own (30.8 um2 against
+18.1 um2 for a hold multiplexer) and a branch of the clock tree for about 5%
+of the gain.
+
+These rules hold at both levels:
+
+* The gate is the project's ``clock_gate`` (``sg13g2_slgcp_1``). Its latch
+  is transparent while the clock is low, and its test pin takes the level's
+  ``scan_en``, so that every gate is open in scan shift.
+* The enable is a function of registers of the gate's own clock, the outputs
+  of a domain's synchronizers included, and never of a port or of a register
+  of another clock. Where a load condition also takes a port, that part stays
+  as a hold term in the bank.
+* Every gate is also open while its bank's reset is asserted. The registers
+  reset asynchronously whatever the clock does, but a synchronized reset
+  that is low from the start of a two-state simulation makes no edge, and
+  its registers then take their reset value at clock edges only. The reset
+  term is an ordinary timed path from the domain's reset synchronizer to the
+  gate, with setup and hold checked at the gate in every mode; no exception
+  covers it.
+* No PHY-facing register, synchronizer stage or register of the clock muxes
+  is gated. Neither are the configuration shadows of ``pair_regs``, because
+  the locked unit bench of the counters elaborates that module without the
+  gate cell, nor the banks of the modules shared by both levels
+  (``status_snapshot``, ``config_load``, ``ring_node``), which keep release
+  1.2's form at both.
+
 10.5.1 Partition
 ~~~~~~~~~~~~~~~~
 
@@ -904,19 +939,13 @@ partition's ``scan_en``. A gated bank loads at every edge of its gated
 clock, so it has no hold multiplexer, and its asynchronous reset is
 unchanged. Every enable is a function of registers of the gate's own clock
 and never of a port or of another domain, so each gate has a clock-gating
-check. A bank of 8 flops or more is gated. The threshold can be raised once
-the enables' duties are measured, and the tables below give every bank's
-width for that.
+check. A bank of 8 flops or more is gated.
 
 The gates of each link are listed below, with instance names inside
 ``u_link_a`` and ``u_link_b``. The duty is the share of clock edges at which
 the gate opens, as the function sets it for a locked link.
 
-=================================== ===== ================================= ===== =========================== ==========
-
-10.5.2 Top
-~~~~~~~~~~
-
+=================================== ===== ================================= ===== =========================== =================
 Gate                                Clock Bank                              Flops Enable                      Duty by function
 =================================== ===== ================================= ===== =========================== =================
 ``u_aligner.u_transfer_gate``       word  transfer register: frame,         130   last word of an open frame, 1/4 full rate,
@@ -972,12 +1001,12 @@ crossing register                       core           130     none             
 ``u_fc_capture.fc_word`` halves         transmit       2 x 16  frame start, inverse enable from ``fc_strobe``, a port
 ``u_regs`` configuration shadows        ring           8, 9, 9 register write of    see below
                                                                the address
-``u_regs`` configuration loads          transmit, core 8, 18   synchronized toggle  enable from a synchronizer, module
-                                                                                    shared with the top
-``u_regs`` snapshot sources             word, core     90, 64  handshake            enable from a synchronizer, module
-                                                                                    shared with the top
-``u_regs`` snapshot copies              ring           154     handshake            enable from a synchronizer, module
-                                                                                    shared with the top
+``u_regs`` configuration loads          transmit, core 8, 18   synchronized toggle  module shared with the top, kept as
+                                                                                    in release 1.2 at both levels
+``u_regs`` snapshot sources             word, core     90, 64  handshake            module shared with the top, kept as
+                                                                                    in release 1.2 at both levels
+``u_regs`` snapshot copies              ring           154     handshake            module shared with the top, kept as
+                                                                                    in release 1.2 at both levels
 ``u_ring`` data shift, address          ring           32, 8   ``ring_in_valid``    enable from a port, module shared
                                                                                     with the top
 ======================================= ============== ======= ==================== =======================================
@@ -1006,7 +1035,9 @@ The SRAMs of a link are selected at every write slot, and at a read slot
 only while the entry read can be current, that is once the core rate has
 settled and enough slots have been written for the programmed latency
 (section 3.7). A read that would be replaced by the zero code is not made. A
-break is left out of that decision, so that no port reaches the select, and
+break is left out of that decision, so that the select takes no new path
+from the ports (``bx_core`` reaches it through the read slot, as in release
+1.2), and
 the read made at a break is dropped as in release 1.2. In every cycle
 without an access ``A_MEN``, ``A_WEN`` and ``A_REN`` are low. Release 1.2
 read at every read slot and held ``A_REN`` high whenever it did not write,
@@ -1054,7 +1085,10 @@ with the budgets of section 12.8. The gate's enable comes from word-domain
 registers only. The crossing register keeps the free core clock, because the
 only signal that tells when it loads a new frame is the word domain's
 toggle.
-=======
+
+10.5.2 Top
+~~~~~~~~~~
+
 This section describes release 1.3 at the top. Release 1.2 gates only the
 capture entries of the top (section 12.3), and every other register with a
 load enable is a flop with a hold mux ahead of D, clocked every cycle.
@@ -1067,11 +1101,7 @@ Where a load condition also takes a port or a register of another clock,
 that part stays as a hold term in the bank and the gate opens on the rest.
 This applies to ``ro_data``, whose load needs ``ro_ready``, and to the L1A
 queue entries, whose load needs ``queue_full``, which is formed from core
-registers. The asynchronous resets are unchanged. Each gate is also open
-while the reset of its bank is asserted. A synchronized reset that starts
-low makes no edge in a two-state simulation, and the registers then take
-their reset value at clock edges only. In the chip this costs nothing, since
-the registers are held in reset.
+registers. The asynchronous resets are unchanged.
 
 The gates are listed below. The load rate is the rate implied by the logic.
 The measured duties of the workload run are not given here. The widths are
@@ -1146,7 +1176,8 @@ u_ring.reg_address                          ring     8     ``ring_node``, shared
 The last seven banks are in modules that the partition instantiates too, so
 they are gated, or not, with the partition. Their enables are formed from
 registers of their own clock (the outputs of the load and snapshot
-synchronizers), so the rules above would allow their gates.
+synchronizers), so the rules above would allow their gates. Both levels keep them as in
+release 1.2.
 
 Some registers of the builder, the derandomizer and the stream were
 clocked every cycle in release 1.2 and changed, or held their value, without

@@ -26,7 +26,7 @@ module capture_half (
   for (genvar index = 0; index < 2; index++) begin : g_entry
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (capture[index]),
+      .enable    (!rst_n || capture[index]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[index])
     );

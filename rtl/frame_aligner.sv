@@ -117,7 +117,7 @@ module frame_aligner
 
   clock_gate u_search_gate (
     .clk       (clk),
-    .enable    (search_running),
+    .enable    (!rst_n || search_running),
     .scan_en   (scan_en),
     .gated_clk (search_clk)
   );
@@ -286,7 +286,7 @@ module frame_aligner
   // Transfer register, read by the core domain at every core edge
   clock_gate u_transfer_gate (
     .clk       (clk),
-    .enable    (transfer_load),
+    .enable    (!rst_n || transfer_load),
     .scan_en   (scan_en),
     .gated_clk (transfer_clk)
   );

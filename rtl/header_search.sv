@@ -144,7 +144,7 @@ module header_search
 
   clock_gate u_alive_gate (
     .clk       (clk),
-    .enable    (alive_load),
+    .enable    (!rst_n || alive_load),
     .scan_en   (scan_en),
     .gated_clk (alive_clk)
   );

@@ -169,7 +169,7 @@ module latency_buffer
   // Loads at the phase 1 edge, the code of E = 0 for a stale entry
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (write_slot),
+    .enable    (!rst_n || write_slot),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -187,28 +187,28 @@ module link_pair (
   // domain share one gate, open on a clear or on any of their events
   clock_gate u_counters_word_gate_a (
     .clk       (clk_word),
-    .enable    (clear_word || header_error_a || lock_acquired_a),
+    .enable    (!word_rst_n || clear_word || header_error_a || lock_acquired_a),
     .scan_en   (scan_en),
     .gated_clk (counters_word_clk_a)
   );
 
   clock_gate u_counters_word_gate_b (
     .clk       (clk_word),
-    .enable    (clear_word || header_error_b || lock_acquired_b),
+    .enable    (!word_rst_n || clear_word || header_error_b || lock_acquired_b),
     .scan_en   (scan_en),
     .gated_clk (counters_word_clk_b)
   );
 
   clock_gate u_counters_core_gate_a (
     .clk       (clk_core),
-    .enable    (clear_core || (frame_decoded_a && (rs_corrected_a != 3'd0 || rs_uncorrectable_a != 3'd0))),
+    .enable    (!core_rst_n || clear_core || (frame_decoded_a && (rs_corrected_a != 3'd0 || rs_uncorrectable_a != 3'd0))),
     .scan_en   (scan_en),
     .gated_clk (counters_core_clk_a)
   );
 
   clock_gate u_counters_core_gate_b (
     .clk       (clk_core),
-    .enable    (clear_core || (frame_decoded_b && (rs_corrected_b != 3'd0 || rs_uncorrectable_b != 3'd0))),
+    .enable    (!core_rst_n || clear_core || (frame_decoded_b && (rs_corrected_b != 3'd0 || rs_uncorrectable_b != 3'd0))),
     .scan_en   (scan_en),
     .gated_clk (counters_core_clk_b)
   );

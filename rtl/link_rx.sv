@@ -158,7 +158,7 @@ module link_rx (
 
   clock_gate u_syndrome_gate (
     .clk       (clk_core),
-    .enable    (crossing_new),
+    .enable    (!rst_core_n || crossing_new),
     .scan_en   (scan_en),
     .gated_clk (syndrome_clk)
   );
@@ -230,7 +230,7 @@ module link_rx (
   // Shared with the descrambler's history, which advances with the stage
   clock_gate u_correct_gate (
     .clk       (clk_core),
-    .enable    (syndrome_new),
+    .enable    (!rst_core_n || syndrome_new),
     .scan_en   (scan_en),
     .gated_clk (correct_clk)
   );
