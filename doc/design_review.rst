@@ -283,7 +283,129 @@ in 51 of 96 at phase 0 and lock phase 0, in 51 of 96 at phase 1 and lock
 phase 0, and in 45 of 96 at phase 1 and lock phase 1. No first valid entry
 contradicted the rule of section 3.7 at either rate.
 
-3 Checks
+3 Release 1.3
+=============
+
+The RTL change of release 1.3 (clock gates, idle logic and SRAM selects,
+specification sections 3.6 and 10.5) was reviewed before it was built, with
+only the requirements and the changed sections beside it. Four named cases
+were worked through for every gate: a gate that closes while a bank's load
+is pending across a rate change, a gate in the transfer between the word
+and core clocks, a gate that is open or closed when reset is released, and
+scan shift through every gated bank. The rate change and the transfer showed
+no functional fault, and scan shift none beyond G6. The findings are listed
+below with the severities of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The top's gate enables include the bank's reset, a new path from
+       each reset synchronizer to the gates. Left untimed, a core reset
+       released one edge late at a gate would load ``event_base`` with 18,
+       ``build_pointer`` with 1 and ``events`` with 1 in the first cycle
+       after release.
+     - The term stays (G2), and the path is timed as a clock-gating check
+       in every mode at every corner. No exception covers a reset
+       synchronizer's output (section 10.5).
+     - The own check of the clock gates, which lists every gate's worst
+       setup and hold at GATE in every mode and corner with the gates whose
+       enable starts at a reset synchronizer, and sign-off's slack.
+   * - G2
+     - medium
+     - The partition's gates and release 1.2's capture gates lack the reset
+       term. In a two-state run with a reset low from the start, a gated
+       bank takes its reset value only at an edge of its gated clock: the
+       header search's ``alive`` stays 0 instead of its reset candidates and
+       a link in window 0 locks one window sweep later than in release 1.2.
+     - Every gate at both levels is open while its bank's reset is asserted
+       (section 10.5, one rule).
+     - The bench's twelve runs, and the lockstep run of both releases, which
+       compares every port of the top and of each partition.
+   * - G3
+     - low
+     - The changed sections did not parse: a heading inside a table, table
+       borders that did not match, a stray title underline.
+     - Section 10.5 rebuilt from its two parts, with a common part of rules.
+     - The document parses without a warning.
+   * - G4
+     - low
+     - "No port reaches the select" is wrong, since ``bx_core`` reaches the
+       SRAM select through the read slot, as in release 1.2. The select now
+       also carries the 9-bit compare of the current-entry decision.
+     - Reworded in section 10.5.1. The compare is timed with the select.
+     - Sign-off's slack, mode full at the slow corner.
+   * - G5
+     - medium
+     - The transfer register's gate lies in the launch clock of the
+       tightest crossing, word to core, 2.08 ns at full rate with zero-cycle
+       hold at coinciding edges, on 8 x 130 paths. The gate's delay does not
+       track buffer delay across corners.
+     - No RTL change. The trees are built through the gate, and the
+       crossing is timed in every mode at both corners at the partition and
+       flat.
+     - Sign-off's slack at both levels, the flat timing check, and the
+       rate-switch netlist simulation at three corners.
+   * - G6
+     - low (raised)
+     - The partition's ``scan_en`` was unused in release 1.2 and now drives
+       the gates' test pins. Left free in a mode, those pins would be
+       unconstrained.
+     - None needed: every mode's constraints already set ``scan_en`` by case
+       analysis (0 in full and half, 1 in shift), and the flow's constraints
+       time it as in shift.
+     - Sign-off's constrained check, the scan shift check through every
+       chain.
+   * - G7
+     - question
+     - Does the busy-level gate's enable come from the ``ring_in_valid``
+       port?
+     - No: ``reg_write`` and ``reg_address`` are registers of the ring
+       clock in ``ring_node``.
+     - The own check of the clock gates (enable start points).
+   * - G8
+     - question
+     - Is the enable of the BX count's gate formed from a transmit register?
+     - No: ``core_last_next`` is formed from ``toggle_sampled`` and
+       ``toggle_previous``, core registers that sample the transmit toggle as
+       a timed transfer of related clocks.
+     - The own check of the clock gates (enable start points).
+   * - G9
+     - question
+     - ``link_counters`` is clocked whole from the counters' gates. Does it
+       hold anything besides its four counters?
+     - No: it holds the four ``pair_counter`` instances, and its increments
+       are combinational.
+     - ``make check-counters`` and the bench's register reads.
+   * - G10
+     - low
+     - Statements of section 10.5 contradicted each other: the reset term
+       described at one level only, synchronizer outputs given as a reason
+       not to gate at one place and used as enables at another, and a bench
+       reason given for an exception to the threshold.
+     - One set of rules in section 10.5. The configuration shadows stay
+       ungated because the locked unit bench of the counters elaborates
+       ``pair_regs`` without the gate cell, which the section now says as
+       the reason.
+     - No test.
+   * - G11
+     - medium
+     - "No change of function" was not shown: release 1.3 is not
+       combinationally equal to release 1.2 (the oldest history word holds
+       while an offset is found).
+     - A lockstep simulation of both releases in the locked bench.
+     - The lockstep check, which runs release 1.2's RTL beside release
+       1.3's in the twelve runs of the bench and compares every port of the
+       top and of the four partitions.
+
+4 Checks
 ========
 
 The checks named above, and whether each exists and runs, are listed
