@@ -529,3 +529,4 @@ OWN_CHECKS_LIST += check-counters
 
 include analysis/regs.mk
 include analysis/hold.mk
+include analysis/power.mk
