@@ -527,6 +527,9 @@ include checks/rc.mk
 include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
 
+include checks/lockstep.mk
+OWN_CHECKS_LIST += check-lockstep
+
 include analysis/regs.mk
 include analysis/hold.mk
 include analysis/power.mk
