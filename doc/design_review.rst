@@ -404,6 +404,23 @@ below with the severities of section 1.
      - The lockstep check, which runs release 1.2's RTL beside release
        1.3's in the twelve runs of the bench and compares every port of the
        top and of the four partitions.
+   * - G12
+     - medium (layout)
+     - Raised at the first layout of the change, not by the review. With
+       the reset term in the gates' enables, synthesis mapped the
+       partition's core reset bypass as three NAND gates, which the
+       layout's reset step did not recognize as the bypass mux. The raw
+       core reset then crossed the partition through six buffers, and its
+       recovery missed the port budget by 0.30 ns at the slow corner, with
+       the gates' enables 0.41 ns short on the same path.
+     - The bypass in ``reset_sync`` is a kit mux (``sg13g2_mux2_1``), kept
+       by synthesis as the clock wrappers' cells are, so that it stays one
+       cell beside its synchronizer whatever logic reads the reset. Its
+       function is unchanged.
+     - The lockstep check and the bench, sign-off's recovery and removal
+       in every mode, and the reset trees' report, which names the
+       synchronizer behind every root.
+
 
 4 Checks
 ========

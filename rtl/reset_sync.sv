@@ -23,7 +23,14 @@ module reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the port
-  assign rst_out_n = test_mode ? rst_in_n : sync;
+  // Scan drives the reset straight from the port. A kit mux, kept as
+  // written, so that the reset's bypass stays one cell that the layout can
+  // find and move beside the synchronizer, whatever logic reads the reset.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (sync),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
