@@ -921,7 +921,8 @@ These rules hold at both levels:
 * No PHY-facing register, synchronizer stage or register of the clock muxes
   is gated. Neither are the configuration shadows of ``pair_regs``, because
   the locked unit bench of the counters elaborates that module without the
-  gate cell, nor the banks of the modules shared by both levels
+  gate cell (nor, for the same reason, the counters and the busy level of
+  ``top_regs``), nor the banks of the modules shared by both levels
   (``status_snapshot``, ``config_load``, ``ring_node``), which keep release
   1.2's form at both.
 
@@ -1137,17 +1138,14 @@ u_stream.u_data_gate                     core     ``ro_data``, ``ro_last``      
 u_markers.u_count_gate                   core     ``bx_count``                         9       ``core_last_next``            1 in 3 (full), 1 in 2
                                                                                                                              (half)
 u_rate_control.u_switch_gate             core     ``switch_bx``                        9       select change                 1 per rate change
-u_regs.u_events_gate                     core     ``events``                           32      ``event_done`` or clear       1 per event
-u_regs.u_lost_gate                       core     ``lost``                             16      ``l1a_lost`` nonzero or clear 1 per lost L1A
-u_regs.u_level_gate                      ring     ``level_shadow``                     10      write of BUSY_LEVEL           1 per write
 u_fast_command.u_bx_gate                 transmit ``bx_count_next``, ``bx_number``     21      ``bx_end``                    1 in 2
 u_fast_command.u_number_gate             transmit ``event_number``                     24      L1A                           1 per L1A
 u_fast_command.u_count_gate              transmit ``event_count``                      24      L1A or EC0                    1 per L1A or EC0
 u_fast_command.g_queue[0..3].u_gate      transmit L1A queue entry                      46 each L1A at the write index        1 per 4 L1As
 ======================================== ======== ==================================== ======= ============================= ======================
 
-The 34 gates hold 1,309 registers, and with the four capture gates of
-release 1.2, 3,357 of the top's 3,814 registers load from a gate. The
+The 31 gates hold 1,251 registers, and with the four capture gates of
+release 1.2, 3,299 of the top's 3,814 registers load from a gate. The
 decoder has one register more than in release 1.2 (``held_valid``, the
 enable of its second stage).
 
@@ -1164,6 +1162,10 @@ u_builder.tag_words, u_decode.tag_held/out  core     8     each tag must fall to
                                                            last word of an event, no enable
 u_builder.link_valid, link_half             core     2     eight banks of 2, one per link, below the
                                                            threshold
+u_regs.events and u_regs.lost               core     48    ``top_regs``, which the locked unit bench
+                                                           of the counters elaborates without the
+                                                           gate cell
+u_regs.level_shadow                         ring     10    ``top_regs``, as above
 u_regs.u_busy_level.dst_data                core     10    ``config_load``, shared with link_pair
 u_regs.u_core_status.src_hold               core     61    ``status_snapshot``, shared with link_pair
 u_regs.u_tx_status.src_hold                 transmit 25    ``status_snapshot``, shared with link_pair
@@ -1229,8 +1231,8 @@ gated register shifts. The chains are stitched by clock tree, traced through
 the gates, so a gated register lies on the tree of its domain and needs no
 lockup latch from its ungated neighbours. ``scan_en`` reaches every unit of
 the top that holds a gate: the fast-command unit, the BX markers, the
-builder with its decoder and CRC, the derandomizer, the stream, the rate
-control and the register set. In capture the gates follow their functional
+builder with its decoder and CRC, the derandomizer, the stream and the
+rate control. In capture the gates follow their functional
 enables. In ``test_mode`` the reset term of each enable comes from the reset
 port through the synchronizer's bypass, as the reset pins of the registers
 do.
@@ -1240,8 +1242,7 @@ top. These transfers lie inside the partitions, whose section of this
 specification covers them. The top's gated banks that take data from
 another clock are the head copy and ``bx_count`` (from transmit registers
 that change only at BX boundaries), and the top's gated sources of a
-crossing are the L1A queue entries, ``bx_count_next`` and
-``level_shadow``. Their enables are formed in the destination's or the
+crossing are the L1A queue entries and ``bx_count_next``. Their enables are formed in the destination's or the
 source's own domain, so no enable crosses a clock. The transmit and core
 clocks are related and their transfers keep the relations of section 12.5,
 with the gate inside the clock tree that is built to the same latency. No

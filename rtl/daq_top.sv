@@ -490,7 +490,6 @@ module daq_top (
   top_regs u_regs (
     .clk_ring           (clk_ring),
     .rst_ring_n         (ring_rst_n),
-    .scan_en            (scan_en),
     .reg_address        (reg_address),
     .reg_write          (reg_write),
     .reg_write_data     (reg_write_data),

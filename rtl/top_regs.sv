@@ -7,7 +7,6 @@ module top_regs
 (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
-  input  logic        scan_en,
   input  logic [7:0]  reg_address,
   input  logic        reg_write,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -37,10 +36,6 @@ module top_regs
   localparam logic [7:0] ADDRESS_STATUS     = 8'h05;
   localparam logic [7:0] ADDRESS_CLEAR      = 8'h06;
 
-  logic        level_write;
-  logic        level_clk;
-  logic        events_clk;
-  logic        lost_clk;
   logic [9:0]  level_shadow;
   logic        level_written;
   logic        level_load;
@@ -58,34 +53,18 @@ module top_regs
   // Ring side
   // ---------------------------------------------------------------------------
 
-  assign level_write = reg_write && reg_address == ADDRESS_BUSY_LEVEL;
-
   // The load follows one cycle after the new level, as the transfer asks
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
+      level_shadow  <= 10'(BUSY_LEVEL_DEFAULT);
       level_written <= 1'b0;
       level_load    <= 1'b0;
     end else begin
-      level_written <= level_write;
+      level_written <= reg_write && reg_address == ADDRESS_BUSY_LEVEL;
       level_load    <= level_written;
-    end
-  end
-
-  // Each gate here stays open while its reset is asserted. A synchronized
-  // reset that starts low in simulation makes no edge, and the registers
-  // then take their reset value at clock edges only.
-  clock_gate u_level_gate (
-    .clk       (clk_ring),
-    .enable    (!rst_ring_n || level_write),
-    .scan_en   (scan_en),
-    .gated_clk (level_clk)
-  );
-
-  always_ff @(posedge level_clk or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      level_shadow <= 10'(BUSY_LEVEL_DEFAULT);
-    end else begin
-      level_shadow <= reg_write_data[9:0];
+      if (reg_write && reg_address == ADDRESS_BUSY_LEVEL) begin
+        level_shadow <= reg_write_data[9:0];
+      end
     end
   end
 
@@ -131,38 +110,18 @@ module top_regs
     .dst_pulse (clear_core)
   );
 
-  // Events built
-  clock_gate u_events_gate (
-    .clk       (clk_core),
-    .enable    (!rst_core_n || clear_core || event_done),
-    .scan_en   (scan_en),
-    .gated_clk (events_clk)
-  );
-
-  always_ff @(posedge events_clk or negedge rst_core_n) begin
+  // Events built, and L1As lost (saturating)
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       events <= 32'd0;
+      lost   <= 16'd0;
     end else if (clear_core) begin
       events <= 32'd0;
+      lost   <= 16'd0;
     end else begin
-      events <= events + 32'd1;
-    end
-  end
-
-  // L1As lost, saturating
-  clock_gate u_lost_gate (
-    .clk       (clk_core),
-    .enable    (!rst_core_n || clear_core || l1a_lost != 4'd0),
-    .scan_en   (scan_en),
-    .gated_clk (lost_clk)
-  );
-
-  always_ff @(posedge lost_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      lost <= 16'd0;
-    end else if (clear_core) begin
-      lost <= 16'd0;
-    end else begin
+      if (event_done) begin
+        events <= events + 32'd1;
+      end
       lost <= (lost > 16'hFFFF - {12'd0, l1a_lost}) ? 16'hFFFF : lost + {12'd0, l1a_lost};
     end
   end
