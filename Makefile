@@ -520,6 +520,9 @@ include checks/scan.mk
 
 include checks/gating.mk
 
+include checks/clock_gates.mk
+OWN_CHECKS_LIST += check-clock-gates
+
 include checks/rate_switch.mk
 
 include checks/rc.mk
