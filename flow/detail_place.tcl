@@ -13,6 +13,10 @@ source flow/$design/setup.tcl
 read_stage global_place
 set_routing_layers -signal $signal_layers
 
+# Clock gates beside their banks, before repair buffers their enables
+lassign [place_clock_gates $gate_span $gate_max_sinks] gates copies
+puts "clock gates placed by their registers: $gates, copies added: $copies"
+
 # Each domain's reset gets its designed tree before repair sees the net
 build_reset_trees $reset_fanout {*}$reset_cells $build/reset_trees.rpt
 
@@ -46,6 +50,14 @@ puts "cells adopted by fences: $adopted"
 
 detailed_placement
 improve_placement
+
+# Groups for logic that the grid left too far, placed on the legal rows
+set gaps [fill_spare_gaps $spare_gap_kinds $spare_tie_fanout [expr {0.9 * $spare_distance_limit}]]
+if {[llength $gaps] > 0} {
+    puts "spare groups for gaps: [llength $gaps]"
+    puts "cells adopted by fences: [adopt_cells_in_fences]"
+    detailed_placement
+}
 check_placement
 
 # Every supply shape must reach the grid, the partitions' pins at the top too

@@ -33,6 +33,23 @@ source [file join $here ports.tcl]
 source [file join $here exceptions.tcl]
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# With test_mode free here, the raw resets reach the clock gates' enables
+# through the reset bypass, under the resets' budget. No mode has that
+# path: test_mode is 0 in full and half, which shuts the bypass, and in
+# shift scan_en holds every gate open through its test pin, so the enable
+# has no effect. The mode constraints time each gate as it stands.
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+    lappend gate_enables [get_pins [get_full_name $gate]/GATE]
+}
+if {[llength $gate_enables] > 0} {
+    set_false_path -from $asynchronous_inputs -to $gate_enables
+}
+
+# ---------------------------------------------------------------------------
 # Scan enable
 # ---------------------------------------------------------------------------
 

@@ -125,17 +125,19 @@ set hold_margin_only  1
 # ---------------------------------------------------------------------------
 
 # The band is long and full, so the top's groups are smaller than the
-# partition's and spread wider. Three lines of 108 um span the band, and a
-# column of 150 um leaves every point of it within 92 um of a group's centre.
-# Over the SRAMs one line of 124 um does the same. In the strip above the
-# partitions only the shares over the PHY ports' buffers take a group.
-set spare_pitch       {150.0 125.0}
+# partition's and spread wider. Three lines of 113 um span the band, and a
+# column of 140 um leaves every point of it within 90 um of a group's centre,
+# which legalizing the groups moves by a few um. At 150 um a repair buffer
+# lay 100.0 um from its group. Shares that hold no logic at placement, such
+# as most of the port buffer strip, take the gap groups.
+set spare_pitch       {140.0 125.0}
 
-# One kind in three holds a flop, and the mux and the buffer take turns
-# with the and-or-invert
+# One kind in four holds a flop, and the mux and the buffer take turns
+# with the and-or-invert. The port buffer strip takes the gap groups.
 set spare_kinds {
     {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1 sg13g2_a21oi_1 1}
     {sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1}
+    {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1 sg13g2_a21oi_1 1}
     {sg13g2_dfrbpq_1 1 sg13g2_inv_2 1}
 }
 

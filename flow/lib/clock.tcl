@@ -307,3 +307,146 @@ proc align_block_clock_pins {blocks pins cell stage_delay} {
     }
     return $added
 }
+
+# Sinks cut in two at the median of the longer side of their box, until
+# each group holds at most max_sinks and spans at most span um each way.
+# Sinks are {x y iterm} in database units.
+proc split_sinks {sinks span max_sinks unit} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($unit)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $max_sinks && $width <= $span && $height <= $span)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $max_sinks $unit] \
+           [split_sinks [lrange $sorted $half end] $span $max_sinks $unit]
+}
+
+# Every clock gate goes to the mean place of the registers it clocks, to
+# be legalized with the rest. Global placement leaves a gate by its enable
+# logic, up to 900 um from its bank, and the tree that the builder then
+# made below a gate of a bank spread over the partition took 1.2 ns, which
+# it gave the whole domain. So each gate is cloned into copies of at most
+# max_sinks registers within span um, each copy on the same clock, enable
+# and test pin. A copy then drives its registers with no tree below it.
+# Returns the number of gates and of copies.
+proc place_clock_gates {span max_sinks} {
+    set block  [ord::get_db_block]
+    set unit   [$block getDbUnitsPerMicron]
+    set gates  0
+    set copies 0
+    set placed {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match sg13g2_*lgcp* [$master getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            error "place_clock_gates: [$inst getName] clocks nothing"
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            }
+        }
+        if {[llength $sinks] == 0} {
+            error "place_clock_gates: [$inst getName] clocks nothing"
+        }
+        incr gates
+
+        # The gate stands by its registers, which may lie outside the fence
+        # of its module
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        set index 0
+        foreach group [split_sinks $sinks $span $max_sinks $unit] {
+            if {$index == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block $master "[$inst getName]_copy$index"]
+                set clock [odb::dbNet_create $block "[$net getName]_copy$index"]
+                foreach pin {CLK GATE SCE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                [$gate findITerm GCLK] connect $clock
+                foreach sink $group {
+                    set iterm [lindex $sink 2]
+                    $iterm disconnect
+                    $iterm connect $clock
+                }
+                incr copies
+            }
+            set xs [lmap sink $group {lindex $sink 0}]
+            set ys [lmap sink $group {lindex $sink 1}]
+            lappend placed [place_on_site $gate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $placed]
+            incr index
+        }
+    }
+    return [list $gates $copies]
+}
+
+# Whether a cell at a place would lie partly inside a fence, which neither
+# a member nor another cell may
+proc straddles_fence {x y width master} {
+    set x2 [expr {$x + $width}]
+    set y2 [expr {$y + [$master getHeight]}]
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            set overlaps [expr {$x < [$box xMax] && $x2 > [$box xMin] && $y < [$box yMax] && $y2 > [$box yMin]}]
+            set inside   [expr {$x >= [$box xMin] && $x2 <= [$box xMax] && $y >= [$box yMin] && $y2 <= [$box yMax]}]
+            if {$overlaps && !$inside} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Puts a cell on the row site nearest to a point, clear of the cells placed
+# before it and of fences' edges, and locks it there: the legalizer otherwise pushed gates in a
+# full channel up to 400 um from their registers. Returns its box.
+proc place_on_site {inst x y taken} {
+    set block  [ord::get_db_block]
+    set width  [[$inst getMaster] getWidth]
+    set rows   {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < $width} {
+            continue
+        }
+        set site  [[$row getSite] getWidth]
+        set row_x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+        set row_x [expr {max([$box xMin], min([$box xMax] - $width, $row_x))}]
+        lappend rows [list [expr {abs($row_x - $x) + abs([$box yMin] - $y)}] $row_x [$box yMin] [$box xMax] [$row getOrient]]
+    }
+    foreach candidate [lsort -real -index 0 $rows] {
+        lassign $candidate distance cell_x cell_y row_end orient
+        set moved 1
+        while {$moved && $cell_x + $width <= $row_end} {
+            set moved 0
+            foreach box $taken {
+                lassign $box x1 y1 x2
+                if {$y1 == $cell_y && $cell_x < $x2 && $cell_x + $width > $x1} {
+                    set cell_x $x2
+                    set moved 1
+                    break
+                }
+            }
+        }
+        if {$cell_x + $width <= $row_end && ![straddles_fence $cell_x $cell_y $width [$inst getMaster]]} {
+            $inst setOrient $orient
+            $inst setLocation $cell_x $cell_y
+            $inst setPlacementStatus LOCKED
+            return [list $cell_x $cell_y [expr {$cell_x + $width}]]
+        }
+    }
+    error "place_on_site: no row site for [$inst getName]"
+}

@@ -143,6 +143,11 @@ proc move_reset_source {root location} {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
     }
+
+    # The bypass mux is a kit cell that synthesis keeps as written. Port
+    # buffering must reach its raw input, and the input paths keep it
+    # again once they are built.
+    $driver setDoNotTouch 0
     return $moved
 }
 

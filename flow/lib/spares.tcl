@@ -198,7 +198,8 @@ proc holds_logic {squares box} {
 
 # Groups on the grid over the level's free rows, where the grid's share
 # holds logic. Neighbours along a line or a column take the next kinds of
-# the level's list. Returns the groups' instances.
+# the level's list. The shares left empty are kept for fill_spare_gaps.
+# Returns the groups' instances.
 proc insert_spares {pitch group_kinds fanout} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -211,15 +212,82 @@ proc insert_spares {pitch group_kinds fanout} {
         error "insert_spares: no placed logic cells"
     }
     set groups {}
+    set ::spare_empty_sites {}
     set index  0
     foreach site [spare_sites [spare_regions] $pitch] {
         lassign $site x y phase box
         if {![holds_logic $squares $box]} {
+            lappend ::spare_empty_sites $site
             continue
         }
         set kinds [lindex $group_kinds [expr {$phase % [llength $group_kinds]}]]
         lappend groups [add_spare_group $index $kinds [list $x $y] $fanout]
         incr index
+    }
+    set ::spare_next_index $index
+    return $groups
+}
+
+# On the legal placement, a logic cell that lies further than the limit
+# from every group, such as a buffer at the edge of a share that held no
+# logic, gets a group of the given kinds in the empty share nearest to it,
+# until none is left or no empty share remains. The new groups still need
+# legalizing. Returns their instances.
+proc fill_spare_gaps {kinds fanout limit} {
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
+    set centres {}
+    dict for {index cells} [spare_groups] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $cells {
+            lassign [inst_centre $inst] x y
+            set sum_x [expr {$sum_x + $x / $unit}]
+            set sum_y [expr {$sum_y + $y / $unit}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+    }
+    set logic {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [cell_class $master] eq "fill" || [is_spare $inst]} {
+            continue
+        }
+        lassign [inst_centre $inst] x y
+        lappend logic [list [expr {$x / $unit}] [expr {$y / $unit}]]
+    }
+    set groups {}
+    while {[llength $::spare_empty_sites] > 0} {
+        set worst 0.0
+        foreach point $logic {
+            lassign $point x y
+            set nearest inf
+            foreach centre $centres {
+                lassign $centre cx cy
+                set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set far $point
+            }
+        }
+        if {$worst <= $limit} {
+            break
+        }
+        lassign $far x y
+        set best inf
+        foreach site $::spare_empty_sites {
+            set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+            if {$distance < $best} {
+                set best $distance
+                set chosen $site
+            }
+        }
+        set ::spare_empty_sites [lsearch -all -inline -not -exact $::spare_empty_sites $chosen]
+        lassign $chosen sx sy
+        lappend groups [add_spare_group $::spare_next_index $kinds [list $sx $sy] $fanout]
+        lappend centres [list $sx $sy]
+        incr ::spare_next_index
     }
     return $groups
 }

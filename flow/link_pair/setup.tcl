@@ -115,6 +115,10 @@ set spare_kinds {
     {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1}
     {sg13g2_dfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1}
 }
+# Groups for logic that the grid leaves too far, such as port buffers at
+# an edge, hold two gates and an inverter
+set spare_gap_kinds   {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1}
+
 # Inputs on one tie cell, the library's fan-out limit
 set spare_tie_fanout  8
 set spare_area_limit      1.5
@@ -133,6 +137,13 @@ set root_delay_cells  {sg13g2_buf_4 sg13g2_buf_1}
 # to the register clock pins. The four trees meet at one latency, so that
 # the top's root takes each of them to 3.5 ns alike.
 set tree_latency      1.30
+
+# Each clock gate is cloned into copies of at most 24 registers within
+# 200 um, so that no gated branch sets its domain's latency. Copies of 8
+# gave the core tree 1.50 ns and 9,000 um2 more cells, copies of 24 gave
+# 1.51 ns and 2,400 um2, one gate a bank 1.83 ns.
+set gate_span         200.0
+set gate_max_sinks    24
 
 set clock_roots {
     clk_word  clk_word
