@@ -121,6 +121,12 @@ partition unsynchronized. The ring runs from ``ring_in`` through the top's
 node and u_pair0 to u_pair3 to ``ring_out``. Until the scan chains are
 stitched, every partition's ``scan_in`` is tied low.
 
+Release 1.3 keeps every port, budget and function of release 1.2. Its
+partition's ``scan_en``, unused in release 1.2, now holds the clock gates
+open in scan shift, so the top must drive it as it drives the top's own
+``scan_en``: low in the functional modes and high in shift (Charlock-DAQ
+link receiver: specification, section 10.5).
+
 3 PHY interface
 ===============
 

@@ -24,8 +24,11 @@ the partition ``link_pair``. Partition ``u_pairK`` serves link 2K (link a,
 west half) and link 2K+1 (link b, east half). The ports and registers are
 specified in Charlock-DAQ link receiver: interface.
 
-This specification describes release 1.2. Where release 1.1 behaves
-differently, its behaviour is given beside that of release 1.2.
+This specification describes release 1.3, whose function at every port is
+release 1.2's. Release 1.3 recovers power and area: it gates the register
+banks' clocks, stops logic that has no work, selects the SRAMs only when
+they are accessed (section 10.5) and adds spare cells (section 11.7). Where
+release 1.2 or 1.1 behaves differently, its behaviour is given beside.
 
 The sizing parameter ``HEADER_OFFSETS`` (header-search offsets checked per
 frame) lives in the package ``daq_pkg``. Its accepted range is 32 to 128.
@@ -48,6 +51,14 @@ SRAM macros        18                18
 
 The synthesized counts include buffers and ties. Without them the block
 has 73,388 cells.
+
+In release 1.3 the hold multiplexers of the gated banks give way to clock
+gates (section 10.5), so the count falls. The synthesis of release 1.3
+gives 13,696 cells for ``link_pair`` and 11,884 for the top's own, 66,668
+in all, against release 1.2's 78,981 (16,559 and 12,745; runs R23 and
+R26). ``HEADER_OFFSETS`` is at the top of its range already, and the block
+is not padded to hold the old count, so the planned size of release 1.3 is
+67,000 cells.
 
 2 Clocks, BX and modes
 ======================

@@ -17,6 +17,15 @@ set_routing_layers -signal $signal_layers
 # Trees
 # ---------------------------------------------------------------------------
 
+# Clock gates by their registers on the legal placement, since legalizing a
+# full channel moved registers by up to 400 um from where global placement
+# had them
+lassign [place_clock_gates $gate_span $gate_max_sinks] gates copies
+puts "clock gates placed by their registers: $gates, copies added: $copies"
+puts "cells adopted by fences: [adopt_cells_in_fences]"
+detailed_placement
+check_placement
+
 source flow/$design/clock.tcl
 
 # The tree builder has no latency target, so each tree that comes out

@@ -13,10 +13,6 @@ source flow/$design/setup.tcl
 read_stage global_place
 set_routing_layers -signal $signal_layers
 
-# Clock gates beside their banks, before repair buffers their enables
-lassign [place_clock_gates $gate_span $gate_max_sinks] gates copies
-puts "clock gates placed by their registers: $gates, copies added: $copies"
-
 # Each domain's reset gets its designed tree before repair sees the net
 build_reset_trees $reset_fanout {*}$reset_cells $build/reset_trees.rpt
 

@@ -182,7 +182,11 @@ set route_adjustments {
 # The SRAMs' data inputs ask about 1 ns of hold at the slow corner, which
 # moves with slew once the wires are extracted
 set hold_margin       0.10
-set global_route_hold 1
+# Hold is repaired on extracted wires only, as at the top. With the gated
+# trees, the repair on global-route estimates padded the word-to-core
+# crossing with two delay cells, 1.28 ns at the slow corner, and its setup
+# at full rate then failed by 0.41 ns.
+set global_route_hold 0
 set hold_margin_only  0
 
 # Routed repair extracts with sign-off's rules and factors. What remains
