@@ -141,6 +141,12 @@ set spare_kinds {
     {sg13g2_dfrbpq_1 1 sg13g2_inv_2 1}
 }
 
+# The port buffer strip's gap groups hold a NAND and a NOR, which an
+# inverter needs neither of (either serves as one with its inputs joined),
+# so that the spares stay within 1.5% of the cell area placed (1.51% with
+# an inverter in each)
+set spare_gap_kinds   {sg13g2_nand2_1 1 sg13g2_nor2_1 1}
+
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
