@@ -27,8 +27,29 @@ set mux_registers [dict create link_pair {} daq_top {u_word_mux.* u_core_mux.*}]
 
 set failures 0
 
+# Items that the project lists as misses, with their reasons
+set listed_misses [dict create]
+set misses_file [open checks/listed_misses.txt]
+foreach line [split [read $misses_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    set fields [regexp -inline -all {\S+(?: \S+)*} $line]
+    if {[llength $fields] < 4} {
+        error "checks/listed_misses.txt: line not understood: $line"
+    }
+    lassign $fields check level name reason
+    if {$check eq "floorplan" && $level eq $design} {
+        dict set listed_misses $name $reason
+    }
+}
+close $misses_file
+
 proc item {name figure status} {
-    global report failures
+    global report failures listed_misses
+    if {$status eq "FAIL" && [dict exists $listed_misses $name]} {
+        set status "MISS (listed: [dict get $listed_misses $name])"
+    }
     set line [format "%-38s %-52s %s" $name $figure $status]
     puts $report $line
     puts $line
