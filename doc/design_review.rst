@@ -449,4 +449,6 @@ scan shift simulation                                   simulation   exists
 clock-gating timing run without case analysis           timing       exists
 rate-switch netlist simulation                          simulation   exists
 runs table                                              record       exists
+lockstep of releases 1.2 and 1.3, every port compared   simulation   exists
+clock gates, every mode and corner, reset-sourced paths timing       exists
 ======================================================= ============ ==============

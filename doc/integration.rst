@@ -1018,44 +1018,34 @@ flops are left free, because the tree builder stops on a kept flop
 (``ODB-0370``). Every instance, tie cells included, is named
 ``spare_<group>_<cell>_<copy>``.
 
-The groups of the first release 1.3 layouts are given below, as the
-flow's spare report gives them at detailed placement. No run record holds
-these layouts yet. The share is taken against the level's cell area at
-that stage without the spares (348,863.8 um2 in the partition, 406,750.4
-um2 at the top). The distance is from the farthest logic cell to the
-centre of its nearest group. The limits are 1.5% and 100 um.
+The groups of the last layout of run R26 are given below, as the flow's
+spare report gives them at detailed placement. The share is taken against
+the level's cell area at that stage without the spares (324,723 um2 in the
+partition, 396,454 um2 at the top), which is smaller than the routed one.
+The distance is from the farthest logic cell to the centre of its nearest
+group. The limits are 1.5% and 100 um.
 
 ========== ====== ===== ===== ========== ========= =============
 Level      Groups Cells Flops Area (um2) Share (%) Distance (um)
 ========== ====== ===== ===== ========== ========= =============
-link_pair  48     432   24    4,790.0    1.37      88.0
-daq_top    100    466   34    5,279.9    1.30      96.8
+link_pair  48     432   24    4,790.0    1.48      89.8
+daq_top    140    601   21    5,688.1    1.43      91.4
 ========== ====== ===== ===== ========== ========= =============
-
-Every spare stays through routing. In the routed layouts the spares take
-1.24% of the partition's other cells (385,763 um2) and 1.09% of the top's
-(483,378 um2).
 
 11.1 Places
 -----------
 
-In each partition the groups stand in two columns of nine in each logic
-column, at x of about 66 and 205 um in the west column and 1,147 and
-1,285 um in the east column, about 110 um apart from y of about 55 um. A
-line of six runs along each link channel, at y of about 242 um for link b
-and 739 um for link a, from x of about 337 to 1,013 um. The two kinds of
-group alternate along every line and column, so the nearest flop is never
-more than one group away.
-
-At the top the band holds three lines of groups, at y of about 60, 167
-and 274 um and about 150 um apart along each line. Over each derandomizer
-bank one line stands at y of about 266 um, and the gap between the banks
-holds a column of three. In the strip above the partitions, groups stand
-at y of about 1,334 um over the PHY ports' buffers only. Parts of the grid
-that held no logic cell at placement, such as much of the band's south
-edge east of the banks, have no group. The three kinds take turns along
-the grid. The farthest logic cell at the top is a repair buffer on bank
-1's read data, 96.8 um from a group.
+The groups stand on a grid over the level's rows, 140 by 110 um in each
+partition (two columns in each logic column, a line along each link
+channel) and 140 by 125 um at the top (three lines along the band, one
+over each derandomizer bank, and the gap between the banks). A share of
+the grid that held no logic cell at placement gets no group. Where a logic
+cell then lies more than 90 um from every group on the legal placement, as
+in the top's port buffer strip, the nearest empty share gets a smaller
+group: a NAND, a NOR and an inverter in the partition, a NAND and a NOR at
+the top. The kinds of the grid's groups take turns along every line and
+column, so that a flop is never more than one group away. Each layout's
+``spares.rpt`` lists them, and ``spares.png`` shows them.
 
 11.2 Metal-only changes
 -----------------------

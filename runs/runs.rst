@@ -52,6 +52,8 @@ R23    03e0a05    link_pair ECO sign-off   +0.073   0      +0.057   0        0  
 R23    03e0a05    daq_top   ECO sign-off   +0.227   0      +0.044   0        0     7.482
 R24    03e0a05    link_pair ECO release    +0.073   0      +0.057   0        0     1.324
 R24    03e0a05    daq_top   ECO release    +0.227   0      +0.044   0        0     7.482
+R26    8e2b0c1    link_pair sign-off       -0.056   -0.126 -0.012   0        0     1.324
+R26    8e2b0c1    daq_top   sign-off       +0.232   0      -0.312   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
 The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R24 give sign-off's
@@ -74,4 +76,7 @@ builds of commits ``4ed3005`` to ``07adff5``, and signed off
 ``link_pair_eco1`` and ``daq_top_eco1`` on them. R23 built the release 1.2
 commit from a clean checkout and signed both off whole, and R24 ran the
 release sign-off on the same build; their rows give release 1.2's
-configurations.
+configurations. R25 measured release 1.2's layout and built none. R26 laid
+out release 1.3 on the working build and signed off its last layout, which
+did not pass; the top's row is that of the top built with commit
+``d5a06ca``'s spare setting.
