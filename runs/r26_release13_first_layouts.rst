@@ -183,7 +183,36 @@ read that can matter. How much of the fall comes from the skipped reads and
 how much from the states of the strobes was not measured. The measurement
 by class of section 2 of run R25 was not run on this layout.
 
-7 Pictures
+7 Own checks
+============
+
+Three own checks ran on the last layout. ``make check-clock-gates`` passes
+at both levels: the partition's 134 gate cells and the top's 273 have a
+timed check at GATE in every mode at every corner, with the worst setup
++1.172 ns and hold +0.282 ns in the partition, and every functional gate's
+reset path is timed. ``make check-clocks`` fails on these items:
+
+::
+
+    full latency of phy_rx_data registers        3.852 to 3.969 ns, 256 registers (3.5 +/- 0.4)             FAIL
+    full latency of phy_bitslip registers        3.860 to 3.952 ns, 8 registers (3.5 +/- 0.4)               FAIL
+    half crossing word/core                      1.141 ns, 1040 launch and 1040 capture registers (limit 0.8) FAIL
+    half insertion delay                         5.114 ns at u_pair2/u_link_b.u_aligner.transfer_frame[62]$_DFF_PN0_/CLK, 16269 pins (limit 5.1) FAIL
+    half latency of phy_rx_data registers        4.649 to 4.767 ns, 256 registers (3.5 +/- 0.4)             FAIL
+
+Skew within each partition is 0.494 ns (limit 0.6) and across the block at
+most 0.646 ns (limit 0.8) in mode full. ``make check-delivered-clocks``
+fails: to land the partition's later core tree level with its word tree,
+the top delivers the core pins 0.57 ns ahead of the word pins, and the
+spreads between the pins that the partition's sign-off constraints allow
+(release 1.2's, from run R19) are exceeded, up to 1.593 ns against 0.342 ns
+for setup from word to core in mode half. Those constraints were not
+regenerated from this top, since the trees that set them are still open.
+
+All of these come back to the latencies of the gated trees in the
+partition (section 2).
+
+8 Pictures
 ==========
 
 The routed levels of the last layout, and their spare groups alone with the
@@ -197,11 +226,12 @@ macros, drawn by ``flow/picture.tcl`` and ``flow/spares_picture.tcl``:
 
 .. image:: r26_daq_top_spares.png
 
-8 Not run
+9 Not run
 =========
 
-The own checks other than the lockstep, clock-gate and counter checks did
-not run on these layouts, and neither did the power measurement by class.
+The own checks other than those of section 7 and the lockstep and counter
+checks did not run on these layouts, and neither did the power measurement
+by class.
 The release views were not rebuilt or committed, so sign-off's rebuilt check
 fails at both levels. The layouts are the working build's, not a clean
 checkout's.
