@@ -936,6 +936,11 @@ These rules hold at both levels:
   ``top_regs``), nor the banks of the modules shared by both levels
   (``status_snapshot``, ``config_load``, ``ring_node``), which keep release
   1.2's form at both.
+* The layout clones each gate into copies of at most 24 registers within
+  200 um, each on the gate's clock, enable and test pin and placed by its
+  registers, so that no gated branch of a tree sets its domain's latency.
+  In run R26 the partition's 16 gates stand as 134 cells and the top's 35
+  as 273.
 
 10.5.1 Partition
 ~~~~~~~~~~~~~~~~
