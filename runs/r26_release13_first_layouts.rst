@@ -72,6 +72,13 @@ clk_ring   1.138        1.065
 The word tree, which holds the PHY-facing registers, stands 0.20 ns later,
 and the core tree now follows it by 0.30 ns where it led by 0.09 ns.
 
+One more layout, in a build folder of its own and not kept, bounded the
+tree builder's sink clusters to 40 um across. The tree step then gave the
+word tree 1.325 ns and the core tree 1.392 ns, near release 1.2's, but the
+routed partition missed setup by 0.308 ns (22 end points) and hold by
+0.249 ns at the slow corner and 0.133 ns at the fast one, so the flow keeps
+the unbounded clusters of the signed-off layout.
+
 3 Reset bypass
 ==============
 
