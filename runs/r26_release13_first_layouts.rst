@@ -237,8 +237,13 @@ macros, drawn by ``flow/picture.tcl`` and ``flow/spares_picture.tcl``:
 =========
 
 The own checks other than those of section 7 and the lockstep and counter
-checks did not run on these layouts, and neither did the power measurement
-by class.
+checks did not run on these layouts. The power measurement by class (``make
+measure-power``) ran its two simulations on the last layout and then
+stopped in the clock-pin step of the partition's half-rate power, on an
+object that OpenSTA does not find (``STA-2204``, ``power_classes.tcl``).
+The cells new in release 1.3 (gate copies, spare flops with tied clocks,
+the kept bypass mux) are the likely cause; the script is not yet mended,
+so the table by class before and after is not given.
 The release views were not rebuilt or committed, so sign-off's rebuilt check
 fails at both levels. The layouts are the working build's, not a clean
 checkout's.
