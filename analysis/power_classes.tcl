@@ -198,7 +198,8 @@ foreach pin $register_clock_pins {
         continue
     }
     foreach other [get_pins -quiet -of_objects $inst] {
-        if {$other eq $pin || [get_nets -quiet -of_objects $other] eq ""} {
+        # An unconnected pin, such as a spare flop's output, has no net
+        if {$other eq $pin || [get_nets -quiet -of_objects $other] in {"" NULL}} {
             continue
         }
         set net_name [plain_name [get_nets -of_objects $other]]

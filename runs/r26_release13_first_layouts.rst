@@ -240,10 +240,12 @@ The own checks other than those of section 7 and the lockstep and counter
 checks did not run on these layouts. The power measurement by class (``make
 measure-power``) ran its two simulations on the last layout and then
 stopped in the clock-pin step of the partition's half-rate power, on an
-object that OpenSTA does not find (``STA-2204``, ``power_classes.tcl``).
-The cells new in release 1.3 (gate copies, spare flops with tied clocks,
-the kept bypass mux) are the likely cause; the script is not yet mended,
-so the table by class before and after is not given.
+object that OpenSTA does not find (``STA-2204``, ``power_classes.tcl``):
+a spare flop's output, the first register pin without a net, which the
+script took for a net named ``NULL``. The script now passes over such pins,
+and that step then ran through on this layout (47,175 instances, 3,106
+register clock pins). The whole measurement was not run again, so the table
+by class before and after is not given.
 The release views were not rebuilt or committed, so sign-off's rebuilt check
 fails at both levels. The layouts are the working build's, not a clean
 checkout's.
