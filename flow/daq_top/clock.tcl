@@ -46,11 +46,23 @@ foreach output $root_nets {
     }
 }
 
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -buf_list $tree_cells
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -buf_list $tree_cells \
+    -load_ratio $tree_load_ratio
 
 foreach {iterm net kept} $detached {
     $iterm connect $net
     [$iterm getInst] setDoNotTouch $kept
+}
+
+# The root nets carry no tree. The tree builder balances every branch of a
+# clock through the mux gates, so on clk_80's root net it put six stages
+# (0.75 ns at the slow corner) ahead of the word mux, to meet the transmit
+# registers that clk_80 also reaches. The word tree then ran 0.8 ns later
+# in mode half than in mode full, at the PHY-facing registers too. Each
+# tree meets its latency by its own root delay after the muxes instead, in
+# every mode alike.
+foreach output $root_nets {
+    puts "tree buffers taken off [[$output getNet] getName]: [remove_net_buffers [$output getNet]]"
 }
 
 # ---------------------------------------------------------------------------

@@ -181,6 +181,11 @@ set mux_gates         {u_word_mux.gate_* u_core_mux.gate_* u_tx_gate.gate_*}
 # router's, which left the fast-command queue's clock late.
 set tree_cells        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# The leaves' slew aim and the gate copies follow the partition's. On one
+# placement, at the tree step: the core tree's skew was 0.48 ns with copies
+# of 24 at the builder's own aim, 0.38 ns with copies of 8, 0.37 ns with
+# copies of 8 at the partition's aim, and 0.46 ns with copies of 24 there.
+
 # The derandomizer SRAMs hang on the first tree net this much ahead of their
 # leaf. Their own buffer takes back about 0.2 ns of it.
 set sram_clock_advance 0.80

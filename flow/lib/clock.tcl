@@ -100,12 +100,10 @@ proc delay_clock_root {root clock target cells skip} {
     return [llength $added]
 }
 
-# Takes out the tree builder's buffers between a clock port and the buffers
-# that the flow placed at its roots, which are kept cells, so that the port
-# drives those directly. Returns the number taken out.
-proc remove_port_buffers {port} {
-    set block   [ord::get_db_block]
-    set net     [[$block findBTerm $port] getNet]
+# Takes out the tree builder's buffers below a net, down to kept cells or
+# cells that are no buffers, so that the net's driver drives those directly.
+# Returns the number taken out.
+proc remove_net_buffers {net} {
     set removed 0
     set found   1
     while {$found} {
@@ -137,6 +135,12 @@ proc remove_port_buffers {port} {
         }
     }
     return $removed
+}
+
+# The same between a clock port and the buffers that the flow placed at its
+# roots, which are kept cells
+proc remove_port_buffers {port} {
+    remove_net_buffers [[[ord::get_db_block] findBTerm $port] getNet]
 }
 
 proc pin_arrival {name} {

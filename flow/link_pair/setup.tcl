@@ -138,12 +138,31 @@ set root_delay_cells  {sg13g2_buf_4 sg13g2_buf_1}
 # the top's root takes each of them to 3.5 ns alike.
 set tree_latency      1.30
 
-# Each clock gate is cloned into copies of at most 24 registers within
-# 200 um, so that no gated branch sets its domain's latency. Copies of 8
-# gave the core tree 1.50 ns and 9,000 um2 more cells, copies of 24 gave
-# 1.51 ns and 2,400 um2, one gate a bank 1.83 ns.
+# Each clock gate is cloned into copies of at most 8 registers within
+# 200 um, so that a copy drives its registers through one leaf buffer at
+# most and no gated branch sets its domain's latency. With the leaves'
+# slew aim at the kit's default, copies of 8 or 24 left the core tree at
+# 1.81 and 1.75 ns (mean at the tree step), one gate a bank 1.83 ns.
 set gate_span         200.0
-set gate_max_sinks    24
+set gate_max_sinks    8
+
+# The leaves' slew aim, as a share of the libraries' pace (0.6 is the tree
+# builder's default, which aims at 92.5 ps at the registers). At 1.0 it
+# aims at 154 ps, and the tree needs fewer stages. On one placement, at
+# the tree step: word and core trees at 1.54 and 1.75 ns with copies of
+# 24 at 0.6; 1.34 and 1.23 ns with copies of 8 at 1.0; 1.32 and 1.35 ns
+# with copies of 24 at 1.0; 1.41 and 1.29 ns with copies of 8 at 0.9.
+set tree_load_ratio   1.0
+
+# The SRAMs hang on the first core tree net this much ahead of their leaf,
+# through a buffer of their own, which takes back about 0.2 ns of it. Their
+# read data leaves about 6.9 ns after the clock at the slow corner, and
+# their data inputs ask 0.83 ns of hold there. Clocked with the registers,
+# the read registers missed setup by 0.45 ns in the routed partition; with
+# 0.4 ns (0.33 to 0.37 ns earlier) the routed setup slack was +0.092 ns,
+# with 0.7 ns (0.44 to 0.56 ns earlier) +0.100 ns and hold +0.067 ns.
+set sram_clock_advance 0.7
+set sram_clock_buffer  sg13g2_buf_8
 
 set clock_roots {
     clk_word  clk_word
