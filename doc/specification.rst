@@ -936,11 +936,31 @@ These rules hold at both levels:
   ``top_regs``), nor the banks of the modules shared by both levels
   (``status_snapshot``, ``config_load``, ``ring_node``), which keep release
   1.2's form at both.
-* The layout clones each gate into copies of at most 24 registers within
+* The layout clones each gate into copies of at most 8 registers within
   200 um, each on the gate's clock, enable and test pin and placed by its
-  registers, so that no gated branch of a tree sets its domain's latency.
-  In run R26 the partition's 16 gates stand as 134 cells and the top's 35
-  as 273.
+  registers, so that a copy drives its registers through one leaf buffer
+  at most and no gated branch of a tree sets its domain's latency. The tree
+  builder aims at a slew of 154 ps at the registers (1.0 of the libraries'
+  pace, against its own 0.6), which takes a stage out of the trees. Run
+  R26, with copies of 24 at the builder's own aim, left the partition's
+  word and core trees at 1.54 and 1.75 ns at the tree step; run R27 gives
+  1.34 and 1.26 ns, near the 1.30 ns of every partition tree in release
+  1.2. In run R27 the partition's 16 gates stand as 284 cells and the
+  top's 35 as 500.
+* The partition's four SRAMs hang on the core tree ahead of their leaf,
+  each through a buffer of its own, 0.44 to 0.56 ns earlier than the
+  registers (run R27), as the top's derandomizer SRAMs do. Their read data
+  leaves about 6.9 ns after their clock at the slow corner, and their data
+  inputs ask 0.83 ns of hold there: clocked with the registers, the read
+  registers missed setup by 0.45 ns.
+* At the top the clock roots' nets, from each PLL root buffer to the mux
+  gates, carry no tree. The tree builder balances every branch of a clock
+  through the muxes, and on clk_80's root net it had put six stages
+  (0.75 ns at the slow corner) ahead of the word mux to meet the transmit
+  registers, so that the word tree, and with it the PHY-facing registers,
+  ran 0.8 ns later in mode half than in mode full (run R26). Each tree
+  meets its latency by its own root delay after the muxes, in every mode
+  alike.
 
 10.5.1 Partition
 ~~~~~~~~~~~~~~~~
