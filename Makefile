@@ -125,7 +125,7 @@ synth-$(1): $$($(1)_dir)/synth.v
 floorplan-$(1): $$($(1)_dir)/floorplan.odb
 place-$(1): $$($(1)_dir)/placed.odb $$($(1)_dir)/timing.rpt $$($(1)_dir)/placed.png $$($(1)_dir)/spares.png
 clock-$(1): $$($(1)_dir)/clock.odb
-route-$(1): $$($(1)_dir)/final.odb $$($(1)_dir)/final_timing.rpt $$($(1)_dir)/final.png
+route-$(1): $$($(1)_dir)/final.odb $$($(1)_dir)/final_timing.rpt $$($(1)_dir)/final.png $$($(1)_dir)/gates.png
 gds-$(1): $$($(1)_dir)/final.gds
 
 # Synthesis
@@ -319,6 +319,15 @@ $$($(1)_dir)/spares.png: $$($(1)_dir)/spares_picture.stamp $$($(1)_dir)/placed.d
 	@env $$($(1)_env) WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
 	    -log $$($(1)_dir)/spares_picture.log flow/spares_picture.tcl > /dev/null \
 	    || { tail -20 $$($(1)_dir)/spares_picture.log; exit 1; }
+
+$$($(1)_dir)/gates_picture.stamp: FORCE $$($(1)_dir)/final.def
+	@flow/stamp.sh $$@ "openroad" $$($(1)_dir)/final.def flow/gates_picture.tcl
+
+$$($(1)_dir)/gates.png: $$($(1)_dir)/gates_picture.stamp $$($(1)_dir)/final.def
+	@echo "picture of the clock gates of $(1)"
+	@env $$($(1)_env) WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
+	    -log $$($(1)_dir)/gates_picture.log flow/gates_picture.tcl > /dev/null \
+	    || { tail -20 $$($(1)_dir)/gates_picture.log; exit 1; }
 
 $$($(1)_dir)/final_picture.stamp: FORCE $$($(1)_dir)/final.def
 	@flow/stamp.sh $$@ "openroad" $$($(1)_dir)/final.def flow/picture.tcl

@@ -226,7 +226,7 @@ check-utilization-bad: $(BUILD)/link_pair/floorplan.odb $(BUILD)/link_pair/floor
 	@mkdir -p $(dir $(bad_row_def))
 	@python3 tests/cases/bad_channel.py $(BUILD)/daq_top/placed.def u_pair3 20 $(bad_row_def)
 	@failed=0; \
-	{ $(call utilization_session,$(BUILD)/link_pair/floorplan.odb,$(dir $(bad_row_def))utilization.rpt,UTILIZATION_TOLERANCE=0.005); \
+	{ $(call utilization_session,$(BUILD)/link_pair/floorplan.odb,$(dir $(bad_row_def))utilization.rpt,UTILIZATION_TOLERANCE=0.005 LISTED_MISSES=/dev/null); \
 	  $(call row_session,$(bad_row_def),$(dir $(bad_row_def))row_check.rpt); } > $(dir $(bad_row_def))items.rpt; \
 	checks/expect_failures.sh $$failed $(dir $(bad_row_def))items.rpt \
 	    "starting utilization, floorplan report" "starting utilization, scan netlist" "channels between partitions"

@@ -10,8 +10,32 @@ source flow/link_pair/setup.tcl
 set report [open $::env(CHECK_REPORT) w]
 set failures 0
 
+# Items that the project lists as misses, with their reasons. A listed item
+# prints its figure as MISS; any other failure fails the check. The bad-input
+# case reads none.
+set listed_misses [dict create]
+set misses_path [expr {[info exists ::env(LISTED_MISSES)] ? $::env(LISTED_MISSES) : "checks/listed_misses.txt"}]
+set misses_file [open $misses_path]
+foreach line [split [read $misses_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    set fields [regexp -inline -all {\S+(?: \S+)*} $line]
+    if {[llength $fields] < 4} {
+        error "$misses_path: line not understood: $line"
+    }
+    lassign $fields check level name reason
+    if {$check eq "utilization" && $level eq "link_pair"} {
+        dict set listed_misses $name $reason
+    }
+}
+close $misses_file
+
 proc item {name figure status} {
-    global report failures
+    global report failures listed_misses
+    if {$status eq "FAIL" && [dict exists $listed_misses $name]} {
+        set status "MISS (listed: [dict get $listed_misses $name])"
+    }
     set line [format "%-44s %-58s %s" $name $figure $status]
     puts $report $line
     flush $report
