@@ -54,6 +54,8 @@ R24    03e0a05    link_pair ECO release    +0.073   0      +0.057   0        0  
 R24    03e0a05    daq_top   ECO release    +0.227   0      +0.044   0        0     7.482
 R26    8e2b0c1    link_pair sign-off       -0.056   -0.126 -0.012   0        0     1.324
 R26    8e2b0c1    daq_top   sign-off       +0.232   0      -0.312   0        0     7.482
+R27    c45adb0    link_pair sign-off       +0.130   0      +0.084   0        0     1.324
+R27    c45adb0    daq_top   slack          +0.367   0      +0.084   0        -     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
 The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R24 give sign-off's
@@ -79,4 +81,6 @@ release sign-off on the same build; their rows give release 1.2's
 configurations. R25 measured release 1.2's layout and built none. R26 laid
 out release 1.3 on the working build and signed off its last layout, which
 did not pass; the top's row is that of the top built with commit
-``d5a06ca``'s spare setting.
+``d5a06ca``'s spare setting. R27 closed the trees of both levels on the working
+build; the partition's row is its whole sign-off, the top's its slack and
+electrical checks alone.
