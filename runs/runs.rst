@@ -54,7 +54,7 @@ R24    03e0a05    link_pair ECO release    +0.073   0      +0.057   0        0  
 R24    03e0a05    daq_top   ECO release    +0.227   0      +0.044   0        0     7.482
 R26    8e2b0c1    link_pair sign-off       -0.056   -0.126 -0.012   0        0     1.324
 R26    8e2b0c1    daq_top   sign-off       +0.232   0      -0.312   0        0     7.482
-R27    c45adb0    link_pair sign-off       +0.130   0      +0.084   0        0     1.324
+R27    c1796f0    link_pair sign-off       +0.130   0      +0.084   0        0     1.324
 R27    c45adb0    daq_top   slack          +0.367   0      +0.084   0        -     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
