@@ -1018,10 +1018,11 @@ flops are left free, because the tree builder stops on a kept flop
 (``ODB-0370``). Every instance, tie cells included, is named
 ``spare_<group>_<cell>_<copy>``.
 
-The groups of the last layout of run R26 are given below, as the flow's
-spare report gives them at detailed placement. The share is taken against
-the level's cell area at that stage without the spares (324,723 um2 in the
-partition, 396,454 um2 at the top), which is smaller than the routed one.
+The groups of release 1.3's layout (runs R27 and R28, which build the
+same layout) are given below, as the flow's spare report gives them at
+detailed placement. The share is taken against the level's cell area at
+that stage without the spares (324,723 um2 in the partition, 394,973 um2 at
+the top), which is smaller than the routed one.
 The distance is from the farthest logic cell to the centre of its nearest
 group. The limits are 1.5% and 100 um.
 
@@ -1029,7 +1030,7 @@ group. The limits are 1.5% and 100 um.
 Level      Groups Cells Flops Area (um2) Share (%) Distance (um)
 ========== ====== ===== ===== ========== ========= =============
 link_pair  48     432   24    4,790.0    1.48      89.8
-daq_top    140    601   21    5,688.1    1.43      91.4
+daq_top    140    603   21    5,715.4    1.45      99.3
 ========== ====== ===== ===== ========== ========= =============
 
 11.1 Places
