@@ -140,10 +140,10 @@ measure-power-bad: $(POWER_DIR)/link_pair_full_instances.tsv $(POWER_DIR)/link_p
 	[ $$status -ne 0 ] && grep -q 'missing.tsv is missing' $(power_bad_dir)/missing.log \
 	    || { echo "measure-power-bad: expected the session without activity to fail"; exit 1; }
 	@{ cat $(POWER_DIR)/link_pair_full_instances.tsv; \
-	    printf 'spare_gate1\tsg13g2_nand2_1\tlogic\t1e-6\t1e-6\t1e-9\t0.0\t-\t-\n'; } > $(power_bad_dir)/instances.tsv
+	    printf 'stray_gate1\tsg13g2_nand2_1\tlogic\t1e-6\t1e-6\t1e-9\t0.0\t-\t-\n'; } > $(power_bad_dir)/instances.tsv
 	@python3 analysis/power_classes.py link_pair --mode full $(power_bad_dir)/instances.tsv \
 	    --mode half $(POWER_DIR)/link_pair_half_instances.tsv $(power_bad_dir)/power.csv $(power_bad_dir)/power.rst \
 	    2> $(power_bad_dir)/unit.log; \
 	status=$$?; cat $(power_bad_dir)/unit.log; \
-	[ $$status -ne 0 ] && grep -q 'cannot be given a unit, first spare_gate1' $(power_bad_dir)/unit.log \
+	[ $$status -ne 0 ] && grep -q 'cannot be given a unit, first stray_gate1' $(power_bad_dir)/unit.log \
 	    || { echo "measure-power-bad: expected the unplaced instance to fail"; exit 1; }

@@ -37,7 +37,7 @@ CLASSES = [
     "leakage",
 ]
 
-OTHER = "other (port, hold and reset buffers, ties, scan lockups)"
+OTHER = "other (port, hold and reset buffers, ties, scan lockups, spare cells)"
 
 # Units by module path, first match
 UNITS = {
@@ -47,7 +47,7 @@ UNITS = {
         ("descrambler", r"u_link_[ab]\.u_descrambler\."),
         ("latency buffer", r"u_link_[ab]\.u_buffer\."),
         ("downlink", r"u_downlink_[ab]\.|u_fc_capture\."),
-        ("registers and counters", r"u_regs\.|u_counters_[ab]\.|u_ring\."),
+        ("registers and counters", r"u_regs\.|u_counters_\w+\.|u_ring\."),
         (OTHER, r"u_reset_\w+\.|u_rate_(word|core)\."),
     ],
     "daq_top": [
@@ -67,7 +67,7 @@ PARTITIONS = "four partitions"
 # Cells without a module path: kept apart, or given to the unit that they
 # serve through their loads (else their drivers)
 KEPT_APART = re.compile(
-    r"(FILLER|ECO\d*_FILLER|ANTENNA|antenna|hold|transfer_hold|input|output|port_buffer|scan_lockup"
+    r"(FILLER|ECO\d*_FILLER|ANTENNA|antenna|hold|transfer_hold|input|output|port_buffer|scan_lockup|spare"
     r"|eco\d+_RESET_B_leaf)_?\d|_\d+__reset_|_\d+__reset_input_"
 )
 SERVING = re.compile(
