@@ -255,8 +255,9 @@ drop within that.
 
 The partition's analysis takes its straps as ideal along their whole
 length, so the drop along them over the partition row is estimated here. A
-partition draws 45.0 mA (53.94 mW in run R20 at 1.2 V), which is 2.64 mA
-on each of its 17 VDD straps. Fed only from the block's edges, that current
+partition of release 1.2 draws 45.0 mA (53.94 mW in run R20 at 1.2 V),
+which is 2.64 mA on each of its 17 VDD straps; one of release 1.3 draws
+30.0 mA (36.04 mW in run R28), and the drops below scale by two thirds. Fed only from the block's edges, that current
 drops about 5.1 mV (0.42%) at the middle of the partition row. Fed from
 TopMetal2 straps 200 um apart, it drops about 0.13 mV (0.01%). Both figures
 are estimates, with the current spread evenly along the straps and
@@ -854,9 +855,11 @@ estimates.
    * - timing from the Liberty views of ``daq_top``
      - an abstract of the routed layout, which leaves out path exceptions
        given with ``-through`` or ``-to`` and may be tight on those paths
-   * - power, 250.8 mW (run R20)
+   * - power, 250.8 mW (run R20) in release 1.2, 175.1 mW (run R28) in
+       release 1.3
      - the typical corner only, the workload run without cell delays, and
-       each partition at the 53.94 mW of its own sign-off in the same run
+       each partition at the 53.94 mW (release 1.3: 36.04 mW) of its own
+       sign-off in the same run
    * - static IR drops (section 3.2)
      - that typical power
    * - drop along the partitions' straps (section 3.2)
@@ -1080,3 +1083,72 @@ rewires, because a kept cell's pins cannot be disconnected, and sets it
 again afterwards. The nets whose pins change lose their wires and are
 routed again, as in release 1.2's routed change. A spare flop has no scan
 twin, so a state bit that it takes stays out of the scan chains.
+
+12 Release 1.3 beside release 1.2
+=================================
+
+Release 1.3 keeps release 1.2's outline, pins, ports, modes and
+constraints at the chip's side. The sections above give release 1.2's
+figures where they name its runs. Release 1.3's figures, from its build
+and sign-off from a clean checkout in run R28, are given below. Release
+1.3 is not released: sign-off gives SIGNOFF OPEN at both levels, with the
+partition's mutant score under the locked bench open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (R28)
+   * - power in the workload run, typical corner
+     - 251.0 mW (R23)
+     - 175.1 mW, partition 36.04 mW
+   * - cell area, spare cells included
+     - 484,779 um2, partition 380,434 um2
+     - 449,596 um2, partition 364,433 um2
+   * - cells at first synthesis
+     - 78,981
+     - 66,668
+   * - setup and hold slack, top at sign-off
+     - +0.227 and +0.044 ns
+     - +0.367 and +0.084 ns
+   * - setup and hold slack, partition at sign-off
+     - +0.073 and +0.057 ns
+     - +0.130 and +0.069 ns
+   * - flat timing, worst setup (full, slow)
+     - +0.013 ns
+     - +0.100 ns
+   * - flat timing, worst hold (full, half, shift, fast)
+     - +0.044, +0.068, +0.018 ns
+     - +0.041, +0.047, +0.010 ns
+   * - insertion delay (flat, full and half, slow)
+     - 4.116 ns
+     - 4.204 and 4.260 ns
+   * - latency of the PHY-facing registers (flat, slow)
+     - 3.700 to 3.799 ns
+     - 3.528 to 3.654 ns
+   * - skew of the core tree across the block (flat, slow)
+     - 0.225 ns
+     - 0.593 ns (limit 0.8)
+   * - static IR drop on VDD
+     - 0.259% (top), 0.217% (partition), R20
+     - 0.220% (top), 0.244% (partition)
+
+What changes for the chip:
+
+* Clock gates. Banks behind clock gates at both levels load only on the
+  cycles of their enables. Every gate is held open by ``scan_en`` in scan
+  shift, and is open while its bank's reset is asserted. The partition's
+  ``scan_en`` now reaches its gates' test pins as well as its scan muxes
+  (Charlock-DAQ link receiver: interface, and specification, section 10.5).
+  Scan shift needs ``scan_en`` high, as before.
+* Clocks. The partition's Liberty views carry its new tree latencies, and
+  its four SRAMs are clocked 0.44 to 0.56 ns ahead of its registers inside
+  it. The top delivers the partition's clock pins within the spreads of run
+  R27 (``constraints/link_pair/delivered_clocks.tcl``).
+* Idle logic. The header search stops while a link stays locked, and an
+  SRAM is selected only on the cycles in which it is written or read; the
+  function at the ports is release 1.2's (check-lockstep, every port in
+  every bench run).
+* Spare cells, for metal-only changes after release (section 11).
