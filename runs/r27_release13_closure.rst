@@ -54,19 +54,19 @@ same trees at 4 and 8 threads). The table gives the mean latency of each
 tree at the slow corner at the tree step (ns), after the root delays that
 take each tree towards the 1.30 ns of ``tree_latency``.
 
-============================================ ====== ====== ======== ======
-Gate copies and the leaves' slew aim          word   core   transmit ring
-============================================ ====== ====== ======== ======
-24 registers, builder's aim (run R26's flow)  1.538  1.746  1.349    1.314
-8 registers, builder's aim                    1.266  1.806  1.350    1.407
-8 registers, aim 0.8                          1.395  1.634  1.391    1.414
-8 registers, aim 0.9                          1.407  1.289  1.312    1.380
-**8 registers, aim 1.0**                      1.342  1.228  1.318    1.337
-8 registers, aim 1.1                          1.375  1.816  1.370    1.366
-12 registers, aim 1.0                         1.353  1.458  1.320    1.355
-16 registers, aim 1.0                         1.372  1.540  1.502    1.328
-24 registers, aim 1.0                         1.315  1.346  1.317    1.313
-============================================ ====== ====== ======== ======
+============================================  =====  =====  ========  =====
+Gate copies and the leaves' slew aim          word   core   transmit  ring
+============================================  =====  =====  ========  =====
+24 registers, builder's aim (run R26's flow)  1.538  1.746  1.349     1.314
+8 registers, builder's aim                    1.266  1.806  1.350     1.407
+8 registers, aim 0.8                          1.395  1.634  1.391     1.414
+8 registers, aim 0.9                          1.407  1.289  1.312     1.380
+**8 registers, aim 1.0**                      1.342  1.228  1.318     1.337
+8 registers, aim 1.1                          1.375  1.816  1.370     1.366
+12 registers, aim 1.0                         1.353  1.458  1.320     1.355
+16 registers, aim 1.0                         1.372  1.540  1.502     1.328
+24 registers, aim 1.0                         1.315  1.346  1.317     1.313
+============================================  =====  =====  ========  =====
 
 The aim is the tree builder's ``-load_ratio``, a share of the libraries'
 pace: 0.6 is its own and aims at 92.5 ps at the registers, 1.0 at 154 ps.
@@ -133,14 +133,14 @@ its latency by its own root delay after the muxes, in every mode alike.
 The top takes the gate copies and the slew aim of the partition. On one
 placement, at the tree step, the skew of the top's core tree was:
 
-============================================ ==========
-Gate copies and the leaves' slew aim          core skew
-============================================ ==========
-24 registers, builder's aim (run R26's flow)  0.483 ns
-8 registers, builder's aim                    0.382 ns
-**8 registers, aim 1.0**                      0.368 ns
-24 registers, aim 1.0                         0.463 ns
-============================================ ==========
+============================================ =========
+Gate copies and the leaves' slew aim         core skew
+============================================ =========
+24 registers, builder's aim (run R26's flow) 0.483 ns
+8 registers, builder's aim                   0.382 ns
+**8 registers, aim 1.0**                     0.368 ns
+24 registers, aim 1.0                        0.463 ns
+============================================ =========
 
 The top's 35 gates stand as 500 cells.
 
