@@ -197,5 +197,21 @@ the partition and at the top.
 6 Bad-input cases
 =================
 
-The bad-input cases ran on the working build of run R27, which holds the
-same layout: each failed on its bad input as it should.
+The bad-input case of every own check and measurement ran on the working
+build of run R27, whose routed DEF of each level is byte for byte this
+run's, at commit ``e55a539`` (which changes only the power measurement's
+unit rules after ``fdd0a83``). Each failed on its bad input as it should,
+and the make of each exited 0:
+
+::
+
+    equiv-bad, check-floorplan-bad, check-flat-timing-bad, check-clocks-bad,
+    check-utilization-bad, check-reset-x-bad, check-delivered-clocks-bad,
+    check-clock-gates-bad, check-gating-bad, check-lockstep-bad,
+    check-scan-bad, check-views-bad, measure-hold-bad, measure-power-bad,
+    check-counters-bad, check-rate-switch-bad
+
+    failed as expected: u_counters_word_gate_b full slow   GATE -3.755/1.224 from u_reset_word.sync$_DFF_PN0_/Q ...
+    failed as expected: full u_pair1.ring_out_data         mismatches 18144, first at 23.119 ns ...
+    failed as expected: slow u_word_mux pulses             min high 3.0630, low 3.1730 ns, 6657 of 17031 under 3.1 ns
+    failed as expected: starting utilization, scan netlist 0.498 ... (plan 0.52 +/- 0.005)
