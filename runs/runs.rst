@@ -58,6 +58,8 @@ R27    c1796f0    link_pair sign-off       +0.130   0      +0.084   0        0  
 R27    c45adb0    daq_top   slack          +0.367   0      +0.084   0        -     7.482
 R28    fdd0a83    link_pair sign-off       +0.130   0      +0.069   0        0     1.324
 R28    fdd0a83    daq_top   sign-off       +0.367   0      +0.084   0        0     7.482
+R29    fdd0a83    link_pair release        +0.130   0      +0.069   0        0     1.324
+R29    fdd0a83    daq_top   release        +0.367   0      +0.084   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
 The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R24 give sign-off's
@@ -86,4 +88,6 @@ did not pass; the top's row is that of the top built with commit
 ``d5a06ca``'s spare setting. R27 closed the trees of both levels on the working
 build; the partition's row is its whole sign-off, the top's its slack and
 electrical checks alone. R28 built release 1.3's commit from a clean
-checkout and signed both levels off whole (SIGNOFF OPEN at both).
+checkout and signed both levels off whole (SIGNOFF OPEN at both). R29 ran
+the release bars on R28's build, which fail at both levels on the
+partition's open mutant score.
