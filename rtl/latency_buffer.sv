@@ -28,6 +28,7 @@ module latency_buffer
   logic [8:0]  bx_now;
   logic [8:0]  write_address;
   logic [8:0]  read_address;
+  logic [8:0]  read_latency;
   logic        bx_break;
   logic        interval_regular;
   logic        interval_half;
@@ -87,6 +88,7 @@ module latency_buffer
       bx_now        <= 9'd0;
       write_address <= 9'd0;
       read_address  <= 9'd0;
+      read_latency  <= 9'd0;
     end else begin
       if (bx_core) begin
         phase <= 2'd0;
@@ -97,6 +99,7 @@ module latency_buffer
         bx_now        <= bx_count;
         write_address <= bx_count - 9'(rate_next ? WRITE_DELAY_HALF_BX : WRITE_DELAY_FULL_BX);
         read_address  <= bx_count - latency - 9'(READ_DELAY_BX - 1);
+        read_latency  <= latency;
       end
     end
   end
@@ -134,7 +137,9 @@ module latency_buffer
   // whose entry is not yet current is not made, since its data would be
   // replaced by zero. The break is left out of that decision to keep the
   // ports off the SRAM select, so a read at a break is made and dropped.
-  assign read_current = rate_settled && (written_slots >= latency + (rate_half ? 9'd1 : 9'd2));
+  // The latency is the one that gave the address, because a LATENCY load
+  // between the two markers would otherwise judge one entry by another's age.
+  assign read_current = rate_settled && (written_slots >= read_latency + (rate_half ? 9'd1 : 9'd2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
