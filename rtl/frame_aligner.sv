@@ -36,6 +36,8 @@ module frame_aligner
   logic [95:0]  history;
   logic [31:0]  oldest_word;
   logic [1:0]   block_word;
+  logic         block_end;
+  logic         block_filled;
   logic         primed;
   logic         half_rate;
   logic         half_rate_previous;
@@ -76,6 +78,7 @@ module frame_aligner
 
   // The rate is registered once more so that every path starts at a flop
   assign rate_change = (half_rate != half_rate_previous);
+  assign block_end   = (block_word == (half_rate ? 2'd1 : 2'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,6 +87,7 @@ module frame_aligner
       half_rate          <= 1'b0;
       half_rate_previous <= 1'b0;
       block_word         <= 2'd0;
+      block_filled       <= 1'b0;
       primed             <= 1'b0;
       word_phase         <= 2'd0;
     end else begin
@@ -93,14 +97,18 @@ module frame_aligner
       half_rate_previous <= half_rate;
       word_phase         <= bx_word ? 2'd0 : word_phase + 2'd1;
 
-      // Free-running block counter, labelling the word in capture
+      // Free-running block counter, labelling the word in capture. The
+      // search starts at the second block boundary after a restart, the
+      // first whose block holds only words captured since then.
       if (rate_change) begin
-        block_word <= 2'd0;
-        primed     <= 1'b0;
+        block_word   <= 2'd0;
+        block_filled <= 1'b0;
+        primed       <= 1'b0;
       end else begin
-        block_word <= (block_word == (half_rate ? 2'd1 : 2'd3)) ? 2'd0 : block_word + 2'd1;
-        if (block_word != 2'd0) begin
-          primed <= 1'b1;
+        block_word <= block_end ? 2'd0 : block_word + 2'd1;
+        if (block_end) begin
+          block_filled <= 1'b1;
+          primed       <= block_filled;
         end
       end
     end
