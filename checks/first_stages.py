@@ -10,13 +10,14 @@ import subprocess
 import sys
 import tempfile
 
-# Synchronizer wrappers, and the pin at which each first stage takes its
-# asynchronous input
+# Synchronizer wrappers, with each first stage and the pin at which it
+# takes its asynchronous input. The clocked output of reset_sync_dual
+# samples the other output, which falls at once.
 WRAPPERS = {
-    "sync_bit.sv": "D",
-    "reset_sync.sv": "RESET_B",
+    "sync_bit.sv": [("meta", "D")],
+    "reset_sync.sv": [("meta", "RESET_B")],
+    "reset_sync_dual.sv": [("meta", "RESET_B"), ("sync_meta", "D")],
 }
-STAGE = "meta"
 
 
 def elaborate(design, libraries, work):
@@ -43,8 +44,9 @@ def first_stages(module):
         if source not in WRAPPERS or "dff" not in cell["type"]:
             continue
         for name in names.get(cell["connections"]["Q"][0], []):
-            if name.endswith("." + STAGE):
-                stages.append((name, WRAPPERS[source]))
+            for stage, pin in WRAPPERS[source]:
+                if name.endswith("." + stage):
+                    stages.append((name, pin))
     return sorted(stages)
 
 

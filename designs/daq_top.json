@@ -30,6 +30,7 @@
     "rtl/pulse_sync.sv",
     "rtl/readout_stream.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_dual.sv",
     "rtl/ring_node.sv",
     "rtl/rs15_correct.sv",
     "rtl/rs15_syndrome.sv",

@@ -18,6 +18,7 @@
     "rtl/pair_regs.sv",
     "rtl/pulse_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_dual.sv",
     "rtl/ring_node.sv",
     "rtl/rs15_correct.sv",
     "rtl/rs15_syndrome.sv",

@@ -50,6 +50,8 @@ module daq_top (
   logic          core_rst_n;
   logic          tx_rst_n;
   logic          ring_rst_n;
+  logic          core_clocked_rst_n;
+  logic          tx_clocked_rst_n;
   logic          word_chip_rst_n;
   logic          core_chip_rst_n;
   logic          tx_chip_rst_n;
@@ -177,18 +179,22 @@ module daq_top (
   // Resets
   // ---------------------------------------------------------------------------
 
-  reset_sync u_reset_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+  reset_sync_dual u_reset_core (
+    .clk           (clk_core),
+    .rst_in_n      (rst_core_n),
+    .chip_rst_n    (chip_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (core_rst_n),
+    .rst_clocked_n (core_clocked_rst_n)
   );
 
-  reset_sync u_reset_tx (
-    .clk       (clk_tx),
-    .rst_in_n  (rst_tx_n),
-    .test_mode (test_mode),
-    .rst_out_n (tx_rst_n)
+  reset_sync_dual u_reset_tx (
+    .clk           (clk_tx),
+    .rst_in_n      (rst_tx_n),
+    .chip_rst_n    (chip_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (tx_rst_n),
+    .rst_clocked_n (tx_clocked_rst_n)
   );
 
   reset_sync u_reset_ring (
@@ -226,6 +232,8 @@ module daq_top (
   fast_command u_fast_command (
     .clk                 (clk_tx),
     .rst_n               (tx_rst_n),
+    .clocked_rst_n       (tx_clocked_rst_n),
+    .chip_rst_n          (tx_chip_rst_n),
     .queue_rst_n         (tx_chip_rst_n),
     .scan_en             (scan_en),
     .fc_data             (fc_data),
@@ -390,6 +398,8 @@ module daq_top (
   event_builder u_builder (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .clocked_rst_n       (core_clocked_rst_n),
+    .chip_rst_n          (core_chip_rst_n),
     .scan_en             (scan_en),
     .core_bx_seen        (core_bx_seen),
     .core_measured       (core_measured),
@@ -419,6 +429,8 @@ module daq_top (
   derandomizer u_derandomizer (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .clocked_rst_n (core_clocked_rst_n),
+    .chip_rst_n    (core_chip_rst_n),
     .scan_en       (scan_en),
     .event_start   (event_start),
     .event_base    (event_base),

@@ -7,6 +7,8 @@ module derandomizer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clocked_rst_n,
+  input  logic        chip_rst_n,
   input  logic        scan_en,
   input  logic        event_start,
   output logic [9:0]  event_base,
@@ -118,8 +120,11 @@ module derandomizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Read by the transmit domain, so a core reset clears it on the clock
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      busy <= 1'b0;
+    end else if (!clocked_rst_n) begin
       busy <= 1'b0;
     end else begin
       busy <= (words > {1'b0, busy_level}) || queue_full;

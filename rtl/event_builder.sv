@@ -8,6 +8,8 @@ module event_builder
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          clocked_rst_n,
+  input  logic          chip_rst_n,
   input  logic          scan_en,
   input  logic          core_bx_seen,
   input  logic          core_measured,
@@ -166,24 +168,36 @@ module event_builder
   assign queue_ready  = queue_aligned && (queue_read_pointer != write_pointer_seen);
   assign trigger_load = queue_ready && (!trigger_valid || head_taken);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The transmit side reads the pointer at its own edges, so a core reset
+  // clears it on the clock. The asynchronous clear acts only while every
+  // reset is low.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       queue_aligned      <= 1'b0;
       queue_read_pointer <= 3'd0;
-      write_pointer_seen <= 3'd0;
-      dropped_seen       <= 3'd0;
-      count_now          <= 9'd0;
-      trigger_valid      <= 1'b0;
+    end else if (!clocked_rst_n) begin
+      queue_aligned      <= 1'b0;
+      queue_read_pointer <= 3'd0;
     end else begin
-      queue_aligned      <= 1'b1;
-      write_pointer_seen <= queue_write_pointer;
-      dropped_seen       <= queue_dropped;
-      count_now          <= bx_count_next;
+      queue_aligned <= 1'b1;
       if (!queue_aligned) begin
         queue_read_pointer <= queue_write_pointer;
       end else if (trigger_load) begin
         queue_read_pointer <= queue_read_pointer + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_seen <= 3'd0;
+      dropped_seen       <= 3'd0;
+      count_now          <= 9'd0;
+      trigger_valid      <= 1'b0;
+    end else begin
+      write_pointer_seen <= queue_write_pointer;
+      dropped_seen       <= queue_dropped;
+      count_now          <= bx_count_next;
       if (trigger_load) begin
         trigger_valid <= 1'b1;
       end else if (head_taken) begin

@@ -7,6 +7,8 @@ module fast_command
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clocked_rst_n,
+  input  logic        chip_rst_n,
   input  logic        queue_rst_n,
   input  logic        scan_en,
   input  logic [15:0] fc_data,
@@ -111,15 +113,26 @@ module fast_command
   // Each gate here stays open while its reset is asserted. A synchronized
   // reset that starts low in simulation makes no edge, and the registers
   // then take their reset value at clock edges only.
+  //
+  // The core and word domains take bx_count_next at their own edges, and
+  // the L1A queue, which runs through a transmit reset, takes the numbers.
+  // A transmit reset therefore clears them on the clock, two edges after
+  // the command registers, so that none of them changes between edges or
+  // by halves. Only while every reset is low do they clear at once. They
+  // leave reset one edge after the command registers, and the first BX end
+  // comes later than that.
   clock_gate u_bx_gate (
     .clk       (clk),
-    .enable    (!rst_n || bx_end),
+    .enable    (!clocked_rst_n || bx_end),
     .scan_en   (scan_en),
     .gated_clk (bx_clk)
   );
 
-  always_ff @(posedge bx_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge bx_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      bx_count_next <= 9'd1;
+      bx_number     <= 12'hFFF;
+    end else if (!clocked_rst_n) begin
       bx_count_next <= 9'd1;
       bx_number     <= 12'hFFF;
     end else begin
@@ -130,13 +143,15 @@ module fast_command
 
   clock_gate u_number_gate (
     .clk       (clk),
-    .enable    (!rst_n || number_load),
+    .enable    (!clocked_rst_n || number_load),
     .scan_en   (scan_en),
     .gated_clk (number_clk)
   );
 
-  always_ff @(posedge number_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge number_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      event_number <= 24'd0;
+    end else if (!clocked_rst_n) begin
       event_number <= 24'd0;
     end else begin
       event_number <= event_base;
@@ -146,13 +161,15 @@ module fast_command
   // An EC0 without an L1A restarts the count at 0, which event_base gives
   clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (!rst_n || count_load),
+    .enable    (!clocked_rst_n || count_load),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge count_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      event_count <= 24'd0;
+    end else if (!clocked_rst_n) begin
       event_count <= 24'd0;
     end else if (command_l1a) begin
       event_count <= event_base + 24'd1;

@@ -7,6 +7,8 @@ module frame_aligner
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clocked_rst_n,
+  input  logic         chip_rst_n,
   input  logic         scan_en,
   input  logic         rate_half,
   input  logic [31:0]  phy_rx_data,
@@ -53,6 +55,7 @@ module frame_aligner
   logic [128:0] stream_bits;
 
   logic [6:0]   lock_offset;
+  logic         offset_load;
   logic [4:0]   slip_remaining;
   logic [2:0]   settle_count;
   logic [1:0]   confirm_count;
@@ -80,22 +83,38 @@ module frame_aligner
   assign rate_change = (half_rate != half_rate_previous);
   assign block_end   = (block_word == (half_rate ? 2'd1 : 2'd3));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture            <= '0;
-      history            <= '0;
+  // The capture, gearbox and transfer registers are what the core domain
+  // takes. They leave a word reset on clocked_rst_n, two word edges after
+  // rst_n, so that the reset of the rest of the aligner has reached every
+  // flop before they change, and the core never sees a partly cleared
+  // frame. The history needs no clear, as the search waits for a whole
+  // block of new words, so only power-up clears it.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      capture <= '0;
+      history <= '0;
+    end else begin
+      capture <= phy_rx_data;
+      history <= {history[63:0], capture};
+    end
+  end
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       half_rate          <= 1'b0;
       half_rate_previous <= 1'b0;
       block_word         <= 2'd0;
       block_filled       <= 1'b0;
       primed             <= 1'b0;
-      word_phase         <= 2'd0;
+    end else if (!clocked_rst_n) begin
+      half_rate          <= 1'b0;
+      half_rate_previous <= 1'b0;
+      block_word         <= 2'd0;
+      block_filled       <= 1'b0;
+      primed             <= 1'b0;
     end else begin
-      capture            <= phy_rx_data;
-      history            <= {history[63:0], capture};
       half_rate          <= rate_half;
       half_rate_previous <= half_rate;
-      word_phase         <= bx_word ? 2'd0 : word_phase + 2'd1;
 
       // Free-running block counter, labelling the word in capture. The
       // search starts at the second block boundary after a restart, the
@@ -111,6 +130,14 @@ module frame_aligner
           primed       <= block_filled;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_phase <= 2'd0;
+    end else begin
+      word_phase <= bx_word ? 2'd0 : word_phase + 2'd1;
     end
   end
 
@@ -177,10 +204,26 @@ module frame_aligner
     end
   end
 
+  // The search restarts one cycle late to keep its reset off the state
+  // decode, so a found still shown in that cycle is stale. The offset is
+  // taken only between frames, so that a word reset that reaches the state
+  // and search registers at different times cannot move it under a frame
+  // in progress.
+  assign offset_load = !search_restart && (state == SEARCH) && found && !restart_pending && !frame_open;
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      lock_offset <= 7'd0;
+    end else if (!clocked_rst_n) begin
+      lock_offset <= 7'd0;
+    end else if (offset_load) begin
+      lock_offset <= found_offset;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= SEARCH;
-      lock_offset     <= 7'd0;
       slip_remaining  <= 5'd0;
       settle_count    <= 3'd0;
       confirm_count   <= 2'd0;
@@ -199,12 +242,9 @@ module frame_aligner
         phy_bitslip <= 1'b0;
       end else begin
         case (state)
-          // The search restarts one cycle late to keep its reset off the
-          // state decode, so a found still shown in that cycle is stale
           SEARCH: begin
-            if (found && !restart_pending) begin
+            if (offset_load) begin
               state          <= SLIP;
-              lock_offset    <= found_offset;
               slip_remaining <= found_offset[4:0];
               phy_bitslip    <= (found_offset[4:0] != 5'd0);
             end
@@ -269,38 +309,54 @@ module frame_aligner
                       && (state == LOCKED || (state == CONFIRM && header_ok));
   assign transfer_load = !rate_change && !frame_begin && at_last_word && frame_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       frame_open         <= 1'b0;
       frame_valid        <= 1'b0;
       frame_header_error <= 1'b0;
-      launch_phase       <= 2'd0;
-    end else begin
-      if (rate_change) begin
-        frame_open <= 1'b0;
-      end else if (frame_begin) begin
-        frame_open         <= 1'b1;
-        frame_valid        <= (state == LOCKED);
-        frame_header_error <= (state == LOCKED) && !header_ok;
-      end else if (transfer_load) begin
-        frame_open <= 1'b0;
-        if (frame_valid) begin
-          launch_phase <= half_rate ? {1'b0, ~word_phase[0]} : word_phase - 2'd1;
-        end
-      end
+    end else if (!clocked_rst_n) begin
+      frame_open         <= 1'b0;
+      frame_valid        <= 1'b0;
+      frame_header_error <= 1'b0;
+    end else if (rate_change) begin
+      frame_open <= 1'b0;
+    end else if (frame_begin) begin
+      frame_open         <= 1'b1;
+      frame_valid        <= (state == LOCKED);
+      frame_header_error <= (state == LOCKED) && !header_ok;
+    end else if (transfer_load) begin
+      frame_open <= 1'b0;
     end
   end
 
-  // Transfer register, read by the core domain at every core edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_phase <= 2'd0;
+    end else if (transfer_load && frame_valid) begin
+      launch_phase <= half_rate ? {1'b0, ~word_phase[0]} : word_phase - 2'd1;
+    end
+  end
+
+  // Transfer register, read by the core domain at every core edge. A word
+  // reset clears it on the clock, because an asynchronous clear reaches its
+  // flops at different times and a core edge in between would take a new
+  // toggle with an old valid flag. The asynchronous clear acts only while
+  // every reset is low, when the core is held in reset too.
   clock_gate u_transfer_gate (
     .clk       (clk),
-    .enable    (!rst_n || transfer_load),
+    .enable    (!clocked_rst_n || transfer_load),
     .scan_en   (scan_en),
     .gated_clk (transfer_clk)
   );
 
-  always_ff @(posedge transfer_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge transfer_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      transfer_frame        <= '0;
+      transfer_toggle       <= 1'b0;
+      transfer_valid        <= 1'b0;
+      transfer_header_error <= 1'b0;
+      transfer_half         <= 1'b0;
+    end else if (!clocked_rst_n) begin
       transfer_frame        <= '0;
       transfer_toggle       <= 1'b0;
       transfer_valid        <= 1'b0;

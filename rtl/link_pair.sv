@@ -33,7 +33,10 @@ module link_pair (
   output logic         ring_out_valid
 );
 
+  logic        chip_rst_n;
   logic        word_rst_n;
+  logic        word_clocked_rst_n;
+  logic        word_chip_rst_n;
   logic        core_rst_n;
   logic        tx_rst_n;
   logic        ring_rst_n;
@@ -87,11 +90,16 @@ module link_pair (
   // Resets and rate
   // -------------------------------------------------------------------------
 
-  reset_sync u_reset_word (
-    .clk       (clk_word),
-    .rst_in_n  (rst_word_n),
-    .test_mode (test_mode),
-    .rst_out_n (word_rst_n)
+  // Low only while every reset input is low, as at power-up
+  assign chip_rst_n = rst_word_n | rst_core_n | rst_tx_n | rst_ring_n;
+
+  reset_sync_dual u_reset_word (
+    .clk           (clk_word),
+    .rst_in_n      (rst_word_n),
+    .chip_rst_n    (chip_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (word_rst_n),
+    .rst_clocked_n (word_clocked_rst_n)
   );
 
   reset_sync u_reset_core (
@@ -115,9 +123,18 @@ module link_pair (
     .rst_out_n (ring_rst_n)
   );
 
+  // Clears the aligners' gearbox and transfer registers while every reset
+  // is low
+  reset_sync u_reset_word_chip (
+    .clk       (clk_word),
+    .rst_in_n  (chip_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (word_chip_rst_n)
+  );
+
   sync_bit u_rate_word (
     .clk   (clk_word),
-    .rst_n (word_rst_n),
+    .rst_n (word_chip_rst_n),
     .d     (rate_half),
     .q     (rate_half_word)
   );
@@ -135,7 +152,9 @@ module link_pair (
 
   link_rx u_link_a (
     .clk_word         (clk_word),
-    .rst_word_n       (word_rst_n),
+    .rst_word_n         (word_rst_n),
+    .word_clocked_rst_n (word_clocked_rst_n),
+    .word_chip_rst_n    (word_chip_rst_n),
     .clk_core         (clk_core),
     .rst_core_n       (core_rst_n),
     .rate_half_word   (rate_half_word),
@@ -158,7 +177,9 @@ module link_pair (
 
   link_rx u_link_b (
     .clk_word         (clk_word),
-    .rst_word_n       (word_rst_n),
+    .rst_word_n         (word_rst_n),
+    .word_clocked_rst_n (word_clocked_rst_n),
+    .word_chip_rst_n    (word_chip_rst_n),
     .clk_core         (clk_core),
     .rst_core_n       (core_rst_n),
     .rate_half_word   (rate_half_word),

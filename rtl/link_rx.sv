@@ -5,6 +5,8 @@
 module link_rx (
   input  logic         clk_word,
   input  logic         rst_word_n,
+  input  logic         word_clocked_rst_n,
+  input  logic         word_chip_rst_n,
   input  logic         clk_core,
   // The assertions also sample the reset, to arm one cycle after release
   /* verilator lint_off SYNCASYNCNET */
@@ -86,6 +88,8 @@ module link_rx (
   frame_aligner u_aligner (
     .clk                   (clk_word),
     .rst_n                 (rst_word_n),
+    .clocked_rst_n         (word_clocked_rst_n),
+    .chip_rst_n            (word_chip_rst_n),
     .scan_en               (scan_en),
     .rate_half             (rate_half_word),
     .phy_rx_data           (phy_rx_data),
