@@ -9,11 +9,11 @@ BUILD ?= build
 .PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations report-transfer-endpoints delivered-clocks clock-budgets check-delivered-clocks check-delivered-clocks-bad \
     check-floorplan-link_pair check-floorplan-daq_top \
     report-clock-relations-link_pair report-clock-relations-daq_top \
-    own-checks check-flat-timing check-clocks check-utilization check-reset-x \
-    check-flat-timing-bad check-clocks-bad check-utilization-bad check-reset-x-bad
+    own-checks check-flat-timing check-clocks check-utilization check-reset-x check-reset-crossings \
+    check-flat-timing-bad check-clocks-bad check-utilization-bad check-reset-x-bad check-reset-crossings-bad
 
 # Checks of the routed block that make signoff runs after sign-off
-OWN_CHECKS_LIST := check-flat-timing check-clocks check-utilization check-reset-x check-gating \
+OWN_CHECKS_LIST := check-flat-timing check-clocks check-utilization check-reset-x check-reset-crossings check-gating \
     check-rate-switch check-delivered-clocks
 
 # Layout read by the floorplan check: placed, or final for the routed DEF
@@ -273,6 +273,39 @@ check-reset-x-bad: $(RTL_daq_top)
 	    "rtl_bad ro_valid after reset" "rtl_bad ro_last after reset"
 
 # ---------------------------------------------------------------------------
+# Reset domain crossings
+# ---------------------------------------------------------------------------
+
+# Both levels' synthesized netlists, linked flat
+reset_crossings_dir := $(BUILD)/daq_top/reset_crossings
+
+# reset_crossings_run NETLISTS,REPORT,LISTED
+reset_crossings_run = mkdir -p $(reset_crossings_dir); rm -f $(2); \
+	env DESIGN=daq_top CELL_LIB=$(CELL_LIB) MACRO_LIBS="$(SRAM_LIB)" NETLISTS="$(1)" \
+	    FIRST_STAGES=$(FIRST_STAGES) QUALIFIED=checks/reset_crossings.txt LISTED_MISSES=$(3) \
+	    CHECK_REPORT=$(2) $(PNR) $(PNR_LOG) $(basename $(2)).log checks/reset_crossings.tcl > /dev/null \
+	    || failed=1; \
+	if [ -s $(2) ]; then cat $(2); else tail -20 $(basename $(2)).log; failed=1; fi
+
+check-reset-crossings: $(BUILD)/link_pair/synth.v $(BUILD)/daq_top/synth.v
+	@failed=0; \
+	$(call reset_crossings_run,$^,$(reset_crossings_dir)/reset_crossings.rpt,checks/listed_misses.txt); \
+	exit $$failed
+
+# Release 1.3's transfer register, cleared at once by the word reset, in
+# place of the partition's netlist
+reset_crossings_bad := $(reset_crossings_dir)/bad/link_pair.v
+
+check-reset-crossings-bad: $(BUILD)/link_pair/synth.v $(BUILD)/daq_top/synth.v
+	@mkdir -p $(dir $(reset_crossings_bad))
+	@python3 tests/cases/bad_reset_crossings.py $(BUILD)/link_pair/synth.v $(reset_crossings_bad)
+	@failed=0; \
+	{ $(call reset_crossings_run,$(reset_crossings_bad) $(BUILD)/daq_top/synth.v,$(reset_crossings_dir)/bad.rpt,/dev/null); } \
+	    > $(reset_crossings_dir)/bad_items.rpt; \
+	checks/expect_failures.sh $$failed $(reset_crossings_dir)/bad.rpt \
+	    "u_pair*.u_link_a.u_aligner.transfer_toggle (word) -> core"
+
+# ---------------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------------
 
@@ -293,7 +326,8 @@ own-checks:
 # Detailed placement of the partition is a step of its own, so that its
 # time is not charged to the first check that reads it.
 ci_check_steps := $(BUILD)/link_pair/placed.def equiv-link_pair check-floorplan-link_pair \
-    report-clock-relations-link_pair equiv-bad check-floorplan-bad check-counters check-counters-bad
+    report-clock-relations-link_pair equiv-bad check-floorplan-bad check-counters check-counters-bad \
+    check-reset-crossings check-reset-crossings-bad
 ci_makefiles := -f Makefile $(if $(shell grep -l '^include checks/checks.mk' Makefile),,-f checks/checks.mk)
 
 ci-checks:

@@ -1,0 +1,248 @@
+# ===========================================================================
+# reset_crossings.tcl : registers sampled across reset domains
+# ===========================================================================
+
+# Both levels' netlists are linked flat. A register's reset domain is the
+# reset input whose synchronizer clears it: through its asynchronous pin,
+# or through a synchronous clear from a clocked synchronizer output, which
+# takes precedence. The chip synchronizers, held only while every reset
+# input is low, form no lone domain. A crossing is a register cleared at
+# once by a lone reset whose output another domain's register samples,
+# other than at a synchronizer's first stage or a listed held crossing.
+
+set report [open $::env(CHECK_REPORT) w]
+set failures 0
+
+read_liberty $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(DESIGN)
+
+# ---------------------------------------------------------------------------
+# Lists
+# ---------------------------------------------------------------------------
+
+proc plain_name {name} {
+    regsub {\$.*$} $name {} name
+    string map {/ .} $name
+}
+
+proc read_rows {path minimum} {
+    set rows {}
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        set fields [regexp -inline -all {\S+(?: \S+)*} $line]
+        if {[llength $fields] < $minimum} {
+            error "$path: line not understood: $line"
+        }
+        lappend rows $fields
+    }
+    close $file
+    return $rows
+}
+
+# Synchronizer first stages take an asynchronous input by design
+set first_stages [dict create]
+foreach row [read_rows $::env(FIRST_STAGES) 1] {
+    dict set first_stages [lindex [split [lindex $row 0]] 0] 1
+}
+
+# Crossings whose data is held while a synchronized request crosses
+set qualified {}
+foreach row [read_rows $::env(QUALIFIED) 3] {
+    lappend qualified [lrange $row 0 1]
+}
+
+# Items that the project lists as misses, with their reasons
+set listed_misses [dict create]
+foreach row [read_rows $::env(LISTED_MISSES) 4] {
+    lassign $row check level name reason
+    if {$check eq "reset-crossings"} {
+        dict set listed_misses $name $reason
+    }
+}
+
+proc item {name figure status} {
+    global report failures listed_misses
+    if {$status eq "FAIL" && [dict exists $listed_misses $name]} {
+        set status "MISS (listed: [dict get $listed_misses $name])"
+    }
+    puts $report [format "%-44s %-58s %s" $name $figure $status]
+    flush $report
+    if {$status eq "FAIL"} {
+        incr failures
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Reset domains
+# ---------------------------------------------------------------------------
+
+proc is_register {cell} {
+    string match {sg13g2_*df*} [get_property $cell ref_name]
+}
+
+proc net_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        return $driver
+    }
+    return ""
+}
+
+# The synchronizer output behind an asynchronous pin, through buffers and
+# inverters
+proc reset_source {pin} {
+    set driver [net_driver $pin]
+    while {$driver ne ""} {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return [plain_name [get_full_name $cell]]
+        }
+        set driver [net_driver [get_pins [get_full_name $cell]/A]]
+    }
+    return ""
+}
+
+# u_reset_word.u_bypass -> word, and every synchronizer of chip_rst_n,
+# named _chip or inside a clock mux, -> chip
+proc domain_of_source {source} {
+    if {[regexp {u_reset_([a-z]+)\.u_bypass(_clocked)?$} $source -> name clocked]} {
+        return [list $name [expr {$clocked ne ""}]]
+    }
+    if {[regexp {u_reset_[a-z]+_chip\.u_bypass$} $source] || [regexp {_mux\.u_reset_[ab]\.u_bypass$} $source]} {
+        return [list chip 0]
+    }
+    return [list "other $source" 0]
+}
+
+set domains [dict create]
+set clocked_async {}
+set unknown_sources [dict create]
+
+proc register_domain {cell} {
+    global domains clocked_async unknown_sources
+    set name [get_full_name $cell]
+    if {[dict exists $domains $name]} {
+        return [dict get $domains $name]
+    }
+    set async_domain none
+    foreach pin_name {RESET_B SET_B} {
+        set pin [get_pins -quiet $name/$pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        lassign [domain_of_source [reset_source $pin]] async_domain clocked
+        if {$clocked} {
+            lappend clocked_async [plain_name $name]
+        }
+        if {[string match "other *" $async_domain]} {
+            dict set unknown_sources [plain_name $name] $async_domain
+        }
+    }
+    set domain $async_domain
+    set data [get_pins -quiet $name/D]
+    if {$data ne ""} {
+        foreach start [get_fanin -to $data -startpoints_only -flat] {
+            if {[$start is_top_level_port]} {
+                continue
+            }
+            set start_name [plain_name [get_full_name [$start instance]]]
+            if {[regexp {u_reset_([a-z]+)\.sync_(meta|held)$} $start_name -> clocked_domain]} {
+                set domain $clocked_domain
+            }
+        }
+    }
+    dict set domains $name [list $async_domain $domain]
+    return [list $async_domain $domain]
+}
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+proc group_name {name} {
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    regsub -all {u_pair[0-9]} $name {u_pair*} name
+    return $name
+}
+
+proc is_qualified {source sink} {
+    global qualified
+    foreach pair $qualified {
+        lassign $pair source_pattern sink_pattern
+        if {[string match $source_pattern $source] && [string match $sink_pattern $sink]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set crossings [dict create]
+set registers 0
+foreach cell [get_cells -hierarchical *] {
+    if {![is_register $cell]} {
+        continue
+    }
+    incr registers
+    set sink [plain_name [get_full_name $cell]]
+    set data [get_pins -quiet [get_full_name $cell]/D]
+    if {$data eq "" || [dict exists $first_stages $sink] || [string match *u_reset_* $sink]} {
+        continue
+    }
+    set sink_domain [lindex [register_domain $cell] 1]
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+        if {[$start is_top_level_port]} {
+            continue
+        }
+        set source_cell [get_cells -of_objects $start]
+        if {![is_register $source_cell]} {
+            continue
+        }
+        set source [plain_name [get_full_name $source_cell]]
+        if {[string match *u_reset_* $source]} {
+            continue
+        }
+        set source_domain [lindex [register_domain $source_cell] 0]
+        if {$source_domain in {none chip} || $source_domain eq $sink_domain} {
+            continue
+        }
+        if {[is_qualified $source $sink]} {
+            continue
+        }
+        dict lappend crossings "[group_name $source] ($source_domain) -> $sink_domain" $sink
+    }
+}
+
+item "registers read" "$registers" [expr {$registers > 0 ? "PASS" : "FAIL"}]
+
+# A clocked output changes only at edges but may glitch after one, so it
+# must never reach an asynchronous pin
+set count [llength [lsort -unique $clocked_async]]
+item "clocked resets on asynchronous pins" "$count registers[expr {$count ? ", first [lindex $clocked_async 0]" : ""}]" \
+    [expr {$count == 0 ? "PASS" : "FAIL"}]
+
+set count [dict size $unknown_sources]
+set first [expr {$count ? ", first [lindex [dict keys $unknown_sources] 0]: [lindex [dict values $unknown_sources] 0]" : ""}]
+item "asynchronous pins of unknown source" "$count registers$first" [expr {$count == 0 ? "PASS" : "FAIL"}]
+
+item "crossings found" "[dict size $crossings] groups" PASS
+dict for {group sinks} $crossings {
+    set sinks [lsort -unique $sinks]
+    set sink_groups [lsort -unique [lmap sink $sinks {group_name $sink}]]
+    item $group "[llength $sinks] registers: [join $sink_groups {, }]" FAIL
+}
+
+close $report
+exit [expr {$failures > 0}]
