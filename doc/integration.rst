@@ -535,8 +535,7 @@ L1As keep arriving through a change and wait in the L1A queue, so none of
 an accepted sequence is lost. Within 64 BX of a change the trigger must
 keep to the half-rate rule of 9k BX windows at either rate (Charlock-DAQ
 link receiver: interface, section 4.3). Entries that straddle the change
-read as invalid, and an event built at one rate from a valid frame of the
-other carries the rate-mix flag.
+read as invalid.
 
 The block leaves reset at full rate with ``ro_rate_half`` low. If
 ``rate_half`` is high then, it makes the change to half rate at once, with
@@ -553,8 +552,13 @@ asynchronous, active low and synchronized in each level. A domain leaves
 reset at the second rising edge of its clock after its reset input rises.
 While all four are low, the rate muxes hold both of their enables off and
 the word and core clocks stand still. They start a few cycles of their
-input clocks after the first reset rises. Any release order is allowed,
-because each domain loads its whole configuration when it leaves reset.
+input clocks after the first reset rises. Even a moment with all four low
+resets the rate muxes, the rate sequencing, the BX phase trackers and the
+L1A queue, and stops both roots for a few cycles. One reset falling as
+another rises while the other two are held does this, so a controller must
+release the one reset before it asserts the other. Any release order is
+allowed, because each domain loads its whole configuration when it leaves
+reset.
 The order below starts each domain with the markers and settings that it
 uses.
 
@@ -586,13 +590,17 @@ domain.
      - During the reset
      - After the reset
    * - word
-     - ``phy_bitslip`` is low and ``phy_rx_data`` is ignored.
+     - ``phy_bitslip`` is low. ``phy_rx_data`` is ignored from the second
+       word-clock edge after ``rst_word_n`` falls, so a frame whose last
+       word comes earlier may still be written valid.
      - Every link searches from window 0, and its entries are written
-       invalid until it relocks. ``HDR_ERR_x`` and ``LOCKS_x`` restart at 0.
+       invalid until it relocks, within 64 BX. ``HDR_ERR_x`` and
+       ``LOCKS_x`` restart at 0.
    * - core
      - ``ro_valid`` is low and ``ro_ready`` is ignored. The capture queue,
        builder, derandomizer and stream are emptied, and the events in them
-       are lost. L1As taken and not yet captured build no event.
+       are lost. L1As queued before the second core edge after the core
+       leaves reset, and not yet captured, build no event.
      - Entries read as invalid until rewritten. With ``rst_core_n``
        rising in BX t, the first valid entry is that of BX t+2 at full
        rate (t+3 if it rises in core phase 1 or 2) and of BX t+2 or t+3 at

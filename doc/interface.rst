@@ -202,13 +202,17 @@ both of these hold:
 * for every k >= 1, no window of 6k BX at full rate (9k BX at half rate,
   and at either rate within 64 BX of a change of ``rate_half``) holds more
   than k+1 L1As,
-* no more than 4 L1As arrive while ``fc_busy`` is high.
+* no more than 4 L1As arrive from a rise of ``fc_busy`` until its next fall.
 
 ``fc_busy`` is high while the derandomizer holds more than ``BUSY_LEVEL``
 words (916 by default), while both capture entries are taken, and during a
-transmit reset. The guarantee holds for a ``BUSY_LEVEL`` of 916 or less.
-``fc_busy`` does not block an L1A. Every L1A that arrives outside a transmit
-or core reset is either captured or counted as lost.
+transmit reset. The 18 words of an event count from the start of its build
+until they move into the 4-word output buffer, so words in that buffer and
+on ``ro_data`` do not count. ``fc_busy`` follows the word count and the
+capture entries within 2 BX. The guarantee holds for a ``BUSY_LEVEL`` of 916
+or less. ``fc_busy`` does not block an L1A. Every L1A that arrives outside a
+transmit or core reset is either captured or counted as lost. An L1A whose
+word a transmit reset cuts counts as arriving in the reset (section 8).
 
 An L1A that finds both capture entries taken is lost. It builds no event,
 ``L1A_LOST`` counts it, its event number is used up, and the next event
@@ -239,6 +243,12 @@ Events are sent whole and in the order of their L1As, 18 words each, with
 ``ro_last`` high on word 17. With ``ro_ready`` high at full rate the stream
 sustains one event per 18 core cycles.
 
+With the stream idle and ``ro_ready`` high, word 0 of the event of an L1A in
+BX n is on ``ro_data`` 13 2/3 BX after the start of BX n at full rate and
+18 1/2 BX at half rate. The capture is made at core phase 1 of BX n+4, and
+28 core cycles follow for the 18-cycle build and the derandomizer's read
+into the 4-word output buffer.
+
 5.2 Rate change
 ---------------
 
@@ -257,8 +267,9 @@ this order:
    resumes where it paused.
 
 The serializer must have switched its own clock within those 8 BX. No word
-is repeated or lost across the change. ``TOP_STATUS`` bit 2 is high while
-the stream is paused. ``rate_half`` must hold each value for at least 1 us,
+is repeated or lost across the change. ``TOP_STATUS`` bit 2 is high from
+the core's first sight of a change, the wait for ``ro_ready`` included,
+until the stream resumes. ``rate_half`` must hold each value for at least 1 us,
 because the word mux and the core domain synchronize it apart, and a
 shorter pulse can reach one and not the other.
 
@@ -327,8 +338,9 @@ Address Name           Type  Reset      Content
 0x00    ID             RO    0x4C500100 identifier
 0x01    LINK_CTRL      RW    0          [1:0] IC a, [3:2] EC a, [5:4] IC b,
                                         [7:6] EC b
-0x02    LATENCY_A      RW    0          [8:0] latency of link a in BX, a
-                                        written value above 500 stores 500
+0x02    LATENCY_A      RW    0          [8:0] latency of link a in BX. Bits
+                                        8:0 of the write are taken, and a
+                                        value above 500 stores 500.
 0x03    LATENCY_B      RW    0          [8:0] latency of link b, as LATENCY_A
 0x04    STATUS_A       RO               [0] locked, [1] searching, [2]
                                         slipping or confirming, [9:3] lock
@@ -337,17 +349,23 @@ Address Name           Type  Reset      Content
 0x05    STATUS_B       RO               as STATUS_A, for link b
 0x06    HDR_ERR_A      RO    0          [15:0] header errors while locked
 0x07    HDR_ERR_B      RO    0          as HDR_ERR_A, for link b
-0x08    RS_CORR_A      RO    0          [15:0] corrected codewords
+0x08    RS_CORR_A      RO    0          [15:0] corrected codewords of frames
+                                        received while the link is locked
 0x09    RS_CORR_B      RO    0          as RS_CORR_A, for link b
-0x0A    RS_UNCORR_A    RO    0          [15:0] uncorrectable codewords
+0x0A    RS_UNCORR_A    RO    0          [15:0] uncorrectable codewords of
+                                        frames received while the link is
+                                        locked
 0x0B    RS_UNCORR_B    RO    0          as RS_UNCORR_A, for link b
-0x0C    LOCKS_A        RO    0          [15:0] locks acquired
+0x0C    LOCKS_A        RO    0          [15:0] locks, each counted when its
+                                        confirmation passes
 0x0D    LOCKS_B        RO    0          as LOCKS_A, for link b
 0x0E    CLEAR          WO               [0] clears every counter of the
                                         partition
 ======= ============== ===== ========== ======================================
 
-The counters of the partition are 16 bits wide and saturating.
+The counters of the partition are 16 bits wide and saturating. A rate
+change may add one count to ``HDR_ERR_x``, ``RS_CORR_x`` and
+``RS_UNCORR_x``, for the frame that the word clock's switch cuts.
 
 6.4 Top registers
 -----------------
@@ -361,16 +379,17 @@ Address Name           Type  Reset      Content
 0x01    BUSY_LEVEL     RW    916        [9:0] derandomizer words above which
                                         fc_busy rises
 0x02    L1A_COUNT      RO    0          [23:0] event number of the last L1A
+                                        since the transmit domain left
+                                        reset, 0 before one. An EC0 alone
+                                        leaves it unchanged.
 0x03    EVENTS         RO    0          [31:0] events built
 0x04    L1A_LOST       RO    0          [15:0] L1As lost, saturating
 0x05    TOP_STATUS     RO               [0] core at half rate, [1] fc_busy,
                                         [2] readout paused, [13:3]
-                                        derandomizer words
+                                        derandomizer words, counted as for
+                                        fc_busy (section 4.3)
 0x06    CLEAR          WO               [0] clears EVENTS and L1A_LOST
 ======= ============== ===== ========== ======================================
-
-``L1A_COUNT`` follows the event number, which only EC0 and a transmit reset
-restart.
 
 7 Partition interface
 =====================
@@ -422,15 +441,20 @@ The outcome of each reset alone is given below.
      - During the reset
      - After the reset
    * - word
-     - ``phy_bitslip`` is low and ``phy_rx_data`` is ignored.
+     - ``phy_bitslip`` is low. ``phy_rx_data`` is ignored from the second
+       word-clock edge after ``rst_word_n`` falls, so a frame whose last
+       word comes earlier may still be written valid.
      - Every link searches from window 0. Its entries are written invalid
-       until it relocks. ``HDR_ERR_x`` and ``LOCKS_x`` restart at 0.
+       until it relocks, which it does within 64 BX of the BX in which the
+       word domain leaves reset, as within 64 BX of a rate change or of the
+       BX in which its signal returns. ``HDR_ERR_x`` and ``LOCKS_x``
+       restart at 0.
    * - core
      - ``ro_valid`` is low and ``ro_ready`` is ignored. The capture queue,
        builder, derandomizer and stream are emptied and the events in them
-       are lost. An L1A taken before the core leaves reset and not yet
-       captured builds no event, is not counted as lost and uses up its
-       event number.
+       are lost. An L1A queued before the second core edge after the core
+       leaves reset and not yet captured builds no event, is not counted as
+       lost and uses up its event number.
      - Entries read as invalid until rewritten. With ``rst_core_n``
        rising in BX t, the first valid entry is that of BX t+2 at full
        rate (t+3 if it rises in core phase 1 or 2) and of BX t+2 or t+3 at
@@ -441,8 +465,10 @@ The outcome of each reset alone is given below.
        ``EVENTS`` and ``L1A_LOST`` restart at 0.
    * - transmit
      - ``fc_data`` and ``fc_strobe`` are ignored, ``fc_busy`` is high and
-       ``phy_tx_data`` is 0.
-     - The BX phase is taken from the first ``fc_strobe``. The BX number,
+       ``phy_tx_data`` is 0. A word whose second half is sampled during the
+       reset is ignored whole, L1A included, and is not counted as lost.
+     - The first word whose first half is sampled after the exit sets the
+       BX phase and is taken. The BX number,
        event number and ``bx_count`` restart at 0, so the latency buffers
        see a break and their entries read as invalid until rewritten.
        ``LINK_CTRL`` is reloaded into the transmit domain.
@@ -490,11 +516,12 @@ below.
      - Events already captured are sent after the pause, whole and in
        order. L1As taken across the change produce their events, and the
        ones read while the core clock switches show every link invalid.
-       Links whose entries straddle the change are shown invalid, and an
-       event built at one rate from a valid frame of the other rate
-       carries the rate-mix flag. A valid link word is never wrong.
+       Links whose entries straddle the change are shown invalid. A valid
+       link word is never wrong.
    * - Rate change while a word waits for ``ro_ready``
-     - The core mux switches only after that word has transferred.
+     - The core mux switches only after that word has transferred. If
+       ``rate_half`` returns to the core's rate before then, the core makes
+       no change and the stream goes on.
    * - Ring packet arriving as its node leaves reset
      - The node drops the packet whole and passes it to no node, so no
        reply comes back. The next packet after an idle cycle is taken.

@@ -254,16 +254,21 @@ at bits o and o+1 of the block, counted from the first bit. Offsets are
 searched in windows of ``HEADER_OFFSETS`` offsets (at most 64 at half rate),
 window w holding offsets w*HEADER_OFFSETS upwards. Every block, each
 surviving candidate of the window is checked against the header value. A
-candidate that fails is dropped. When none survives, the next window starts
-with all its candidates alive (wrapping to window 0). A candidate with 16
-consecutive matches locks the search (the lowest such offset wins).
+candidate that fails is dropped. After a reset or a rate change the first
+block checked is the first whose words were all received since then. A
+search restarted by four header misses checks first the block that held the
+fourth miss. When none survives, the next window starts with all its
+candidates alive (wrapping to window 0). A candidate with 16 consecutive
+matches locks the search (the lowest such offset wins).
 
 After the search locks at offset o, the aligner raises ``phy_bitslip`` for
 o mod 32 consecutive word cycles, waits four word cycles, sets the gearbox's
 word phase to o div 32 and confirms the header at bit 31 of that word for 4
 frames. Any confirm miss restarts the search at window 0. While locked, a
 header miss counts as a header error, and 4 consecutive misses unlock the
-link and restart the search. A rate change restarts every link's search.
+link and restart the search. A rate change restarts every link's search,
+and may add one count to ``HDR_ERR_x``, ``RS_CORR_x`` and ``RS_UNCORR_x``,
+for the frame that the word clock's switch cuts.
 
 PHY bitslip contract. While ``phy_bitslip`` is high at a word-clock edge,
 the PHY moves its word boundary one bit later in the stream (the skipped bit
@@ -351,19 +356,21 @@ E[112]     half, the frame was received at half rate
 E[111]     header error
 E[110:108] RS corrected, codeword 2 to 0
 E[107:105] RS uncorrectable, codeword 2 to 0
-E[104:102] entry's BX number mod 8 (its address mod 8)
+E[104:102] the entry's address mod 8, that is ``bx_count`` of its BX,
+           which BC0 does not clear
 E[101:0]   payload P (half rate: P in E[45:0], E[101:46] zero)
 ========== ===========================================================
 
 An invalid entry has E = 0. After a core reset, a rate change or a break in
 ``bx_count``, entries read back as invalid until the BX that they hold has
-been rewritten. For a rate change this holds from the moment the core
-domain's synchronizer of ``rate_half`` changes. Until the core clock has
-then run three BX in a row at the requested rate, every write is invalid,
-because a frame may have been held up by the stopped clock and its BX is no
-longer known. Every link relocks after a rate change, and its confirm
-frames give the descrambler its history before the first valid frame
-(section 3.4).
+been rewritten. That is judged with the latency that gave the read's
+address, which a ``LATENCY_x`` load between the two may have changed. For a
+rate change this holds from the moment the core domain's synchronizer of
+``rate_half`` changes. Until the core clock has then run three BX in a row
+at the requested rate, every write is invalid, because a frame may have been
+held up by the stopped clock and its BX is no longer known. Every link
+relocks after a rate change, and its confirm frames give the descrambler its
+history before the first valid frame (section 3.4).
 
 After a core reset alone, with the core domain leaving reset in BX r
 (section 8), writes are invalid until the core clock has run the three BX
@@ -473,10 +480,11 @@ An event is 18 words of 64 bits, sent in the order below.
 Word   Content
 ====== ==================================================================
 0      [63:56] 8'hA5, [55:32] event number, [31:20] BX number,
-       [19:12] valid bit of each link (link 0 in bit 12), [11] built at
-       half rate, [10] rate mix (a valid frame of the other rate), [9] an
-       L1A was lost since the previous event, [8] any link word
-       uncorrectable, [7:0] zero
+       [19:12] valid bit of each link (link 0 in bit 12), [11] the core
+       ran at half rate when the event was captured, [10] a valid link of
+       the other rate, which cannot occur because entries that straddle a
+       change read invalid, [9] an L1A was lost since the previous
+       event, [8] any link word uncorrectable, [7:0] zero
 1..16  link i word w at 1+2i+w, [56:0] SEC-DED corrected data, [57]
        single error corrected, [58] uncorrectable, [59] zero, [62:60] i,
        [63] w
@@ -510,10 +518,12 @@ of 6k BX at full rate (9k BX at half rate) holds more than k+1 L1As, and no
 more than 4 L1As arrive while ``fc_busy`` is high. Within 64 BX of a change
 of ``rate_half`` the windows are 9k BX at either rate. ``fc_busy`` is high
 when the derandomizer holds more than 916 words or both capture entries are
-taken, and during a transmit reset. An L1A that finds both capture entries
-taken is counted as lost, its event number is used up, and the next event
-carries the lost flag. An L1A that finds the L1A queue full is lost in the
-same way, which the accepted rule never allows.
+taken, and during a transmit reset. The 18 words of an event count from the
+start of its build until they move into the 4-word output buffer. An L1A
+that finds both capture entries taken is counted as lost, its event number
+is used up, and the next event carries the lost flag. An L1A that finds the
+L1A queue full is lost in the same way, which the accepted rule never
+allows.
 
 6.4 Readout stream
 ------------------
@@ -562,8 +572,7 @@ section 6.3 no L1A is lost across a rate change, and each one produces its
 event.
 
 The latency buffers treat the change as a break (section 3.7), so links
-whose entries straddle it are shown invalid. An event built at one rate
-from a valid frame of the other rate carries the rate-mix flag.
+whose entries straddle it are shown invalid.
 
 7 Register ring
 ===============
@@ -609,11 +618,14 @@ Address Name           Type  Content
 0x05    STATUS_B       RO    as STATUS_A
 0x06    HDR_ERR_A      RO    [15:0] header errors, saturating
 0x07    HDR_ERR_B      RO
-0x08    RS_CORR_A      RO    [15:0] corrected codewords, saturating
+0x08    RS_CORR_A      RO    [15:0] corrected codewords of frames received
+                             while locked, saturating
 0x09    RS_CORR_B      RO
-0x0A    RS_UNCORR_A    RO    [15:0] uncorrectable codewords, saturating
+0x0A    RS_UNCORR_A    RO    [15:0] uncorrectable codewords of frames
+                             received while locked, saturating
 0x0B    RS_UNCORR_B    RO
-0x0C    LOCKS_A        RO    [15:0] locks acquired, saturating
+0x0C    LOCKS_A        RO    [15:0] locks, counted when the confirmation
+                             passes, saturating
 0x0D    LOCKS_B        RO
 0x0E    CLEAR          WO    [0] clears every counter of the partition
 ======= ============== ===== ============================================
@@ -629,11 +641,14 @@ Address Name           Type  Content
 0x00    ID             RO    0x44540100
 0x01    BUSY_LEVEL     RW    [9:0] derandomizer words above which fc_busy
                              rises, default 916
-0x02    L1A_COUNT      RO    [23:0] event number of the last L1A
+0x02    L1A_COUNT      RO    [23:0] event number of the last L1A since the
+                             transmit domain left reset (0 before one),
+                             unchanged by an EC0 alone
 0x03    EVENTS         RO    [31:0] events built
 0x04    L1A_LOST       RO    [15:0] L1As lost, saturating
 0x05    TOP_STATUS     RO    [0] core at half rate, [1] fc_busy, [2]
-                             readout paused, [13:3] derandomizer words
+                             readout paused, [13:3] derandomizer words,
+                             counted as for fc_busy (section 6.3)
 0x06    CLEAR          WO    [0] clears the top's counters
 ======= ============== ===== ============================================
 
@@ -667,10 +682,13 @@ is given below.
 Reset      What a reset of this domain alone does
 ========== ====================================================================
 word       Aligners restart the search, ``phy_bitslip`` is low. Entries are
-           written invalid until the links relock.
+           written invalid until the links relock. A frame whose last word
+           comes before the second word edge after the reset input falls
+           may still be written valid.
 core       Capture queue, builder, derandomizer and stream are emptied
            (``ro_valid`` low), and events in flight are lost, as are the
-           L1As that wait in the L1A queue when the core leaves reset.
+           L1As queued before the second core edge after the core leaves
+           reset.
            Latency-buffer entries read as invalid until rewritten. With
            the core leaving reset in BX r, the first valid entry is that
            of BX r+2 at full rate and of BX r+1 or r+2 at half rate
@@ -691,6 +709,24 @@ trackers and L1A queue are the exception. They are reset only while every
 domain reset is asserted, so that a domain leaving reset finds its clock and
 markers running, and an L1A queued before a transmit reset still produces
 its event.
+
+A register that another domain samples without a synchronizer must change
+only at edges of its own clock, also when its domain enters reset, or the
+other domain can take it between the arrivals of the clear at its bits. Such
+registers take the clocked output of their domain's synchronizer as a
+synchronous clear. It falls two clock edges after the reset input, once the
+rest of the domain is cleared, and rises one edge after the domain leaves
+reset. They clear at once only while every reset input is low, when every
+domain is in reset. In the partition these are the aligners' gearbox, frame
+and transfer registers and the lock offset, from which the core takes each
+frame. The word history and the word domain's synchronizer of ``rate_half``
+feed them and clear only while every reset input is low. At the top they are
+``bx_count_next``, the BX and event numbers, read by the core and word
+domains and the L1A queue, and the queue's read pointer and the busy flag,
+read by the transmit domain. Two signals that must clear at once are sampled
+by a domain that runs on: the fast-command word, which the L1A queue takes,
+and ``ro_valid``, which the rate control takes. The edge of those registers
+at the reset's arrival may see them change.
 
 9 Partition interface timing
 ============================
@@ -925,7 +961,9 @@ These rules hold at both levels:
 * Every gate is also open while its bank's reset is asserted. The registers
   reset asynchronously whatever the clock does, but a synchronized reset
   that is low from the start of a two-state simulation makes no edge, and
-  its registers then take their reset value at clock edges only. The reset
+  its registers then take their reset value at clock edges only. A bank
+  cleared by the clocked reset of section 8 clears only through its gate,
+  which opens on that reset. The reset
   term is an ordinary timed path from the domain's reset synchronizer to the
   gate, with setup and hold checked at the gate in every mode; no exception
   covers it.
@@ -1605,12 +1643,14 @@ A BUSY_LEVEL above 916 gives up this guarantee.
 12.4 Relock budget
 ------------------
 
-After a rate change every link must be relocked with clean frames within
-64 BX. The budget at the smallest setting, ``HEADER_OFFSETS`` = 32, is
-given below for the worst window order, in which the right offset lies in the last window searched.
-The payload is scrambled, so a wrong candidate matches the 2-bit header in
-one frame out of four, and after 6 frames 32 x 4^-6 = 0.008 wrong candidates
-of a window survive on average.
+After a rate change every link must be relocked with clean frames within 64
+BX. The same bound holds from the BX in which the word domain leaves reset
+and from the BX in which a link's signal returns. The budget at the smallest
+setting, ``HEADER_OFFSETS`` = 32, is given below for the worst window order,
+in which the right offset lies in the last window searched. The payload is
+scrambled, so a wrong candidate matches the 2-bit header in one frame out of
+four, and after 6 frames 32 x 4^-6 = 0.008 wrong candidates of a window
+survive on average.
 
 ====================================================== ========== ==========
 Step                                                   Full (BX)  Half (BX)
