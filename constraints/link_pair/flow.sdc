@@ -57,6 +57,20 @@ if {[llength $gate_enables] > 0} {
 }
 
 # ---------------------------------------------------------------------------
+# Chip reset bypass
+# ---------------------------------------------------------------------------
+
+# The chip synchronizer's bypass takes the OR of all four reset ports, which
+# with test_mode free here is timed to its whole tree under the resets'
+# budget. Only shift has that path, where the ports are launched on the test
+# clock, so it gets the shift budget of half a test period.
+set chip_bypass [get_pins -quiet u_reset_word_chip.u_bypass/A1]
+if {[llength $chip_bypass] > 0} {
+    set_max_delay -ignore_clock_latency -from $asynchronous_inputs -through $chip_bypass \
+        [expr {0.5 * $test_period}]
+}
+
+# ---------------------------------------------------------------------------
 # Scan enable
 # ---------------------------------------------------------------------------
 
