@@ -590,9 +590,9 @@ domain.
      - During the reset
      - After the reset
    * - word
-     - ``phy_bitslip`` is low. ``phy_rx_data`` is ignored from the second
-       word-clock edge after ``rst_word_n`` falls, so a frame whose last
-       word comes earlier may still be written valid.
+     - ``phy_bitslip`` is low and ``phy_rx_data`` is ignored. Only a frame
+       whose words all came before ``rst_word_n`` fell can still be written
+       valid.
      - Every link searches from window 0, and its entries are written
        invalid until it relocks, within 64 BX. ``HDR_ERR_x`` and
        ``LOCKS_x`` restart at 0.

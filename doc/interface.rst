@@ -441,9 +441,9 @@ The outcome of each reset alone is given below.
      - During the reset
      - After the reset
    * - word
-     - ``phy_bitslip`` is low. ``phy_rx_data`` is ignored from the second
-       word-clock edge after ``rst_word_n`` falls, so a frame whose last
-       word comes earlier may still be written valid.
+     - ``phy_bitslip`` is low and ``phy_rx_data`` is ignored. Only a frame
+       whose words all came before ``rst_word_n`` fell can still be written
+       valid.
      - Every link searches from window 0. Its entries are written invalid
        until it relocks, which it does within 64 BX of the BX in which the
        word domain leaves reset, as within 64 BX of a rate change or of the

@@ -682,9 +682,8 @@ is given below.
 Reset      What a reset of this domain alone does
 ========== ====================================================================
 word       Aligners restart the search, ``phy_bitslip`` is low. Entries are
-           written invalid until the links relock. A frame whose last word
-           comes before the second word edge after the reset input falls
-           may still be written valid.
+           written invalid until the links relock. Only a frame whose words
+           all came before the reset input fell can still be written valid.
 core       Capture queue, builder, derandomizer and stream are emptied
            (``ro_valid`` low), and events in flight are lost, as are the
            L1As queued before the second core edge after the core leaves
@@ -717,10 +716,13 @@ registers take the clocked output of their domain's synchronizer as a
 synchronous clear. It falls two clock edges after the reset input, once the
 rest of the domain is cleared, and rises one edge after the domain leaves
 reset. They clear at once only while every reset input is low, when every
-domain is in reset. In the partition these are the aligners' gearbox, frame
-and transfer registers and the lock offset, from which the core takes each
-frame. The word history and the word domain's synchronizer of ``rate_half``
-feed them and clear only while every reset input is low. At the top they are
+domain is in reset. In the partition these are the aligners' gearbox and
+transfer registers, the open-frame flag and the lock offset, from which the
+core takes each frame. The frame's valid flag still clears at once, because
+the PHY's words after the fall may be anything, so only a frame received
+before the fall can be moved valid, at the first edge after it. The word
+history and the word domain's synchronizer of ``rate_half`` feed them and
+clear only while every reset input is low. At the top they are
 ``bx_count_next``, the BX and event numbers, read by the core and word
 domains and the L1A queue, and the queue's read pointer and the busy flag,
 read by the transmit domain. Two signals that must clear at once are sampled
@@ -926,6 +928,14 @@ daq_top   transmit     ``u_reset_tx``        118     3      18
 daq_top   core         ``u_reset_core_chip`` 38      2      6
 daq_top   word         ``u_reset_word_chip`` 10      2      3
 ========= ============ ===================== ======= ====== =========
+
+The partition's word synchronizer and the top's core and transmit
+synchronizers have a second, clocked output (section 8). It drives only the
+synchronous clears of the registers that another domain samples, as
+ordinary logic that repair may buffer, and never an asynchronous pin, which
+the reset-crossing check confirms on both netlists. The partition's
+``u_reset_word_chip``, held only while every reset input is low, clears
+those registers of the word domain at power-up through a tree of its own.
 
 The raw reset reaches a moved synchronizer through ``sg13g2_buf_8``
 repeaters at most 350 um apart on the line from its driver, also kept out of

@@ -311,21 +311,30 @@ module frame_aligner
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      frame_open         <= 1'b0;
-      frame_valid        <= 1'b0;
-      frame_header_error <= 1'b0;
+      frame_open <= 1'b0;
     end else if (!clocked_rst_n) begin
-      frame_open         <= 1'b0;
-      frame_valid        <= 1'b0;
-      frame_header_error <= 1'b0;
+      frame_open <= 1'b0;
     end else if (rate_change) begin
       frame_open <= 1'b0;
     end else if (frame_begin) begin
-      frame_open         <= 1'b1;
-      frame_valid        <= (state == LOCKED);
-      frame_header_error <= (state == LOCKED) && !header_ok;
+      frame_open <= 1'b1;
     end else if (transfer_load) begin
       frame_open <= 1'b0;
+    end
+  end
+
+  // The valid flag clears at once, because the PHY's words after a word
+  // reset falls may be anything, and the frame still moves on the clock
+  // for two more edges. Only a frame whose words all came before the reset
+  // can then be moved valid, at the first edge, where the flag may be
+  // caught either way.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_valid        <= 1'b0;
+      frame_header_error <= 1'b0;
+    end else if (frame_begin) begin
+      frame_valid        <= (state == LOCKED);
+      frame_header_error <= (state == LOCKED) && !header_ok;
     end
   end
 
