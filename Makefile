@@ -539,6 +539,9 @@ include checks/rc.mk
 include tb/unit/counters.mk
 OWN_CHECKS_LIST += check-counters
 
+include tb/unit/word_reset.mk
+OWN_CHECKS_LIST += check-word-reset
+
 include checks/lockstep.mk
 OWN_CHECKS_LIST += check-lockstep
 
