@@ -20,7 +20,8 @@ EXPECTED_CHECKS = {
 }
 
 # Names that the layout gives the first stages of synchronizers
-FIRST_STAGE_PATTERN = "*.meta$*"
+# First stages of the synchronizer wrappers, as checks/first_stages.py finds them
+FIRST_STAGE_PATTERNS = ("*.meta$*", "*.sync_meta$*")
 
 # Checks that a scan flop fed from an asynchronous tree may fail. The cell
 # model checks SCD against CLK even while SCE is low, and a lockup latch
@@ -323,7 +324,8 @@ def main():
         return 2
 
     # The lists against the netlists
-    found = [name for name in instances if fnmatch.fnmatchcase(name, FIRST_STAGE_PATTERN)]
+    found = [name for name in instances
+             if any(fnmatch.fnmatchcase(name, pattern) for pattern in FIRST_STAGE_PATTERNS)]
     names = {register(name) for name in found}
     missing = sorted(set(stages) - names)
     unlisted = sorted(names - set(stages))
