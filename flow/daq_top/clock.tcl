@@ -227,7 +227,7 @@ foreach {port value} $latency_case {
 }
 estimate_parasitics -placement
 foreach sram [instances_of $::env(SRAM)] {
-    set moved [advance_clock_pin [$sram getName] A_CLK $sram_clock_advance $sram_clock_buffer]
+    set moved [advance_clock_pin [$sram getName] A_CLK $sram_clock_advance $sram_clock_buffer $cluster_size]
     puts [format "clock of %s: %.3f ns earlier" [$sram getName] $moved]
 }
 foreach {port value} $latency_case {

@@ -149,10 +149,10 @@ proc pin_arrival {name} {
 }
 
 # Moves a clock pin off its leaf net, onto the first net up the tree that
-# arrives at least the given time earlier, through a buffer of its own. Tree
-# buffers left without a load are removed. Returns how much earlier the pin
-# is then clocked.
-proc advance_clock_pin {inst_name pin_name advance cell} {
+# arrives at least the given time earlier and has room for one more load,
+# through a buffer of its own. Tree buffers left without a load are removed.
+# Returns how much earlier the pin is then clocked.
+proc advance_clock_pin {inst_name pin_name advance cell max_loads} {
     set block  [ord::get_db_block]
     set iterm  [[$block findInst $inst_name] findITerm $pin_name]
     set before [pin_arrival $inst_name/$pin_name]
@@ -164,7 +164,8 @@ proc advance_clock_pin {inst_name pin_name advance cell} {
             break
         }
         set inst [$driver getInst]
-        if {[pin_arrival [$inst getName]/[[$driver getMTerm] getName]] <= $before - $advance} {
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {[pin_arrival [$inst getName]/[[$driver getMTerm] getName]] <= $before - $advance && $loads < $max_loads} {
             break
         }
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {

@@ -13,7 +13,7 @@ clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew \
 if {$sram_clock_advance > 0} {
     estimate_parasitics -placement
     foreach sram [instances_of $::env(SRAM)] {
-        set moved [advance_clock_pin [$sram getName] A_CLK $sram_clock_advance $sram_clock_buffer]
+        set moved [advance_clock_pin [$sram getName] A_CLK $sram_clock_advance $sram_clock_buffer $cluster_size]
         puts [format "clock of %s: %.3f ns earlier" [$sram getName] $moved]
     }
 }
