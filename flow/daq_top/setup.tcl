@@ -218,11 +218,13 @@ set port_groups       {}
 # routed top. A pass adds at most one stage to a pin, and only to one that
 # lags by more than 60% of a stage, so that no pass overshoots the one
 # before: with whole stages rounded, a spread of 0.13 ns was left, which
-# cost the word-to-core transfers 0.04 ns of hold at the fast corner.
+# cost the word-to-core transfers 0.04 ns of hold at the fast corner. The
+# passes stop once none adds a stage. Three were too few when the core pins
+# came 0.49 ns early, and they were left 0.19 ns apart.
 set aligned_clock_pins    {clk_word clk_core clk_tx}
 set alignment_cell        sg13g2_buf_4
 set alignment_stage_delay 0.15
-set alignment_passes      3
+set alignment_passes      6
 
 # Arrival at the partitions' clock pins, to which their own tree latency
 # adds
