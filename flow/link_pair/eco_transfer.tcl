@@ -97,8 +97,103 @@ foreach pin $endpoints {
     incr total $added
     puts $report [format "%-56s %8.3f %8.3f %8.3f %8.3f %d" $pin $hold_before $setup_before $hold $setup $added]
 }
-close $report
 puts "transfer endpoints under the hold target: [llength $endpoints], buffers added: $total"
+
+# ---------------------------------------------------------------------------
+# Delay cells that cost setup
+# ---------------------------------------------------------------------------
+
+# The repair before this stage pads hold without the transfers' spread. Where
+# the core tree runs later than the word tree it stacks delay cells on a
+# transfer up to its margin, and the spread then takes the setup. This last
+# step times the transfers with the spreads that the routed top delivers,
+# which sign-off uses, rather than the budgets. On an endpoint under the
+# setup margin there, each delay cell of the chain before its D pin
+# (through its buffers) is swapped for the padding buffer, the slowest
+# first, where its hold stays at the margin. Only paths inside the
+# partition change, so its views and the top stay as they are.
+source constraints/link_pair/delivered_clocks.tcl
+set delivered_hold {}
+foreach {mode launch capture hold setup} $delivered_spread {
+    set key [list $launch $capture]
+    if {![dict exists $delivered_hold $key] || [dict get $delivered_hold $key] < $hold} {
+        dict set delivered_hold $key $hold
+    }
+    if {$mode eq "full"} {
+        set_clock_uncertainty -setup [expr {0.03 * [get_property [get_clocks $capture] period] + $setup}] \
+            -rise_from [get_clocks $launch] -rise_to [get_clocks $capture]
+    }
+}
+dict for {key hold} $delivered_hold {
+    lassign $key launch capture
+    set_clock_uncertainty -hold [expr {0.05 + $hold}] -rise_from [get_clocks $launch] -rise_to [get_clocks $capture]
+}
+
+proc chain_cells {pin} {
+    set cells {}
+    set net [get_nets -of_objects [get_pins $pin]]
+    while {1} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set cell   [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {^sg13g2_(dlygate|buf_)} $master] || [llength [get_pins -of_objects $net]] != 2} {
+            break
+        }
+        if {[string match sg13g2_dlygate* $master]} {
+            lappend cells $cell
+        }
+        set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+    return $cells
+}
+
+set setup_ends {}
+dict for {key hold} $delivered_hold {
+    lassign $key launch capture
+    foreach path [find_timing_paths -path_delay max -corner slow -from [get_clocks $launch] -to [get_clocks $capture] \
+                      -slack_max $trim_setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {$pin ni $setup_ends} {
+            lappend setup_ends $pin
+        }
+    }
+}
+
+set swapped 0
+puts $report [format "%-56s %8s %8s %8s %8s %s" "setup endpoint" hold setup hold_now setup_now swaps]
+foreach pin $setup_ends {
+    set hold_before  [pin_slack $pin min fast]
+    set setup_before [pin_slack $pin max slow]
+    set hold  $hold_before
+    set setup $setup_before
+    set swaps 0
+    set cells [lsort -decreasing -command {apply {{a b} {
+        string compare [get_property $a ref_name] [get_property $b ref_name]
+    }}} [chain_cells $pin]]
+    foreach cell $cells {
+        if {$setup >= $trim_setup_margin} {
+            break
+        }
+        set master [get_property $cell ref_name]
+        replace_cell $cell $transfer_hold_cell
+        set hold_next  [pin_slack $pin min fast]
+        set setup_next [pin_slack $pin max slow]
+        if {$hold_next < $trim_hold_margin} {
+            replace_cell $cell $master
+            continue
+        }
+        set hold  $hold_next
+        set setup $setup_next
+        incr swaps
+    }
+    incr swapped $swaps
+    puts $report [format "%-56s %8.3f %8.3f %8.3f %8.3f %d" $pin $hold_before $setup_before $hold $setup $swaps]
+}
+close $report
+puts "transfer endpoints under the setup margin: [llength $setup_ends], delay cells swapped: $swapped"
 
 adopt_cells_in_fences
 detailed_placement

@@ -218,6 +218,12 @@ set routed_slew_margin  11
 # Hold of the transfers between clock ports, padded after the routed repair
 set transfer_hold_cell   sg13g2_buf_1
 set transfer_max_buffers 4
+
+# Margins of the last step on the transfers, timed with the delivered
+# spreads: what the router's extraction and sign-off's may differ by
+set trim_setup_margin 0.03
+set trim_hold_margin  0.03
+
 # The SRAM's Liberty limits at the slow corner, on input slew and on the
 # load of an output
 set sram_input_slew_limit  0.5952
