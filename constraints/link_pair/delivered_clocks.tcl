@@ -7,21 +7,21 @@
 # corner, setup figures from the slow one, each the worst of the four
 # instances rounded up to the picosecond.
 set delivered_spread {
-    full  clk_word  clk_core   0.170  0.365
-    full  clk_core  clk_word   0.208  0.352
-    full  clk_tx    clk_word   0.188  0.335
-    full  clk_tx    clk_core   0.150  0.361
-    half  clk_word  clk_core   0.123  0.326
-    half  clk_core  clk_word   0.187  0.243
-    half  clk_tx    clk_word   0.183  0.173
-    half  clk_tx    clk_core   0.131  0.232
+    full  clk_word  clk_core   0.144  0.302
+    full  clk_core  clk_word   0.167  0.344
+    full  clk_tx    clk_word   0.163  0.324
+    full  clk_tx    clk_core   0.137  0.305
+    half  clk_word  clk_core   0.105  0.231
+    half  clk_core  clk_word   0.136  0.261
+    half  clk_tx    clk_word   0.148  0.189
+    half  clk_tx    clk_core   0.118  0.175
 }
 
 # Falling edges of the functional clocks against another clock's rising
 # edge, the latest in mode full at the slow corner and the earliest at
 # the fast one
-set delivered_fall {0.240 -0.240}
+set delivered_fall {0.239 -0.218}
 
 # Lag of the test clock at the ring pin in scan shift at the fast corner,
 # against the earliest of the other pins
-set delivered_ring_lag 0.384
+set delivered_ring_lag 0.257
