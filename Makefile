@@ -542,8 +542,12 @@ OWN_CHECKS_LIST += check-counters
 include tb/unit/word_reset.mk
 OWN_CHECKS_LIST += check-word-reset
 
+# The lockstep check compares the ports of release 1.2's RTL with this one's
+# in every bench run. It served the power changes of release 1.3, which left
+# the ports as they were. The repairs after it change them where they act
+# (a lock one block later after a restart, no stale entry valid), so it is
+# no longer one of the own checks and reports those differences when run.
 include checks/lockstep.mk
-OWN_CHECKS_LIST += check-lockstep
 
 include analysis/regs.mk
 include analysis/hold.mk
