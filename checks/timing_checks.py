@@ -324,8 +324,11 @@ def main():
         return 2
 
     # The lists against the netlists
+    # Flops only: the layout names the tie cell of a stage's constant input
+    # after the stage
     found = [name for name in instances
-             if any(fnmatch.fnmatchcase(name, pattern) for pattern in FIRST_STAGE_PATTERNS)]
+             if any(fnmatch.fnmatchcase(name, pattern) for pattern in FIRST_STAGE_PATTERNS)
+             and "CLK" in instances[name][0]]
     names = {register(name) for name in found}
     missing = sorted(set(stages) - names)
     unlisted = sorted(names - set(stages))
