@@ -63,6 +63,13 @@ module daq_top_tb;
   localparam int SEARCH_ROUNDS = 10;
   localparam int SWEEP_BX      = 40;
 
+  // Paced latency loads across breaks: ring cycles from one load to the
+  // next, the L1A spacing, and BX from a break to the next round's writes
+  localparam int PACE_CYCLES      = 10;
+  localparam int PACE_L1A_BX      = 7;
+  localparam int CORE_LEAD_BX     = 80;
+  localparam int TRANSMIT_LEAD_BX = 10;
+
   // Rate change bounds in BX: ro_rate_half after rate_half, and the first
   // word after ro_rate_half
   localparam int SWITCH_BX = 4;
@@ -1411,6 +1418,93 @@ module daq_top_tb;
     final_registers(1'b1, 1'b1, 0);
   endtask
 
+  // The LATENCY writes reach their partitions PACE_CYCLES ring cycles apart,
+  // so the loads lie 20 BX apart, which is 6 mod 7. With one L1A every 7 BX,
+  // some link then has an L1A whose read set-up and read straddle its load,
+  // wherever the 1 us window puts the loads. A one-BX step in the spacing,
+  // from the ring clock's drift, leaves that so, because eight loads meet
+  // seven phases.
+  task automatic paced_latencies(int values[8]);
+    ring_sync();
+    @(negedge master_clk);
+    for (int link = 0; link < 8; link++) begin
+      ring_write(link / 2 + 1, PAIR_LATENCY + link % 2, values[link]);
+
+      // a cycle less before a partition one hop further on
+      if (link < 7)
+        repeat (PACE_CYCLES - (link + 1) / 2 + link / 2)
+          @(negedge master_clk);
+    end
+    ring_sync();
+    wait_bx(bx_now() + 45);
+  endtask
+
+  // Core reset alone for about 4 BX, falling just after a BX boundary as in
+  // core_reset, with no L1As of its own
+  task automatic core_break(output longint leave_bx);
+    longint reset_bx;
+    longint release_bx;
+    wait_boundary();
+    #2.9;
+    rst_core_n = 1'b0;
+    reset_bx   = bx_now();
+    foreach (l1a_pending[i])
+      l1a_pending[i].drop_allowed = 1'b1;
+    drop_window       = 1'b1;
+    lost_flag_free    = 1'b1;
+    busy_check_enable = 1'b0;
+    wait_bx(bx_now() + 3);
+    wait_boundary();
+    #(random_range(300, 24650) * 1ps);
+    rst_core_n = 1'b1;
+    core_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+    repeat (2)
+      @(posedge clk_120);
+    leave_bx = bx_now();
+    invalidate(reset_bx, release_bx + 1);
+    core_restarts.push_back(make_span(reset_bx, leave_bx + 1));
+    for (int link = 0; link < 8; link++)
+      allow_invalid(link, reset_bx - 4, leave_bx + 1);
+    wait_bx(release_bx + 3);
+    drop_window = 1'b0;
+  endtask
+
+  // After each break, LATENCY writes move every link from a latency whose
+  // entries have not been rewritten since the break to one whose entries
+  // have. The breaks are power-up, a core reset and a transmit reset, and
+  // each round's new latencies are the next round's old ones. A link's
+  // latencies grow by 20 BX per link, as its load time does.
+  task automatic run_latency_break();
+    int     latencies[8];
+    longint leave_bx;
+    required_groups.push_back("resets");
+    latencies = '{default: 500};
+    program_latencies(latencies);
+    l1a_period = PACE_L1A_BX;
+    start_traffic(0, 100);
+
+    // never written since power-up
+    foreach (latencies[link])
+      latencies[link] = random_range(158, 174) + 20 * link;
+    paced_latencies(latencies);
+
+    // written before a core reset
+    core_break(leave_bx);
+    wait_bx(leave_bx + CORE_LEAD_BX);
+    foreach (latencies[link])
+      latencies[link] = random_range(73, 81) + 20 * link;
+    paced_latencies(latencies);
+
+    // written before a transmit reset
+    transmit_reset(1'b0);
+    wait_bx(bx_now() + TRANSMIT_LEAD_BX);
+    foreach (latencies[link])
+      latencies[link] = random_range(0, 6);
+    paced_latencies(latencies);
+    drain();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1448,19 +1542,20 @@ module daq_top_tb;
 
     power_up();
     case (test_name)
-      "full":         run_traffic(1'b0);
-      "half":         run_traffic(1'b1);
-      "workload":     run_workload();
-      "rs_errors":    run_rs_errors();
-      "backpressure": run_backpressure();
-      "reset_word":   run_reset_word();
-      "reset_core":   run_reset_core();
-      "reset_tx":     run_reset_tx();
-      "reset_ring":   run_reset_ring();
-      "latency":      run_latency();
-      "ring":         run_ring();
-      "rate_switch":  run_rate_switch();
-      default:        check_fail("events", $sformatf("unknown test %s", test_name));
+      "full":           run_traffic(1'b0);
+      "half":           run_traffic(1'b1);
+      "workload":       run_workload();
+      "rs_errors":      run_rs_errors();
+      "backpressure":   run_backpressure();
+      "reset_word":     run_reset_word();
+      "reset_core":     run_reset_core();
+      "reset_tx":       run_reset_tx();
+      "reset_ring":     run_reset_ring();
+      "latency":        run_latency();
+      "ring":           run_ring();
+      "rate_switch":    run_rate_switch();
+      "latency_break":  run_latency_break();
+      default:          check_fail("events", $sformatf("unknown test %s", test_name));
     endcase
     finish();
   end
