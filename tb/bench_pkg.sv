@@ -238,6 +238,11 @@ package bench_pkg;
   // sees 2'b11 in every frame and must never survive the search
   bit     tail_set[8] = '{default: 1'b0};
 
+  // A second 2'b10 in every full-rate frame, this many bits behind the
+  // header's first bit (-1 for none), so that the search has two candidates
+  // that match every frame
+  int     decoy_position[8] = '{default: -1};
+
   // Rate at the start of the run, and the turn of lock phases over the links
   bit initial_half = 1'b0;
   int phase_rotation = 0;

@@ -136,6 +136,12 @@ module link_source #(
     return payload;
   endfunction
 
+  function automatic bit decoy_placed(bit half, frame_t frame);
+    if (half || decoy_position[LINK] < 0)
+      return 1'b1;
+    return frame[127 - decoy_position[LINK] -: 2] == 2'b10;
+  endfunction
+
   function automatic void make_frame();
     bit            half;
     payload_t      payload;
@@ -147,12 +153,13 @@ module link_source #(
     int            bits;
     int            idle;
 
-    // The last bit is parity, so a frame that must end in 1 is drawn again
+    // The last bit is parity, and the decoy lies in the scrambled payload, so
+    // a frame that must end in 1 or carry the decoy is drawn again
     half             = phy_half;
     scrambler_before = scrambler;
     payload          = make_payload(half);
     frame            = uplink_encode(half, payload, scrambler);
-    while (tail_set[LINK] && !frame[0]) begin
+    while ((tail_set[LINK] && !frame[0]) || !decoy_placed(half, frame)) begin
       scrambler = scrambler_before;
       payload   = make_payload(half);
       frame     = uplink_encode(half, payload, scrambler);
@@ -242,6 +249,19 @@ module link_source #(
                                                 frame_bits() * frame_bits() : 0);
   endfunction
 
+  // Word position of the candidate that the search locks on: the header's,
+  // or the decoy's where it lies at a lower offset of the block
+  function automatic int lock_position();
+    int header_offset;
+    int decoy_offset;
+    if (phy_half || decoy_position[LINK] < 0 || !block_phase_known)
+      return header_position;
+    header_offset = 32 * int'(((header_edge - release_edge - block_phase) % 4 + 4) % 4) +
+                    header_position;
+    decoy_offset  = (header_offset + decoy_position[LINK]) % 128;
+    return decoy_offset < header_offset ? decoy_offset % 32 : header_position;
+  endfunction
+
   // Drops bits so that the header moves to a new position in the word
   function automatic void misalign();
     int target;
@@ -289,13 +309,14 @@ module link_source #(
     end
 
     // A burst starts only after 16 good headers in a row, and its length is
-    // the header's bit position in the word.
+    // the bit position in the word of the header, or of the decoy that the
+    // search takes instead.
     if (slip_seen && outputs_judged) begin
       if (slip_run == 0) begin
         check("lock", good_headers >= LOCK_HEADERS,
               $sformatf("link %0d: bitslip after only %0d consecutive good headers", LINK,
                         good_headers));
-        slip_expected = header_position;
+        slip_expected = lock_position();
       end
       slip_run++;
       slip_due.push_back(edges + 4);
