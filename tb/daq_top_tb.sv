@@ -70,6 +70,11 @@ module daq_top_tb;
   localparam int CORE_LEAD_BX     = 80;
   localparam int TRANSMIT_LEAD_BX = 10;
 
+  // Header and decoy placed after a word reset on link 0: the header's
+  // block offset, and the decoy's distance behind its first bit
+  localparam int HEADER_OFFSET = 64;
+  localparam int DECOY_BITS    = 95;
+
   // Rate change bounds in BX: ro_rate_half after rate_half, and the first
   // word after ro_rate_half
   localparam int SWITCH_BX = 4;
@@ -1505,6 +1510,72 @@ module daq_top_tb;
     drain();
   endtask
 
+  // Link 0's header is placed at block offset HEADER_OFFSET by a word reset,
+  // and every frame carries a decoy 2'b10 DECOY_BITS behind the header's
+  // first bit. Both candidates match every frame received after the reset,
+  // so the search must lock on the lower offset, the decoy's.
+  task automatic run_header_restart();
+    int          latencies[8];
+    int          bursts;
+    int          lock_offset;
+    int          slips;
+    longint      release_bx;
+    longint      decoy_end_bx;
+    logic [31:0] value;
+    required_groups.push_back("lock");
+    latencies = '{default: random_range(0, 20)};
+    program_latencies(latencies);
+
+    // block counter phase from the first lock
+    ring_read(1, PAIR_STATUS, value);
+    check("lock", value[0], $sformatf("STATUS of link 0 reads %h before the word reset", value));
+    reported_offset[0] = int'(value[9:3]);
+
+    // the decoy is in every frame from a few BX before the reset
+    decoy_position[0] = DECOY_BITS;
+    offset_target[0]  = HEADER_OFFSET;
+    lock_offset       = (HEADER_OFFSET + DECOY_BITS) % 128;
+    wait_bx(bx_now() + 4);
+    bursts = bursts_seen[0];
+    word_reset(1, 0, release_bx);
+    while (bursts_seen[0] == bursts && bx_now() < release_bx + SWEEP_BX)
+      wait_bx(bx_now() + 1);
+    slips = bursts_seen[0] > bursts ? last_slips[0] : 0;
+    check("lock", slips == lock_offset % 32,
+          $sformatf("link 0 slipped %0d bits within %0d BX of a word reset, expected %0d", slips,
+                    SWEEP_BX, lock_offset % 32));
+
+    // past the confirm frames
+    wait_bx(bx_now() + 6);
+    ring_read(1, PAIR_STATUS, value);
+    check("lock", value[0] && value[9:3] == 7'(lock_offset),
+          $sformatf("STATUS of link 0 reads %h (offset %0d), expected a lock on the decoy at %0d",
+                    value, value[9:3], lock_offset));
+
+    // Without the decoy a link locked on it misses four headers and relocks
+    // on the header. Its entries until then are not read, since the L1As
+    // come later and their latencies are short.
+    decoy_position[0] = -1;
+    decoy_end_bx      = bx_now();
+    if (value[9:3] == 7'(lock_offset)) begin
+      last_restart_bx[0] = decoy_end_bx;
+      allow_invalid(0, decoy_end_bx, decoy_end_bx + RELOCK_BX);
+      bursts = bursts_seen[0];
+      while (bursts_seen[0] == bursts && bx_now() < decoy_end_bx + RELOCK_BX)
+        wait_bx(bx_now() + 1);
+      check("lock", bursts_seen[0] > bursts,
+            $sformatf("link 0 has not slipped %0d BX after the decoy ended", RELOCK_BX));
+    end
+
+    start_traffic(12, 80);
+    wait_bx(bx_now() + 60);
+    drain();
+    ring_read(1, PAIR_STATUS, value);
+    slips = last_burst_bx[0] > last_restart_bx[0] ? last_slips[0] : 0;
+    check("lock", value[0] && value[7:3] == 5'(slips),
+          $sformatf("STATUS of link 0 reads %h after %0d slips", value, slips));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1555,6 +1626,7 @@ module daq_top_tb;
       "ring":           run_ring();
       "rate_switch":    run_rate_switch();
       "latency_break":  run_latency_break();
+      "header_restart": run_header_restart();
       default:          check_fail("events", $sformatf("unknown test %s", test_name));
     endcase
     finish();
