@@ -1107,10 +1107,25 @@ module daq_top_tb;
     final_registers(1'b0, 1'b0, 0);
   endtask
 
+  // The latency_break rounds come first, while the entries from before
+  // power-up are still in the buffers. Their core reset clears the top's
+  // counters, so CLEAR restarts them before the swaps.
   task automatic run_latency();
     int          latencies[8];
     logic [31:0] values[8];
+    int          events_base;
     read_defaults();
+    latency_break();
+    final_registers(1'b0, 1'b0, 0);
+
+    // top counters from zero
+    l1a_period = 0;
+    ring_write(0, TOP_CLEAR, 1);
+    ring_sync();
+    wait_bx(bx_now() + 10);
+    events_base = events_received;
+    lost_seen   = 0;
+
     foreach (latencies[link])
       latencies[link] = link % 2 == 0 ? 0 : 500;
     program_latencies(latencies);
@@ -1129,7 +1144,7 @@ module daq_top_tb;
             $sformatf("LATENCY of link %0d reads %0d after the swap", link, values[link][8:0]));
     wait_bx(bx_now() + 700);
     drain();
-    final_registers(1'b1, 1'b1, 0);
+    final_registers(1'b1, 1'b1, events_base);
   endtask
 
   // Every configuration register reads back its last written value, and
@@ -1480,7 +1495,7 @@ module daq_top_tb;
   // have. The breaks are power-up, a core reset and a transmit reset, and
   // each round's new latencies are the next round's old ones. A link's
   // latencies grow by 20 BX per link, as its load time does.
-  task automatic run_latency_break();
+  task automatic latency_break();
     int     latencies[8];
     longint leave_bx;
     required_groups.push_back("resets");
@@ -1625,7 +1640,6 @@ module daq_top_tb;
       "latency":        run_latency();
       "ring":           run_ring();
       "rate_switch":    run_rate_switch();
-      "latency_break":  run_latency_break();
       "header_restart": run_header_restart();
       default:          check_fail("events", $sformatf("unknown test %s", test_name));
     endcase
