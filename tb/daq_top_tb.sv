@@ -70,6 +70,11 @@ module daq_top_tb;
   localparam int CORE_LEAD_BX     = 80;
   localparam int TRANSMIT_LEAD_BX = 10;
 
+  // Load sweep of one link after a core reset: ring cycles from one move
+  // to the current latency to the next, and the number of moves
+  localparam int SWEEP_CYCLES = 17;
+  localparam int SWEEP_MOVES  = 12;
+
   // Header and decoy placed after a word reset on link 0: the header's
   // block offset, and the decoy's distance behind its first bit
   localparam int HEADER_OFFSET = 64;
@@ -1522,7 +1527,42 @@ module daq_top_tb;
     foreach (latencies[link])
       latencies[link] = random_range(0, 6);
     paced_latencies(latencies);
+
+    // The partition's own sign-off sees u_pair0 alone, so its two links
+    // each get every L1A phase.
+    latency_sweep(0);
+    latency_sweep(1);
     drain();
+  endtask
+
+  // One link moves back and forth between LATENCY 500, whose entries date
+  // from before a core reset, and 0, whose entries are current. The moves
+  // to 0 lie SWEEP_CYCLES ring cycles apart, 34.07 BX or 0.93 BX short of
+  // five L1A periods, so their loads step back through the L1A phases and
+  // some load falls between the address set-up and the read of an L1A. All
+  // moves end well inside the 500 BX that the old entries stay stale.
+  task automatic latency_sweep(int link);
+    longint leave_bx;
+    int     hop;
+    int     address;
+    hop     = link / 2 + 1;
+    address = PAIR_LATENCY + link % 2;
+    ring_write(hop, address, 500);
+    ring_sync();
+    wait_bx(bx_now() + 45);
+    core_break(leave_bx);
+
+    @(negedge master_clk);
+    repeat (SWEEP_MOVES) begin
+      ring_write(hop, address, 0);
+      repeat (SWEEP_CYCLES / 2)
+        @(negedge master_clk);
+      ring_write(hop, address, 500);
+      repeat (SWEEP_CYCLES - SWEEP_CYCLES / 2)
+        @(negedge master_clk);
+    end
+    ring_sync();
+    wait_bx(bx_now() + 45);
   endtask
 
   // Link 0's header is placed at block offset HEADER_OFFSET by a word reset,
