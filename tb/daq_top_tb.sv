@@ -1569,7 +1569,7 @@ module daq_top_tb;
   // and every frame carries a decoy 2'b10 DECOY_BITS behind the header's
   // first bit. Both candidates match every frame received after the reset,
   // so the search must lock on the lower offset, the decoy's.
-  task automatic run_header_restart();
+  task automatic header_restart();
     int          latencies[8];
     int          bursts;
     int          lock_offset;
@@ -1629,6 +1629,7 @@ module daq_top_tb;
     slips = last_burst_bx[0] > last_restart_bx[0] ? last_slips[0] : 0;
     check("lock", value[0] && value[7:3] == 5'(slips),
           $sformatf("STATUS of link 0 reads %h after %0d slips", value, slips));
+    final_registers(1'b1, 1'b1, 0);
   endtask
 
   // ==========================================================================
@@ -1668,20 +1669,22 @@ module daq_top_tb;
 
     power_up();
     case (test_name)
-      "full":           run_traffic(1'b0);
-      "half":           run_traffic(1'b1);
-      "workload":       run_workload();
-      "rs_errors":      run_rs_errors();
-      "backpressure":   run_backpressure();
-      "reset_word":     run_reset_word();
-      "reset_core":     run_reset_core();
-      "reset_tx":       run_reset_tx();
-      "reset_ring":     run_reset_ring();
-      "latency":        run_latency();
-      "ring":           run_ring();
-      "rate_switch":    run_rate_switch();
-      "header_restart": run_header_restart();
-      default:          check_fail("events", $sformatf("unknown test %s", test_name));
+      "full":         run_traffic(1'b0);
+      "half":         run_traffic(1'b1);
+      "workload":     run_workload();
+      "rs_errors":    run_rs_errors();
+      "backpressure": run_backpressure();
+      "reset_word": begin
+        run_reset_word();
+        header_restart();
+      end
+      "reset_core":   run_reset_core();
+      "reset_tx":     run_reset_tx();
+      "reset_ring":   run_reset_ring();
+      "latency":      run_latency();
+      "ring":         run_ring();
+      "rate_switch":  run_rate_switch();
+      default:        check_fail("events", $sformatf("unknown test %s", test_name));
     endcase
     finish();
   end
