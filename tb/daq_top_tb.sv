@@ -1207,17 +1207,70 @@ module daq_top_tb;
     end
   endtask
 
+  // Links whose phy_tx_data shows a frame's high word (header 4'b1001) at
+  // one of the next falling edges of test_clk
+  task automatic downlink_headers(int edges, output bit seen[8]);
+    seen = '{default: 1'b0};
+    repeat (edges) begin
+      @(negedge test_clk);
+      for (int link = 0; link < 8; link++)
+        if (phy_tx_data[32 * link + 28 +: 4] == 4'b1001)
+          seen[link] = 1'b1;
+    end
+  endtask
+
+  // In test_mode the reset ports reach the registers without their
+  // synchronizers. A transmit reset stops every downlink and raises fc_busy
+  // at once, and the frames come back within a BX of its release, one high
+  // word every two transmit cycles.
+  task automatic test_transmit_reset();
+    bit seen[8];
+    downlink_headers(2, seen);
+    foreach (seen[link])
+      check("resets", seen[link],
+            $sformatf("link %0d sends no downlink frame on the test clock", link));
+
+    @(negedge test_clk);
+    rst_tx_n = 1'b0;
+    #1;
+    check("resets", phy_tx_data == '0 && fc_busy === 1'b1,
+          $sformatf("phy_tx_data %h, fc_busy %b as a transmit reset falls in test_mode",
+                    phy_tx_data, fc_busy));
+    repeat (3) begin
+      @(negedge test_clk);
+      check("resets", phy_tx_data == '0 && fc_busy === 1'b1,
+            $sformatf("phy_tx_data %h, fc_busy %b during a transmit reset in test_mode",
+                      phy_tx_data, fc_busy));
+    end
+
+    rst_tx_n = 1'b1;
+    downlink_headers(2, seen);
+    foreach (seen[link])
+      check("resets", seen[link],
+            $sformatf("link %0d sends no downlink frame within a BX of a test_mode transmit reset",
+                      link));
+  endtask
+
   // Scan mode without shift: every root runs from test_clk while the PLL
   // clocks and ring_clk stand still and the PHY sends zeros. The ring still
   // answers, and a CLEAR reaches the word and core domains, whose counters
-  // then read 0.
+  // then read 0. Before the CLEAR, the word domain has run on the test clock
+  // out of reset, so every locked link has missed four headers and searches,
+  // and the core domains have kept their counts.
   task automatic test_clock_phase();
     logic [31:0] value;
+    logic [31:0] values[8];
+    logic [31:0] header_errors[8];
+    logic [31:0] events;
+    logic [31:0] corrected;
     ring_sync();
     ring_read(0, TOP_EVENTS, value);
     check("registers", value != 0, "EVENTS reads 0 before the test clock phase");
+    events = value;
     ring_read(1, PAIR_RS_CORR, value);
     check("counters", value != 0, "RS_CORR of link 0 reads 0 before the test clock phase");
+    corrected = value;
+    read_links(PAIR_HDR_ERR, header_errors);
 
     plls_running = 1'b0;
     ring_running = 1'b0;
@@ -1231,6 +1284,27 @@ module daq_top_tb;
       check("ring", value == 32'h4C50_0100,
             $sformatf("ID of hop %0d reads %h on the test clock", hop, value));
     end
+
+    // counters and status from the test clock
+    #(US_PS * 1ps);
+    read_links(PAIR_HDR_ERR, values);
+    foreach (values[link])
+      check("counters", values[link] == header_errors[link] + 4,
+            $sformatf("HDR_ERR of link %0d reads %0d on the test clock, %0d before", link,
+                      values[link], header_errors[link]));
+    read_links(PAIR_STATUS, values);
+    foreach (values[link])
+      check("lock", values[link][2:0] == 3'b010,
+            $sformatf("STATUS of link %0d reads %h with the PHY sending zeros on the test clock",
+                      link, values[link]));
+    ring_read(1, PAIR_RS_CORR, value);
+    check("counters", value >= corrected,
+          $sformatf("RS_CORR of link 0 reads %0d on the test clock, %0d before", value,
+                    corrected));
+    ring_read(0, TOP_EVENTS, value);
+    check("registers", value >= events,
+          $sformatf("EVENTS reads %0d on the test clock, %0d before", value, events));
+
     ring_write(0, TOP_CLEAR, 1);
     for (int pair = 0; pair < 4; pair++)
       ring_write(pair + 1, PAIR_CLEAR, 1);
@@ -1240,6 +1314,7 @@ module daq_top_tb;
     check("registers", value == 0,
           $sformatf("EVENTS reads %0d after CLEAR on the test clock", value));
     check_counters_cleared("after CLEAR on the test clock");
+    test_transmit_reset();
   endtask
 
   task automatic run_ring();
