@@ -890,8 +890,10 @@ estimates.
 10 Margins and open items
 =========================
 
-No item is open. Flat timing of release 1.1's layout across both levels
-passes in every mode at both corners. The worst slack of each mode and
+No timing item is open. Two reset-domain crossings stay, because the
+interface requires their signals to clear at once (section 13). Flat timing
+of release 1.1's layout across both levels passes in every mode at both
+corners. The worst slack of each mode and
 corner is given below, in ns (layout of run R19 timed flat). Setup in mode
 full at the slow corner is set by the SRAM read into
 ``u_link_a.u_buffer.read_data[35]`` of the partitions. Hold at the fast

@@ -364,8 +364,8 @@ Address Name           Type  Reset      Content
 ======= ============== ===== ========== ======================================
 
 The counters of the partition are 16 bits wide and saturating. A rate
-change may add one count to ``HDR_ERR_x``, ``RS_CORR_x`` and
-``RS_UNCORR_x``, for the frame that the word clock's switch cuts.
+change may add the counts of one frame to ``HDR_ERR_x``, ``RS_CORR_x`` and
+``RS_UNCORR_x``: the frame that the word clock's switch cuts.
 
 6.4 Top registers
 -----------------

@@ -261,14 +261,14 @@ fourth miss. When none survives, the next window starts with all its
 candidates alive (wrapping to window 0). A candidate with 16 consecutive
 matches locks the search (the lowest such offset wins).
 
-After the search locks at offset o, the aligner raises ``phy_bitslip`` for
-o mod 32 consecutive word cycles, waits four word cycles, sets the gearbox's
+After the search locks at offset o, the aligner raises ``phy_bitslip`` for o
+mod 32 consecutive word cycles, waits four word cycles, sets the gearbox's
 word phase to o div 32 and confirms the header at bit 31 of that word for 4
 frames. Any confirm miss restarts the search at window 0. While locked, a
 header miss counts as a header error, and 4 consecutive misses unlock the
-link and restart the search. A rate change restarts every link's search,
-and may add one count to ``HDR_ERR_x``, ``RS_CORR_x`` and ``RS_UNCORR_x``,
-for the frame that the word clock's switch cuts.
+link and restart the search. A rate change restarts every link's search, and
+may add the counts of one frame to ``HDR_ERR_x``, ``RS_CORR_x`` and
+``RS_UNCORR_x``: the frame that the word clock's switch cuts.
 
 PHY bitslip contract. While ``phy_bitslip`` is high at a word-clock edge,
 the PHY moves its word boundary one bit later in the stream (the skipped bit
