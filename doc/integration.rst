@@ -647,7 +647,12 @@ daq_top   ``u_reset_word_chip`` 10      2      3
 ========= ===================== ======= ====== =========
 
 Release 1.2 adds the 4 history flops to the partition's core tree, on 4 new
-``sg13g2_buf_4`` leaves fed from the level above (run R22).
+``sg13g2_buf_4`` leaves fed from the level above (run R22). Release 1.4
+adds the partition's ``u_reset_word_chip``, 546 loads through 81 buffers in
+4 levels, for the aligners' registers that the core samples, and its
+``u_reset_word`` keeps 586 loads. At its top ``u_reset_core_chip`` has 45
+loads and ``u_reset_tx_chip`` 264, and ``u_reset_tx`` 49 (run R31, flow
+reports).
 
 Recovery and removal at the reset pins are met in every mode at both
 corners. The worst slack of each level is given below, recovery at the slow
@@ -1162,3 +1167,85 @@ What changes for the chip:
   function at the ports is release 1.2's (check-lockstep, every port in
   every bench run).
 * Spare cells, for metal-only changes after release (section 11).
+
+13 Release 1.4 beside release 1.3
+=================================
+
+Release 1.4 keeps release 1.3's outline, pins, ports, modes and
+constraints at the chip's side, and repairs three faults of its RTL. Both
+levels are laid out anew. Its figures, from its build and sign-off from a
+clean checkout in run R31, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (R28)
+     - Release 1.4 (R31)
+   * - power in the workload run, typical corner
+     - 175.1 mW, partition 36.04 mW
+     - 180.1 mW, partition 37.34 mW
+   * - cell area, spare cells included
+     - 449,596 um2, partition 364,433 um2
+     - 455,746 um2, partition 370,014 um2
+   * - cells at first synthesis
+     - 66,668
+     - 67,869
+   * - setup and hold slack, top at sign-off
+     - +0.367 and +0.084 ns
+     - +0.326 and +0.046 ns
+   * - setup and hold slack, partition at sign-off
+     - +0.130 and +0.069 ns
+     - +0.065 and +0.043 ns
+   * - flat timing, worst setup (full, slow)
+     - +0.100 ns
+     - +0.021 ns
+   * - flat timing, worst hold (full, half, shift, fast)
+     - +0.041, +0.047, +0.010 ns
+     - +0.019, +0.019, +0.001 ns
+   * - insertion delay (flat, full and half, slow)
+     - 4.204 and 4.260 ns
+     - 4.372 and 4.424 ns
+   * - latency of the PHY-facing registers (flat, slow)
+     - 3.528 to 3.654 ns
+     - 3.328 to 3.632 ns
+   * - arrival spread at each partition's clock pins
+     - 0.083 ns
+     - 0.077 ns
+   * - recovery at the reset pins, partition (full, slow)
+     - +0.692 ns
+     - +0.237 ns
+   * - relock after a rate change (netlist, worst link)
+     - 43.2 BX
+     - 44.2 BX
+   * - static IR drop on VDD
+     - 0.220% (top), 0.244% (partition)
+     - 0.212% (top), 0.140% (partition)
+
+What changes for the chip:
+
+* ``LATENCY_x`` loads. A read is judged with the latency that gave its
+  address, so an L1A near a ``LATENCY_x`` load after a break no longer
+  reads a stale entry as valid (Charlock-DAQ link receiver: specification,
+  section 3.7).
+* Header search after a restart. The first block checked after a reset or
+  a rate change holds only words received since then, so a link locks at
+  the lowest offset that matches and relocks no later than its window
+  order allows. Each lock after a restart comes one block later than in
+  release 1.3.
+* Word reset. The transfer register that the core samples no longer
+  clears asynchronously. A lone reset of the word, core or transmit domain
+  reaches the registers that another domain samples two clock edges after
+  its input falls, and they leave reset one edge after the rest of their
+  domain. The ports keep their reset behaviour: ``phy_bitslip``,
+  ``ro_valid``, ``fc_busy`` and ``phy_tx_data`` change at once (interface,
+  section 8). L1As queued before the second core edge after the core
+  leaves reset build no event, one core cycle later than in release 1.3.
+* Reset-domain crossings that remain. The fast-command word and
+  ``ro_valid`` must clear at once and are taken by the L1A queue and the
+  rate control, which run on through the reset, so their first register
+  may see them change at its edge (section 10).
+* Clocks. The partition's four SRAMs are clocked 0.63 to 0.84 ns ahead of
+  its registers, and the top delivers the partition's clock pins within the
+  spreads of run R30 (``constraints/link_pair/delivered_clocks.tcl``).

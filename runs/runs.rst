@@ -60,6 +60,10 @@ R28    fdd0a83    link_pair sign-off       +0.130   0      +0.069   0        0  
 R28    fdd0a83    daq_top   sign-off       +0.367   0      +0.084   0        0     7.482
 R29    fdd0a83    link_pair release        +0.130   0      +0.069   0        0     1.324
 R29    fdd0a83    daq_top   release        +0.367   0      +0.084   0        0     7.482
+R30    8e156bd    link_pair slack          +0.065   0      +0.043   0        -     1.324
+R30    8e156bd    daq_top   slack          +0.326   0      +0.046   0        -     7.482
+R31    c25981a    link_pair sign-off       +0.065   0      +0.043   0        0     1.324
+R31    c25981a    daq_top   sign-off       +0.326   0      +0.046   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
 The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R24 give sign-off's
@@ -90,4 +94,8 @@ build; the partition's row is its whole sign-off, the top's its slack and
 electrical checks alone. R28 built release 1.3's commit from a clean
 checkout and signed both levels off whole (SIGNOFF OPEN at both). R29 ran
 the release bars on R28's build, which fail at both levels on the
-partition's open mutant score.
+partition's open mutant score. R30 laid out release 1.4's repaired RTL on
+the working build, with sign-off's slack, clocks and electrical checks and
+the own checks; R31 built release 1.4's commit from a clean checkout and
+signed both levels off whole (SIGNOFF OPEN at both), with the same layouts
+byte for byte.
