@@ -83,12 +83,12 @@ module frame_aligner
   assign rate_change = (half_rate != half_rate_previous);
   assign block_end   = (block_word == (half_rate ? 2'd1 : 2'd3));
 
-  // The capture, gearbox and transfer registers are what the core domain
-  // takes. They leave a word reset on clocked_rst_n, two word edges after
-  // rst_n, so that the reset of the rest of the aligner has reached every
-  // flop before they change, and the core never sees a partly cleared
-  // frame. The history needs no clear, as the search waits for a whole
-  // block of new words, so only power-up clears it.
+  // The gearbox and transfer registers, from which the core domain takes
+  // each frame, clear on clocked_rst_n, two word edges after rst_n falls,
+  // once the reset of the rest of the aligner has reached every flop, so
+  // the core never sees a partly cleared frame. The capture and history
+  // registers need no clear, as the search waits for a whole block of new
+  // words, so only power-up clears them.
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       capture <= '0;
