@@ -13,7 +13,6 @@ module bx_markers (
   output logic       bx_core,
   output logic [8:0] bx_count,
   output logic       core_measured,
-  output logic       core_half,
   output logic       core_bx_seen
 );
 
@@ -43,6 +42,7 @@ module bx_markers (
   // Core domain
   // ---------------------------------------------------------------------------
 
+  /* verilator lint_off PINCONNECTEMPTY */
   top_bx_phase #(
     .FULL_CYCLES (3)
   ) u_core_phase (
@@ -50,11 +50,12 @@ module bx_markers (
     .rst_n     (rst_core_n),
     .bx_toggle (bx_count_next[0]),
     .measured  (core_measured),
-    .half      (core_half),
+    .half      (),
     .bx_seen   (core_bx_seen),
     .last_next (core_last_next),
     .last      (bx_core)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The count of the coming BX loads with the marker, straight from the
   // transmit register, which has held it since the boundary. The gate also

@@ -74,7 +74,6 @@ module daq_top (
   logic          bx_core;
   logic [8:0]    bx_count;
   logic          core_measured;
-  logic          core_half;
   logic          core_bx_seen;
 
   logic [1023:0] rd_data;
@@ -265,7 +264,6 @@ module daq_top (
     .bx_core       (bx_core),
     .bx_count      (bx_count),
     .core_measured (core_measured),
-    .core_half     (core_half),
     .core_bx_seen  (core_bx_seen)
   );
 
@@ -403,7 +401,7 @@ module daq_top (
     .scan_en             (scan_en),
     .core_bx_seen        (core_bx_seen),
     .core_measured       (core_measured),
-    .core_half           (core_half),
+    .core_half           (ro_rate_half),   // the markers' measured rate is wrong after a transmit reset
     .switching           (rate_switching),
     .bx_count_next       (bx_count_next),
     .queue_write_pointer (queue_write_pointer),

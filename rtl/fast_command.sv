@@ -51,6 +51,12 @@ module fast_command
   logic [1:0]  read_index;
   logic        queue_full;
   logic        drop_pending;
+  logic        l1a_taken;
+  logic        ec0_taken;
+  logic        bc0_taken;
+  logic [8:0]  taken_capture;
+  logic [23:0] taken_count;
+  logic [11:0] taken_bx;
   logic [8:0]  queue_capture [QUEUE_DEPTH];
   logic [23:0] queue_event [QUEUE_DEPTH];
   logic [11:0] queue_bx [QUEUE_DEPTH];
@@ -191,12 +197,34 @@ module fast_command
   assign read_index  = queue_read_pointer[1:0];
   assign queue_full  = queue_aligned && (queue_write_pointer - queue_read_pointer) == 3'(QUEUE_DEPTH);
 
+  // A transmit reset clears the command registers at once, so at the BX end
+  // each command is decided by one register alone, and the queue writes one
+  // edge later from these copies. Several registers taking the decode
+  // directly could each see a different side of the clear.
+  always_ff @(posedge clk or negedge queue_rst_n) begin
+    if (!queue_rst_n) begin
+      l1a_taken     <= 1'b0;
+      ec0_taken     <= 1'b0;
+      bc0_taken     <= 1'b0;
+      taken_capture <= 9'd0;
+      taken_count   <= 24'd0;
+      taken_bx      <= 12'd0;
+    end else begin
+      l1a_taken     <= number_load;
+      ec0_taken     <= command_ec0;
+      bc0_taken     <= command_bc0;
+      taken_capture <= bx_count_next + 9'(READ_DELAY_BX);
+      taken_count   <= event_count;
+      taken_bx      <= bx_number;
+    end
+  end
+
   always_ff @(posedge clk or negedge queue_rst_n) begin
     if (!queue_rst_n) begin
       queue_write_pointer <= 3'd0;
       queue_dropped       <= 3'd0;
       drop_pending        <= 1'b0;
-    end else if (number_load) begin
+    end else if (l1a_taken) begin
       if (queue_full) begin
         queue_dropped <= queue_dropped + 3'd1;
         drop_pending  <= 1'b1;
@@ -212,7 +240,7 @@ module fast_command
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (!queue_rst_n || (number_load && write_index == 2'(entry))),
+      .enable    (!queue_rst_n || (l1a_taken && write_index == 2'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[entry])
     );
@@ -224,16 +252,16 @@ module fast_command
         queue_bx[entry]      <= 12'd0;
         queue_lost[entry]    <= 1'b0;
       end else if (!queue_full) begin
-        queue_capture[entry] <= bx_count_next + 9'(READ_DELAY_BX);
-        queue_event[entry]   <= event_base;
-        queue_bx[entry]      <= bx_number_next;
+        queue_capture[entry] <= taken_capture;
+        queue_event[entry]   <= ec0_taken ? 24'd0 : taken_count;
+        queue_bx[entry]      <= bc0_taken ? 12'd0 : taken_bx + 12'd1;
         queue_lost[entry]    <= drop_pending;
       end
     end
   end
 
   // The core reads the head straight from these registers, which change
-  // only at BX boundaries
+  // only half a BX after a boundary
   assign head_capture = queue_capture[read_index];
   assign head_event   = queue_event[read_index];
   assign head_bx      = queue_bx[read_index];

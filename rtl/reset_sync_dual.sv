@@ -17,14 +17,17 @@ module reset_sync_dual (
   logic sync_held;
   logic clocked;
 
-  // Asserted at once, released on the second edge
+  // Asserted at once, released on the second edge. The release also waits
+  // for an edge at which the clocked output is low, because a pulse with no
+  // edge inside it would otherwise leave the clocked clears one edge behind
+  // the rest of the domain.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       meta <= 1'b0;
       sync <= 1'b0;
     end else begin
       meta <= 1'b1;
-      sync <= meta;
+      sync <= meta && (sync || !clocked);
     end
   end
 

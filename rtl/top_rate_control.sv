@@ -30,6 +30,7 @@ module top_rate_control (
   logic       full_on;
   logic       half_on;
   logic       switched;
+  logic       drained;
   logic       switch_now;
   logic       switch_clk;
   logic [8:0] switch_bx;
@@ -77,7 +78,18 @@ module top_rate_control (
   // least 8 BX for its own mux. The BX count is reloaded from the transmit
   // domain at every marker, so it catches up once the new clock runs.
   assign switch_age = bx_count - switch_bx;
-  assign switch_now = (state == DRAIN) && (rate_half_sync != core_rate_half) && !ro_valid;
+  assign switch_now = (state == DRAIN) && (rate_half_sync != core_rate_half) && drained;
+
+  // A core reset clears ro_valid at once while this block runs on, so only
+  // drained samples it, and the state, the select and the switch gate follow
+  // drained one edge later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= (state == DRAIN) && !ro_valid;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,7 +108,7 @@ module top_rate_control (
           if (rate_half_sync == core_rate_half) begin
             state <= RUN;
             pause <= 1'b0;
-          end else if (!ro_valid) begin
+          end else if (drained) begin
             state          <= SWITCH;
             core_rate_half <= rate_half_sync;
           end
