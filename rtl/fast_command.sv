@@ -51,6 +51,9 @@ module fast_command
   logic [1:0]  read_index;
   logic        queue_full;
   logic        drop_pending;
+  logic [2:0]  command_copy;
+  logic        word_taken;
+  logic [2:0]  taken_commands;
   logic        l1a_taken;
   logic        ec0_taken;
   logic        bc0_taken;
@@ -198,26 +201,37 @@ module fast_command
   assign queue_full  = queue_aligned && (queue_write_pointer - queue_read_pointer) == 3'(QUEUE_DEPTH);
 
   // A transmit reset clears the command registers at once, so at the BX end
-  // each command is decided by one register alone, and the queue writes one
-  // edge later from these copies. Several registers taking the decode
-  // directly could each see a different side of the clear.
+  // word_taken alone decides whether the word counts, and the queue writes
+  // one edge later from copies that the reset leaves alone. Several
+  // registers taking the decode directly could each see a different side
+  // of the clear, and the word would be taken in part.
   always_ff @(posedge clk or negedge queue_rst_n) begin
     if (!queue_rst_n) begin
-      l1a_taken     <= 1'b0;
-      ec0_taken     <= 1'b0;
-      bc0_taken     <= 1'b0;
-      taken_capture <= 9'd0;
-      taken_count   <= 24'd0;
-      taken_bx      <= 12'd0;
+      command_copy <= 3'd0;
     end else begin
-      l1a_taken     <= number_load;
-      ec0_taken     <= command_ec0;
-      bc0_taken     <= command_bc0;
-      taken_capture <= bx_count_next + 9'(READ_DELAY_BX);
-      taken_count   <= event_count;
-      taken_bx      <= bx_number;
+      command_copy <= fc_data[15:13];
     end
   end
+
+  always_ff @(posedge clk or negedge queue_rst_n) begin
+    if (!queue_rst_n) begin
+      word_taken     <= 1'b0;
+      taken_commands <= 3'd0;
+      taken_capture  <= 9'd0;
+      taken_count    <= 24'd0;
+      taken_bx       <= 12'd0;
+    end else begin
+      word_taken     <= fc_strobe_sampled;
+      taken_commands <= command_copy;
+      taken_capture  <= bx_count_next + 9'(READ_DELAY_BX);
+      taken_count    <= event_count;
+      taken_bx       <= bx_number;
+    end
+  end
+
+  assign l1a_taken = word_taken && taken_commands[2];
+  assign bc0_taken = word_taken && taken_commands[1];
+  assign ec0_taken = word_taken && taken_commands[0];
 
   always_ff @(posedge clk or negedge queue_rst_n) begin
     if (!queue_rst_n) begin
