@@ -142,7 +142,9 @@ proc chain_cells {pin} {
         if {![regexp {^sg13g2_(dlygate|buf_)} $master] || [llength [get_pins -of_objects $net]] != 2} {
             break
         }
-        if {[string match sg13g2_dlygate* $master]} {
+        # Scan lockup delays are kept as placed
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {[string match sg13g2_dlygate* $master] && $inst ne "NULL" && ![$inst isDoNotTouch]} {
             lappend cells $cell
         }
         set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
