@@ -303,7 +303,7 @@ check-reset-crossings-bad: $(BUILD)/link_pair/synth.v $(BUILD)/daq_top/synth.v
 	{ $(call reset_crossings_run,$(reset_crossings_bad) $(BUILD)/daq_top/synth.v,$(reset_crossings_dir)/bad.rpt,/dev/null); } \
 	    > $(reset_crossings_dir)/bad_items.rpt; \
 	checks/expect_failures.sh $$failed $(reset_crossings_dir)/bad.rpt \
-	    "u_pair*.u_link_a.u_aligner.transfer_toggle (word) -> core"
+	    "u_pair*.u_link_a.u_aligner (word) -> core"
 
 # ---------------------------------------------------------------------------
 # Own checks

@@ -7,8 +7,13 @@
 # or through a synchronous clear from a clocked synchronizer output, which
 # takes precedence. The chip synchronizers, held only while every reset
 # input is low, form no lone domain. A crossing is a register cleared at
-# once by a lone reset whose output another domain's register samples,
-# other than at a synchronizer's first stage or a listed held crossing.
+# once by a lone reset whose output another domain's register or clock
+# gate samples, other than at a synchronizer's first stage or a listed held
+# crossing. The crossings out of one module instance pass where exactly
+# one register of the other domain samples them all, since the clear may
+# reach that register on either side of an edge and every other register
+# follows that one decision. Two samplers, such as the bits of one word,
+# may take the edge differently.
 
 set report [open $::env(CHECK_REPORT) w]
 set failures 0
@@ -87,6 +92,10 @@ proc item {name figure status} {
 
 proc is_register {cell} {
     string match {sg13g2_*df*} [get_property $cell ref_name]
+}
+
+proc is_clock_gate {cell} {
+    string match {sg13g2_*lgcp*} [get_property $cell ref_name]
 }
 
 proc net_driver {pin} {
@@ -168,6 +177,22 @@ proc register_domain {cell} {
     return [list $async_domain $domain]
 }
 
+# A clock gate belongs to the domain of the registers that it clocks
+proc gate_domain {cell} {
+    set name [get_full_name $cell]
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name/GCLK]]
+    if {$net eq ""} {
+        return none
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[is_register $load_cell]} {
+            return [lindex [register_domain $load_cell] 1]
+        }
+    }
+    return none
+}
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
@@ -190,18 +215,28 @@ proc is_qualified {source sink} {
 }
 
 set crossings [dict create]
+set samplers [dict create]
 set registers 0
+set gates 0
 foreach cell [get_cells -hierarchical *] {
-    if {![is_register $cell]} {
+    if {[is_register $cell]} {
+        incr registers
+        set data [get_pins -quiet [get_full_name $cell]/D]
+    } elseif {[is_clock_gate $cell]} {
+        incr gates
+        set data [get_pins -quiet [get_full_name $cell]/GATE]
+    } else {
         continue
     }
-    incr registers
     set sink [plain_name [get_full_name $cell]]
-    set data [get_pins -quiet [get_full_name $cell]/D]
     if {$data eq "" || [dict exists $first_stages $sink] || [string match *u_reset_* $sink]} {
         continue
     }
-    set sink_domain [lindex [register_domain $cell] 1]
+    if {[is_register $cell]} {
+        set sink_domain [lindex [register_domain $cell] 1]
+    } else {
+        set sink_domain [gate_domain $cell]
+    }
     foreach start [get_fanin -to $data -startpoints_only -flat] {
         if {[$start is_top_level_port]} {
             continue
@@ -221,11 +256,14 @@ foreach cell [get_cells -hierarchical *] {
         if {[is_qualified $source $sink]} {
             continue
         }
-        dict lappend crossings "[group_name $source] ($source_domain) -> $sink_domain" $sink
+        set instance [join [lrange [split $source .] 0 end-1] .]
+        dict lappend crossings "[group_name $instance] ($source_domain) -> $sink_domain" $source
+        dict lappend samplers "$instance -> $sink_domain" $sink
     }
 }
 
 item "registers read" "$registers" [expr {$registers > 0 ? "PASS" : "FAIL"}]
+item "clock gates read" "$gates" [expr {$gates > 0 ? "PASS" : "FAIL"}]
 
 # A clocked output changes only at edges but may glitch after one, so it
 # must never reach an asynchronous pin
@@ -238,10 +276,20 @@ set first [expr {$count ? ", first [lindex [dict keys $unknown_sources] 0]: [lin
 item "asynchronous pins of unknown source" "$count registers$first" [expr {$count == 0 ? "PASS" : "FAIL"}]
 
 item "crossings found" "[dict size $crossings] groups" PASS
-dict for {group sinks} $crossings {
-    set sinks [lsort -unique $sinks]
+dict for {group sources} $crossings {
+    set sink_domain [lindex $group end]
+    set sources [lsort -unique $sources]
+    set most 0
+    set sinks {}
+    foreach instance [lsort -unique [lmap source $sources {join [lrange [split $source .] 0 end-1] .}]] {
+        set own [lsort -unique [dict get $samplers "$instance -> $sink_domain"]]
+        set most [expr {max($most, [llength $own])}]
+        set sinks [concat $sinks $own]
+    }
+    set source_groups [lsort -unique [lmap source $sources {group_name [lindex [split $source .] end]}]]
     set sink_groups [lsort -unique [lmap sink $sinks {group_name $sink}]]
-    item $group "[llength $sinks] registers: [join $sink_groups {, }]" FAIL
+    set figure "[join $source_groups {, }] to $most samplers an instance: [join $sink_groups {, }]"
+    item $group $figure [expr {$most == 1 ? "PASS" : "FAIL"}]
 }
 
 close $report
