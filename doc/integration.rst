@@ -549,7 +549,9 @@ the pause of step 2 to step 5.
 
 ``rst_word_n``, ``rst_core_n``, ``rst_tx_n`` and ``rst_ring_n`` are
 asynchronous, active low and synchronized in each level. A domain leaves
-reset at the second rising edge of its clock after its reset input rises.
+reset at the second rising edge of its clock after its reset input rises,
+and the word, core and transmit domains no earlier than the third after it
+falls.
 While all four are low, the rate muxes hold both of their enables off and
 the word and core clocks stand still. They start a few cycles of their
 input clocks after the first reset rises. Even a moment with all four low
@@ -571,8 +573,8 @@ uses.
    the other domains run, and ``fc_busy`` falls.
 #. Release ``rst_word_n``. Every link starts its header search.
 #. Release ``rst_core_n`` before the trigger sends the first L1A, because
-   L1As that wait in the L1A queue when the core leaves reset build no
-   event.
+   L1As queued before the second core edge after the core leaves reset
+   build no event (an L1A of BX n is queued in the middle of BX n+1).
 
 6.2 Reset of one domain alone
 -----------------------------

@@ -212,7 +212,9 @@ on ``ro_data`` do not count. ``fc_busy`` follows the word count and the
 capture entries within 2 BX. The guarantee holds for a ``BUSY_LEVEL`` of 916
 or less. ``fc_busy`` does not block an L1A. Every L1A that arrives outside a
 transmit or core reset is either captured or counted as lost. An L1A whose
-word a transmit reset cuts counts as arriving in the reset (section 8).
+word a transmit reset cuts counts as arriving in the reset (section 8). An
+L1A queued in the window that section 8 gives after a core reset counts as
+arriving in the reset.
 
 An L1A that finds both capture entries taken is lost. It builds no event,
 ``L1A_LOST`` counts it, its event number is used up, and the next event
@@ -244,8 +246,9 @@ Events are sent whole and in the order of their L1As, 18 words each, with
 sustains one event per 18 core cycles.
 
 With the stream idle and ``ro_ready`` high, word 0 of the event of an L1A in
-BX n is on ``ro_data`` 13 2/3 BX after the start of BX n at full rate and
-18 1/2 BX at half rate. The capture is made at core phase 1 of BX n+4, and
+BX n is taken at the core edge 13 2/3 BX after the start of BX n at full
+rate and 18 1/2 BX at half rate, and is on ``ro_data`` from the edge before.
+The capture is made at core phase 1 of BX n+4, and
 28 core cycles follow for the 18-cycle build and the derandomizer's read
 into the 4-word output buffer.
 
@@ -427,7 +430,9 @@ until rewritten.
 
 Each of the four resets acts on its own domain in both levels. A domain
 leaves reset at the second rising edge of its clock after its reset input
-rises. No port accepts a transfer while the logic behind it is in reset. A
+rises, and the word, core and transmit domains no earlier than the third
+after it falls, so a pulse with no rising edge inside it ends one edge
+later. No port accepts a transfer while the logic behind it is in reset. A
 transfer presented before the domain has left reset is ignored whole, even
 where it continues after that edge (a fast-command word, a ring packet). A
 ring node takes a packet only after it has seen an idle cycle out of reset.
@@ -452,9 +457,10 @@ The outcome of each reset alone is given below.
    * - core
      - ``ro_valid`` is low and ``ro_ready`` is ignored. The capture queue,
        builder, derandomizer and stream are emptied and the events in them
-       are lost. An L1A queued before the second core edge after the core
-       leaves reset and not yet captured builds no event, is not counted as
-       lost and uses up its event number.
+       are lost. An L1A of BX n is queued in the middle of BX n+1. One
+       queued before the second core edge after the core leaves reset and
+       not yet captured builds no event, is not counted as lost and uses up
+       its event number.
      - Entries read as invalid until rewritten. With ``rst_core_n``
        rising in BX t, the first valid entry is that of BX t+2 at full
        rate (t+3 if it rises in core phase 1 or 2) and of BX t+2 or t+3 at

@@ -502,7 +502,8 @@ as eight bytes from bits [7:0] upwards. The CRC of the ASCII bytes
 -----------------------------------
 
 Every L1A first enters the L1A queue (four entries) in the transmit
-domain, with its BX number, its event number and the BX of its read. The
+domain, with its BX number, its event number and the BX of its read, in the
+middle of BX n+1 for an L1A of BX n. The
 core takes the head in the bx_seen cycle (phase 1) of BX n+4, and the
 capture queue (two entries) then takes the eight ``rd_data`` slices, the BX
 number and the event number. The builder writes an event into
@@ -552,7 +553,8 @@ that time. A change runs in this order:
    ``ro_data`` stays valid until it transfers, and ``ro_valid`` then stays
    low.
 3. The core mux select and ``ro_rate_half`` change together, on the old
-   core clock.
+   core clock, one core edge after the core sees ``ro_valid`` low. Word 0
+   bit 11 of an event is this select at the capture.
 4. The core mux switches about 2 BX after step 3. The core clock stops for
    up to half an old period plus three new periods, which is 42 ns
    (1.7 BX) on the way to half rate.
@@ -671,7 +673,8 @@ or the new value, and every later L1A uses the new one.
 
 Each domain has an asynchronous active-low reset, synchronized in every
 level, bypassed by ``test_mode``. A domain leaves reset at the second rising
-edge of its clock after its reset input rises. No port accepts a transfer
+edge of its clock after its reset input rises, and the word, core and
+transmit domains no earlier than the third after it falls. No port accepts a transfer
 while the logic behind it is in reset, and a transfer presented earlier is
 ignored whole. In particular a ring node leaving reset waits for an idle
 cycle before it takes a packet, so a packet already under way is dropped
@@ -715,7 +718,10 @@ other domain can take it between the arrivals of the clear at its bits. Such
 registers take the clocked output of their domain's synchronizer as a
 synchronous clear. It falls two clock edges after the reset input, once the
 rest of the domain is cleared, and rises one edge after the domain leaves
-reset. They clear at once only while every reset input is low, when every
+reset. The synchronizer releases the domain only at an edge at which the
+clocked output is low, so these registers are cleared by the edge at which
+the domain leaves reset, also after a pulse with no clock edge inside it,
+which therefore ends one edge later. They clear at once only while every reset input is low, when every
 domain is in reset. In the partition these are the aligners' gearbox and
 transfer registers, the open-frame flag and the lock offset, from which the
 core takes each frame. The frame's valid flag still clears at once, because
@@ -727,8 +733,13 @@ clear only while every reset input is low. At the top they are
 domains and the L1A queue, and the queue's read pointer and the busy flag,
 read by the transmit domain. Two signals that must clear at once are sampled
 by a domain that runs on: the fast-command word, which the L1A queue takes,
-and ``ro_valid``, which the rate control takes. The edge of those registers
-at the reset's arrival may see them change.
+and ``ro_valid``, which the rate control takes. One register alone samples
+each, so that a clear arriving at its edge gives one decision. For the L1A
+queue it samples the strobe at the BX end, the command bits come from a
+copy of ``fc_data`` that the transmit reset leaves alone, and the queue
+writes one transmit edge later, so a word at the reset is taken whole or
+not at all. In the rate control it takes ``ro_valid`` low in the drain
+state, and the select changes one core edge later.
 
 9 Partition interface timing
 ============================
