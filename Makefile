@@ -99,13 +99,16 @@ OWN_CHECKS            = $(OWN_CHECKS_LIST) check-scan-link_pair check-scan-daq_t
 
 # Every stage has a stamp of its inputs' contents (flow/stamp.sh) and runs
 # again only when that stamp changes. A layout stage starts from the saved
-# database of the stage before it.
+# database of the stage before it. The partition's delivered clocks come
+# from the routed top and serve its sign-off alone, so no layout stage or
+# view reads them, and the top's layout does not feed back into its own
+# inputs.
 define level_rules
 
 $(1)_dir        := $(BUILD)/$(1)
 $(1)_sdc        := constraints/$(1)/flow.sdc
 $(1)_full_sdc   := constraints/$(1)/full.sdc
-$(1)_sdc_files   = $$(wildcard constraints/$(1)/*.tcl) $$($(1)_sdc)
+$(1)_sdc_files   = $$(filter-out %/delivered_clocks.tcl,$$(wildcard constraints/$(1)/*.tcl)) $$($(1)_sdc)
 $(1)_setup      := flow/$(1)/setup.tcl
 $(1)_libs       := $(foreach corner,$(CORNERS),$(MACRO_LIBS_$(1)_$(corner)))
 
@@ -176,7 +179,7 @@ $$($(1)_dir)/placed.odb $$($(1)_dir)/placed.def $$($(1)_dir)/placed_count.rpt $$
 
 # Timing in mode full
 $$($(1)_dir)/timing.stamp: FORCE $$($(1)_dir)/placed.odb
-	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/placed.odb $$(wildcard constraints/$(1)/*) \
+	@flow/stamp.sh $$@ "$(PNR)" $$($(1)_dir)/placed.odb $$($(1)_sdc_files) \
 	    flow/timing.tcl $(FLOW_LIB)
 
 $$($(1)_dir)/timing.rpt: $$($(1)_dir)/timing.stamp $$($(1)_dir)/placed.odb
@@ -376,7 +379,7 @@ bench-sources: $(BENCH_DIR)/applied.txt
 # Each corner's Liberty is written in a session of its own, from the routed
 # partition
 $(BUILD)/link_pair/abstract.stamp: FORCE $(BUILD)/link_pair/final.odb $(RCX_FILES)
-	@flow/stamp.sh $@ "$(PNR) $(CORNERS)" $(BUILD)/link_pair/final.odb $(wildcard constraints/link_pair/*) \
+	@flow/stamp.sh $@ "$(PNR) $(CORNERS)" $(BUILD)/link_pair/final.odb $(link_pair_sdc_files) \
 	    flow/abstract.tcl $(FLOW_LIB) $(link_pair_libs) $(RCX_FILES)
 
 $(PARTITION_VIEWS) &: $(BUILD)/link_pair/abstract.stamp $(BUILD)/link_pair/final.odb

@@ -6,7 +6,7 @@ include tools/equiv.mk
 
 BUILD ?= build
 
-.PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations report-transfer-endpoints delivered-clocks clock-budgets check-delivered-clocks check-delivered-clocks-bad \
+.PHONY: ci-checks equiv-link_pair equiv-bad check-floorplan-bad report-clock-relations report-transfer-endpoints delivered-clocks transfer-spreads clock-budgets check-delivered-clocks check-delivered-clocks-bad \
     check-floorplan-link_pair check-floorplan-daq_top \
     report-clock-relations-link_pair report-clock-relations-daq_top \
     own-checks check-flat-timing check-clocks check-utilization check-reset-x check-reset-crossings \
@@ -385,6 +385,12 @@ $(delivered_dir)/%.txt: $(BUILD)/daq_top/final_timing.rpt flow/delivered_clocks.
 delivered-clocks: $(delivered_arrivals)
 	@test -n "$(RUN)" || { echo "RUN names the layout, for example RUN=\"run R18\""; exit 1; }
 	@python3 flow/delivered_clocks.py write $(delivered_file) "$(RUN)" $(delivered_arrivals)
+
+# The figures that the partition's last routed step times its transfers
+# with, from what this top delivers
+transfer-spreads: $(delivered_arrivals)
+	@test -n "$(RUN)" || { echo "RUN names the layout, for example RUN=\"run R18\""; exit 1; }
+	@python3 flow/delivered_clocks.py write constraints/link_pair/transfer_spreads.tcl "$(RUN)" $(delivered_arrivals)
 
 # The layout's budgets, with allowances over what this top delivers
 clock-budgets: $(delivered_arrivals)

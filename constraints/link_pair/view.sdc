@@ -8,6 +8,9 @@
 set mode full
 set here [file dirname [info script]]
 
+# The top times the spreads of its own trees at the pins, so the views
+# leave them out
+set spread_sides {}
 source [file join $here clocks.tcl]
 
 # The reset bypass is held off. Left free, it gives every reset pin of the

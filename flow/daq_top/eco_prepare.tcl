@@ -24,6 +24,22 @@ for {set pass 1} {$pass <= $alignment_passes} {incr pass} {
     }
     detailed_route -output_drc $build/eco_drc.rpt
 }
+
+# Trimmed at both corners, in passes on the wires of the pass before
+for {set pass 1} {$pass <= $trim_passes} {incr pass} {
+    write_extracted_wires $build/eco_alignment.spef
+    read_spef $build/eco_alignment.spef
+    global_route -start_incremental
+    set trimmed [trim_block_clock_pins [instances_of $partition] $aligned_clock_pins $alignment_trim_cells 4]
+    puts "clock pin trim changes, pass $pass: $trimmed"
+    detailed_placement
+    global_route -end_incremental
+    if {$trimmed == 0} {
+        break
+    }
+    detailed_route -output_drc $build/eco_drc.rpt
+}
+
 foreach {port value} $latency_case {
     unset_case_analysis [get_ports $port]
 }

@@ -225,6 +225,8 @@ set aligned_clock_pins    {clk_word clk_core clk_tx}
 set alignment_cell        sg13g2_buf_4
 set alignment_stage_delay 0.15
 set alignment_passes      6
+set alignment_trim_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trim_passes           2
 
 # Arrival at the partitions' clock pins, to which their own tree latency
 # adds

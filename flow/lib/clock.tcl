@@ -313,6 +313,99 @@ proc align_block_clock_pins {blocks pins cell stage_delay} {
     return $added
 }
 
+# Early arrival at the fast corner, with two corners loaded
+proc pin_early_arrival {name} {
+    get_property [get_pins $name] arrival_min_rise
+}
+
+# The larger of the spreads of a block's clock pins at the two corners
+proc block_pin_spread {name pins} {
+    set spreads {}
+    foreach arrival {pin_late_arrival pin_early_arrival} {
+        set times [lmap pin $pins {$arrival $name/$pin}]
+        lappend spreads [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    }
+    tcl::mathfunc::max {*}$spreads
+}
+
+# A buffer stage moves a pin by 0.15 ns or more at the slow corner and by
+# less than half that at the fast one, so the pins that the alignment
+# leaves together at one corner can stand 0.08 ns apart at the other. Each
+# block then takes, one at a time, the change that leaves its pins closest
+# together at both corners: a pin's own driver, where it drives that pin
+# alone, sized to another of the given cells, or one more buffer of them
+# ahead of a pin. Inserted buffers are judged without wires and sized
+# again on the wires of the next pass. Returns the changes made.
+proc trim_block_clock_pins {blocks pins cells max_changes} {
+    set changes 0
+    foreach inst $blocks {
+        set name [$inst getName]
+        for {set step 0} {$step < $max_changes} {incr step} {
+            set before [block_pin_spread $name $pins]
+            set best {}
+            set best_spread $before
+            foreach pin $pins {
+                set net [[$inst findITerm $pin] getNet]
+                set drivers {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lappend drivers [$iterm getInst]
+                    }
+                }
+                if {[llength [$net getITerms]] == 2 && [llength $drivers] == 1} {
+                    set driver [lindex $drivers 0]
+                    set start  [[$driver getMaster] getName]
+                    if {$start in $cells} {
+                        set kept [$driver isDoNotTouch]
+                        $driver setDoNotTouch 0
+                        foreach cell $cells {
+                            if {$cell eq $start} {
+                                continue
+                            }
+                            replace_cell [$driver getName] $cell
+                            set spread [block_pin_spread $name $pins]
+                            if {$spread < $best_spread - 0.001} {
+                                set best [list size $pin $driver $cell]
+                                set best_spread $spread
+                            }
+                        }
+                        replace_cell [$driver getName] $start
+                        $driver setDoNotTouch $kept
+                    }
+                }
+                foreach cell $cells {
+                    set buffer [insert_clock_buffer [$net getName] -buffer_cell $cell -load_pins [list $name/$pin] \
+                                    -buffer_name ${name}_${pin}_trial]
+                    set spread [block_pin_spread $name $pins]
+                    unset_dont_touch $buffer
+                    remove_buffers [list [get_full_name $buffer]]
+                    if {$spread < $best_spread - 0.001} {
+                        set best [list insert $pin {} $cell]
+                        set best_spread $spread
+                    }
+                }
+            }
+            if {$best eq {}} {
+                break
+            }
+            lassign $best kind pin driver cell
+            if {$kind eq "size"} {
+                set kept [$driver isDoNotTouch]
+                $driver setDoNotTouch 0
+                replace_cell [$driver getName] $cell
+                $driver setDoNotTouch $kept
+            } else {
+                set net [[$inst findITerm $pin] getNet]
+                insert_clock_buffer [$net getName] -buffer_cell $cell -load_pins [list $name/$pin] \
+                    -buffer_name ${name}_${pin}_trim
+            }
+            puts [format "clock pins of %s: %s %s %s, spread %.3f to %.3f ns" $name $kind $pin $cell $before $best_spread]
+            incr changes
+        }
+    }
+    return $changes
+}
+
 # Sinks cut in two at the median of the longer side of their box, until
 # each group holds at most max_sinks and spans at most span um each way.
 # Sinks are {x y iterm} in database units.

@@ -106,13 +106,12 @@ puts "transfer endpoints under the hold target: [llength $endpoints], buffers ad
 # The repair before this stage pads hold without the transfers' spread. Where
 # the core tree runs later than the word tree it stacks delay cells on a
 # transfer up to its margin, and the spread then takes the setup. This last
-# step times the transfers with the spreads that the routed top delivers,
-# which sign-off uses, rather than the budgets. On an endpoint under the
-# setup margin there, each delay cell of the chain before its D pin
-# (through its buffers) is swapped for the padding buffer, the slowest
-# first, where its hold stays at the margin. Only paths inside the
-# partition change, so its views and the top stay as they are.
-source constraints/link_pair/delivered_clocks.tcl
+# step times the transfers with the spreads that a routed top delivered
+# (transfer_spreads.tcl), near those that sign-off uses, rather than the
+# budgets. On an endpoint under the setup margin there, each delay cell of
+# the chain before its D pin (through its buffers), the slowest first, is
+# swapped for a smaller one where its hold stays at the margin.
+source constraints/link_pair/transfer_spreads.tcl
 set delivered_hold {}
 foreach {mode launch capture hold setup} $delivered_spread {
     set key [list $launch $capture]
@@ -179,17 +178,31 @@ foreach pin $setup_ends {
         if {$setup >= $trim_setup_margin} {
             break
         }
+        # Each smaller cell in turn. The first that meets the setup margin
+        # with hold to spare is kept, else the one that leaves most setup.
+        # A delay cell of 0.66 ns had hold to spare but no single swap to
+        # the plain buffer, which took more hold than it had.
         set master [get_property $cell ref_name]
-        replace_cell $cell $transfer_hold_cell
-        set hold_next  [pin_slack $pin min fast]
-        set setup_next [pin_slack $pin max slow]
-        if {$hold_next < $trim_hold_margin} {
-            replace_cell $cell $master
-            continue
+        set smaller [lrange $transfer_trim_cells [expr {[lsearch $transfer_trim_cells $master] + 1}] end]
+        set chosen $master
+        foreach candidate $smaller {
+            replace_cell $cell $candidate
+            set hold_next  [pin_slack $pin min fast]
+            set setup_next [pin_slack $pin max slow]
+            if {$hold_next < $trim_hold_margin || $setup_next <= $setup} {
+                continue
+            }
+            set chosen $candidate
+            set hold   $hold_next
+            set setup  $setup_next
+            if {$setup >= $trim_setup_margin} {
+                break
+            }
         }
-        set hold  $hold_next
-        set setup $setup_next
-        incr swaps
+        replace_cell $cell $chosen
+        if {$chosen ne $master} {
+            incr swaps
+        }
     }
     incr swapped $swaps
     puts $report [format "%-56s %8.3f %8.3f %8.3f %8.3f %d" $pin $hold_before $setup_before $hold $setup $swaps]

@@ -223,6 +223,7 @@ set transfer_max_buffers 4
 # spreads: what the router's extraction and sign-off's may differ by
 set trim_setup_margin 0.03
 set trim_hold_margin  0.03
+set transfer_trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 
 # The SRAM's Liberty limits at the slow corner, on input slew and on the
 # load of an output
