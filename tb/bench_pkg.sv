@@ -496,8 +496,8 @@ package bench_pkg;
 
   // bx_count origin per transmit-reset epoch. The power-up origin is learned
   // from the first valid entry, because only its value mod 8 is visible.
-  // After a transmit reset, bx_count restarts at 0 in the BX of the first
-  // strobe that the domain takes.
+  // After a transmit reset, bx_count restarts at 0 in the BX in which the
+  // domain leaves reset.
   longint count_start[$]   = '{-64'sd1000000};
   longint count_origin[$]  = '{0};
   bit     count_known[$]   = '{1'b0};

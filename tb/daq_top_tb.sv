@@ -981,16 +981,22 @@ module daq_top_tb;
   // Word m arrives while the domain is still in reset and must be ignored
   // whole, and word m+1 is the first one taken. A short pulse falls between
   // two transmit edges, and the reset cuts the word in progress instead.
+  // With no edge inside that pulse the domain leaves reset at the third edge
+  // after the fall, at edge 1 of BX m+1, so word m+2 is the first taken.
+  // bx_count restarts in the BX in which the domain leaves reset, m+1 in
+  // both cases.
   task automatic transmit_reset(bit short_pulse);
     longint reset_bx;
     longint release_bx;
+    longint first_bx;
 
     // no L1A, BC0 or EC0 in the words that the reset cuts
     quiet_words = 1'b1;
     wait_bx(bx_now() + 4);
     if (short_pulse) begin
       release_bx = bx_now() + 2;
-      forced_word[release_bx + 1] = {3'b110, 29'(random32())};
+      forced_word[release_bx + 1] = {3'b100, 29'(random32())};
+      forced_word[release_bx + 2] = {3'b110, 29'(random32())};
       wait_bx(release_bx);
       #0.2;
     end else begin
@@ -1015,11 +1021,12 @@ module daq_top_tb;
     end
     rst_tx_n = 1'b1;
     tx_release_ps.push_back(now_ps());
+    first_bx = release_bx + (short_pulse ? 2 : 1);
     new_count_epoch(release_bx, release_bx + 1);
-    invalidate(reset_bx, release_bx + 1);
+    invalidate(reset_bx, first_bx);
     for (int link = 0; link < 8; link++)
-      allow_invalid(link, reset_bx - 4, release_bx + 4);
-    wait_bx(release_bx + 4);
+      allow_invalid(link, reset_bx - 4, first_bx + 3);
+    wait_bx(first_bx + 3);
     quiet_words = 1'b0;
   endtask
 

@@ -16,6 +16,7 @@ module fast_command_source (
 
   logic [31:0] word;
   int          edges_out_of_reset;
+  int          edges_since_fall;
   bit          busy_sample;
   int          busy_count;
   longint      last_l1a_bx;
@@ -168,6 +169,7 @@ module fast_command_source (
     fc_strobe          = 1'b0;
     word               = '0;
     edges_out_of_reset = 0;
+    edges_since_fall   = 0;
     busy_sample        = 1'b0;
     busy_count         = 0;
     last_l1a_bx        = -1000;
@@ -175,27 +177,33 @@ module fast_command_source (
     low_needed         = 0;
   end
 
-  always @(negedge rst_tx_n)
+  always @(negedge rst_tx_n) begin
     edges_out_of_reset = 0;
+    edges_since_fall   = 0;
+  end
 
   always @(negedge clk_80) begin
     busy_sample = fc_busy;
   end
 
   // The first half of word n is sampled at edge 1 of BX n, so the word is
-  // taken when two edges have passed since the reset input rose.
+  // taken when two edges have passed since the reset input rose and three
+  // since it fell. The second bound decides only for a pulse with no edge
+  // inside it.
   always @(posedge clk_80) begin
     longint bx;
     bx = bx_now();
     if (rst_tx_n && edges_out_of_reset < 1000)
       edges_out_of_reset++;
+    if (edges_since_fall < 1000)
+      edges_since_fall++;
     if (phase_now(2) == 0) begin
       if (!busy_sample)
         busy_count = 0;
       busy_run = busy_sample ? busy_run + 1 : 0;
       if (outputs_judged)
         check_busy(bx);
-      word = compose(bx, sources_armed && edges_out_of_reset >= 2);
+      word = compose(bx, sources_armed && edges_out_of_reset >= 2 && edges_since_fall >= 3);
       #1;
       fc_data   = word[31:16];
       fc_strobe = !strobe_dropped.exists(bx);
