@@ -617,6 +617,9 @@ package bench_pkg;
   // Event check
   // =========================================================================
 
+  // L1As, by BX, whose events must show every link invalid
+  bit void_event_at[longint];
+
   function automatic bit near_rate_toggle(longint bx, longint lead, longint lag);
     foreach (rate_toggle_bx[i])
       if (bx >= rate_toggle_bx[i] - lead && bx <= rate_toggle_bx[i] + lag)
@@ -751,6 +754,11 @@ package bench_pkg;
       observed = {words[1 + 2 * link][56:0], words[2 + 2 * link][56:0]};
       rd_data[link] = check_link(link, number, l1a.bx, observed);
     end
+
+    if (void_event_at.exists(l1a.bx))
+      check("events", words[0][19:12] == 8'h00,
+            $sformatf("event %0d (L1A BX %0d) has valid links %b, expected none", number,
+                      l1a.bx, words[0][19:12]));
 
     // header flags and the whole event
     bx_number = bx_number_of(l1a.bx);

@@ -1714,6 +1714,22 @@ module daq_top_tb;
     final_registers(1'b1, 1'b1, 0);
   endtask
 
+  // L1As in the two words before a transmit reset, so that their events are
+  // captured while it lasts, with every link invalid. No rate change comes
+  // near them, so word 0 bit 11 must give the core's rate.
+  task automatic transmit_reset_capture();
+    longint first_bx;
+    l1a_enable = 1'b0;
+    first_bx   = bx_now() + 2;
+    forced_word[first_bx]     = {3'b100, 29'(random32())};
+    forced_word[first_bx + 1] = {3'b100, 29'(random32())};
+    void_event_at[first_bx]     = 1'b1;
+    void_event_at[first_bx + 1] = 1'b1;
+    transmit_reset(1'b0);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1752,7 +1768,10 @@ module daq_top_tb;
     power_up();
     case (test_name)
       "full":         run_traffic(1'b0);
-      "half":         run_traffic(1'b1);
+      "half": begin
+        run_traffic(1'b1);
+        transmit_reset_capture();
+      end
       "workload":     run_workload();
       "rs_errors":    run_rs_errors();
       "backpressure": run_backpressure();
@@ -1761,7 +1780,10 @@ module daq_top_tb;
         header_restart();
       end
       "reset_core":   run_reset_core();
-      "reset_tx":     run_reset_tx();
+      "reset_tx": begin
+        run_reset_tx();
+        transmit_reset_capture();
+      end
       "reset_ring":   run_reset_ring();
       "latency":      run_latency();
       "ring":         run_ring();
