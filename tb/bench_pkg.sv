@@ -427,6 +427,7 @@ package bench_pkg;
     longint bx;
     bit     loss_allowed;
     bit     drop_allowed;
+    bit     flushed;
   } l1a_record_t;
 
   logic [31:0] fc_word_at[longint];
@@ -473,6 +474,15 @@ package bench_pkg;
 
   // L1As taken from here on may lose their event to a core reset
   bit     drop_window = 1'b0;
+
+  // A core reset empties the capture queue, builder, derandomizer and
+  // stream, so no L1A pending as it falls may build an event.
+  function automatic void flush_pending();
+    foreach (l1a_pending[i]) begin
+      l1a_pending[i].drop_allowed = 1'b1;
+      l1a_pending[i].flushed      = 1'b1;
+    end
+  endfunction
 
   // Words around a transmit reset carry no L1A, BC0 or EC0
   bit     quiet_words = 1'b0;
@@ -731,6 +741,11 @@ package bench_pkg;
       check_fail("l1a", $sformatf("event %0d matches no pending L1A", number));
       return;
     end
+    if (l1a_pending[index].flushed) begin
+      check_fail("l1a", $sformatf("event %0d (L1A BX %0d) built after a core reset flushed it",
+                                  number, l1a_pending[index].bx));
+      return;
+    end
     skipped_lost = 1'b0;
     skipped_drop = 1'b0;
     for (int i = 0; i < index; i++) begin
@@ -738,7 +753,7 @@ package bench_pkg;
         skipped_lost = 1'b1;
         lost_seen++;
       end else if (l1a_pending[i].drop_allowed) begin
-        skipped_drop = 1'b1;
+        skipped_drop |= !l1a_pending[i].flushed;
       end else begin
         check_fail("l1a", $sformatf("event %0d (L1A BX %0d) missing before event %0d",
                                     l1a_pending[i].number, l1a_pending[i].bx, number));

@@ -902,8 +902,7 @@ module daq_top_tb;
     #2.9;
     rst_core_n = 1'b0;
     reset_bx   = bx_now();
-    foreach (l1a_pending[i])
-      l1a_pending[i].drop_allowed = 1'b1;
+    flush_pending();
     drop_window       = 1'b1;
     lost_flag_free    = 1'b1;
     busy_check_enable = 1'b0;
@@ -1555,8 +1554,7 @@ module daq_top_tb;
     #2.9;
     rst_core_n = 1'b0;
     reset_bx   = bx_now();
-    foreach (l1a_pending[i])
-      l1a_pending[i].drop_allowed = 1'b1;
+    flush_pending();
     drop_window       = 1'b1;
     lost_flag_free    = 1'b1;
     busy_check_enable = 1'b0;
@@ -1714,6 +1712,71 @@ module daq_top_tb;
     final_registers(1'b1, 1'b1, 0);
   endtask
 
+  // A core reset pulse that falls 0.5 ns after the core edge of the given
+  // phase and rises before the next edge, at full rate. The domain leaves
+  // reset at the third edge after the fall. As it falls, the L1As of BX
+  // r-3 and r-2 wait in the L1A queue and the event of BX r-15 in the
+  // builder or the stream, and none of them may build an event. The L1As
+  // of BX r+3 and r+9 must. Spare L1As in front set the queue's read
+  // pointer at the fall to the given value, because a stale pointer that
+  // meets the cleared copy of the write pointer does no harm.
+  task automatic core_short_reset(int pulse_ps, int edge_phase, int pointer);
+    longint reset_bx;
+    longint release_bx;
+    longint leave_bx;
+    longint first_bx;
+    int     spare;
+    int     offsets[5];
+
+    // L1A pattern around the reset in BX reset_bx
+    l1a_enable  = 1'b0;
+    quiet_words = 1'b1;
+    spare    = ((pointer - 2 - l1a_taken) % 8 + 8) % 8;
+    first_bx = bx_now() + 4;
+    for (int i = 0; i < spare; i++)
+      forced_word[first_bx + 6 * i] = {3'b100, 29'(random32())};
+    reset_bx = first_bx + 6 * spare + 15;
+    offsets  = '{-15, -3, -2, 3, 9};
+    foreach (offsets[i])
+      forced_word[reset_bx + offsets[i]] = {3'b100, 29'(random32())};
+
+    // the event of BX r-15 waits in the stream
+    wait_bx(reset_bx - 12);
+    ready_percent = 30;
+
+    wait_bx(reset_bx);
+    while (phase_now(3) != edge_phase)
+      @(posedge clk_120);
+    #0.5;
+    rst_core_n = 1'b0;
+    flush_pending();
+    busy_check_enable = 1'b0;
+    #(pulse_ps * 1ps);
+    rst_core_n = 1'b1;
+    core_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+
+    repeat (3)
+      @(posedge clk_120);
+    leave_bx = bx_now();
+    invalidate(reset_bx, release_bx + 1);
+    core_restarts.push_back(make_span(reset_bx, leave_bx + 1));
+    for (int link = 0; link < 8; link++)
+      allow_invalid(link, reset_bx - 4, leave_bx + 1);
+    ready_percent = 80;
+    wait_bx(reset_bx + 10);
+    quiet_words = 1'b0;
+  endtask
+
+  // A 3.1 ns and a 1.0 ns pulse, at two read pointers
+  task automatic core_short_resets();
+    core_short_reset(3100, 1, 3);
+    wait_bx(bx_now() + 40);
+    core_short_reset(1000, 0, 2);
+    drain();
+    final_registers(1'b0, 1'b0, 0);
+  endtask
+
   // L1As in the two words before a transmit reset, so that their events are
   // captured while it lasts, with every link invalid. No rate change comes
   // near them, so word 0 bit 11 must give the core's rate.
@@ -1779,7 +1842,10 @@ module daq_top_tb;
         run_reset_word();
         header_restart();
       end
-      "reset_core":   run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        core_short_resets();
+      end
       "reset_tx": begin
         run_reset_tx();
         transmit_reset_capture();

@@ -62,6 +62,7 @@ module fast_command_source (
       record.bx           = bx;
       record.loss_allowed = loss_allowed;
       record.drop_allowed = drop_window;
+      record.flushed      = 1'b0;
       l1a_pending.push_back(record);
       l1a_bx_list.push_back(bx);
       l1a_taken++;
