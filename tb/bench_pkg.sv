@@ -234,6 +234,10 @@ package bench_pkg;
   bit     restart_round_request[8] = '{default: 1'b0};
   longint round_end_bx[8]          = '{default: -1};
 
+  // Block word of the word sent at the last word edge, per link, as the
+  // search labels it (-1 until the block counter's phase is known)
+  int     sent_block_word[8] = '{default: -1};
+
   // Frames that end in a 1, so that the offset just below the header's
   // sees 2'b11 in every frame and must never survive the search
   bit     tail_set[8] = '{default: 1'b0};

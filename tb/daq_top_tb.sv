@@ -1712,6 +1712,110 @@ module daq_top_tb;
     final_registers(1'b1, 1'b1, 0);
   endtask
 
+  // A word reset pulse that falls 0.5 ns after a word edge and rises before
+  // the next, at full rate
+  task automatic word_short_reset(int pulse_ps, int block_word, output longint release_bx);
+    longint reset_bx;
+    do begin
+      @(posedge clk_160);
+      #0.5;
+    end while (sent_block_word[0] != block_word);
+    rst_word_n = 1'b0;
+    reset_bx   = bx_now();
+    #(pulse_ps * 1ps);
+    rst_word_n = 1'b1;
+    word_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+    for (int link = 0; link < 8; link++) begin
+      forbid_valid(link, reset_bx + 1, release_bx + LOCK_HEADERS);
+      allow_invalid(link, reset_bx - 1, release_bx + RELOCK_BX);
+    end
+  endtask
+
+  // A short word reset with a decoy 2'b10 in every frame of link 0, and
+  // the header placed by the reset. Both candidates match every frame
+  // received after it, so the search must lock on the lower offset, which
+  // STATUS shows, and its bit position tells which candidate was taken.
+  //
+  // The pulse falls as the last word of a block is sent. A search that
+  // checked at once would take the block received before the reset, with
+  // its oldest word cleared, on a block counter one word ahead of the one
+  // that the release restarts. Counted that way, one candidate sits where
+  // the header was before the reset, after its slips, and the other in the
+  // oldest word, so such a check keeps the one and drops the other, and
+  // the one kept is the higher.
+  task automatic header_short_reset(bit header_kept, int low_offset);
+    int          bursts;
+    int          kept_offset;
+    int          header_early;
+    int          decoy_bits;
+    int          header_offset;
+    int          decoy_offset;
+    int          lock_offset;
+    int          taken;
+    int          other;
+    int          slips;
+    longint      release_bx;
+    longint      decoy_end_bx;
+    logic [31:0] value;
+
+    // block counter phase from the current lock
+    ring_read(1, PAIR_STATUS, value);
+    check("lock", value[0], $sformatf("STATUS of link 0 reads %h before the word reset", value));
+    reported_offset[0] = int'(value[9:3]);
+
+    // the placement needs a lock outside the block's first word
+    kept_offset = int'(value[9:8]) * 32;
+    check("lock", kept_offset > 0,
+          $sformatf("STATUS of link 0 reads offset %0d before a short word reset, below 32",
+                    value[9:3]));
+    if (kept_offset == 0)
+      return;
+    header_early  = header_kept ? kept_offset : low_offset;
+    decoy_bits    = header_kept ? (low_offset - kept_offset + 128) % 128
+                                : (kept_offset - low_offset + 128) % 128;
+    header_offset = (header_early + 96) % 128;
+    decoy_offset  = (header_offset + decoy_bits) % 128;
+    lock_offset   = decoy_offset < header_offset ? decoy_offset : header_offset;
+    decoy_position[0] = decoy_bits;
+    offset_target[0]  = header_offset;
+    wait_bx(bx_now() + 4);
+    bursts = bursts_seen[0];
+    word_short_reset(3000, 3, release_bx);
+    while (bursts_seen[0] == bursts && bx_now() < release_bx + SWEEP_BX)
+      wait_bx(bx_now() + 1);
+    slips = bursts_seen[0] > bursts ? last_slips[0] : 0;
+    check("lock", slips == lock_offset % 32,
+          $sformatf("link 0 slipped %0d bits within %0d BX of a short word reset, expected %0d",
+                    slips, SWEEP_BX, lock_offset % 32));
+
+    // past the confirm frames
+    wait_bx(bx_now() + 6);
+    ring_read(1, PAIR_STATUS, value);
+    taken = int'(value[9:3]);
+    other = taken % 32 == header_offset % 32 ? (taken + decoy_bits) % 128
+                                             : (taken - decoy_bits + 128) % 128;
+    check("lock", value[0] && taken == lock_offset && taken < other,
+          $sformatf({"STATUS of link 0 reads %h (offset %0d) after a short word reset, with ",
+                     "candidates at %0d and %0d, expected a lock at %0d"},
+                    value, taken, taken, other, lock_offset));
+
+    // A link locked on the decoy misses four headers without it and
+    // relocks on the header.
+    decoy_position[0] = -1;
+    decoy_end_bx      = bx_now();
+    if (taken % 32 != header_offset % 32) begin
+      last_restart_bx[0] = decoy_end_bx;
+      allow_invalid(0, decoy_end_bx, decoy_end_bx + RELOCK_BX);
+      bursts = bursts_seen[0];
+      while (bursts_seen[0] == bursts && bx_now() < decoy_end_bx + RELOCK_BX)
+        wait_bx(bx_now() + 1);
+      check("lock", bursts_seen[0] > bursts,
+            $sformatf("link 0 has not slipped %0d BX after the decoy ended", RELOCK_BX));
+    end
+    wait_bx(bx_now() + 6);
+  endtask
+
   // A core reset pulse that falls 0.5 ns after the core edge of the given
   // phase and rises before the next edge, at full rate. The domain leaves
   // reset at the third edge after the fall. As it falls, the L1As of BX
@@ -1841,6 +1945,8 @@ module daq_top_tb;
       "reset_word": begin
         run_reset_word();
         header_restart();
+        header_short_reset(1'b0, 7);
+        header_short_reset(1'b1, 5);
       end
       "reset_core": begin
         run_reset_core();

@@ -307,6 +307,8 @@ module link_source #(
       block_phase_known     = 1'b1;
       reported_offset[LINK] = -1;
     end
+    sent_block_word[LINK] = block_phase_known ? int'(((edges - release_edge - block_phase) % 4 + 4)
+                                                     % 4) : -1;
 
     // A burst starts only after 16 good headers in a row, and its length is
     // the bit position in the word of the header, or of the decoy that the
@@ -463,8 +465,11 @@ module link_source #(
     word = '0;
 
   // The PHY retrains while the word domain is in reset, which leaves the
-  // header at a new bit position.
+  // header at a new bit position. A pulse with no word edge inside it
+  // releases the domain at the third edge after the fall, so the release
+  // edge counts from the fall as well.
   always @(negedge rst_word_n) begin
+    release_edge = edges + 2;
     if (outputs_judged) begin
       if (offset_target[LINK] < 0 || !block_phase_known)
         misalign();
