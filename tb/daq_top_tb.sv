@@ -1796,9 +1796,10 @@ module daq_top_tb;
     other = taken % 32 == header_offset % 32 ? (taken + decoy_bits) % 128
                                              : (taken - decoy_bits + 128) % 128;
     check("lock", value[0] && taken == lock_offset && taken < other,
-          $sformatf({"STATUS of link 0 reads %h (offset %0d) after a short word reset, with ",
-                     "candidates at %0d and %0d, expected a lock at %0d"},
-                    value, taken, taken, other, lock_offset));
+          {$sformatf("STATUS of link 0 reads %h (offset %0d) after a short word reset, ",
+                     value, taken),
+           $sformatf("with candidates at %0d and %0d, expected a lock at %0d", taken, other,
+                     lock_offset)});
 
     // A link locked on the decoy misses four headers without it and
     // relocks on the header.
