@@ -234,6 +234,10 @@ package bench_pkg;
   bit     restart_round_request[8] = '{default: 1'b0};
   longint round_end_bx[8]          = '{default: -1};
 
+  // Block word of the word sent at the last word edge, per link, as the
+  // search labels it (-1 until the block counter's phase is known)
+  int     sent_block_word[8] = '{default: -1};
+
   // Frames that end in a 1, so that the offset just below the header's
   // sees 2'b11 in every frame and must never survive the search
   bit     tail_set[8] = '{default: 1'b0};
@@ -427,6 +431,7 @@ package bench_pkg;
     longint bx;
     bit     loss_allowed;
     bit     drop_allowed;
+    bit     flushed;
   } l1a_record_t;
 
   logic [31:0] fc_word_at[longint];
@@ -474,6 +479,15 @@ package bench_pkg;
   // L1As taken from here on may lose their event to a core reset
   bit     drop_window = 1'b0;
 
+  // A core reset empties the capture queue, builder, derandomizer and
+  // stream, so no L1A pending as it falls may build an event.
+  function automatic void flush_pending();
+    foreach (l1a_pending[i]) begin
+      l1a_pending[i].drop_allowed = 1'b1;
+      l1a_pending[i].flushed      = 1'b1;
+    end
+  endfunction
+
   // Words around a transmit reset carry no L1A, BC0 or EC0
   bit     quiet_words = 1'b0;
 
@@ -496,8 +510,8 @@ package bench_pkg;
 
   // bx_count origin per transmit-reset epoch. The power-up origin is learned
   // from the first valid entry, because only its value mod 8 is visible.
-  // After a transmit reset, bx_count restarts at 0 in the BX of the first
-  // strobe that the domain takes.
+  // After a transmit reset, bx_count restarts at 0 in the BX in which the
+  // domain leaves reset.
   longint count_start[$]   = '{-64'sd1000000};
   longint count_origin[$]  = '{0};
   bit     count_known[$]   = '{1'b0};
@@ -617,6 +631,9 @@ package bench_pkg;
   // Event check
   // =========================================================================
 
+  // L1As, by BX, whose events must show every link invalid
+  bit void_event_at[longint];
+
   function automatic bit near_rate_toggle(longint bx, longint lead, longint lag);
     foreach (rate_toggle_bx[i])
       if (bx >= rate_toggle_bx[i] - lead && bx <= rate_toggle_bx[i] + lag)
@@ -728,6 +745,11 @@ package bench_pkg;
       check_fail("l1a", $sformatf("event %0d matches no pending L1A", number));
       return;
     end
+    if (l1a_pending[index].flushed) begin
+      check_fail("l1a", $sformatf("event %0d (L1A BX %0d) built after a core reset flushed it",
+                                  number, l1a_pending[index].bx));
+      return;
+    end
     skipped_lost = 1'b0;
     skipped_drop = 1'b0;
     for (int i = 0; i < index; i++) begin
@@ -735,7 +757,7 @@ package bench_pkg;
         skipped_lost = 1'b1;
         lost_seen++;
       end else if (l1a_pending[i].drop_allowed) begin
-        skipped_drop = 1'b1;
+        skipped_drop |= !l1a_pending[i].flushed;
       end else begin
         check_fail("l1a", $sformatf("event %0d (L1A BX %0d) missing before event %0d",
                                     l1a_pending[i].number, l1a_pending[i].bx, number));
@@ -751,6 +773,11 @@ package bench_pkg;
       observed = {words[1 + 2 * link][56:0], words[2 + 2 * link][56:0]};
       rd_data[link] = check_link(link, number, l1a.bx, observed);
     end
+
+    if (void_event_at.exists(l1a.bx))
+      check("events", words[0][19:12] == 8'h00,
+            $sformatf("event %0d (L1A BX %0d) has valid links %b, expected none", number,
+                      l1a.bx, words[0][19:12]));
 
     // header flags and the whole event
     bx_number = bx_number_of(l1a.bx);

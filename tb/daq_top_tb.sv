@@ -902,8 +902,7 @@ module daq_top_tb;
     #2.9;
     rst_core_n = 1'b0;
     reset_bx   = bx_now();
-    foreach (l1a_pending[i])
-      l1a_pending[i].drop_allowed = 1'b1;
+    flush_pending();
     drop_window       = 1'b1;
     lost_flag_free    = 1'b1;
     busy_check_enable = 1'b0;
@@ -981,16 +980,22 @@ module daq_top_tb;
   // Word m arrives while the domain is still in reset and must be ignored
   // whole, and word m+1 is the first one taken. A short pulse falls between
   // two transmit edges, and the reset cuts the word in progress instead.
+  // With no edge inside that pulse the domain leaves reset at the third edge
+  // after the fall, at edge 1 of BX m+1, so word m+2 is the first taken.
+  // bx_count restarts in the BX in which the domain leaves reset, m+1 in
+  // both cases.
   task automatic transmit_reset(bit short_pulse);
     longint reset_bx;
     longint release_bx;
+    longint first_bx;
 
     // no L1A, BC0 or EC0 in the words that the reset cuts
     quiet_words = 1'b1;
     wait_bx(bx_now() + 4);
     if (short_pulse) begin
       release_bx = bx_now() + 2;
-      forced_word[release_bx + 1] = {3'b110, 29'(random32())};
+      forced_word[release_bx + 1] = {3'b100, 29'(random32())};
+      forced_word[release_bx + 2] = {3'b110, 29'(random32())};
       wait_bx(release_bx);
       #0.2;
     end else begin
@@ -1015,11 +1020,12 @@ module daq_top_tb;
     end
     rst_tx_n = 1'b1;
     tx_release_ps.push_back(now_ps());
+    first_bx = release_bx + (short_pulse ? 2 : 1);
     new_count_epoch(release_bx, release_bx + 1);
-    invalidate(reset_bx, release_bx + 1);
+    invalidate(reset_bx, first_bx);
     for (int link = 0; link < 8; link++)
-      allow_invalid(link, reset_bx - 4, release_bx + 4);
-    wait_bx(release_bx + 4);
+      allow_invalid(link, reset_bx - 4, first_bx + 3);
+    wait_bx(first_bx + 3);
     quiet_words = 1'b0;
   endtask
 
@@ -1548,8 +1554,7 @@ module daq_top_tb;
     #2.9;
     rst_core_n = 1'b0;
     reset_bx   = bx_now();
-    foreach (l1a_pending[i])
-      l1a_pending[i].drop_allowed = 1'b1;
+    flush_pending();
     drop_window       = 1'b1;
     lost_flag_free    = 1'b1;
     busy_check_enable = 1'b0;
@@ -1707,6 +1712,192 @@ module daq_top_tb;
     final_registers(1'b1, 1'b1, 0);
   endtask
 
+  // A word reset pulse that falls 0.5 ns after a word edge and rises before
+  // the next, at full rate
+  task automatic word_short_reset(int pulse_ps, int block_word, output longint release_bx);
+    longint reset_bx;
+    do begin
+      @(posedge clk_160);
+      #0.5;
+    end while (sent_block_word[0] != block_word);
+    rst_word_n = 1'b0;
+    reset_bx   = bx_now();
+    #(pulse_ps * 1ps);
+    rst_word_n = 1'b1;
+    word_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+    for (int link = 0; link < 8; link++) begin
+      forbid_valid(link, reset_bx + 1, release_bx + LOCK_HEADERS);
+      allow_invalid(link, reset_bx - 1, release_bx + RELOCK_BX);
+    end
+  endtask
+
+  // A short word reset with a decoy 2'b10 in every frame of link 0, and
+  // the header placed by the reset. Both candidates match every frame
+  // received after it, so the search must lock on the lower offset, which
+  // STATUS shows, and its bit position tells which candidate was taken.
+  //
+  // The pulse falls as the last word of a block is sent. A search that
+  // checked at once would take the block received before the reset, with
+  // its oldest word cleared, on a block counter one word ahead of the one
+  // that the release restarts. Counted that way, one candidate sits where
+  // the header was before the reset, after its slips, and the other in the
+  // oldest word, so such a check keeps the one and drops the other, and
+  // the one kept is the higher.
+  task automatic header_short_reset(bit header_kept, int low_offset);
+    int          bursts;
+    int          kept_offset;
+    int          header_early;
+    int          decoy_bits;
+    int          header_offset;
+    int          decoy_offset;
+    int          lock_offset;
+    int          taken;
+    int          other;
+    int          slips;
+    longint      release_bx;
+    longint      decoy_end_bx;
+    logic [31:0] value;
+
+    // block counter phase from the current lock
+    ring_read(1, PAIR_STATUS, value);
+    check("lock", value[0], $sformatf("STATUS of link 0 reads %h before the word reset", value));
+    reported_offset[0] = int'(value[9:3]);
+
+    // the placement needs a lock outside the block's first word
+    kept_offset = int'(value[9:8]) * 32;
+    check("lock", kept_offset > 0,
+          $sformatf("STATUS of link 0 reads offset %0d before a short word reset, below 32",
+                    value[9:3]));
+    if (kept_offset == 0)
+      return;
+    header_early  = header_kept ? kept_offset : low_offset;
+    decoy_bits    = header_kept ? (low_offset - kept_offset + 128) % 128
+                                : (kept_offset - low_offset + 128) % 128;
+    header_offset = (header_early + 96) % 128;
+    decoy_offset  = (header_offset + decoy_bits) % 128;
+    lock_offset   = decoy_offset < header_offset ? decoy_offset : header_offset;
+    decoy_position[0] = decoy_bits;
+    offset_target[0]  = header_offset;
+    wait_bx(bx_now() + 4);
+    bursts = bursts_seen[0];
+    word_short_reset(3000, 3, release_bx);
+    while (bursts_seen[0] == bursts && bx_now() < release_bx + SWEEP_BX)
+      wait_bx(bx_now() + 1);
+    slips = bursts_seen[0] > bursts ? last_slips[0] : 0;
+    check("lock", slips == lock_offset % 32,
+          $sformatf("link 0 slipped %0d bits within %0d BX of a short word reset, expected %0d",
+                    slips, SWEEP_BX, lock_offset % 32));
+
+    // past the confirm frames
+    wait_bx(bx_now() + 6);
+    ring_read(1, PAIR_STATUS, value);
+    taken = int'(value[9:3]);
+    other = taken % 32 == header_offset % 32 ? (taken + decoy_bits) % 128
+                                             : (taken - decoy_bits + 128) % 128;
+    check("lock", value[0] && taken == lock_offset && taken < other,
+          {$sformatf("STATUS of link 0 reads %h (offset %0d) after a short word reset, ",
+                     value, taken),
+           $sformatf("with candidates at %0d and %0d, expected a lock at %0d", taken, other,
+                     lock_offset)});
+
+    // A link locked on the decoy misses four headers without it and
+    // relocks on the header.
+    decoy_position[0] = -1;
+    decoy_end_bx      = bx_now();
+    if (taken % 32 != header_offset % 32) begin
+      last_restart_bx[0] = decoy_end_bx;
+      allow_invalid(0, decoy_end_bx, decoy_end_bx + RELOCK_BX);
+      bursts = bursts_seen[0];
+      while (bursts_seen[0] == bursts && bx_now() < decoy_end_bx + RELOCK_BX)
+        wait_bx(bx_now() + 1);
+      check("lock", bursts_seen[0] > bursts,
+            $sformatf("link 0 has not slipped %0d BX after the decoy ended", RELOCK_BX));
+    end
+    wait_bx(bx_now() + 6);
+  endtask
+
+  // A core reset pulse that falls 0.5 ns after the core edge of the given
+  // phase and rises before the next edge, at full rate. The domain leaves
+  // reset at the third edge after the fall. As it falls, the L1As of BX
+  // r-3 and r-2 wait in the L1A queue and the event of BX r-15 in the
+  // builder or the stream, and none of them may build an event. The L1As
+  // of BX r+3 and r+9 must. Spare L1As in front set the queue's read
+  // pointer at the fall to the given value, because a stale pointer that
+  // meets the cleared copy of the write pointer does no harm.
+  task automatic core_short_reset(int pulse_ps, int edge_phase, int pointer);
+    longint reset_bx;
+    longint release_bx;
+    longint leave_bx;
+    longint first_bx;
+    int     spare;
+    int     offsets[5];
+
+    // L1A pattern around the reset in BX reset_bx
+    l1a_enable  = 1'b0;
+    quiet_words = 1'b1;
+    spare    = ((pointer - 2 - l1a_taken) % 8 + 8) % 8;
+    first_bx = bx_now() + 4;
+    for (int i = 0; i < spare; i++)
+      forced_word[first_bx + 6 * i] = {3'b100, 29'(random32())};
+    reset_bx = first_bx + 6 * spare + 15;
+    offsets  = '{-15, -3, -2, 3, 9};
+    foreach (offsets[i])
+      forced_word[reset_bx + offsets[i]] = {3'b100, 29'(random32())};
+
+    // the event of BX r-15 waits in the stream
+    wait_bx(reset_bx - 12);
+    ready_percent = 30;
+
+    wait_bx(reset_bx);
+    while (phase_now(3) != edge_phase)
+      @(posedge clk_120);
+    #0.5;
+    rst_core_n = 1'b0;
+    flush_pending();
+    busy_check_enable = 1'b0;
+    #(pulse_ps * 1ps);
+    rst_core_n = 1'b1;
+    core_release_ps.push_back(now_ps());
+    release_bx = bx_now();
+
+    repeat (3)
+      @(posedge clk_120);
+    leave_bx = bx_now();
+    invalidate(reset_bx, release_bx + 1);
+    core_restarts.push_back(make_span(reset_bx, leave_bx + 1));
+    for (int link = 0; link < 8; link++)
+      allow_invalid(link, reset_bx - 4, leave_bx + 1);
+    ready_percent = 80;
+    wait_bx(reset_bx + 10);
+    quiet_words = 1'b0;
+  endtask
+
+  // A 3.1 ns and a 1.0 ns pulse, at two read pointers
+  task automatic core_short_resets();
+    core_short_reset(3100, 1, 3);
+    wait_bx(bx_now() + 40);
+    core_short_reset(1000, 0, 2);
+    drain();
+    final_registers(1'b0, 1'b0, 0);
+  endtask
+
+  // L1As in the two words before a transmit reset, so that their events are
+  // captured while it lasts, with every link invalid. No rate change comes
+  // near them, so word 0 bit 11 must give the core's rate.
+  task automatic transmit_reset_capture();
+    longint first_bx;
+    l1a_enable = 1'b0;
+    first_bx   = bx_now() + 2;
+    forced_word[first_bx]     = {3'b100, 29'(random32())};
+    forced_word[first_bx + 1] = {3'b100, 29'(random32())};
+    void_event_at[first_bx]     = 1'b1;
+    void_event_at[first_bx + 1] = 1'b1;
+    transmit_reset(1'b0);
+    drain();
+    final_registers(1'b1, 1'b1, 0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1745,16 +1936,27 @@ module daq_top_tb;
     power_up();
     case (test_name)
       "full":         run_traffic(1'b0);
-      "half":         run_traffic(1'b1);
+      "half": begin
+        run_traffic(1'b1);
+        transmit_reset_capture();
+      end
       "workload":     run_workload();
       "rs_errors":    run_rs_errors();
       "backpressure": run_backpressure();
       "reset_word": begin
         run_reset_word();
         header_restart();
+        header_short_reset(1'b0, 7);
+        header_short_reset(1'b1, 5);
       end
-      "reset_core":   run_reset_core();
-      "reset_tx":     run_reset_tx();
+      "reset_core": begin
+        run_reset_core();
+        core_short_resets();
+      end
+      "reset_tx": begin
+        run_reset_tx();
+        transmit_reset_capture();
+      end
       "reset_ring":   run_reset_ring();
       "latency":      run_latency();
       "ring":         run_ring();
