@@ -542,6 +542,9 @@ OWN_CHECKS_LIST += check-counters
 include tb/unit/word_reset.mk
 OWN_CHECKS_LIST += check-word-reset
 
+include tb/unit/reset_decisions.mk
+OWN_CHECKS_LIST += check-reset-decisions
+
 # The lockstep check compares the ports of release 1.2's RTL with this one's
 # in every bench run. It served the power changes of release 1.3, which left
 # the ports as they were. The repairs after it change them where they act
