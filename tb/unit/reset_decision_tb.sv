@@ -349,9 +349,13 @@ module reset_decision_tb;
   end
 
   realtime valid_fell = 0.0;
+  realtime core_rose  = 0.0;
 
   always @(negedge ro_valid)
     valid_fell = $realtime;
+
+  always @(posedge probe_core_clock)
+    core_rose = $realtime;
 
   task automatic wait_valid(logic value, output bit timed_out);
     realtime limit;
@@ -393,9 +397,10 @@ module reset_decision_tb;
   // One trial: a word held on the port, a rate change, and the core reset
   // falling at offset_ps from the next core edge. Without a window yet, the
   // fall comes early and measures the clear's way to ro_valid.
-  task automatic stream_trial(int offset_ps, bit measure, output int arrival_ps, output int switch_edge,
-                              output string problem);
+  task automatic stream_trial(int offset_ps, bit measure, output int arrival_ps, output int insertion_ps,
+                              output int switch_edge, output string problem);
     bit         timed_out;
+    realtime    target;
     realtime    fall;
     int         edges_before;
     logic [1:0] state_then;
@@ -403,9 +408,10 @@ module reset_decision_tb;
     logic [8:0] switch_then;
     logic [8:0] count_then;
 
-    problem     = "";
-    switch_edge = 0;
-    arrival_ps  = -1;
+    problem      = "";
+    switch_edge  = 0;
+    arrival_ps   = -1;
+    insertion_ps = 0;
     wait_state(RUN, timed_out);
     if (!timed_out) begin
       send(bx_now() + 2, 1'b1, 1'b0, 1'b0);
@@ -420,8 +426,8 @@ module reset_decision_tb;
       return;
     end
 
-    fall = next_core_edge($realtime + BX / 2);
-    fall = measure ? fall - BX / 8 : fall + offset_ps * 1ps;
+    target = next_core_edge($realtime + BX / 2);
+    fall   = measure ? target - BX / 8 : target + offset_ps * 1ps;
     wait_until(fall);
     edges_before = core_edges;
     rst_core_n   = 1'b0;
@@ -434,6 +440,8 @@ module reset_decision_tb;
       switch_then = last_switch_bx;
       count_then  = last_bx_count;
       @(core_sampled);
+      if (edges == 0)
+        insertion_ps = int'((core_rose - target) * 1000.0);
       if (last_state != state_then || last_half != half_then || last_switch_bx != switch_then) begin
         switch_edge = core_edges - edges_before;
         if (last_state != SWITCH || last_half == half_then || last_switch_bx != count_then)
@@ -458,6 +466,7 @@ module reset_decision_tb;
     int    wrong_falls[$];
     string details[$];
     int    arrival_ps;
+    int    insertion_ps;
     int    unused_ps;
     int    first_ps;
     int    switch_edge;
@@ -465,16 +474,20 @@ module reset_decision_tb;
     string crossing;
 
     ro_ready = 1'b0;
-    stream_trial(0, 1'b1, arrival_ps, switch_edge, problem);
+    stream_trial(0, 1'b1, arrival_ps, insertion_ps, switch_edge, problem);
     if (problem != "" || arrival_ps < 0) begin
       item($sformatf("stream, spread %s, measuring trial", spread_name),
            problem != "" ? problem : "ro_valid never cleared", 1'b0);
       return;
     end
+    // A fall at -arrival_ps clears ro_valid right at the core edge. The
+    // decision's flops see it a few cells later, and their clock a few
+    // cells after the edge, so the window of before_ps and after_ps around
+    // that fall holds the arrival at each of them.
     first_ps = -arrival_ps - before_ps;
 
     for (int offset_ps = first_ps; offset_ps <= -arrival_ps + after_ps; offset_ps++) begin
-      stream_trial(offset_ps, 1'b0, unused_ps, switch_edge, problem);
+      stream_trial(offset_ps, 1'b0, unused_ps, unused_ps, switch_edge, problem);
       trials++;
       if (problem != "") begin
         wrong++;
@@ -492,7 +505,8 @@ module reset_decision_tb;
     if (wrong > SHOWN)
       $fdisplay(report, "stream, spread %s: %0d more wrong trials", spread_name, wrong - SHOWN);
     item($sformatf("stream, spread %s, trials", spread_name),
-         $sformatf("%0d falls from %0d ps, ro_valid clear %0d ps", trials, first_ps, arrival_ps),
+         $sformatf("%0d falls from %0d ps, clear %0d ps, clock %0d ps", trials, first_ps, arrival_ps,
+                   insertion_ps),
          trials == before_ps + after_ps + 1);
     foreach (edges[edge_number])
       crossing = {crossing, crossing == "" ? "" : ", ", $sformatf("%0d at edge %0d", edges[edge_number], edge_number)};
