@@ -17,7 +17,6 @@ REGISTERS = (
     ("entry_capture", "u_fast_command.queue_capture", 9, ENTRIES),
     ("entry_event", "u_fast_command.queue_event", 24, ENTRIES),
     ("entry_bx", "u_fast_command.queue_bx", 12, ENTRIES),
-    ("strobe_sampled", "u_fast_command.fc_strobe_sampled", 1, 0),
     ("rate_state", "u_rate_control.state", 2, 0),
     ("core_rate_half", "u_rate_control.core_rate_half", 1, 0),
     ("switch_bx", "u_rate_control.switch_bx", 9, 0),

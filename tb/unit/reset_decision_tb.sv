@@ -120,7 +120,6 @@ module reset_decision_tb;
   wire [8:0]  probe_entry_capture[4];
   wire [23:0] probe_entry_event[4];
   wire [11:0] probe_entry_bx[4];
-  wire        probe_strobe_sampled;
   wire [1:0]  probe_rate_state;
   wire        probe_core_rate_half;
   wire [8:0]  probe_switch_bx;
