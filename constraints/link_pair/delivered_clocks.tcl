@@ -7,21 +7,21 @@
 # corner, setup figures from the slow one, each the worst of the four
 # instances rounded up to the picosecond.
 set delivered_spread {
-    full  clk_word  clk_core   0.164  0.366
-    full  clk_core  clk_word   0.222  0.332
-    full  clk_tx    clk_word   0.227  0.404
-    full  clk_tx    clk_core   0.199  0.386
-    half  clk_word  clk_core   0.121  0.314
-    half  clk_core  clk_word   0.195  0.232
-    half  clk_tx    clk_word   0.210  0.270
-    half  clk_tx    clk_core   0.173  0.275
+    full  clk_word  clk_core   0.162  0.322
+    full  clk_core  clk_word   0.172  0.357
+    full  clk_tx    clk_word   0.186  0.377
+    full  clk_tx    clk_core   0.185  0.335
+    half  clk_word  clk_core   0.123  0.251
+    half  clk_core  clk_word   0.140  0.272
+    half  clk_tx    clk_word   0.171  0.238
+    half  clk_tx    clk_core   0.166  0.202
 }
 
 # Falling edges of the functional clocks against another clock's rising
 # edge, the latest in mode full at the slow corner and the earliest at
 # the fast one
-set delivered_fall {0.240 -0.287}
+set delivered_fall {0.239 -0.249}
 
 # Lag of the test clock at the ring pin in scan shift at the fast corner,
 # against the earliest of the other pins
-set delivered_ring_lag 0.299
+set delivered_ring_lag 0.369
