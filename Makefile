@@ -398,7 +398,7 @@ HANDOFF       := $(BUILD)/handoff
 HANDOFF_MODES := full half shift
 HANDOFF_GDS   := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
-# Files of views/release14/, copied from the hand-off by make views-commit
+# Files of views/release15/, copied from the hand-off by make views-commit
 COMMITTED_VIEWS := daq_top.lef link_pair.lef \
     $(foreach corner,$(CORNERS),$(foreach mode,$(HANDOFF_MODES),daq_top_$(corner)_$(mode).lib)) \
     $(foreach corner,$(CORNERS),link_pair_$(corner).lib)
@@ -444,9 +444,9 @@ views: $(HANDOFF)/MANIFEST.txt
 # The abstracts and models that are committed, so that every whole sign-off
 # proves them equal to the views built from the layout it judges
 views-commit: $(HANDOFF)/MANIFEST.txt
-	@mkdir -p views/release14
-	@cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/release14/
-	@echo "copied to views/release14/: $(COMMITTED_VIEWS)"
+	@mkdir -p views/release15
+	@cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/release15/
+	@echo "copied to views/release15/: $(COMMITTED_VIEWS)"
 
 include checks/views.mk
 

@@ -136,9 +136,9 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # The abstract and the model of every corner and mode that the chip takes,
 # which make views-commit copies from the hand-off
 [[rebuilt]]
-committed = "views/release14/daq_top.lef"
+committed = "views/release15/daq_top.lef"
 built     = "build/handoff/daq_top.lef"
 
 [[rebuilt]]
-committed = "views/release14/daq_top_*.lib"
+committed = "views/release15/daq_top_*.lib"
 built     = "build/handoff/daq_top_*.lib"

@@ -181,9 +181,9 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # The abstract and the model of every corner that the top was built with,
 # which make views-commit copies from the hand-off
 [[rebuilt]]
-committed = "views/release14/link_pair.lef"
+committed = "views/release15/link_pair.lef"
 built     = "build/handoff/link_pair.lef"
 
 [[rebuilt]]
-committed = "views/release14/link_pair_*.lib"
+committed = "views/release15/link_pair_*.lib"
 built     = "build/handoff/link_pair_*.lib"
