@@ -293,7 +293,8 @@ check-reset-crossings: $(BUILD)/link_pair/synth.v $(BUILD)/daq_top/synth.v
 	exit $$failed
 
 # Release 1.3's transfer register, cleared at once by the word reset, in
-# place of the partition's netlist
+# place of the partition's netlist, and then a word synchronizer whose last
+# stage takes the raw reset
 reset_crossings_bad := $(reset_crossings_dir)/bad/link_pair.v
 
 check-reset-crossings-bad: $(BUILD)/link_pair/synth.v $(BUILD)/daq_top/synth.v
@@ -304,6 +305,12 @@ check-reset-crossings-bad: $(BUILD)/link_pair/synth.v $(BUILD)/daq_top/synth.v
 	    > $(reset_crossings_dir)/bad_items.rpt; \
 	checks/expect_failures.sh $$failed $(reset_crossings_dir)/bad.rpt \
 	    "u_pair*.u_link_a.u_aligner (word) -> core"
+	@python3 tests/cases/bad_reset_sync.py $(BUILD)/link_pair/synth.v $(reset_crossings_dir)/bad/link_pair_sync.v
+	@failed=0; \
+	{ $(call reset_crossings_run,$(reset_crossings_dir)/bad/link_pair_sync.v $(BUILD)/daq_top/synth.v,$(reset_crossings_dir)/bad_sync.rpt,/dev/null); } \
+	    > $(reset_crossings_dir)/bad_sync_items.rpt; \
+	checks/expect_failures.sh $$failed $(reset_crossings_dir)/bad_sync.rpt \
+	    "synchronizer u_pair0.u_reset_word"
 
 # ---------------------------------------------------------------------------
 # Own checks

@@ -275,6 +275,78 @@ set count [dict size $unknown_sources]
 set first [expr {$count ? ", first [lindex [dict keys $unknown_sources] 0]: [lindex [dict values $unknown_sources] 0]" : ""}]
 item "asynchronous pins of unknown source" "$count registers$first" [expr {$count == 0 ? "PASS" : "FAIL"}]
 
+# ---------------------------------------------------------------------------
+# Reset synchronizers
+# ---------------------------------------------------------------------------
+
+# A raw reset port reaches, straight or through buffers, only the
+# asynchronous pins of reset synchronizers. In a synchronizer with a
+# clocked output the first stage takes a constant, and the last stage only
+# the first stage, itself and the clocked output's two stages, which hold
+# its release until the clocked output is low.
+proc is_synchronizer {name} {
+    regexp {(^|\.)u_reset_[a-z_]+\.[a-z_]+$|_mux\.u_reset_[ab]\.[a-z_]+$} $name
+}
+
+set raw_sinks {}
+set dual {}
+foreach cell [get_cells -hierarchical *] {
+    if {![is_register $cell]} {
+        continue
+    }
+    set name [plain_name [get_full_name $cell]]
+    foreach pin_name {RESET_B SET_B} {
+        set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
+        if {$pin ne "" && [reset_source $pin] eq "" && ![is_synchronizer $name]} {
+            lappend raw_sinks $name
+        }
+    }
+    if {[regexp {^(.*u_reset_[a-z]+)\.sync_meta\$} [get_full_name $cell] -> prefix]} {
+        lappend dual $prefix
+    }
+}
+set count [llength [lsort -unique $raw_sinks]]
+item "raw resets at other registers" "$count registers[expr {$count ? ", first [lindex $raw_sinks 0]" : ""}]" \
+    [expr {$count == 0 ? "PASS" : "FAIL"}]
+
+proc stage_inputs {prefix stage} {
+    set cell [get_cells -quiet "$prefix.$stage\$*"]
+    if {[llength $cell] != 1} {
+        return "missing"
+    }
+    set own [plain_name [get_full_name $cell]]
+    set inputs {}
+    foreach start [get_fanin -to [get_pins [get_full_name $cell]/D] -startpoints_only -flat] {
+        if {[$start is_top_level_port]} {
+            lappend inputs "port [get_full_name $start]"
+        } else {
+            set input [plain_name [get_full_name [get_cells -of_objects $start]]]
+            if {$stage ne "meta" || $input ne $own} {
+                lappend inputs $input
+            }
+        }
+    }
+    return [lsort -unique $inputs]
+}
+
+foreach prefix [lsort -unique $dual] {
+    set instance [plain_name $prefix]
+    set first [stage_inputs $prefix meta]
+    set last  [stage_inputs $prefix sync]
+    set allowed [lmap stage {meta sync sync_meta sync_held} {string cat $instance . $stage}]
+    set others {}
+    foreach input $last {
+        if {$input ni $allowed} {
+            lappend others $input
+        }
+    }
+    set good [expr {$first eq {} && $last ne "missing" && $others eq {}}]
+    set figure "first stage takes [expr {$first eq {} ? "a constant" : $first}],\
+        last stage [expr {$others eq {} ? "its own stages" : $others}]"
+    item "synchronizer $instance" $figure [expr {$good ? "PASS" : "FAIL"}]
+}
+item "synchronizers with a clocked output" "[llength [lsort -unique $dual]]" [expr {[llength $dual] > 0 ? "PASS" : "FAIL"}]
+
 item "crossings found" "[dict size $crossings] groups" PASS
 dict for {group sources} $crossings {
     set sink_domain [lindex $group end]

@@ -83,7 +83,8 @@ reason = "passed raw to the partitions, which synchronize them and sign off thos
 scheme = "reset"
 from   = ["rst_word_n", "rst_core_n", "rst_tx_n", "rst_ring_n"]
 modes  = ["full", "half"]
-reason = "raw resets from outside, released through synchronizers in their own domain and in the rate muxes"
+reason = "raw resets from outside, released through synchronizers in their own domain and in the rate muxes; a synchronizer with a clocked output releases only at an edge at which that output is low"
+gated_by = ["u_reset_core.sync", "u_reset_core.sync_meta", "u_reset_core.sync_held", "u_reset_tx.sync", "u_reset_tx.sync_meta", "u_reset_tx.sync_held"]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -128,7 +128,8 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 scheme = "reset"
 from   = ["rst_word_n", "rst_core_n", "rst_tx_n", "rst_ring_n"]
 modes  = ["full", "half"]
-reason = "raw resets from outside, released through a synchronizer in their own domain"
+reason = "raw resets from outside, released through a synchronizer in their own domain; a synchronizer with a clocked output releases only at an edge at which that output is low"
+gated_by = ["u_reset_word.sync", "u_reset_word.sync_meta", "u_reset_word.sync_held"]
 
 [[crossing]]
 scheme = "synchroniser"
