@@ -897,8 +897,9 @@ estimates.
 10 Margins and open items
 =========================
 
-No timing item is open. Two reset-domain crossings stay, because the
-interface requires their signals to clear at once (section 13). Flat timing
+No timing item is open. The two signals that must clear at once and cross
+into a domain that runs on are each sampled by one register (section 14).
+Flat timing
 of release 1.1's layout across both levels passes in every mode at both
 corners. The worst slack of each mode and
 corner is given below, in ns (layout of run R19 timed flat). Setup in mode
@@ -1246,8 +1247,74 @@ What changes for the chip:
   leaves reset build no event, one core cycle later than in release 1.3.
 * Reset-domain crossings that remain. The fast-command word and
   ``ro_valid`` must clear at once and are taken by the L1A queue and the
-  rate control, which run on through the reset, so their first register
-  may see them change at its edge (section 10).
+  rate control, which run on through the reset. In release 1.4 several
+  registers take each at the same edge (mended in release 1.5, section 14).
 * Clocks. The partition's four SRAMs are clocked 0.63 to 0.84 ns ahead of
   its registers, and the top delivers the partition's clock pins within the
   spreads of run R30 (``constraints/link_pair/delivered_clocks.tcl``).
+
+14 Release 1.5 beside release 1.4
+=================================
+
+Release 1.5 keeps release 1.4's outline, pins, ports, modes and
+constraints at the chip's side, and mends four faults of its RTL. Both
+levels are laid out anew. Its figures, from its build and sign-off from a
+clean checkout in runs R33 and R34, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (R31)
+     - Release 1.5 (R33)
+   * - power in the workload run, typical corner
+     - 180.1 mW, partition 37.34 mW
+     - 179.6 mW, partition 37.11 mW
+   * - cell area, spare cells included
+     - 455,746 um2, partition 370,014 um2
+     - 456,140 um2, partition 369,285 um2
+   * - cells at first synthesis
+     - 67,869
+     - 67,919
+   * - setup and hold slack, top at sign-off
+     - +0.326 and +0.046 ns
+     - +0.528 and +0.083 ns
+   * - setup and hold slack, partition at sign-off
+     - +0.065 and +0.043 ns
+     - +0.058 and +0.052 ns
+   * - flat timing, worst setup (full, slow)
+     - +0.021 ns
+     - +0.020 ns
+   * - flat timing, worst hold (full, half, shift, fast)
+     - +0.019, +0.019, +0.001 ns
+     - +0.018, +0.051, +0.036 ns
+   * - insertion delay (flat, full and half, slow)
+     - 4.372 and 4.424 ns
+     - 4.252 and 4.307 ns
+   * - latency of the PHY-facing registers (flat, slow)
+     - 3.328 to 3.632 ns
+     - 3.402 to 3.697 ns
+   * - static IR drop on VDD
+     - 0.212% (top), 0.140% (partition)
+     - 0.193% (top), 0.137% (partition)
+
+What changes for the chip:
+
+* Reset exit. A reset pulse of the word, core or transmit domain with no
+  rising clock edge inside it ends one edge later than before, at the
+  third edge after its fall, so that the registers that another domain
+  samples are cleared by the edge at which the domain leaves reset
+  (interface, section 8). Longer pulses end as before.
+* L1A queue. An L1A of BX n is written into the L1A queue in the middle of
+  BX n+1, half a BX later, from registers that take each fast-command word
+  whole or not at all at a transmit reset. The capture and the readout
+  latency are unchanged (interface, section 5.1).
+* Rate change. The core mux select changes one core cycle later in the
+  drain, from a register that alone samples ``ro_valid``.
+* Word 0 bit 11 is the core mux select at the capture, also for events
+  captured during a transmit reset.
+* Clocks. The top delivers the partition's clock pins within the spreads
+  of run R32 (``constraints/link_pair/delivered_clocks.tcl``), up to 0.06
+  ns wider than release 1.4's, and the partition signs off against them.
+

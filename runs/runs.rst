@@ -64,6 +64,12 @@ R30    8e156bd    link_pair slack          +0.065   0      +0.043   0        -  
 R30    8e156bd    daq_top   slack          +0.326   0      +0.046   0        -     7.482
 R31    c25981a    link_pair sign-off       +0.065   0      +0.043   0        0     1.324
 R31    c25981a    daq_top   sign-off       +0.326   0      +0.046   0        0     7.482
+R32    223e9ac    link_pair slack          +0.058   0      +0.052   0        -     1.324
+R32    223e9ac    daq_top   slack          +0.528   0      +0.083   0        -     7.482
+R33    0551a5a    link_pair sign-off       +0.058   0      +0.052   0        0     1.324
+R33    0551a5a    daq_top   sign-off       +0.528   0      +0.083   0        0     7.482
+R34    4974a26    link_pair sign-off       +0.058   0      +0.052   0        0     1.324
+R34    4974a26    daq_top   sign-off       +0.528   0      +0.083   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
 The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R24 give sign-off's
@@ -98,4 +104,8 @@ partition's open mutant score. R30 laid out release 1.4's repaired RTL on
 the working build, with sign-off's slack, clocks and electrical checks and
 the own checks; R31 built release 1.4's commit from a clean checkout and
 signed both levels off whole (SIGNOFF OPEN at both), with the same layouts
-byte for byte.
+byte for byte. R32 laid out release 1.5's RTL on the working build, with
+sign-off's timing group and the own checks; R33 built release 1.5's commit
+from a clean checkout with the same layouts byte for byte and failed
+sign-off's crossings at both levels, and R34 signed the same build off
+whole again at the commit that makes them pending.
