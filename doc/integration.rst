@@ -550,8 +550,8 @@ the pause of step 2 to step 5.
 ``rst_word_n``, ``rst_core_n``, ``rst_tx_n`` and ``rst_ring_n`` are
 asynchronous, active low and synchronized in each level. A domain leaves
 reset at the second rising edge of its clock after its reset input rises,
-and the word, core and transmit domains no earlier than the third after it
-falls.
+and the word domain and the top's core and transmit domains no earlier than
+the third after it falls.
 While all four are low, the rate muxes hold both of their enables off and
 the word and core clocks stand still. They start a few cycles of their
 input clocks after the first reset rises. Even a moment with all four low
@@ -1301,11 +1301,11 @@ clean checkout in runs R33 and R34, are given below.
 
 What changes for the chip:
 
-* Reset exit. A reset pulse of the word, core or transmit domain with no
-  rising clock edge inside it ends one edge later than before, at the
-  third edge after its fall, so that the registers that another domain
-  samples are cleared by the edge at which the domain leaves reset
-  (interface, section 8). Longer pulses end as before.
+* Reset exit. A reset pulse of the word domain or of the top's core or
+  transmit domain with no rising clock edge inside it ends one edge later
+  than before, at the third edge after its fall, so that the registers
+  that another domain samples are cleared by the edge at which the domain
+  leaves reset (interface, section 8). Longer pulses end as before.
 * L1A queue. An L1A of BX n is written into the L1A queue in the middle of
   BX n+1, half a BX later, from registers that take each fast-command word
   whole or not at all at a transmit reset. The capture and the readout

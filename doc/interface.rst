@@ -430,13 +430,14 @@ until rewritten.
 
 Each of the four resets acts on its own domain in both levels. A domain
 leaves reset at the second rising edge of its clock after its reset input
-rises, and the word, core and transmit domains no earlier than the third
-after it falls, so a pulse with no rising edge inside it ends one edge
-later. No port accepts a transfer while the logic behind it is in reset. A
-transfer presented before the domain has left reset is ignored whole, even
-where it continues after that edge (a fast-command word, a ring packet). A
-ring node takes a packet only after it has seen an idle cycle out of reset.
-The outcome of each reset alone is given below.
+rises, and the word domain and the top's core and transmit domains no
+earlier than the third after it falls, so a pulse with no rising edge
+inside it ends one edge later there. No port accepts a transfer while the
+logic behind it is in reset. A transfer presented before the domain has
+left reset is ignored whole, even where it continues after that edge (a
+fast-command word, a ring packet). A ring node takes a packet only after it
+has seen an idle cycle out of reset. The outcome of each reset alone is
+given below.
 
 .. list-table::
    :header-rows: 1

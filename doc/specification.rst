@@ -481,10 +481,10 @@ Word   Content
 ====== ==================================================================
 0      [63:56] 8'hA5, [55:32] event number, [31:20] BX number,
        [19:12] valid bit of each link (link 0 in bit 12), [11] the core
-       ran at half rate when the event was captured, [10] a valid link of
-       the other rate, which cannot occur because entries that straddle a
-       change read invalid, [9] an L1A was lost since the previous
-       event, [8] any link word uncorrectable, [7:0] zero
+       mux select (``ro_rate_half``) when the event was captured, [10] a
+       valid link of the other rate, which cannot occur because entries
+       that straddle a change read invalid, [9] an L1A was lost since the
+       previous event, [8] any link word uncorrectable, [7:0] zero
 1..16  link i word w at 1+2i+w, [56:0] SEC-DED corrected data, [57]
        single error corrected, [58] uncorrectable, [59] zero, [62:60] i,
        [63] w
@@ -672,14 +672,14 @@ or the new value, and every later L1A uses the new one.
 ========
 
 Each domain has an asynchronous active-low reset, synchronized in every
-level, bypassed by ``test_mode``. A domain leaves reset at the second rising
-edge of its clock after its reset input rises, and the word, core and
-transmit domains no earlier than the third after it falls. No port accepts a transfer
-while the logic behind it is in reset, and a transfer presented earlier is
-ignored whole. In particular a ring node leaving reset waits for an idle
-cycle before it takes a packet, so a packet already under way is dropped
-whole and passed on to no node. The outcome of a reset of one domain alone
-is given below.
+level, bypassed by ``test_mode``. A domain leaves reset at the second
+rising edge of its clock after its reset input rises, and the word domain
+and the top's core and transmit domains no earlier than the third after it
+falls. No port accepts a transfer while the logic behind it is in reset,
+and a transfer presented earlier is ignored whole. In particular a ring
+node leaving reset waits for an idle cycle before it takes a packet, so a
+packet already under way is dropped whole and passed on to no node. The
+outcome of a reset of one domain alone is given below.
 
 ========== ====================================================================
 Reset      What a reset of this domain alone does
@@ -692,11 +692,11 @@ core       Capture queue, builder, derandomizer and stream are emptied
            L1As queued before the second core edge after the core leaves
            reset.
            Latency-buffer entries read as invalid until rewritten. With
-           the core leaving reset in BX r, the first valid entry is that
-           of BX r+2 at full rate and of BX r+1 or r+2 at half rate
-           (section 3.7). Release 1.1 writes BX r+1 valid at half rate,
-           with payload bits 45 to 34 possibly wrong. Core configuration
-           is reloaded from the ring registers.
+           ``rst_core_n`` rising in BX t, the first valid entry is that of
+           BX t+2 at full rate (t+3 if it rises in core phase 1 or 2) and
+           of BX t+2 or t+3 at half rate (section 3.7). Release 1.1 writes
+           BX t+2 valid at half rate, with payload bits 45 to 34 possibly
+           wrong. Core configuration is reloaded from the ring registers.
 transmit   Fast commands are not taken and ``fc_busy`` is high. The BX
            number, event number and ``bx_count`` restart at 0. Downlink
            frames stop (``phy_tx_data`` 0).

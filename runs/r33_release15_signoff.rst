@@ -109,3 +109,29 @@ Every own check passed in run R33 (abridged)::
 =========
 
 ``signoff run --release`` was not run: it would fail on the open items.
+
+6 Documents corrected after the run
+===================================
+
+Two statements of the documents were corrected after runs R33 and R34,
+with no change to the design, the views or the figures above.
+
+* Word 0 bit 11. Specification section 6.1 said that the bit tells
+  whether the core ran at half rate at the capture, while section 6.5
+  makes it the core mux select, which changes about 2 BX before the core
+  clock. The builder takes ``ro_rate_half`` (the select), so section 6.1
+  now names the select. An event captured between the two changes
+  carries no valid link, since the read buses are not trusted then.
+* Reset exit. Interface section 8, specification section 8 and
+  integration notes section 6.1 gave the exit at the third edge after the
+  fall to the word, core and transmit domains of both levels. Only the
+  synchronizers with a clocked output release so, and the RTL has three:
+  the partition's word synchronizer and the top's core and transmit
+  synchronizers. The partition's core and transmit synchronizers release
+  their domains at the second edge after the rise, as before. The
+  sentences now name those three domains, and the core row of
+  specification section 8 gives the first valid entry from the BX in
+  which ``rst_core_n`` rises, as interface section 8 and specification
+  section 3.7 do, since the latency buffers are written in the
+  partition's core domain. Integration notes section 14 and the README
+  name the same three domains.
