@@ -70,6 +70,8 @@ R33    0551a5a    link_pair sign-off       +0.058   0      +0.052   0        0  
 R33    0551a5a    daq_top   sign-off       +0.528   0      +0.083   0        0     7.482
 R34    4974a26    link_pair sign-off       +0.058   0      +0.052   0        0     1.324
 R34    4974a26    daq_top   sign-off       +0.528   0      +0.083   0        0     7.482
+R35    951cb8e    link_pair sign-off       +0.058   0      +0.052   0        0     1.324
+R35    951cb8e    daq_top   sign-off       +0.528   0      +0.083   0        0     7.482
 ====== ========== ========= ============== ======== ====== ======== ======== ===== =======
 
 The R03 rows after the fixes and R05 to R13, R16, R17 and R19 to R24 give sign-off's
@@ -108,4 +110,7 @@ byte for byte. R32 laid out release 1.5's RTL on the working build, with
 sign-off's timing group and the own checks; R33 built release 1.5's commit
 from a clean checkout with the same layouts byte for byte and failed
 sign-off's crossings at both levels, and R34 signed the same build off
-whole again at the commit that makes them pending.
+whole again at the commit that makes them pending. R35 rebuilt release 1.5
+on a replaced machine from an empty build, with the same layouts byte for
+byte, signed both levels off whole without recording, ran every own check
+and the CI command, and retried sign-off's crossings.
